@@ -114,23 +114,17 @@ module sample_ring_tb;
 
   // Random traffic; reads only of written slots
   always @(negedge clk) begin
+    logic [9:0] address_f;
+    logic [9:0] address_p;
+    address_f = 10'($urandom);
+    address_p = 10'($urandom);
     ring_we <= $urandom_range(3) == 0;
     ring_waddr <= 10'($urandom);
     ring_wdata <= {$urandom, $urandom, $urandom, $urandom};
-    fr_req <= $urandom_range(2) == 0;
-    fr_addr <= 10'($urandom);
-    pr_req <= $urandom_range(1) == 0;
-    pr_addr <= 10'($urandom);
-  end
-
-  always @(negedge clk) begin
-    #0.1;
-    if (!written[fr_addr]) begin
-      fr_req <= 1'b0;
-    end
-    if (!written[pr_addr]) begin
-      pr_req <= 1'b0;
-    end
+    fr_req <= $urandom_range(2) == 0 && written[address_f];
+    fr_addr <= address_f;
+    pr_req <= $urandom_range(1) == 0 && written[address_p];
+    pr_addr <= address_p;
   end
 
   initial begin

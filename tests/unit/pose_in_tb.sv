@@ -1,0 +1,326 @@
+// pose_in unit testbench
+
+module pose_in_tb;
+  import filter_model_pkg::*;
+
+  localparam int TRIALS = 600;
+
+  logic         clk;
+  logic         rst;
+  logic         rst_early;
+  logic         pose_valid;
+  logic [255:0] pose_data;
+  logic         pose_ready;
+  logic [15:0]  newest_seq;
+  logic [15:0]  oldest_seq;
+  logic         have_sample;
+  logic         pr_req;
+  logic [9:0]   pr_addr;
+  logic         pr_gnt;
+  logic         pr_rvalid;
+  logic [127:0] pr_rdata;
+  logic         pm_pending;
+  logic         pm_search;
+  logic         pm_take;
+  logic         pm_valid;
+  logic         pm_found;
+  logic [15:0]  pm_target_seq;
+  logic [95:0]  pm_pos;
+  logic [127:0] pm_quat;
+  logic [31:0]  pm_stamp;
+
+  logic         ring_we;
+  logic [9:0]   ring_waddr;
+  logic [127:0] ring_wdata;
+  logic         fr_req;
+  logic [9:0]   fr_addr;
+  logic         fr_gnt;
+  logic         fr_rvalid;
+  logic [127:0] fr_rdata;
+
+  pose_in dut (.*);
+
+  sample_ring u_ring (
+    .clk        (clk),
+    .rst        (rst),
+    .ring_we    (ring_we),
+    .ring_waddr (ring_waddr),
+    .ring_wdata (ring_wdata),
+    .fr_req     (fr_req),
+    .fr_addr    (fr_addr),
+    .fr_gnt     (fr_gnt),
+    .fr_rvalid  (fr_rvalid),
+    .fr_rdata   (fr_rdata),
+    .pr_req     (pr_req),
+    .pr_addr    (pr_addr),
+    .pr_gnt     (pr_gnt),
+    .pr_rvalid  (pr_rvalid),
+    .pr_rdata   (pr_rdata)
+  );
+
+  logic [31:0]  ring_stamp [1024];
+  logic [255:0] sent[$];
+  logic         ring_full;
+  logic [31:0]  last_stamp;
+  logic         m_accepted;
+  logic         m_ready;
+  logic         m_ready_next;
+  int           m_count;
+  logic         model_on;
+  int cycle;
+  int errors;
+  int found_count;
+  int missed_count;
+  int searches;
+  int double_accepts;
+  int fast_takes;
+
+  initial begin
+    clk = 1'b0;
+    forever #1 clk = !clk;
+  end
+
+  // Report a mismatch
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  // Ready rule and queue count, cycle by cycle
+  always @(posedge clk) begin
+    cycle++;
+    if (model_on && !rst) begin
+      if (pose_ready !== m_ready) begin
+        fail($sformatf("pose_ready %b, expected %b", pose_ready, m_ready));
+      end
+      if (pm_pending !== (m_count != 0)) begin
+        fail("pm_pending");
+      end
+    end
+    if (rst) begin
+      model_on = 1'b1;
+      m_ready = 1'b0;
+      m_accepted = 1'b0;
+      m_count = 0;
+    end
+    else if (model_on) begin
+      m_ready_next = pose_ready_next(rst_early, m_count, m_accepted);
+      m_count = m_count + (m_accepted ? 1 : 0) - ((pm_take && m_count != 0) ? 1 : 0);
+      if (m_count > 2) begin
+        fail("queue over two entries");
+      end
+      m_accepted = pose_valid && m_ready;
+      m_ready = m_ready_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pose_valid && pose_ready) begin
+      sent.push_back(pose_data);
+    end
+  end
+
+  // Port F steals cycles from the search
+  always @(negedge clk) begin
+    fr_req <= $urandom_range(2) == 0;
+    fr_addr <= 10'($urandom);
+  end
+
+  // Store n samples as imu_in would
+  task automatic store_samples(input int n, input logic ordered);
+    for (int i = 0; i < n; i++) begin
+      @(negedge clk);
+      if (ordered) begin
+        last_stamp = last_stamp + 32'($urandom_range(3));
+      end
+      else begin
+        last_stamp = $urandom;
+      end
+      ring_we <= 1'b1;
+      ring_waddr <= 10'(newest_seq + 16'd1);
+      ring_wdata <= {last_stamp, 96'd0};
+      ring_stamp[10'(newest_seq + 16'd1)] = last_stamp;
+      @(negedge clk);
+      ring_we <= 1'b0;
+      newest_seq <= newest_seq + 16'd1;
+      have_sample <= 1'b1;
+      if (newest_seq + 16'd1 == 16'd1023) begin
+        ring_full = 1'b1;
+      end
+      oldest_seq <= oldest_stored(ring_full, newest_seq + 16'd1);
+    end
+  endtask
+
+  // Offer one pose; up to two may be taken back to back
+  task automatic offer_pose(input logic [31:0] stamp);
+    pose_valid <= 1'b1;
+    pose_data <= {stamp, 32'($urandom), 32'($urandom), 32'($urandom), 32'($urandom), 32'($urandom),
+                  32'($urandom), 32'($urandom)};
+    do begin
+      @(posedge clk);
+    end while (!pose_ready);
+    @(negedge clk);
+    pose_valid <= 1'b0;
+  endtask
+
+  // Pick a pose timestamp around the window
+  function automatic logic [31:0] pick_stamp();
+    int count;
+    int position;
+    count = have_sample ? int'(newest_seq - oldest_seq) + 1 : 0;
+    if (count == 0) begin
+      return $urandom;
+    end
+    position = $urandom_range(count - 1);
+    case ($urandom_range(4))
+      0: return ring_stamp[10'(oldest_seq)] - 32'd1;
+      1: return ring_stamp[10'(newest_seq)] + 32'($urandom_range(5));
+      2: return ring_stamp[10'(oldest_seq + 16'(position))];
+      default: return ring_stamp[10'(oldest_seq + 16'(position))] + 32'($urandom_range(2));
+    endcase
+  endfunction
+
+  // Search for the head and compare with the model
+  task automatic search_head();
+    logic [31:0] stamps [RING_DEPTH];
+    logic [255:0] expected;
+    int count;
+    int position;
+    int wait_cycles;
+    logic [15:0] saved_newest;
+    logic [15:0] saved_oldest;
+    logic saved_have;
+    count = have_sample ? int'(newest_seq - oldest_seq) + 1 : 0;
+    for (int i = 0; i < count; i++) begin
+      stamps[i] = ring_stamp[10'(oldest_seq + 16'(i))];
+    end
+    expected = sent.pop_front();
+    if (pm_stamp !== expected[255:224]) begin
+      fail("pm_stamp");
+    end
+    if (pm_pos !== {expected[159:128], expected[191:160], expected[223:192]}) begin
+      fail("pm_pos");
+    end
+    if (pm_quat !== {expected[31:0], expected[63:32], expected[95:64], expected[127:96]}) begin
+      fail("pm_quat");
+    end
+    position = search_position(stamps, count, expected[255:224]);
+    @(negedge clk);
+    pm_search <= 1'b1;
+    @(negedge clk);
+    pm_search <= 1'b0;
+
+    // The window is latched at pm_search, so scramble it while the search runs
+    saved_newest = newest_seq;
+    saved_oldest = oldest_seq;
+    saved_have = have_sample;
+    newest_seq <= 16'($urandom);
+    oldest_seq <= 16'($urandom);
+    have_sample <= 1'($urandom);
+    wait_cycles = 0;
+    while (!pm_valid && wait_cycles < 400) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    if (!pm_valid) begin
+      fail("search did not finish in 400 cycles");
+      $display("BENCH FAIL search timeout");
+      $finish;
+    end
+    searches++;
+    newest_seq <= saved_newest;
+    oldest_seq <= saved_oldest;
+    have_sample <= saved_have;
+    if (pm_found !== (position >= 0)) begin
+      fail($sformatf("pm_found %b, expected position %0d of %0d", pm_found, position, count));
+    end
+    else if (position >= 0) begin
+      found_count++;
+      if (pm_target_seq !== saved_oldest + 16'(position)) begin
+        fail($sformatf("pm_target_seq %0d, expected %0d", pm_target_seq, saved_oldest + 16'(position)));
+      end
+    end
+    else begin
+      missed_count++;
+    end
+    pm_take <= 1'b1;
+    @(negedge clk);
+    pm_take <= 1'b0;
+  endtask
+
+  initial begin
+    rst = 1'b1;
+    rst_early = 1'b1;
+    pose_valid = 1'b0;
+    pose_data = '0;
+    pm_search = 1'b0;
+    pm_take = 1'b0;
+    ring_we = 1'b0;
+    newest_seq = 16'hFFFF;
+    oldest_seq = '0;
+    have_sample = 1'b0;
+    ring_full = 1'b0;
+    last_stamp = 32'hFFFF_FF00;
+    repeat (4) @(negedge clk);
+    rst_early <= 1'b0;
+    @(negedge clk);
+    rst <= 1'b0;
+    repeat (3) @(negedge clk);
+
+    $display("pose_in_tb: %0d trials", TRIALS);
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int poses;
+      logic taken;
+      if (trial % 100 == 0) begin
+        $display("pose_in_tb: trial %0d, newest %0d", trial, newest_seq);
+      end
+      if (trial > 0) begin
+        store_samples($urandom_range(trial % 7 == 0 ? 1100 : 40), trial % 13 != 5);
+      end
+
+      // one or two poses, the second offered at once
+      poses = 1 + $urandom_range(1);
+      offer_pose(pick_stamp());
+      if (poses == 2) begin
+        pose_valid <= 1'b1;
+        pose_data[255:224] <= pick_stamp();
+        @(posedge clk);
+        taken = pose_ready;
+        @(negedge clk);
+        pose_valid <= 1'b0;
+        if (taken) begin
+          double_accepts++;
+
+          // drop the first while the second enters the queue
+          if ($urandom_range(1) == 0) begin
+            pm_take <= 1'b1;
+            @(negedge clk);
+            pm_take <= 1'b0;
+            void'(sent.pop_front());
+            fast_takes++;
+          end
+        end
+      end
+      repeat (3) @(negedge clk);
+      while (sent.size() > 0) begin
+        search_head();
+      end
+    end
+
+    $display("pose_in_tb: searches %0d, found %0d, none %0d, second pose taken at once %0d, taken while entering %0d",
+             searches, found_count, missed_count, double_accepts, fast_takes);
+    if (found_count == 0 || missed_count == 0 || double_accepts == 0 || fast_takes == 0) begin
+      fail("a search outcome or the second pose never exercised");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
