@@ -11,7 +11,9 @@ module reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  // Sample the pin on both edges of reset so that every flop of the domain enters and leaves reset on a clock edge
+  // Sample the pin for both edges of the reset
+  // The flops have no asynchronous set, so the reset reaches the domain's D pins
+  // only just after a clock edge, on assertion as well as on release.
   always_ff @(posedge clk) begin
     stage1_q <= !rst_n;
     stage2_q <= stage1_q;
