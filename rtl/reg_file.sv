@@ -68,10 +68,9 @@ module reg_file (
   localparam logic [15:0] HALF_DT_RESET = 16'd16777;
   localparam logic [23:0] ENTRY_ONE = 24'h100000;
 
-  // Noise reset values assume 0.005 rad/s/rtHz gyro and 0.05 m/s^2/rtHz accel noise,
-  // 1 mm and 1 mrad pose noise, and one LSB for each bias walk, scaled per step.
-  localparam logic [27:0] Q_GYRO_RESET = 28'd27;
-  localparam logic [27:0] Q_ACCEL_RESET = 28'd42;
+  // Noise reset values, as in the reference model
+  localparam logic [27:0] Q_GYRO_RESET = 28'd1;
+  localparam logic [27:0] Q_ACCEL_RESET = 28'd1;
   localparam logic [27:0] Q_GBIAS_RESET = 28'd1;
   localparam logic [27:0] Q_ABIAS_RESET = 28'd1;
   localparam logic [27:0] R_POS_RESET = 28'd2147;

@@ -2,6 +2,8 @@
 
 module reg_file_tb;
 
+  import nominal_model_pkg::*;
+
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -109,8 +111,10 @@ module reg_file_tb;
     return 32'h0;
   endfunction
 
-  // Noise defaults are the RTL's placeholders until the reference model defines them
-  localparam logic [31:0] NOISE_RESET [6] = '{27, 42, 1, 1, 2147, 8590};
+  // Noise defaults from the reference model
+  localparam logic [31:0] NOISE_RESET [6] = '{32'(Q_GYRO_DEFAULT), 32'(Q_ACCEL_DEFAULT), 32'(Q_GYRO_BIAS_DEFAULT),
+                                              32'(Q_ACCEL_BIAS_DEFAULT), 32'(R_POSITION_DEFAULT),
+                                              32'(R_ATTITUDE_DEFAULT)};
 
   task automatic reset_reference();
     for (int address = 'h10; address <= 'h63; address++) begin
