@@ -295,7 +295,7 @@ module cfg_port_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // The master drops its request with the cfg reset and returns just after edge R+1.
+  // The master drops its request with the cfg reset and returns just after edge R+2.
   task automatic pulse_cfg_reset(int edges);
     abort_transfer = 1'b1;
     cfg_rst_n = 1'b0;
@@ -304,7 +304,7 @@ module cfg_port_tb;
     repeat (edges) @(posedge cfg_clk);
     #1.3ns;
     cfg_rst_n = 1'b1;
-    repeat (2) @(posedge cfg_clk);
+    repeat (3) @(posedge cfg_clk);
   endtask
 
   // Check the edges at which a synchronized reset rises and falls
@@ -312,26 +312,36 @@ module cfg_port_tb;
     pin = 1'b0;
     @(posedge clk);
     #0.01ns;
-    if (early !== 1'b1 || late !== 1'b0) begin
+    if (early !== 1'b0 || late !== 1'b0) begin
       fail($sformatf("%s: after edge E early %b late %b", name, early, late));
     end
     @(posedge clk);
     #0.01ns;
+    if (early !== 1'b1 || late !== 1'b0) begin
+      fail($sformatf("%s: after edge E+1 early %b late %b", name, early, late));
+    end
+    @(posedge clk);
+    #0.01ns;
     if (late !== 1'b1) begin
-      fail($sformatf("%s: not in reset after edge E+1", name));
+      fail($sformatf("%s: not in reset after edge E+2", name));
     end
     repeat (2) @(posedge clk);
     #0.05ns;
     pin = 1'b1;
     @(posedge clk);
     #0.01ns;
-    if (early !== 1'b0 || late !== 1'b1) begin
+    if (early !== 1'b1 || late !== 1'b1) begin
       fail($sformatf("%s: after edge R early %b late %b", name, early, late));
     end
     @(posedge clk);
     #0.01ns;
+    if (early !== 1'b0 || late !== 1'b1) begin
+      fail($sformatf("%s: after edge R+1 early %b late %b", name, early, late));
+    end
+    @(posedge clk);
+    #0.01ns;
     if (late !== 1'b0) begin
-      fail($sformatf("%s: still in reset after edge R+1", name));
+      fail($sformatf("%s: still in reset after edge R+2", name));
     end
   endtask
 
@@ -465,8 +475,8 @@ module cfg_port_tb;
         end
       join
       check_transfer(1'b0, address, '0, read_data, "request during core reset");
-      if (performed.size() != 1 || performed[0].stamp - (first_edge + 3 * CORE_PERIOD) > 0.01ns
-          || performed[0].stamp - (first_edge + 3 * CORE_PERIOD) < -0.01ns) begin
+      if (performed.size() != 1 || performed[0].stamp - (first_edge + 4 * CORE_PERIOD) > 0.01ns
+          || performed[0].stamp - (first_edge + 4 * CORE_PERIOD) < -0.01ns) begin
         fail($sformatf("waiting access not started at the first functional edge (%0t, release edge %0t)",
                        performed.size() ? performed[0].stamp : 0.0, first_edge));
       end
