@@ -3,18 +3,15 @@
 module nominal_accumulator (
   input  logic               clk,
   input  logic signed [57:0] product,
-  input  logic               accumulate,
   input  logic               first,
   input  logic               negate,
   input  logic signed [27:0] init_word,
   input  logic               init_negate,
   input  logic [1:0]         accumulate_shift,
-  input  logic               round,
   input  logic [1:0]         round_shift,
-  input  logic               factor,
   input  logic signed [27:0] add_word,
   output logic signed [27:0] result,
-  output logic signed [29:0] factor_value
+  output logic signed [29:0] factor
 );
 
   localparam int WIDTH = 60;
@@ -31,7 +28,6 @@ module nominal_accumulator (
   logic signed [WIDTH-1:0] norm_wide;
   logic overflow;
   logic signed [27:0] rounded;
-  logic signed [27:0] rounded_result;
   logic signed [28:0] sum;
 
   // Place the start word, plus half an LSB of the result
@@ -47,14 +43,14 @@ module nominal_accumulator (
   end
 
   // Accumulate
+  // The sum runs on in the idle cycles too, because every program issues the products of one sum
+  // back to back and starts the next sum afresh.
   assign base = first ? init_value : accumulator;
   assign product_wide = product;
   assign addend = product_wide ^ {WIDTH{negate}};
 
   always_ff @(posedge clk) begin
-    if (accumulate) begin
-      accumulator <= base + addend + WIDTH'(negate);
-    end
+    accumulator <= base + addend + WIDTH'(negate);
   end
 
   // Round and saturate
@@ -76,23 +72,12 @@ module nominal_accumulator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (round) begin
-      rounded_result <= rounded;
-    end
-  end
-
   // Form the factor (3 - n) / 2 from the unsaturated norm
   assign norm_wide = NORM_THREE - WIDTH'({1'b0, shifted[30:0]});
-
-  always_ff @(posedge clk) begin
-    if (factor) begin
-      factor_value <= norm_wide[30:1];
-    end
-  end
+  assign factor = norm_wide[30:1];
 
   // Add q and saturate
-  assign sum = 29'(rounded_result) + 29'(add_word);
+  assign sum = 29'(rounded) + 29'(add_word);
 
   always_comb begin
     if (sum[28] != sum[27]) begin

@@ -9,7 +9,7 @@ package nominal_pkg;
   localparam logic [5:0] A_ROTATION = 6'd11;
   localparam logic [5:0] A_VELOCITY = 6'd20;
   localparam logic [5:0] A_ERROR = 6'd23;
-  localparam int A_SOURCES = 38;
+  localparam int A_SOURCES = 64;
 
   // operand B sources (30-bit)
   localparam logic [4:0] B_ZERO = 5'd0;
@@ -53,9 +53,9 @@ package nominal_pkg;
   localparam logic [5:0] DEST_ACCEL_BIAS = 6'd13;
   localparam logic [5:0] DEST_RATE = 6'd16;
   localparam logic [5:0] DEST_ACCEL = 6'd19;
-  localparam logic [5:0] DEST_STEP = 6'd22;
   localparam logic [5:0] DEST_HALF_ANGLE = 6'd25;
   localparam logic [5:0] DEST_FVT = 6'd28;
+  localparam logic [5:0] DEST_STEP = 6'd34;
   localparam logic [5:0] DEST_FVBA = 6'd37;
   localparam logic [5:0] DEST_NONE = 6'd63;
 
@@ -64,7 +64,6 @@ package nominal_pkg;
   localparam logic [7:0] INJECT_START = 8'd128;
 
   typedef struct packed {
-    logic issue;
     logic [5:0] a_select;
     logic [4:0] b_select;
     logic negate;
@@ -80,8 +79,29 @@ package nominal_pkg;
     logic finish;
   } micro_t;
 
+  typedef struct packed {
+    logic first;
+    logic negate;
+    logic [3:0] init_select;
+    logic init_negate;
+    logic [1:0] shift_select;
+    logic last;
+    logic factor;
+    logic add_quat;
+    logic [1:0] quat_index;
+    logic [5:0] dest;
+  } stage_t;
+
+  typedef struct packed {
+    logic [1:0] shift_select;
+    logic last;
+    logic factor;
+    logic add_quat;
+    logic [1:0] quat_index;
+    logic [5:0] dest;
+  } write_t;
+
   localparam micro_t IDLE = '{
-    issue: 1'b0,
     a_select: A_ZERO,
     b_select: B_ZERO,
     negate: 1'b0,
@@ -102,7 +122,6 @@ package nominal_pkg;
                                       input logic [3:0] init, input logic init_negate, input logic [1:0] shift);
     micro_t micro;
     micro = IDLE;
-    micro.issue = 1'b1;
     micro.a_select = a;
     micro.b_select = b;
     micro.negate = negate;
@@ -118,7 +137,6 @@ package nominal_pkg;
                                         input logic [1:0] shift);
     micro_t micro;
     micro = IDLE;
-    micro.issue = 1'b1;
     micro.a_select = a;
     micro.b_select = b;
     micro.negate = negate;
@@ -273,8 +291,9 @@ package nominal_pkg;
   endfunction
 
   // Propagation program
-  // Each write lands five cycles after its last product issues, so a result can be read
-  // from the sixth step on. The order below keeps every read ahead of the write that reuses its word.
+  // Each write lands four cycles after its last product issues, so a result can be read
+  // from the fifth step on. The order below keeps every read ahead of the write that reuses its word.
+  // The vector a dt / 8 waits in Fvt row 2, whose six products all issue before its first write lands.
   function automatic micro_t propagate_step(input logic [6:0] step);
     logic [6:0] offset;
     if (step < 7'd3) begin
@@ -327,7 +346,7 @@ package nominal_pkg;
     if (step < 7'd92) begin
       return quat_scale(2'(step - 7'd88));
     end
-    if (step == 7'd97) begin
+    if (step == 7'd96) begin
       return finish_step();
     end
     return IDLE;
@@ -355,13 +374,13 @@ package nominal_pkg;
     if (step < 7'd27) begin
       return quat_delta(4'(step - 7'd15), B_RATE);
     end
-    if (step >= 7'd32 && step < 7'd36) begin
-      return quat_norm(2'(step - 7'd32));
+    if (step >= 7'd31 && step < 7'd35) begin
+      return quat_norm(2'(step - 7'd31));
     end
-    if (step >= 7'd41 && step < 7'd45) begin
-      return quat_scale(2'(step - 7'd41));
+    if (step >= 7'd39 && step < 7'd43) begin
+      return quat_scale(2'(step - 7'd39));
     end
-    if (step == 7'd50) begin
+    if (step == 7'd47) begin
       return finish_step();
     end
     return IDLE;

@@ -24,15 +24,10 @@ module nominal_prop
   localparam logic signed [27:0] QUAT_ONE = 28'sd67108864;
   localparam logic signed [27:0] F_ONE = 28'sd33554432;
   localparam logic signed [27:0] MINUS_GRAVITY = -28'sd5141564;
-  localparam logic signed [27:0] WORD_MIN = -28'sd134217728;
-  localparam logic signed [27:0] WORD_MAX = 28'sd134217727;
 
-  // Negate with saturation
-  function automatic logic [27:0] negate_word(input logic [27:0] word);
-    if (word == WORD_MIN) begin
-      return WORD_MAX;
-    end
-    return -word;
+  // Sign-extend a half-angle word
+  function automatic logic [27:0] extend_half_angle(input logic [20:0] word);
+    return {{7{word[20]}}, word};
   endfunction
 
   logic gated_clk;
@@ -43,12 +38,11 @@ module nominal_prop
   logic running;
   logic done;
   logic [7:0] step;
-  logic [5:1] stage_valid;
-  logic [5:1][7:0] stage_step;
-  micro_t micro_issue;
-  micro_t micro_accumulate;
-  micro_t micro_round;
-  micro_t micro_write;
+  micro_t micro;
+  stage_t stage_1;
+  stage_t stage_2;
+  stage_t stage_3;
+  write_t stage_4;
 
   logic [15:0][27:0] working;
   logic [14:0][27:0] error_words;
@@ -59,14 +53,29 @@ module nominal_prop
 
   logic [2:0][27:0] rate_words;
   logic [2:0][27:0] accel_words;
-  logic [2:0][27:0] step_words;
-  logic [2:0][27:0] half_angle_words;
+  logic [2:0][20:0] half_angle_words;
   logic [8:0][27:0] fvt_words;
   logic [8:0][27:0] fvba_words;
+  logic [29:0] factor_value;
   logic [15:0] half_dt_latched;
   logic signed [17:0] ftbg_wide;
   logic [27:0] ftbg;
   logic [32:0][27:0] f_entries;
+
+  logic [2:0] rate_enable;
+  logic [2:0] accel_enable;
+  logic [2:0] half_angle_enable;
+  logic [8:0] fvt_enable;
+  logic [8:0] fvba_enable;
+  logic factor_enable;
+  logic half_dt_enable;
+  logic [2:0] rate_clk;
+  logic [2:0] accel_clk;
+  logic [2:0] half_angle_clk;
+  logic [8:0] fvt_clk;
+  logic [8:0] fvba_clk;
+  logic factor_clk;
+  logic half_dt_clk;
 
   logic [A_SOURCES-1:0][27:0] a_sources;
   logic [31:0][29:0] b_sources;
@@ -77,7 +86,7 @@ module nominal_prop
   logic signed [27:0] init_word;
   logic signed [27:0] add_word;
   logic signed [27:0] result;
-  logic signed [29:0] factor_value;
+  logic signed [29:0] factor;
   logic write;
   logic [5:0] dest;
   logic [15:0] state_write;
@@ -107,7 +116,7 @@ module nominal_prop
       done <= 1'b0;
     end else if (start) begin
       done <= 1'b1;
-    end else if (running && micro_issue.finish) begin
+    end else if (micro.finish) begin
       running <= 1'b0;
       done <= 1'b1;
     end else begin
@@ -115,41 +124,62 @@ module nominal_prop
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (start_propagate) begin
-      step <= PROPAGATE_START;
-    end else if (start_inject) begin
-      step <= INJECT_START;
-    end else if (running) begin
-      step <= step + 8'd1;
-    end
-  end
-
-  // Keep the step of every product for each later stage, so each stage decodes its own fields
+  // Decode each step a cycle ahead, so the operand selects come straight from registers
+  // The step counter runs one ahead of the registered micro-instruction.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      stage_valid <= '0;
+      micro <= IDLE;
+    end else if (start_propagate) begin
+      step <= PROPAGATE_START + 8'd1;
+      micro <= program_step(PROPAGATE_START);
+    end else if (start_inject) begin
+      step <= INJECT_START + 8'd1;
+      micro <= program_step(INJECT_START);
+    end else if (running && !micro.finish) begin
+      step <= step + 8'd1;
+      micro <= program_step(step);
     end else begin
-      stage_valid <= {stage_valid[4:1], running};
+      micro <= IDLE;
     end
   end
 
+  // Carry the later fields of each product down the pipeline
   always_ff @(posedge gated_clk) begin
-    stage_step <= {stage_step[4:1], step};
+    if (rst) begin
+      stage_1 <= '0;
+      stage_2 <= '0;
+      stage_3 <= '0;
+      stage_4 <= '0;
+    end else begin
+      stage_1.first <= micro.first;
+      stage_1.negate <= micro.negate;
+      stage_1.init_select <= micro.init_select;
+      stage_1.init_negate <= micro.init_negate;
+      stage_1.shift_select <= micro.shift_select;
+      stage_1.last <= micro.last;
+      stage_1.factor <= micro.factor;
+      stage_1.add_quat <= micro.add_quat;
+      stage_1.quat_index <= micro.quat_index;
+      stage_1.dest <= micro.dest;
+      stage_2 <= stage_1;
+      stage_3 <= stage_2;
+      stage_4.shift_select <= stage_3.shift_select;
+      stage_4.last <= stage_3.last;
+      stage_4.factor <= stage_3.factor;
+      stage_4.add_quat <= stage_3.add_quat;
+      stage_4.quat_index <= stage_3.quat_index;
+      stage_4.dest <= stage_3.dest;
+    end
   end
-
-  assign micro_issue = running ? program_step(step) : IDLE;
-  assign micro_accumulate = stage_valid[3] ? program_step(stage_step[3]) : IDLE;
-  assign micro_round = stage_valid[4] ? program_step(stage_step[4]) : IDLE;
-  assign micro_write = stage_valid[5] ? program_step(stage_step[5]) : IDLE;
 
   assign np_busy = running;
   assign np_done = done;
 
   // Hold the working and checkpoint sets
   nominal_state u_state (
-    .clk          (gated_clk),
+    .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .swap         (start && (np_op == NP_SWAP)),
     .copy         (start && (np_op == NP_COPY)),
     .load         (start && (np_op == NP_LOAD)),
@@ -173,59 +203,110 @@ module nominal_prop
   assign raw_accel[1] = np_sample[31:16];
   assign raw_accel[2] = np_sample[15:0];
 
-  // Write the scratch and F words
-  assign write = micro_write.last;
-  assign dest = micro_write.dest;
-
-  // The raw axes wait in the scratch words, shifted left by 12, until their calibration reads them
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (start_propagate) begin
-        rate_words[i] <= {raw_gyro[i], 12'd0};
-        accel_words[i] <= {raw_accel[i], 12'd0};
-      end else begin
-        if (write && dest == DEST_RATE + 6'(i)) begin
-          rate_words[i] <= result;
-        end
-        if (write && dest == DEST_ACCEL + 6'(i)) begin
-          accel_words[i] <= result;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (write && dest == DEST_STEP + 6'(i)) begin
-        step_words[i] <= result;
-      end
-      if (write && dest == DEST_HALF_ANGLE + 6'(i)) begin
-        half_angle_words[i] <= result;
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 9; i++) begin
-      if (write && dest == DEST_FVT + 6'(i)) begin
-        fvt_words[i] <= result;
-      end
-      if (write && dest == DEST_FVBA + 6'(i)) begin
-        fvba_words[i] <= result;
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (running && step == PROPAGATE_START) begin
-      half_dt_latched <= half_dt;
-    end
-  end
+  // Decode the write
+  assign write = stage_4.last;
+  assign dest = stage_4.dest;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       state_write[i] = write && (dest == 6'(i));
     end
+    for (int i = 0; i < 3; i++) begin
+      rate_enable[i] = start_propagate || (write && dest == DEST_RATE + 6'(i));
+      accel_enable[i] = start_propagate || (write && dest == DEST_ACCEL + 6'(i));
+      half_angle_enable[i] = write && dest == DEST_HALF_ANGLE + 6'(i);
+    end
+    for (int i = 0; i < 9; i++) begin
+      fvt_enable[i] = write && dest == DEST_FVT + 6'(i);
+      fvba_enable[i] = write && dest == DEST_FVBA + 6'(i);
+    end
+  end
+
+  assign factor_enable = stage_4.factor;
+  assign half_dt_enable = running && step == PROPAGATE_START + 8'd1;
+
+  // Gate each scratch and F word by its own write
+  // The raw axes wait in the scratch words, shifted left by 12, until their calibration reads them.
+  // The half-angle words keep 21 bits, because |w_c half_dt| >>> 24 stays below 2^19 for every input.
+  for (genvar i = 0; i < 3; i++) begin : g_vector
+    clock_gate u_rate_gate (
+      .clk         (clk),
+      .enable      (rate_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (rate_clk[i])
+    );
+
+    always_ff @(posedge rate_clk[i]) begin
+      rate_words[i] <= start_propagate ? {raw_gyro[i], 12'd0} : result;
+    end
+
+    clock_gate u_accel_gate (
+      .clk         (clk),
+      .enable      (accel_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (accel_clk[i])
+    );
+
+    always_ff @(posedge accel_clk[i]) begin
+      accel_words[i] <= start_propagate ? {raw_accel[i], 12'd0} : result;
+    end
+
+    clock_gate u_half_angle_gate (
+      .clk         (clk),
+      .enable      (half_angle_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (half_angle_clk[i])
+    );
+
+    always_ff @(posedge half_angle_clk[i]) begin
+      half_angle_words[i] <= result[20:0];
+    end
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : g_matrix
+    clock_gate u_fvt_gate (
+      .clk         (clk),
+      .enable      (fvt_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (fvt_clk[i])
+    );
+
+    always_ff @(posedge fvt_clk[i]) begin
+      fvt_words[i] <= result;
+    end
+
+    clock_gate u_fvba_gate (
+      .clk         (clk),
+      .enable      (fvba_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (fvba_clk[i])
+    );
+
+    always_ff @(posedge fvba_clk[i]) begin
+      fvba_words[i] <= result;
+    end
+  end
+
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (factor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    factor_value <= factor;
+  end
+
+  clock_gate u_half_dt_gate (
+    .clk         (clk),
+    .enable      (half_dt_enable),
+    .test_enable (scan_en),
+    .gated_clk   (half_dt_clk)
+  );
+
+  always_ff @(posedge half_dt_clk) begin
+    half_dt_latched <= half_dt;
   end
 
   // Select operand A
@@ -256,8 +337,8 @@ module nominal_prop
       b_sources[B_QUAT_DOUBLE + 5'(i)] = {working[1 + i][27], working[1 + i], 1'b0};
       b_sources[B_ACCEL + 5'(i)] = {{2{accel_words[i][27]}}, accel_words[i]};
       b_sources[B_RATE + 5'(i)] = {{2{rate_words[i][27]}}, rate_words[i]};
-      b_sources[B_HALF_ANGLE + 5'(i)] = {{2{half_angle_words[i][27]}}, half_angle_words[i]};
-      b_sources[B_STEP + 5'(i)] = {{2{step_words[i][27]}}, step_words[i]};
+      b_sources[B_HALF_ANGLE + 5'(i)] = {{9{half_angle_words[i][20]}}, half_angle_words[i]};
+      b_sources[B_STEP + 5'(i)] = {{2{fvt_words[6 + i][27]}}, fvt_words[6 + i]};
     end
     b_sources[B_HALF_DT] = 30'(half_dt_latched);
     b_sources[B_HALF_DT_4] = 30'({half_dt_latched, 2'd0});
@@ -272,8 +353,8 @@ module nominal_prop
   end
 
   always_ff @(posedge gated_clk) begin
-    a_operand <= a_sources[micro_issue.a_select];
-    b_operand <= b_sources[micro_issue.b_select];
+    a_operand <= a_sources[micro.a_select];
+    b_operand <= b_sources[micro.b_select];
   end
 
   // Multiply
@@ -290,32 +371,29 @@ module nominal_prop
 
   // Select the start and added words
   always_comb begin
-    case (micro_accumulate.init_select)
+    case (stage_3.init_select)
       INIT_ZERO: init_word = '0;
       INIT_ONE: init_word = QUAT_ONE;
       INIT_GRAVITY: init_word = MINUS_GRAVITY;
       4'd3: init_word = '0;
-      default: init_word = working[micro_accumulate.init_select];
+      default: init_word = working[stage_3.init_select];
     endcase
   end
 
-  assign add_word = micro_write.add_quat ? working[micro_write.quat_index] : '0;
+  assign add_word = stage_4.add_quat ? working[stage_4.quat_index] : '0;
 
   nominal_accumulator u_accumulator (
     .clk              (gated_clk),
     .product          (product),
-    .accumulate       (micro_accumulate.issue),
-    .first            (micro_accumulate.first),
-    .negate           (micro_accumulate.negate),
+    .first            (stage_3.first),
+    .negate           (stage_3.negate),
     .init_word        (init_word),
-    .init_negate      (micro_accumulate.init_negate),
-    .accumulate_shift (micro_accumulate.shift_select),
-    .round            (micro_round.last),
-    .round_shift      (micro_round.shift_select),
-    .factor           (micro_round.factor),
+    .init_negate      (stage_3.init_negate),
+    .accumulate_shift (stage_3.shift_select),
+    .round_shift      (stage_4.shift_select),
     .add_word         (add_word),
     .result           (result),
-    .factor_value     (factor_value)
+    .factor           (factor)
   );
 
   // Assemble the F entries
@@ -324,13 +402,13 @@ module nominal_prop
 
   always_comb begin
     f_entries[0] = F_ONE;
-    f_entries[1] = half_angle_words[2];
-    f_entries[2] = negate_word(half_angle_words[1]);
-    f_entries[3] = negate_word(half_angle_words[2]);
+    f_entries[1] = extend_half_angle(half_angle_words[2]);
+    f_entries[2] = -extend_half_angle(half_angle_words[1]);
+    f_entries[3] = -extend_half_angle(half_angle_words[2]);
     f_entries[4] = F_ONE;
-    f_entries[5] = half_angle_words[0];
-    f_entries[6] = half_angle_words[1];
-    f_entries[7] = negate_word(half_angle_words[0]);
+    f_entries[5] = extend_half_angle(half_angle_words[0]);
+    f_entries[6] = extend_half_angle(half_angle_words[1]);
+    f_entries[7] = -extend_half_angle(half_angle_words[0]);
     f_entries[8] = F_ONE;
     for (int i = 0; i < 3; i++) begin
       f_entries[9 + i] = ftbg;

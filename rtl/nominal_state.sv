@@ -3,6 +3,7 @@
 module nominal_state (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
   input  logic          swap,
   input  logic          copy,
   input  logic          load,
@@ -18,30 +19,51 @@ module nominal_state (
   logic [15:0][27:0] working_words;
   logic [15:0][27:0] checkpoint_words;
   logic [15:0][27:0] load_words;
+  logic [15:0] word_enable;
+  logic [15:0] word_clk;
+  logic checkpoint_enable;
+  logic checkpoint_clk;
 
   assign load_words = load_state;
   assign working = working_words;
 
-  // Exchange the sets on a swap rather than toggle a pointer, which saves a read multiplexer on every word
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
+  // Gate each working word by its own update
+  // Exchange the sets on a swap rather than toggle a pointer, which saves a read multiplexer on every word.
+  for (genvar i = 0; i < 16; i++) begin : g_word
+    assign word_enable[i] = rst | clear | load | swap | write_enable[i];
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[i])
+    );
+
+    always_ff @(posedge word_clk[i]) begin
       if (rst || clear) begin
         working_words[i] <= (i == 0) ? QUAT_ONE : 28'd0;
       end else if (load) begin
         working_words[i] <= load_words[i];
       end else if (swap) begin
         working_words[i] <= checkpoint_words[i];
-      end else if (write_enable[i]) begin
+      end else begin
         working_words[i] <= write_data;
       end
     end
   end
 
   // Copy during reset too, so two reset cycles leave both sets at the reset state
-  always_ff @(posedge clk) begin
-    if (rst || copy || swap) begin
-      checkpoint_words <= working_words;
-    end
+  assign checkpoint_enable = rst | copy | swap;
+
+  clock_gate u_checkpoint_gate (
+    .clk         (clk),
+    .enable      (checkpoint_enable),
+    .test_enable (scan_en),
+    .gated_clk   (checkpoint_clk)
+  );
+
+  always_ff @(posedge checkpoint_clk) begin
+    checkpoint_words <= working_words;
   end
 
 endmodule

@@ -6,8 +6,8 @@ module nominal_prop_tb;
   import nominal_model_pkg::*;
   import olney_pkg::*;
 
-  localparam int PROPAGATE_CYCLES = 99;
-  localparam int INJECT_CYCLES = 52;
+  localparam int PROPAGATE_CYCLES = 98;
+  localparam int INJECT_CYCLES = 49;
   localparam int WATCHDOG_CYCLES = 400;
 
   logic clk;
