@@ -1,0 +1,567 @@
+=========================
+Olney-PWG specification
+=========================
+
+Design
+======
+
+Olney-PWG predicts the head pose of the headset and turns it into warp
+parameters for the display. It tracks attitude, velocity, position, gyro bias
+and accelerometer bias with a fixed-point, 15-state error-state Kalman filter
+that propagates once for every inertial sample (8 kHz). Pose measurements from
+the camera tracker arrive up to about 128 ms late. For each one the filter
+rewinds to a stored state, replays the stored samples up to the measurement's
+exposure time, applies the measurement and replays on to the newest sample.
+For every 32-line display slice, the warp-parameter generator extrapolates the
+newest attitude to the slice's photon time and writes one 3x3 homography per
+eye into double-buffered output registers, 96 cycles after the slice strobe.
+
+The block is one flat level, ``olney_pwg``, in ASAP7 at 960 MHz (``core_clk``),
+with a 100 MHz register port (``cfg_clk``). It has about 52,000 cells and 20
+SRAM macros. Because ``olney_pwg`` is the only level, its flat timing is the
+sign-off timing, and the static IR-drop limit of 2% per rail belongs to this
+level alone.
+
+You find the ports, register map and handshakes in the interface
+specification (Olney-PWG interface), and the hand-off to the display
+processor top in the integration notes (Olney-PWG integration notes).
+
+Units and pipeline
+==================
+
+Data flows from west to east. Samples enter ``imu_in``, which numbers them,
+stores them in the sample ring and forwards each one to ``live_att`` and to the
+filter. The filter (``filter_ctrl`` with ``nominal_prop``, ``mac_engine`` and
+``meas_update``) works through the samples strictly in number order.
+``live_att`` integrates every accepted sample at once, so the generator in
+``warp_gen`` always reads an attitude that contains every sample accepted
+before the strobe.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 8 50 12 10
+
+   * - Unit
+     - Clock
+     - Job
+     - Cells (plan)
+     - Region
+   * - ``imu_in``
+     - core
+     - handshake, sample number, arrival time, offset tracker, ring write,
+       forwarding to ``live_att`` and the filter
+     - 1,500
+     - west
+   * - ``sample_ring``
+     - core
+     - eight 256x64 macros as 1,024 samples of 128 bits, one write port and
+       two read ports
+     - 300
+     - west
+   * - ``pose_in``
+     - core
+     - two-entry measurement queue, timestamp search in the ring
+     - 2,000
+     - west
+   * - ``filter_ctrl``
+     - core
+     - sequencer for propagation, snapshots, rewind, replay, update,
+       checkpoint, checkpoint advance and live-attitude reload
+     - 2,500
+     - west
+   * - ``nominal_prop``
+     - core
+     - calibration, quaternion, velocity and position integration, the
+       entries of F, error injection
+     - 6,000
+     - west
+   * - ``mac_engine``
+     - core
+     - LANES lanes, operand network, schedule ROM, eight covariance banks
+     - 26,000 at six lanes
+     - centre
+   * - ``meas_update``
+     - core
+     - six scalar updates, reciprocal, error vector
+     - 2,000
+     - west
+   * - ``snapshot_store``
+     - core
+     - four 256x128 macros as 32 snapshots
+     - 300
+     - centre north
+   * - ``live_att``
+     - core
+     - live attitude, integrated from every accepted sample
+     - 3,000
+     - east
+   * - ``warp_gen``
+     - core
+     - extrapolation to photon time, rotation, two homographies, double
+       buffer, strobe rules
+     - 7,000
+     - east
+   * - ``cfg_port``, ``reg_file``
+     - cfg and core
+     - register port, crossing, register file with shadow sets
+     - 2,500
+     - north
+
+The cell counts are the plan's estimates. ``live_att`` and ``warp_gen`` share
+one arithmetic unit of four pipelined multipliers (``warp_mul4``), counted in
+their 10,000 cells. A lane is about 3,200 cells (a two-stage 28x28 multiplier,
+a single-cycle saturating accumulator and its operand registers), so each step
+of LANES moves the total by about 4,000 cells. LANES is set, from the first
+synthesis, to the value that comes nearest 52,000 cells among those at which
+the lanes, not the bank ports, set the rate (see `Filter schedule`_). The
+synthesized counts stand in the run records.
+
+Memories
+========
+
+Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x128``,
+``sram_64x28``) that contains nothing but the instance. A read is synchronous,
+and its data goes straight into a register in the next cycle.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 18 10 26 46
+
+   * - Memory
+     - Macros
+     - Organization
+     - Contents
+   * - sample ring
+     - 8 x 256x64
+     - 1,024 x 128, two macros wide and four deep (``u_ring_mem_<row>_<half>``)
+     - one inertial sample per slot, as received; sample ``n`` is in slot
+       ``n mod 1024``
+   * - snapshots
+     - 4 x 256x128
+     - 256 rows of 512 bits, side by side; snapshot slot ``s`` is rows
+       ``8s`` to ``8s+7`` (``u_snap_mem_<n>``)
+     - 32 snapshots of nominal state, covariance and sample number
+   * - covariance banks
+     - 8 x 64x28
+     - 512 words of 28 bits, each bank single-ported (``u_bank_<n>``)
+     - working P, checkpoint P, scratch for F P
+
+A snapshot row holds 18 words of 28 bits. Rows 0 to 6 hold the 120
+upper-triangle words of P in row-major order (six full rows and 12 words in
+row 6), and row 7 holds the 16 nominal-state words and the 16-bit sample
+number. The snapshot of sample ``n`` (written when ``n mod 32`` is 31) goes to
+slot ``(n / 32) mod 32``, so the 32 slots follow the ring's 32 blocks of 32
+samples. The reference model's filter-control package gives the exact row
+layout.
+
+The ring holds 1,024 samples, or 128.0 ms at 8 kHz. The snapshot store holds
+one state for each block of 32 ring samples. The banks hold two P regions of
+120 words each (working and checkpoint, swapped by a pointer) and the F P
+scratch, which together stay inside 512 words (see `Sizes and margins`_).
+The nominal state has its own working and checkpoint register sets in
+``nominal_prop``.
+
+Number formats
+==============
+
+Internal state words are 28-bit two's complement. Every right shift that drops
+bits rounds half up, ``(x + 2^(s-1)) >>> s``, and every result written to a
+28-bit or 24-bit word saturates to its range. The reference model's
+fixed-point primitives (package ``fixed_pkg``) and the nominal, covariance,
+measurement and warp model packages define every operation bit for bit,
+including the order of each sum.
+
+.. list-table:: Number formats
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Format
+     - Unit
+   * - quaternion q (w, x, y, z), nominal and live
+     - Q1.26
+     -
+   * - velocity v
+     - Q8.19
+     - m/s
+   * - position p
+     - Q11.16
+     - m
+   * - gyro bias, calibrated rate
+     - Q5.22
+     - rad/s
+   * - accelerometer bias, calibrated acceleration
+     - Q8.19
+     - m/s\ :sup:`2`
+   * - raw gyro
+     - 16-bit signed, LSB 2\ :sup:`-11`
+     - rad/s
+   * - raw acceleration
+     - 16-bit signed, LSB 2\ :sup:`-10`
+     - m/s\ :sup:`2`
+   * - gyro and accelerometer scale
+     - 18-bit unsigned Q2.16 (1.0 is 65536)
+     - per axis
+   * - integration half step ``HALF_DT``
+     - 16-bit unsigned, LSB 2\ :sup:`-28`
+     - s
+   * - covariance P (scaled error state)
+     - Q4.23
+     -
+   * - F entries (scaled)
+     - Q2.25
+     -
+   * - process noise per step, measurement noise (scaled)
+     - Q4.23
+     -
+   * - homography and A, B entries
+     - 24-bit signed Q3.20
+     -
+
+The error state is ordered attitude (0 to 2), velocity (3 to 5), position (6
+to 8), gyro bias (9 to 11) and accelerometer bias (12 to 14), and is stored
+scaled by 2\ :sup:`e` with e = 5, 2, 4, 8 and 4 for these groups. P holds
+S P S, F holds S F S\ :sup:`-1`, and the noise registers hold values already
+scaled. Gravity is the constant 9.80665 m/s\ :sup:`2` along -z of the world
+frame.
+
+The quaternion step (used for integration, extrapolation and error injection)
+adds the exact product sum ``q x h`` rounded to Q1.26, renormalizes with
+``c = (3 - |q|^2) / 2`` (the sum of squares rounded to 26 fraction bits, the
+halving truncated) and rounds ``q c`` back to Q1.26. The calibrated rate is
+``round((raw x scale) >>> 5) - bg`` and the calibrated acceleration
+``round((raw x scale) >>> 7) - ba``.
+
+Filter schedule
+===============
+
+For each sample, ``nominal_prop`` calibrates it with the filter's own bias
+estimates, integrates the quaternion, velocity and position, and builds the 33
+nonzero entries of F that are not identity: the attitude block (3x3), the
+attitude-to-gyro-bias diagonal (3), velocity on attitude (3x3), velocity on
+accelerometer bias (3x3) and position on velocity (diagonal, 3). The MAC
+engine then computes P = F P F' + Q on the upper triangle. The engine copies F
+into its own register file when it starts, so ``nominal_prop`` can integrate
+the next sample while the covariance update runs.
+
+The eight banks are single-ported, so they give eight accesses a cycle, reads
+and writes together. A word read from a bank is broadcast to every lane that
+needs it in that cycle, and each lane takes its other operand from the F
+register file. A committed generator script writes the schedule ROM and the
+matching reference-model package. It orders the products so that no bank is
+asked twice in a cycle, and it fixes the order of every accumulation, because
+the saturating accumulate is not associative. For every LANES from 4 to 8 it
+reports the cycles per propagation and whether the lanes or the bank ports set
+the rate. A LANES whose bank ports set the rate is not used.
+
+.. list-table:: Cycles per propagation (schedule generator's report)
+   :header-rows: 1
+
+   * - LANES
+     - Cycles
+     - Rate set by
+   * - 4 to 8
+     - see the schedule generator's report
+     - see the schedule generator's report
+
+The target is one propagation per about 190 cycles at six lanes, which the
+locked limits state as at most 1,200 lane-cycles per propagation. The
+testbench's sustained workload measures the figure on the whole design. A
+sample arrives every 120,000 cycles, so a propagation is short against the
+sample period, and the budget matters for replay (see `Rewind and replay`_).
+
+The filter writes a snapshot after every sample whose number is 31 modulo 32.
+During a replay towards a measurement's target, the target's own snapshot is
+written only after the measurement has been applied.
+
+Rewind and replay
+=================
+
+A pose measurement targets the newest stored sample whose timestamp is not
+later than the measurement's own. "Not later" means that the 32-bit difference
+``pose timestamp - sample timestamp``, read as a signed number, is zero or
+positive, so the search stays correct across the wrap of the 32-bit
+microsecond time. ``pose_in`` finds the target with a binary search over the
+stored samples, with the window frozen while the search runs.
+
+At rewind start, the filter applies these rules in order:
+
+1. If no stored sample qualifies, or the target is no longer stored, the
+   measurement is dropped and counted in ``MEAS_DROPPED[15:0]``.
+2. If the target precedes the last applied target, the measurement is dropped
+   and counted in ``MEAS_DROPPED[31:16]``.
+3. Otherwise the filter starts from the newest snapshot at or before the
+   target, provided its sample is still stored, is not older than the last
+   applied target, and is newer than the checkpoint. If there is no such
+   snapshot it starts from the checkpoint.
+
+It then replays the samples up to the target, applies the measurement as six
+scalar updates (position x, y, z, then attitude error x, y, z), injects the
+error into the nominal state, writes the checkpoint (nominal state and P),
+and replays on to the newest sample, rewriting every snapshot that it passes.
+New samples keep arriving during a replay, and the replay ends only when it has
+caught up. ``live_att`` is then reloaded from the filter. Replayed samples use
+the filter parameter set that is active when they are replayed.
+
+The checkpoint holds the state just after the last applied measurement. Before
+``imu_in`` may overwrite the ring slot of sample ``m``, the filter checks
+whether the checkpoint is at sample ``m - 1``. If it is, the filter propagates
+the checkpoint through sample ``m`` (checkpoint advance). The last applied
+target is kept separately for the order rule. The checkpoint therefore always
+lies at or after the sample just before the oldest stored sample, so it is a
+valid start state for every stored target, and ``imu_ready`` stays low until
+the advance has finished.
+
+The window is therefore every target that is still stored: up to 1,023
+samples, or 127.875 ms, old when its rewind starts. A measurement whose target
+is 1,024 or more samples old, or that no stored sample precedes, is dropped and
+counted. Time spent waiting behind a running replay counts toward the age. The
+128 ms of the requirements stands as a known limit of 1,023 samples, and its
+cause is the size of the ring: 1,024 slots hold the target and the 1,023
+samples after it.
+
+A replay of the whole window takes about 1,024 x 190, or 195,000 cycles, which
+is 1.9 slice times at six lanes. These replay and ownership rules are
+model-checked, and the protocol models' document gives what the models cover
+and leave out.
+
+Late latch
+==========
+
+Cycle 0 is the rising edge of ``core_clk`` at which ``slice_strobe`` is sampled
+high. The homographies of slice ``k`` contain every sample accepted at edge -1
+or earlier, and no sample accepted at edge 0 or later. The front buffer is
+loaded at edge 95, and the warp engine samples ``warp_homography`` and
+``warp_slice`` at edge 96.
+
+.. list-table:: Late-latch edges
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - -1
+     - last edge at which an accepted sample enters slice ``k``
+   * - 0
+     - ``slice_strobe`` sampled high; a sample accepted here belongs to slice
+       ``k + 1``; a warp commit pending before this edge is taken for slice
+       ``k``
+   * - 95
+     - front buffer loaded, ``warp_homography`` and ``warp_slice`` change
+   * - 96
+     - warp engine samples ``warp_homography`` and ``warp_slice``
+
+.. list-table:: Late-latch budget (plan, worst case)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - sample accepted at edge -1, carried east through one register at mid-die
+     - 2
+   * - calibration and integration in ``live_att``
+     - 28
+   * - extrapolation of the live attitude to photon time
+     - 12
+   * - rotation matrix and H = A R B for each eye
+     - 40
+   * - back buffer written, front buffer loaded at edge 95
+     - 1
+   * - margin
+     - 13
+
+Because ``imu_ready`` is high for at most one cycle at a time and is released
+only when ``live_att`` has integrated the forwarded sample, at most one sample
+is in flight at a strobe. The generator takes the shared multipliers only
+after ``live_att`` has finished the samples accepted before the strobe. The
+photon time is the core time in the cycle before edge 0 plus
+``PHOTON_OFFSET``. A strobe that comes less than 128 cycles after the last
+accepted strobe is ignored and counted.
+
+Time base
+=========
+
+``core_time`` is a free-running 32-bit count of ``core_clk`` cycles in
+``imu_in``. It is 0 in the first functional cycle after a core reset. A
+sample's arrival time is the value of ``core_time`` in the cycle that ends with
+its acceptance edge.
+
+A timestamp converts to core time as ``stamp_core(ts) = ts x 960`` modulo
+2\ :sup:`32`. This is exact and continuous across the wrap of the
+microsecond time, because 2\ :sup:`32` x 960 is 0 modulo 2\ :sup:`32`.
+``imu_in`` tracks the offset between the two time bases. For each accepted
+sample it forms ``diff = arrival - stamp_core(ts)`` (modulo 2\ :sup:`32`). The
+first sample after reset sets ``offset = diff``. Each later sample sets
+``offset = min(offset + 8, diff)``, where the minimum compares the two as
+signed 32-bit numbers. The sample's core time is ``stamp_core(ts) + offset``,
+with the offset as it stands after that sample.
+
+The offset therefore follows the smallest recent difference between arrival
+and timestamp, and rises by at most 8 cycles per sample when the difference
+grows. A sample that ``imu_ready`` held back has a larger difference and
+leaves the estimate where it was. ``warp_gen`` extrapolates from the newest
+sample's core time, not from its arrival, to the photon time. The
+extrapolation interval is clamped to 0 at the low end and to
+2\ :sup:`25` - 1 cycles (about 35 ms) at the high end.
+
+Every timestamp comparison in the block is a signed 32-bit difference, and
+every sample-number comparison a signed 16-bit difference.
+
+Clocks, resets and crossings
+============================
+
+``core_clk`` (960 MHz, period 1041.6 ps) clocks everything except the
+port-side half of ``cfg_port``, which runs on ``cfg_clk`` (100 MHz,
+asynchronous). The register file is in the ``core_clk`` domain.
+
+Each reset pin is active low, asynchronous at the pin, and synchronized in its
+own domain by ``reset_sync``, a chain of three plain flops without
+asynchronous set or clear. Every other flop has a synchronous, active-high
+reset. The second stage drives ``rst_early``, which resets the ready and
+acknowledge outputs, and the third stage drives ``rst``, which resets the rest
+of the domain. The first stage feeds nothing but the second. In scan mode
+(``scan_mode`` high) both outputs follow the pin.
+
+For a pin that falls before edge E, the ready and acknowledge registers are
+reset at edge E+2, so E+2 is the last edge at which a transfer can complete,
+and the domain enters reset at edge E+3. For a pin that rises before edge R,
+the ready and acknowledge registers may rise from edge R+2, and R+3 is the
+first functional edge. Each reset's minimum length is four rising edges of its
+own clock with the pin low. ``cfg_rst_n`` also clears the core-side half of the
+register port through its own synchronizer in ``core_clk``, and four
+``cfg_clk`` cycles (40 ns, about 38 core cycles) always cover it. The
+interface specification gives what each reset does at the ports.
+
+The register port crosses with a four-phase request and acknowledge pair, each
+through a two-flop synchronizer. The write enable, address and write data are
+held in ``cfg_clk`` registers while the request is open, and the read data in
+a ``core_clk`` register while the acknowledge is open (the qualified scheme).
+Every crossing path and each reset pin has a maximum delay of 1.0 ns, one core
+period, and no hold check. The core-side handshake is cleared only by the
+``cfg_clk`` reset and the falling request, so a core reset cannot cut an
+acknowledge short.
+
+Parameters that a running computation reads are written to shadow registers
+and copied to the active set by a commit. The warp set (matrices and photon
+offset) is taken at the next accepted strobe, and the filter set
+(calibration, half step and noise) at the next sample boundary outside a
+replay. A slice or a propagation therefore uses exactly one set.
+
+Clock gates are instances of the ``clock_gate`` wrapper around
+``ICGx1_ASAP7_75t_R``, with the test enable on ``scan_en``. The MAC lanes,
+``nominal_prop``, ``meas_update`` and ``warp_gen`` are gated, since they are
+idle most of the time.
+
+Scan
+====
+
+Every flop except the reset synchronizers has a synchronous reset, because
+ASAP7 has no scan flop with an asynchronous reset. The flow replaces the flops
+with ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitches the chains by
+location after global placement. There are eight ``core_clk`` chains
+(``scan_in[7:0]``, ``scan_out[7:0]``), whose lengths must lie within 2% of each
+other, and one ``cfg_clk`` chain (``scan_in[8]``, ``scan_out[8]``) that holds
+every ``cfg_clk`` flop, however few. No chain ends on a synchronizer's first
+stage. In shift mode both clocks run at 100 MHz, ``scan_en`` holds every flop
+on its chain and opens every clock gate, and ``scan_mode`` bypasses the reset
+synchronizers. The chain lengths stand in the run records of the layout
+checks.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as wide as it is tall, long from west to
+east. Its core area is the standard-cell area after synthesis, counted with
+scan flops, plus the macro area, divided by 0.52.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Plan
+     - Measured
+   * - macro area (8 x 702.2, 4 x 1,404.5, 8 x 87.8 um\ :sup:`2`, from the
+       kit's LEF views)
+     - 11,938 um\ :sup:`2`
+     - same
+   * - standard-cell area with scan flops
+     - about 7,000 um\ :sup:`2`
+     - see the run records
+   * - core area at 52%
+     - about 36,400 um\ :sup:`2`
+     - see the run records
+   * - core width x height at 1.5:1
+     - about 234 x 156 um
+     - see the run records
+
+The regions follow the data flow.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - south-west
+     - sample ring, two rows of four 256x64 macros, flipped in pairs so that
+       facing pin edges share a channel
+   * - west band, above the ring
+     - ``imu_in``, ``pose_in``, ``filter_ctrl``, ``nominal_prop``,
+       ``meas_update``, ``reg_file``
+   * - centre, north edge
+     - snapshot row, four 256x128 macros in facing pairs
+   * - centre band below the snapshots
+     - ``mac_engine``: eight banks in two columns of four whose pin edges face
+       a central crossbar channel, lanes on both sides
+   * - east band
+     - ``live_att``, ``warp_gen``, output registers
+   * - north edge
+     - register port, clocks, resets, scan pins
+
+The 128-bit sample bus to ``live_att`` has one register at mid-die. Macros
+get halos, and the channel mouths get soft blockages. After the first global
+placement a project script reports the utilization in 20 um bins and the
+global-route overflow by region, so that the total of 52% does not hide a
+crowded centre. The clock root is on the north edge. Signals use M1 to M7.
+The power grid has rails on M1 and M2 and a mesh from M5 to M9 with straps over
+every macro, and the block's power pins are on M9.
+
+Sizes and margins
+=================
+
+Per-cycle logic budget
+  At SS (0.63 V, 100 C) the period of 1041.6 ps less 30 ps of setup
+  uncertainty leaves 1011.6 ps. The 5% late derate leaves about 963 ps of
+  delay before derating (1011.6 / 1.05). The kit's SS Liberty view gives
+  a clock-to-output of about 95 ps for ``DFFHQNx1`` at a light load and a setup
+  time of about 20 ps, which leaves about 850 ps of logic per cycle. A 28x28
+  product therefore takes two pipeline stages, the saturating accumulate one,
+  an SRAM read (218 ps typical, 240 ps with the 10% derate on the typical-only
+  SRAM views) goes straight into a register, and the crossbar read takes its
+  own cycle.
+
+Late latch
+  The strobe leaves 96 edges until the warp engine samples. The plan's
+  worst-case chain is 83 cycles from edge -1 to the load, so the load at edge
+  95 has 13 cycles of margin. The figures of the RTL stand in the run records
+  of the late-latch test.
+
+Line and slice
+  One line at 120 Hz and 2,500 lines is 960,000,000 / (120 x 2,500) = 3,200
+  cycles, and a slice of 32 lines is 102,400 cycles. A frame has 79 slices, so
+  ``slice_index`` is 7 bits wide. A sample arrives every 120,000 cycles.
+
+Measurement window
+  1,023 samples at 125 us are 127.875 ms. A replay of the whole window at 190
+  cycles per propagation takes about 195,000 cycles, 1.9 slice times.
+
+Bank capacity
+  The eight banks hold 8 x 64 = 512 words. The two P regions take 2 x 120 =
+  240 words, and the rest holds the F P scratch that the schedule generator
+  lays out.
+
+Strobe spacing
+  A strobe at least 128 cycles after the last accepted one leaves the
+  generator its 96-cycle latch and the reload window. Real strobes come 102,400
+  cycles apart.
