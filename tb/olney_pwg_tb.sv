@@ -1,0 +1,1800 @@
+// Olney-PWG top-level testbench
+//
+// Named checks
+//   R1        measurement window sweep
+//   R3        late latch at edge -1 and edge 0
+//   R4        held imu_valid, two samples before a strobe
+//   R5        core reset in each cycle of a register transfer
+//   R6        transfers after a reset edge
+//   R7        sustained propagation cycles
+//   R8        matrix writes straddling a strobe
+//   CASE1     every stored target served
+//   CASE2     back-to-back samples around a strobe in a replay
+//   CASE3     timestamp wrap
+//   CASE4     held sample extrapolation
+
+module olney_pwg_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tb_register_pkg::*;
+  import tb_scoreboard_pkg::*;
+
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam real CFG_PERIOD_NS = 10.0;
+
+  // ports
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic imu_valid;
+  logic imu_ready;
+  logic [127:0] imu_data;
+  logic pose_valid;
+  logic pose_ready;
+  logic [255:0] pose_data;
+  logic slice_strobe;
+  logic [6:0] slice_index;
+  logic [431:0] warp_homography;
+  logic [6:0] warp_slice;
+  logic cfg_req;
+  logic cfg_we;
+  logic [15:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  olney_pwg dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .imu_valid(imu_valid),
+    .imu_ready(imu_ready),
+    .imu_data(imu_data),
+    .pose_valid(pose_valid),
+    .pose_ready(pose_ready),
+    .pose_data(pose_data),
+    .slice_strobe(slice_strobe),
+    .slice_index(slice_index),
+    .warp_homography(warp_homography),
+    .warp_slice(warp_slice),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int unsigned seed;
+  real core_period_ns;
+  int lanes;
+  int error_count;
+  tb_scoreboard model;
+
+  // edge counters, updated just before each rising edge
+  longint core_edge;
+  longint cfg_edge;
+  realtime core_edge_time;
+  realtime cfg_edge_time;
+
+  // reset windows: no transfer at edges from first to last
+  longint core_block_first;
+  longint core_block_last;
+  longint core_release_edge;
+  realtime core_entry_time;
+  longint cfg_block_first;
+  longint cfg_block_last;
+  longint cfg_release_edge;
+  int core_reset_count;
+  int cfg_reset_count;
+
+  // monitor results
+  longint imu_accept_count;
+  longint imu_accept_edge;
+  longint pose_accept_count;
+  longint strobe_accept_count;
+  longint warp_load_count;
+  longint last_strobe_edge;
+  bit strobe_seen;
+  logic [431:0] warp_previous;
+  logic [6:0] warp_slice_previous;
+  logic imu_ready_previous;
+  logic cfg_ack_previous;
+  logic cfg_req_previous;
+  logic [31:0] cfg_rdata_previous;
+  realtime cfg_ack_rise_time;
+
+  // register port agent
+  bit cfg_busy;
+  bit cfg_abort;
+  bit commit_in_flight;
+
+  // pending homography checks
+  typedef struct {
+    longint load_edge;
+    logic [6:0] index;
+    tb_scoreboard::expectation_t expected;
+  } load_check_t;
+  load_check_t load_checks[$];
+
+  // ------------------------------------------------------------------
+  // Messages and verdict
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("[%0t] BENCH ERROR %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    core_clk = 1'b0;
+    core_edge = 0;
+    core_edge_time = 0;
+    wait (core_period_ns > 0.0);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_edge = core_edge + 1;
+      core_edge_time = $realtime;
+      core_clk = 1'b1;
+      #(core_period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // The cfg clock starts at an odd offset so that its phase against core_clk walks.
+  initial begin
+    cfg_clk = 1'b0;
+    cfg_edge = 0;
+    cfg_edge_time = 0;
+    #3.7;
+    forever begin
+      #(CFG_PERIOD_NS / 2.0);
+      cfg_edge = cfg_edge + 1;
+      cfg_edge_time = $realtime;
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD_NS / 2.0);
+      cfg_clk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reset edges (the pin falls before edge E, the domain enters reset at E+2)
+
+  initial begin
+    core_block_first = 3;
+    core_block_last = NEVER;
+    core_release_edge = NEVER;
+    cfg_block_first = 3;
+    cfg_block_last = NEVER;
+    cfg_release_edge = NEVER;
+    core_reset_count = 0;
+    cfg_reset_count = 0;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_block_first = core_edge + 3;
+    core_block_last = NEVER;
+    core_reset_count++;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release_edge = core_edge + 1;
+    core_block_last = core_edge + 2;
+  end
+
+  always @(negedge cfg_rst_n) begin
+    cfg_block_first = cfg_edge + 3;
+    cfg_block_last = NEVER;
+    cfg_abort = 1'b1;
+    cfg_reset_count++;
+  end
+
+  always @(posedge cfg_rst_n) begin
+    cfg_release_edge = cfg_edge + 1;
+    cfg_block_last = cfg_edge + 2;
+  end
+
+  function automatic bit core_blocked(input longint index);
+    return index >= core_block_first && index <= core_block_last;
+  endfunction
+
+  function automatic bit core_functional(input longint index);
+    return index >= core_release_edge + 2 && !core_blocked(index);
+  endfunction
+
+  function automatic bit cfg_blocked(input longint index);
+    return index >= cfg_block_first && index <= cfg_block_last;
+  endfunction
+
+  function automatic bit cfg_functional(input longint index);
+    return index >= cfg_release_edge + 2 && !cfg_blocked(index);
+  endfunction
+
+  // Core time held in the cycle that ends at an edge
+  function automatic logic [31:0] core_time_at(input longint index);
+    return 32'(index - core_release_edge - 2);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core-side monitor: strobe first, then loads, then transfers
+
+  always @(posedge core_clk) begin : core_monitor
+    longint index;
+    index = core_edge;
+
+    // enter reset
+    if (index == core_block_first) begin
+      core_entry_time = $realtime;
+      model.reset_core();
+      load_checks.delete();
+      strobe_seen = 1'b0;
+    end
+
+    // ready outputs low through the reset window
+    if (core_blocked(index)) begin
+      if (imu_ready !== 1'b0) begin
+        fail($sformatf("imu_ready is %b at edge %0d inside the core reset window", imu_ready, index));
+      end
+      if (pose_ready !== 1'b0) begin
+        fail($sformatf("pose_ready is %b at edge %0d inside the core reset window", pose_ready, index));
+      end
+    end
+
+    if (core_functional(index)) begin
+      check_core_outputs(index);
+    end
+
+    warp_previous = warp_homography;
+    warp_slice_previous = warp_slice;
+    imu_ready_previous = imu_ready;
+  end
+
+  task automatic check_core_outputs(input longint index);
+    bit load_now;
+    load_check_t check;
+
+    // known outputs
+    if ($isunknown({imu_ready, pose_ready, warp_slice, warp_homography})) begin
+      fail($sformatf("unknown core output at edge %0d", index));
+    end
+
+    // R4: imu_ready high for one cycle at a time
+    if (imu_ready === 1'b1 && imu_ready_previous === 1'b1 && core_functional(index - 1)) begin
+      fail($sformatf("R4 imu_ready high in two consecutive cycles at edge %0d", index));
+    end
+
+    // slice strobe
+    if (slice_strobe === 1'b1) begin
+      handle_strobe(index);
+    end
+
+    // R3: homographies change only at a load, checked at edge 96
+    load_now = 1'b0;
+    if (load_checks.size() > 0 && load_checks[0].load_edge == index) begin
+      load_now = 1'b1;
+      check = load_checks.pop_front();
+      warp_load_count++;
+      check_load(check, index);
+    end
+    if (!load_now && core_functional(index - 1)
+        && (warp_homography !== warp_previous || warp_slice !== warp_slice_previous)) begin
+      fail($sformatf("R3 warp outputs changed at edge %0d without a load", index));
+    end
+
+    // sample transfer
+    if (imu_valid === 1'b1 && imu_ready === 1'b1) begin
+      imu_accept_edge = index;
+      imu_accept_count++;
+      void'(model.accept_sample(imu_data, core_time_at(index)));
+    end
+
+    // pose transfer
+    if (pose_valid === 1'b1 && pose_ready === 1'b1) begin
+      pose_accept_count++;
+      model.accept_pose(pose_data);
+    end
+  endtask
+
+  // Strobe accepted unless under 128 cycles after the last accepted one
+  task automatic handle_strobe(input longint index);
+    load_check_t check;
+    if (strobe_seen && index - last_strobe_edge < 128) begin
+      model.ignore_strobe();
+      return;
+    end
+    strobe_seen = 1'b1;
+    last_strobe_edge = index;
+    strobe_accept_count++;
+    check.load_edge = index + 96;
+    check.index = slice_index;
+    check.expected = model.strobe(core_time_at(index), slice_index, strobe_commit_state(index));
+    load_checks.push_back(check);
+  endtask
+
+  task automatic check_load(input load_check_t check, input longint index);
+    int match;
+    if (warp_slice !== check.index) begin
+      fail($sformatf("warp_slice %0d at edge %0d, expected %0d", warp_slice, index, check.index));
+    end
+    match = model.match_load(check.expected, warp_homography);
+    if (match < 0) begin
+      fail($sformatf("slice %0d homography at edge %0d matches none of %0d candidates: %s",
+                     check.index, index, check.expected.count, model.describe(check.expected, warp_homography)));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register port monitor (four-phase rules, R5, R6)
+
+  always @(posedge cfg_clk) begin : cfg_monitor
+    longint index;
+    index = cfg_edge;
+
+    if (cfg_blocked(index) && cfg_ack !== 1'b0) begin
+      fail($sformatf("R6 cfg_ack is %b at cfg edge %0d inside the cfg reset window", cfg_ack, index));
+    end
+
+    if (cfg_functional(index) && cfg_functional(index - 1)) begin
+      if ($isunknown({cfg_ack, cfg_rdata}) && cfg_ack !== 1'b0) begin
+        fail($sformatf("unknown cfg output at cfg edge %0d", index));
+      end
+      if (cfg_ack === 1'b1 && cfg_ack_previous === 1'b0) begin
+        cfg_ack_rise_time = cfg_edge_time - CFG_PERIOD_NS;
+        if (cfg_req_previous !== 1'b1) begin
+          fail($sformatf("cfg_ack rose at cfg edge %0d without a request", index));
+        end
+      end
+      if (cfg_ack === 1'b0 && cfg_ack_previous === 1'b1 && cfg_req_previous === 1'b1) begin
+        fail($sformatf("R5 cfg_ack cut short at cfg edge %0d while the request is high", index));
+      end
+      if (cfg_ack === 1'b1 && cfg_ack_previous === 1'b1 && cfg_rdata !== cfg_rdata_previous) begin
+        fail($sformatf("R5 cfg_rdata changed while cfg_ack is high at cfg edge %0d", index));
+      end
+    end
+
+    cfg_ack_previous = cfg_ack;
+    cfg_req_previous = cfg_req;
+    cfg_rdata_previous = cfg_rdata;
+  end
+
+  // ------------------------------------------------------------------
+  // Register port agent
+
+  // One four-phase access; aborted by a cfg reset
+  task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done, output realtime ack_time);
+    int waited;
+    while (cfg_busy) begin
+      @(negedge cfg_clk);
+    end
+    cfg_busy = 1'b1;
+    done = 1'b0;
+    read_data = 'x;
+    ack_time = 0;
+    @(negedge cfg_clk);
+    cfg_abort = 1'b0;
+    commit_in_flight = write && address == ADDR_COMMIT && data[0];
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+
+    // wait for the acknowledge
+    waited = 0;
+    while (!cfg_abort) begin
+      @(posedge cfg_clk);
+      if (cfg_ack === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("no cfg_ack for address 0x%04h", address));
+        break;
+      end
+    end
+    if (!cfg_abort && cfg_ack === 1'b1) begin
+      read_data = cfg_rdata;
+      ack_time = cfg_ack_rise_time;
+      done = 1'b1;
+      if (write) begin
+        model.write_register(address, data, ack_time);
+      end
+    end
+    commit_in_flight = 1'b0;
+
+    // close the handshake
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    waited = 0;
+    while (!cfg_abort) begin
+      @(posedge cfg_clk);
+      if (cfg_ack === 1'b0) begin
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("cfg_ack stuck high after address 0x%04h", address));
+        break;
+      end
+    end
+    @(negedge cfg_clk);
+    cfg_we = 1'b0;
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    realtime ack_time;
+    cfg_access(1'b1, address, data, ignored, done, ack_time);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    bit done;
+    realtime ack_time;
+    cfg_access(1'b0, address, 32'h0, data, done, ack_time);
+  endtask
+
+  // Read and compare with an expected value, unless a cfg reset ended the access
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit done;
+    realtime ack_time;
+    cfg_access(1'b0, address, 32'h0, data, done, ack_time);
+    if (done && data !== expected) begin
+      fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+    end
+  endtask
+
+  // Warp commit state at a strobe edge: 0 none, 1 pending, 2 undecided
+  function automatic int strobe_commit_state(input longint index);
+    if (model.warp_commit_pending()) begin
+      return 1;
+    end
+    return commit_in_flight ? 2 : 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stream agents (drive at the falling edge, observe at the rising edge)
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_cfg(input int cycles);
+    repeat (cycles) @(negedge cfg_clk);
+  endtask
+
+  // Present one sample and wait for its transfer
+  task automatic send_sample(input logic [127:0] data, input int limit = 20000);
+    longint seen;
+    int waited;
+    @(negedge core_clk);
+    seen = imu_accept_count;
+    imu_valid = 1'b1;
+    imu_data = data;
+    waited = 0;
+    while (imu_accept_count == seen) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("sample not accepted in time");
+        break;
+      end
+    end
+    imu_valid = 1'b0;
+  endtask
+
+  // Present one measurement and wait for its transfer
+  task automatic send_pose(input logic [255:0] data, input int limit = 400000);
+    longint seen;
+    int waited;
+    @(negedge core_clk);
+    seen = pose_accept_count;
+    pose_valid = 1'b1;
+    pose_data = data;
+    waited = 0;
+    while (pose_accept_count == seen) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("measurement not accepted in time");
+        break;
+      end
+    end
+    pose_valid = 1'b0;
+  endtask
+
+  // Raise the strobe for the next rising edge
+  task automatic pulse_strobe(input int index);
+    @(negedge core_clk);
+    slice_strobe = 1'b1;
+    slice_index = 7'(index);
+    @(negedge core_clk);
+    slice_strobe = 1'b0;
+  endtask
+
+  // Wait until every scheduled load is checked
+  task automatic drain_loads();
+    while (load_checks.size() > 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Sample with the next timestamp and random motion
+  function automatic logic [127:0] random_sample(input logic [31:0] timestamp, input int rate_range);
+    return model.make_sample(timestamp,
+                             $urandom_range(2 * rate_range) - rate_range,
+                             $urandom_range(2 * rate_range) - rate_range,
+                             $urandom_range(2 * rate_range) - rate_range,
+                             $urandom_range(400) - 200,
+                             $urandom_range(400) - 200,
+                             10042 + $urandom_range(200) - 100);
+  endfunction
+
+  // Stream samples with imu_valid held high, one timestamp step each
+  task automatic stream_samples(input int count, inout logic [31:0] timestamp, input int step,
+                                input int rate_range);
+    for (int i = 0; i < count; i++) begin
+      send_sample(random_sample(timestamp, rate_range));
+      timestamp = timestamp + 32'(step);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Filter status
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(ADDR_STATUS, status);
+  endtask
+
+  // Wait until the filter has caught up, nothing is pending and the live attitude is reloaded
+  task automatic settle(input string what, input int limit_cycles = 2000000);
+    logic [31:0] status;
+    longint start;
+    start = core_edge;
+    forever begin
+      read_status(status);
+      if (status[STATUS_CAUGHT_UP] && !status[STATUS_REPLAY] && !status[STATUS_MEAS_PENDING]) begin
+        break;
+      end
+      if (core_edge - start > limit_cycles) begin
+        fail($sformatf("%s: filter did not settle, status 0x%08h", what, status));
+        return;
+      end
+      wait_core(400);
+    end
+    wait_core(200);
+    check_state(what);
+  endtask
+
+  // Compare status, counters and state with the model
+  task automatic check_state(input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+
+    // newest sample and filter position
+    read_register(ADDR_STATUS, data);
+    if (model.have_sample() && data[31:16] !== model.newest_seq()) begin
+      fail($sformatf("%s: newest_seq %0d, expected %0d", what, data[31:16], model.newest_seq()));
+    end
+    read_register(ADDR_FILTER_SEQ, data);
+    if (model.have_sample() && data[15:0] !== model.newest_seq()) begin
+      fail($sformatf("%s: filter_seq %0d, expected %0d", what, data[15:0], model.newest_seq()));
+    end
+
+    // measurement counters
+    expect_register(ADDR_MEAS_APPLIED, model.applied_register(), {what, " MEAS_APPLIED"});
+    expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), {what, " MEAS_DROPPED"});
+
+    // filter state and live attitude
+    model.bring_up_to_date();
+    for (int i = 0; i < 16; i++) begin
+      expected = model.filter_word(i);
+      expect_register(ADDR_FILTER_STATE + 16'(i), expected, $sformatf("%s filter state word %0d", what, i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      read_register(ADDR_LIVE_Q + 16'(i), data);
+      expected = model.filter_word(i);
+      if (data !== expected) begin
+        fail($sformatf("%s: live attitude word %0d is 0x%08h, filter 0x%08h (no reload)", what, i, data, expected));
+      end
+    end
+    model.confirm_reload();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  // Drive both resets low from time zero and release them
+  task automatic power_up(input int core_cycles = 8);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    imu_valid = 1'b0;
+    imu_data = '0;
+    pose_valid = 1'b0;
+    pose_data = '0;
+    slice_strobe = 1'b0;
+    slice_index = '0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    cfg_busy = 1'b0;
+    cfg_abort = 1'b0;
+    wait_cfg(5);
+    release_resets_together();
+    wait_cfg(4);
+  endtask
+
+  task automatic release_resets_together();
+    @(posedge core_clk);
+    #(core_period_ns * 0.35);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Core reset at a phase (tenths of a cycle after a rising edge), held for some cycles
+  task automatic pulse_core_reset(input int phase, input int cycles);
+    @(posedge core_clk);
+    #(core_period_ns * (real'(phase) + 0.5) / 10.0);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period_ns * 0.45);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_cfg_reset(input int phase, input int cycles);
+    @(posedge cfg_clk);
+    #(CFG_PERIOD_NS * (real'(phase) + 0.5) / 10.0);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    #(CFG_PERIOD_NS * 0.45);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Helpers for tests
+
+  // Wait for the falling edge after rising edge index
+  task automatic wait_edge(input longint index);
+    while (core_edge < index) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Strobe sampled at rising edge index
+  task automatic strobe_at(input longint index, input int slice);
+    if (core_edge >= index) begin
+      fail($sformatf("strobe for edge %0d requested at edge %0d", index, core_edge));
+      return;
+    end
+    wait_edge(index - 1);
+    slice_strobe = 1'b1;
+    slice_index = 7'(slice);
+    @(negedge core_clk);
+    slice_strobe = 1'b0;
+  endtask
+
+  // Strobe far enough from the last one
+  task automatic spaced_strobe(input int slice);
+    if (strobe_seen) begin
+      wait_edge(last_strobe_edge + 140);
+    end
+    pulse_strobe(slice);
+  endtask
+
+  // Strobes every period cycles until stopped
+  bit strobe_stop;
+  int slice_counter;
+
+  task automatic strobe_loop(input int period);
+    while (!strobe_stop) begin
+      pulse_strobe(slice_counter);
+      slice_counter = (slice_counter + 1) % 79;
+      wait_core(period - 1);
+    end
+  endtask
+
+  // Q3.20 entry of matrix m (0 A left, 1 B left, 2 A right, 3 B right) in one of several sets
+  function automatic logic [31:0] warp_entry(input int set, input int m, input int entry);
+    int row;
+    int column;
+    int value;
+    row = entry / 3;
+    column = entry % 3;
+    if (set == 0) begin
+      return (row == column) ? ENTRY_ONE : 32'h0;
+    end
+    if (row == column) begin
+      value = 1048576 + 9000 * (set + m) + 3000 * row;
+    end
+    else begin
+      value = 2100 * (set * 5 + m * 3 + entry) - 30000;
+    end
+    return 32'(value) & 32'h00FF_FFFF;
+  endfunction
+
+  // Write a whole warp set and the photon offset to the shadow registers
+  task automatic write_warp_set(input int set, input logic [31:0] photon_offset);
+    write_register(ADDR_PHOTON_OFFSET, photon_offset);
+    for (int m = 0; m < 4; m++) begin
+      for (int entry = 0; entry < 9; entry++) begin
+        write_register(matrix_address(m, entry), warp_entry(set, m, entry));
+      end
+    end
+  endtask
+
+  // Set and commit a warp set, taken by the next strobe
+  task automatic configure_warp(input int set, input logic [31:0] photon_offset);
+    write_warp_set(set, photon_offset);
+    write_register(ADDR_COMMIT, COMMIT_WARP);
+    spaced_strobe(0);
+    drain_loads();
+  endtask
+
+  // Wait until the filter reports caught up and idle
+  task automatic wait_idle(input int limit_cycles = 2000000);
+    logic [31:0] status;
+    longint start;
+    start = core_edge;
+    forever begin
+      read_status(status);
+      if (status[STATUS_CAUGHT_UP] && !status[STATUS_REPLAY] && !status[STATUS_MEAS_PENDING]) begin
+        return;
+      end
+      if (core_edge - start > limit_cycles) begin
+        fail($sformatf("filter not idle after %0d cycles, status 0x%08h", limit_cycles, status));
+        return;
+      end
+      wait_core(200);
+    end
+  endtask
+
+  // Measurement targeting sample seq, timestamp between it and the next
+  task automatic send_measurement(input logic [15:0] target, input int stamp_offset = 0);
+    send_pose(model.make_pose(target, stamp_offset, $urandom));
+  endtask
+
+  // Watchdog in core cycles
+  task automatic start_watchdog(input longint cycles);
+    fork
+      begin
+        wait_core(int'(cycles));
+        fail($sformatf("watchdog: run not finished after %0d core cycles", cycles));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload (R7): samples as fast as accepted, strobes every slice, a few measurements
+
+  task automatic test_workload();
+    logic [31:0] timestamp;
+    logic [31:0] first_seq;
+    logic [31:0] second_seq;
+    logic [31:0] status;
+    longint first_edge;
+    longint second_edge;
+    real cycles_per_propagation;
+    start_watchdog(1500000);
+    power_up();
+    configure_warp(1, 32'd3000);
+
+    // stream with strobes
+    timestamp = 32'd5000;
+    strobe_stop = 1'b0;
+    fork
+      strobe_loop(1024);
+    join_none
+
+    // throughput while the filter has a backlog
+    stream_samples(60, timestamp, 1, 2000);
+    read_register(ADDR_FILTER_SEQ, first_seq);
+    first_edge = core_edge;
+    stream_samples(420, timestamp, 1, 2000);
+    read_register(ADDR_FILTER_SEQ, second_seq);
+    second_edge = core_edge;
+    read_status(status);
+    if (status[31:16] == second_seq[15:0]) begin
+      fail("R7 the filter caught up during the throughput window, so the figure is not sustained");
+    end
+    if (second_seq[15:0] - first_seq[15:0] < 16'd50) begin
+      fail($sformatf("R7 only %0d propagations in the throughput window", second_seq[15:0] - first_seq[15:0]));
+    end
+    else begin
+      cycles_per_propagation = real'(second_edge - first_edge) / real'(second_seq[15:0] - first_seq[15:0]);
+      note($sformatf("R7 %0d propagations in %0d cycles", second_seq[15:0] - first_seq[15:0],
+                     second_edge - first_edge));
+      $display("FIGURE propagate_cycles %0d", int'(cycles_per_propagation + 0.5));
+      $display("FIGURE lanes %0d", lanes);
+    end
+
+    // a few measurements among the samples
+    for (int i = 0; i < 3; i++) begin
+      send_measurement(model.newest_seq() - 16'd120, 0);
+      note($sformatf("measurement %0d sent", i));
+      stream_samples(40, timestamp, 1, 2000);
+    end
+
+    // finish
+    settle("workload");
+    strobe_stop = 1'b1;
+    wait_core(1100);
+    drain_loads();
+    expect_register(ADDR_STROBE_IGNORED, {16'(strobe_accept_count), 16'h0}, "workload strobes");
+    note($sformatf("%0d samples, %0d loads checked", imu_accept_count, warp_load_count));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Late latch (R3, R4): sample at edge -d, d from 40 to 0
+
+  task automatic test_late_latch();
+    logic [31:0] timestamp;
+    longint accept_edge;
+    start_watchdog(400000);
+    power_up();
+    configure_warp(2, 32'd1500);
+    timestamp = 32'd100;
+    stream_samples(8, timestamp, 1, 3000);
+
+    // one sample, strobe d edges later
+    for (int d = 40; d >= 0; d--) begin
+      spaced_strobe(slice_counter);
+      drain_loads();
+      wait_core(40);
+      present_and_strobe(random_sample(timestamp, 3000), d, 0);
+      timestamp = timestamp + 1;
+      drain_loads();
+    end
+    note("R3 single-sample sweep done");
+
+    // R4: imu_valid held high, two samples, strobe d edges after the second
+    for (int d = 40; d >= 0; d--) begin
+      drain_loads();
+      wait_core(40);
+      present_and_strobe(random_sample(timestamp, 3000), d, 1);
+      timestamp = timestamp + 2;
+      drain_loads();
+    end
+    note("R4 two-sample sweep done");
+    settle("late latch");
+  endtask
+
+  // Present a sample (two back to back when pair is set) and strobe d edges after the last transfer
+  task automatic present_and_strobe(input logic [127:0] data, input int d, input bit pair);
+    longint transfer_edge;
+    logic [127:0] second;
+    second = data;
+    second[127:96] = data[127:96] + 1;
+    second[95:48] = ~data[95:48];
+    @(negedge core_clk);
+    imu_valid = 1'b1;
+    imu_data = data;
+    if (pair) begin
+      while (!(imu_ready === 1'b1)) begin
+        @(negedge core_clk);
+      end
+      @(negedge core_clk);
+      imu_data = second;
+    end
+
+    // the transfer happens at the next rising edge once ready is seen here
+    while (!(imu_ready === 1'b1)) begin
+      @(negedge core_clk);
+    end
+    transfer_edge = core_edge + 1;
+    if (d == 0) begin
+      slice_strobe = 1'b1;
+      slice_index = 7'(slice_counter);
+      @(negedge core_clk);
+      slice_strobe = 1'b0;
+      imu_valid = 1'b0;
+    end
+    else begin
+      @(negedge core_clk);
+      imu_valid = 1'b0;
+      strobe_at(transfer_edge + d, slice_counter);
+    end
+    if (imu_accept_edge != transfer_edge) begin
+      fail($sformatf("expected a transfer at edge %0d, last one at %0d", transfer_edge, imu_accept_edge));
+    end
+    slice_counter = (slice_counter + 1) % 79;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Strobes around back-to-back samples during a replay (CASE2)
+
+  task automatic test_replay_strobe();
+    logic [31:0] timestamp;
+    logic [31:0] status;
+    longint sent;
+    start_watchdog(800000);
+    power_up();
+    configure_warp(1, 32'd2000);
+    timestamp = 32'd7000;
+    stream_samples(300, timestamp, 1, 2000);
+    settle("before replay");
+
+    // replay of about 280 samples
+    send_measurement(16'd20, 0);
+    wait_core(50);
+    read_status(status);
+    if (!status[STATUS_REPLAY]) begin
+      fail("CASE2 no replay running after the measurement");
+    end
+
+    // sample pair at offsets -40 to +40 around a strobe
+    for (int offset = -40; offset <= 40; offset++) begin
+      spaced_strobe(slice_counter);
+      drain_loads();
+      if (offset <= 0) begin
+        present_and_strobe(random_sample(timestamp, 2000), -offset, 1);
+      end
+      else begin
+        strobe_then_pair(random_sample(timestamp, 2000), offset);
+      end
+      timestamp = timestamp + 2;
+    end
+    drain_loads();
+    read_status(status);
+    if (!status[STATUS_REPLAY]) begin
+      fail("CASE2 the replay ended before the sweep finished");
+    end
+    sent = imu_accept_count;
+    settle("after replay");
+    if (model.newest_seq() != 16'(sent - 1)) begin
+      fail("CASE2 sample count mismatch");
+    end
+  endtask
+
+  // Strobe first, then two samples from offset cycles later
+  task automatic strobe_then_pair(input logic [127:0] data, input int offset);
+    longint strobe_edge;
+    logic [127:0] second;
+    second = data;
+    second[127:96] = data[127:96] + 1;
+    second[95:48] = ~data[95:48];
+    pulse_strobe(slice_counter);
+    slice_counter = (slice_counter + 1) % 79;
+    strobe_edge = last_strobe_edge;
+    wait_edge(strobe_edge + offset - 1);
+    imu_valid = 1'b1;
+    imu_data = data;
+    while (!(imu_ready === 1'b1)) begin
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    imu_data = second;
+    while (!(imu_ready === 1'b1)) begin
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    imu_valid = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Measurement window (R1, CASE1)
+
+  task automatic test_window();
+    logic [31:0] timestamp;
+    logic [15:0] newest;
+    int served_ages [$];
+    int served_phases;
+    start_watchdog(6000000);
+    if (!$value$plusargs("window_phases=%d", served_phases)) begin
+      served_phases = 2;
+    end
+    power_up();
+    timestamp = 32'd900;
+
+    // fill the ring
+    stream_samples(1024 + 8, timestamp, 1, 1500);
+    settle("ring full");
+
+    // ages 1024 and 1025 at all 32 snapshot phases: dropped
+    for (int phase = 0; phase < 32; phase++) begin
+      send_sample(random_sample(timestamp, 1500));
+      timestamp = timestamp + 1;
+      wait_idle();
+      newest = model.newest_seq();
+      send_measurement(newest - 16'd1024, 0);
+      send_measurement(newest - 16'd1025, 0);
+      wait_idle();
+      expect_register(ADDR_MEAS_DROPPED, model.dropped_register(),
+                      $sformatf("R1 ages 1024 and 1025, target phase %0d", (newest - 16'd1024) % 32));
+    end
+    note("R1 drops at all 32 phases done");
+
+    // ages 1023 down to 960 at fixed newest sample, one served measurement each
+    for (int p = 0; p < served_phases; p++) begin
+      for (int i = 0; i < 33 + p; i++) begin
+        send_sample(random_sample(timestamp, 1500));
+        timestamp = timestamp + 1;
+      end
+      wait_idle();
+      newest = model.newest_seq();
+      send_measurement(newest - 16'd1023, 0);
+      wait_idle();
+      expect_register(ADDR_MEAS_APPLIED, model.applied_register(),
+                      $sformatf("R1 age 1023, target phase %0d", (newest - 16'd1023) % 32));
+      expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), "R1 no drop at age 1023");
+    end
+    served_ages = '{1008, 993, 992, 960};
+    foreach (served_ages[i]) begin
+      newest = model.newest_seq();
+      send_measurement(newest - 16'(served_ages[i]), 0);
+      wait_idle();
+      expect_register(ADDR_MEAS_APPLIED, model.applied_register(),
+                      $sformatf("R1 age %0d, target phase %0d", served_ages[i], (newest - 16'(served_ages[i])) % 32));
+    end
+    settle("window");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Timestamp wrap (CASE3)
+
+  task automatic test_wrap();
+    logic [31:0] timestamp;
+    start_watchdog(1000000);
+    power_up();
+    configure_warp(1, 32'd2500);
+    timestamp = 32'hFFFF_FFFF - 32'd299;
+    strobe_stop = 1'b0;
+    fork
+      strobe_loop(700);
+    join_none
+
+    // samples across the wrap, two timestamp steps each
+    stream_samples(250, timestamp, 2, 2000);
+    wait_idle();
+
+    // targets before the wrap, across it and after it
+    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd200, $urandom));
+    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd1, $urandom));
+    send_pose(model.make_pose_at_stamp(32'd0, $urandom));
+    send_pose(model.make_pose_at_stamp(32'd60, $urandom));
+    wait_idle();
+
+    // older than the last applied target, and older than every stored sample
+    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd100, $urandom));
+    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd400, $urandom));
+    stream_samples(60, timestamp, 2, 2000);
+    strobe_stop = 1'b1;
+    settle("wrap");
+    if (model.dropped_register() != 32'h0001_0001) begin
+      fail($sformatf("CASE3 the case itself is wrong: expected drops 0x00010001, model 0x%08h",
+                     model.dropped_register()));
+    end
+    drain_loads();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Held sample extrapolation (CASE4)
+
+  task automatic test_held();
+    logic [31:0] timestamp;
+    longint schedule;
+    int held;
+    start_watchdog(600000);
+    power_up();
+    configure_warp(2, 32'd4000);
+    timestamp = 32'd20000;
+
+    // samples on schedule: one timestamp step is 960 cycles
+    schedule = core_edge + 100;
+    for (int i = 0; i < 12; i++) begin
+      wait_edge(schedule);
+      send_sample(random_sample(timestamp, 3000));
+      timestamp = timestamp + 1;
+      schedule = schedule + 960;
+    end
+
+    // previous sample late by 960 - lead, so imu_ready holds the next one
+    held = 0;
+    for (int lead = 30; lead >= 2; lead -= 4) begin
+      wait_edge(schedule + 960 - lead);
+      send_sample(random_sample(timestamp, 3000));
+      timestamp = timestamp + 1;
+      schedule = schedule + 960;
+      wait_edge(schedule - 1);
+      send_sample(random_sample(timestamp, 3000));
+      if (imu_accept_edge > schedule) begin
+        held++;
+      end
+      timestamp = timestamp + 1;
+      schedule = schedule + 960;
+      strobe_at(imu_accept_edge + 60, slice_counter);
+      slice_counter = (slice_counter + 1) % 79;
+      drain_loads();
+      if (model.last_expectation_from_arrival_differs() == 0) begin
+        fail("CASE4 the strobe does not tell extrapolation from the timestamp from extrapolation from arrival");
+      end
+    end
+    if (held == 0) begin
+      fail("CASE4 no sample was held by imu_ready");
+    end
+    note($sformatf("CASE4 %0d held samples checked", held));
+    settle("held");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Measurement bursts: two-entry queue and pose_ready
+
+  task automatic test_pose_burst();
+    logic [31:0] timestamp;
+    logic [15:0] newest;
+    start_watchdog(1500000);
+    power_up();
+    timestamp = 32'd3000;
+    stream_samples(200, timestamp, 1, 2000);
+    settle("before bursts");
+
+    // burst of six served measurements with pose_valid held high
+    newest = model.newest_seq();
+    pose_burst('{newest - 16'd40, newest - 16'd35, newest - 16'd30, newest - 16'd25, newest - 16'd20,
+                 newest - 16'd10});
+    settle("served burst");
+
+    // burst mixing order drops, window drops and served ones
+    newest = model.newest_seq();
+    pose_burst('{newest - 16'd30, newest - 16'd100, newest - 16'd29, 16'hFFFF, newest - 16'd5, newest - 16'd50});
+    settle("mixed burst");
+
+    // burst while samples arrive
+    newest = model.newest_seq();
+    fork
+      pose_burst('{newest - 16'd20, newest - 16'd15, newest - 16'd10, newest - 16'd3});
+      stream_samples(40, timestamp, 1, 2000);
+    join
+    settle("burst with samples");
+    if (pose_accept_count != model.pose_count()) begin
+      fail("pose count mismatch");
+    end
+  endtask
+
+  // Measurements back to back; 16'hFFFF stands for a timestamp older than every stored sample
+  task automatic pose_burst(input logic [15:0] targets [$]);
+    logic [31:0] data;
+    longint accepted;
+    int waited;
+    @(negedge core_clk);
+    pose_valid = 1'b1;
+    foreach (targets[i]) begin
+      if (targets[i] == 16'hFFFF) begin
+        pose_data = model.make_pose_at_stamp(model.oldest_stamp() - 32'd5, $urandom);
+      end
+      else begin
+        pose_data = model.make_pose(targets[i], 0, $urandom);
+      end
+      accepted = pose_accept_count;
+      waited = 0;
+      while (pose_accept_count == accepted) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 500000) begin
+          fail("burst measurement not accepted");
+          break;
+        end
+      end
+
+      // the queue holds two: accepted minus finished never exceeds two
+      read_register(ADDR_MEAS_APPLIED, data);
+      accepted = pose_accept_count;
+      begin
+        logic [31:0] dropped;
+        read_register(ADDR_MEAS_DROPPED, dropped);
+        if (accepted - longint'(data[15:0]) - longint'(dropped[15:0]) - longint'(dropped[31:16])
+            > 3) begin
+          fail($sformatf("more than two measurements queued: accepted %0d, finished %0d", accepted,
+                         data[15:0] + dropped[15:0] + dropped[31:16]));
+        end
+      end
+    end
+    pose_valid = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Shadow registers and commits (R8)
+
+  task automatic test_commit();
+    logic [31:0] timestamp;
+    logic [31:0] data;
+    start_watchdog(1200000);
+    power_up();
+    configure_warp(1, 32'd1000);
+    timestamp = 32'd800;
+    stream_samples(30, timestamp, 1, 2500);
+
+    // strobes every 300 cycles during the writes
+    strobe_stop = 1'b0;
+    fork
+      strobe_loop(300);
+    join_none
+
+    // R8: a burst of matrix writes straddles strobes; the active set stays whole
+    note("R8 matrix burst, set 3");
+    write_warp_set(3, 32'd2200);
+    read_register(ADDR_COMMIT, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("COMMIT reads 0x%08h before any commit", data));
+    end
+    write_register(ADDR_COMMIT, COMMIT_WARP);
+    wait_core(1000);
+    note("R8 matrix burst, set 4, with samples");
+    fork
+      write_warp_set(4, 32'd500);
+      stream_samples(20, timestamp, 1, 2500);
+    join
+    write_register(ADDR_COMMIT, COMMIT_WARP);
+    wait_core(1000);
+    strobe_stop = 1'b1;
+    wait_core(400);
+    drain_loads();
+    read_register(ADDR_COMMIT, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("COMMIT reads 0x%08h after the strobe took the warp set", data));
+    end
+
+    // calibration set, committed at the next sample boundary
+    note("calibration commit");
+    settle("before calibration");
+    write_register(ADDR_GYRO_SCALE, 32'd66000);
+    write_register(ADDR_GYRO_SCALE + 1, 32'd64800);
+    write_register(ADDR_GYRO_SCALE + 2, 32'd65700);
+    write_register(ADDR_ACCEL_SCALE, 32'd65000);
+    write_register(ADDR_ACCEL_SCALE + 1, 32'd66100);
+    write_register(ADDR_ACCEL_SCALE + 2, 32'd65536);
+    write_register(ADDR_HALF_DT, 32'd16000);
+    write_register(ADDR_Q_GYRO, 32'd3);
+    write_register(ADDR_Q_ACCEL, 32'd2);
+    write_register(ADDR_Q_GBIAS, 32'd1);
+    write_register(ADDR_Q_ABIAS, 32'd2);
+    write_register(ADDR_R_POS, 32'd4000);
+    write_register(ADDR_R_ATT, 32'd9000);
+    stream_samples(5, timestamp, 1, 2500);
+    settle("shadow calibration not yet active");
+    write_register(ADDR_COMMIT, COMMIT_FILTER);
+    read_register(ADDR_COMMIT, data);
+    if (data !== COMMIT_FILTER) begin
+      fail($sformatf("COMMIT reads 0x%08h with the filter commit pending", data));
+    end
+    stream_samples(40, timestamp, 1, 2500);
+    read_register(ADDR_COMMIT, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("COMMIT reads 0x%08h after the filter commit", data));
+    end
+    settle("calibration active");
+    send_measurement(model.newest_seq() - 16'd10, 0);
+    settle("measurement after calibration");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register map and the 128-cycle strobe rule
+
+  task automatic test_regmap();
+    logic [31:0] data;
+    logic [15:0] writable [$];
+    logic [15:0] read_only [$];
+    logic [15:0] unmapped [$];
+    longint first;
+    start_watchdog(400000);
+    power_up();
+
+    // reset values
+    note("reset values");
+    writable = {};
+    for (int a = 16'h10; a <= 16'h1C; a++) writable.push_back(16'(a));
+    writable.push_back(ADDR_PHOTON_OFFSET);
+    for (int a = 16'h40; a <= 16'h63; a++) writable.push_back(16'(a));
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_FILTER_SEQ, ADDR_MEAS_APPLIED, ADDR_MEAS_DROPPED,
+                  ADDR_STROBE_IGNORED, ADDR_RELOADS};
+    for (int a = 16'h100; a <= 16'h113; a++) read_only.push_back(16'(a));
+    unmapped = '{16'h0008, 16'h000F, 16'h001D, 16'h001F, 16'h0021, 16'h003F, 16'h0064, 16'h00FF,
+                 16'h0114, 16'h0200, 16'h8000, 16'hFFFF};
+    check_reset_values("after power-up", writable);
+
+    // writable registers keep their width
+    note("write and read back");
+    foreach (writable[i]) begin
+      write_register(writable[i], 32'hA5C3_5A3C ^ {writable[i], writable[i]});
+    end
+    foreach (writable[i]) begin
+      expect_register(writable[i], (32'hA5C3_5A3C ^ {writable[i], writable[i]}) & write_mask(writable[i]),
+                      "write pattern");
+      write_register(writable[i], ~(32'hA5C3_5A3C ^ {writable[i], writable[i]}));
+      expect_register(writable[i], ~(32'hA5C3_5A3C ^ {writable[i], writable[i]}) & write_mask(writable[i]),
+                      "inverted pattern");
+    end
+
+    // read-only and unmapped addresses
+    note("read-only and unmapped addresses");
+    foreach (read_only[i]) begin
+      read_register(read_only[i], data);
+      write_register(read_only[i], ~data);
+      expect_register(read_only[i], data, "write to a read-only register");
+    end
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'h0, "unmapped address");
+    end
+    expect_register(ADDR_ID, ID_VALUE, "ID after writes");
+
+    // commit bits read back pending until taken
+    write_register(ADDR_COMMIT, COMMIT_WARP | COMMIT_FILTER);
+    expect_register(ADDR_COMMIT, COMMIT_WARP | COMMIT_FILTER, "both commits pending");
+    read_status(data);
+    if (data[STATUS_WARP_PENDING] !== 1'b1 || data[STATUS_FILTER_PENDING] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h does not show both commits pending", data));
+    end
+    spaced_strobe(5);
+    drain_loads();
+    expect_register(ADDR_COMMIT, COMMIT_FILTER, "warp commit taken by the strobe");
+    send_sample(random_sample(32'd50, 1000));
+    wait_idle();
+    expect_register(ADDR_COMMIT, 32'h0, "filter commit taken by the sample");
+
+    // 128-cycle strobe rule
+    note("strobe spacing");
+    spaced_strobe(10);
+    first = last_strobe_edge;
+    strobe_at(first + 1, 11);
+    strobe_at(first + 127, 12);
+    strobe_at(first + 128, 13);
+    strobe_at(first + 128 + 127, 14);
+    strobe_at(first + 128 + 128 + 5, 15);
+    drain_loads();
+    expect_register(ADDR_STROBE_IGNORED, {16'(strobe_accept_count), 16'(model.strobes_ignored())},
+                    "strobe counters");
+    if (model.strobes_ignored() != 3) begin
+      fail($sformatf("strobe rule case counted %0d ignored strobes, expected 3", model.strobes_ignored()));
+    end
+
+    // core reset returns every register to its reset value
+    note("core reset clears the registers");
+    foreach (writable[i]) begin
+      write_register(writable[i], 32'h0000_7777 + 32'(i));
+    end
+    write_register(ADDR_COMMIT, COMMIT_WARP);
+    wait_core(100);
+    pulse_core_reset(3, 6);
+    wait_core(20);
+    check_reset_values("after core reset", writable);
+    expect_register(ADDR_STROBE_IGNORED, 32'h0, "strobe counters after core reset");
+
+    // cfg reset leaves them
+    note("cfg reset keeps the registers");
+    write_register(ADDR_PHOTON_OFFSET, 32'h0001_2345);
+    wait_cfg(3);
+    pulse_cfg_reset(6, 5);
+    wait_cfg(3);
+    expect_register(ADDR_PHOTON_OFFSET, 32'h0001_2345, "cfg reset alone");
+  endtask
+
+  task automatic check_reset_values(input string what, input logic [15:0] writable [$]);
+    expect_register(ADDR_ID, ID_VALUE, {what, " ID"});
+    expect_register(ADDR_STATUS, 32'hFFFF_0001, {what, " STATUS"});
+    expect_register(ADDR_FILTER_SEQ, 32'hFFFF_FFFF, {what, " FILTER_SEQ"});
+    expect_register(ADDR_MEAS_APPLIED, 32'h0, {what, " MEAS_APPLIED"});
+    expect_register(ADDR_MEAS_DROPPED, 32'h0, {what, " MEAS_DROPPED"});
+    expect_register(ADDR_STROBE_IGNORED, 32'h0, {what, " STROBE_IGNORED"});
+    expect_register(ADDR_RELOADS, 32'h0, {what, " RELOADS"});
+    expect_register(ADDR_COMMIT, 32'h0, {what, " COMMIT"});
+    foreach (writable[i]) begin
+      expect_register(writable[i], model.reset_value(writable[i]), {what, " shadow"});
+    end
+    for (int i = 0; i < 16; i++) begin
+      expect_register(ADDR_FILTER_STATE + 16'(i), (i == 0) ? QUAT_ONE : 32'h0, {what, " filter state"});
+    end
+    for (int i = 0; i < 4; i++) begin
+      expect_register(ADDR_LIVE_Q + 16'(i), (i == 0) ? QUAT_ONE : 32'h0, {what, " live attitude"});
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset alone in mid-traffic (R6)
+
+  bit traffic_stop;
+  logic [31:0] traffic_stamp;
+
+  // Samples with imu_valid held high, so the first transfer after a reset is offered at once
+  task automatic sample_traffic();
+    longint seen;
+    imu_valid = 1'b1;
+    imu_data = random_sample(traffic_stamp, 2000);
+    seen = imu_accept_count;
+    while (!traffic_stop) begin
+      @(negedge core_clk);
+      if (imu_accept_count != seen) begin
+        seen = imu_accept_count;
+        traffic_stamp = traffic_stamp + 1;
+        imu_data = random_sample(traffic_stamp, 2000);
+      end
+    end
+    imu_valid = 1'b0;
+  endtask
+
+  // Measurements now and then, aimed at samples since the last reset
+  task automatic pose_traffic();
+    while (!traffic_stop) begin
+      wait_core(3000 + $urandom_range(3000));
+      if (!traffic_stop && model.have_sample() && model.newest_seq() > 16'd30 && model.newest_seq() < 16'h8000) begin
+        pose_valid = 1'b1;
+        pose_data = model.make_pose(model.newest_seq() - 16'd12, 0, $urandom);
+        begin
+          longint seen;
+          int waited;
+          seen = pose_accept_count;
+          waited = 0;
+          while (pose_accept_count == seen && !traffic_stop && waited < 20000) begin
+            @(negedge core_clk);
+            waited++;
+          end
+        end
+        pose_valid = 1'b0;
+      end
+    end
+  endtask
+
+  // Register reads of ID, which no reset changes
+  task automatic register_traffic();
+    while (!traffic_stop) begin
+      expect_register(ADDR_ID, ID_VALUE, "ID during traffic");
+      wait_cfg($urandom_range(3));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    start_watchdog(1500000);
+    power_up();
+    traffic_stop = 1'b0;
+    traffic_stamp = 32'd1000;
+    strobe_stop = 1'b0;
+    fork
+      sample_traffic();
+      pose_traffic();
+      register_traffic();
+      strobe_loop(500);
+    join_none
+
+    // R6: ten phases within a cycle, lengths from the minimum up
+    for (int phase = 0; phase < 10; phase++) begin
+      wait_core(4000 + $urandom_range(4000));
+      note($sformatf("R6 core reset at phase %0d/10, %0d cycles", phase, 4 + (phase % 3) * 5));
+      pulse_core_reset(phase, 4 + (phase % 3) * 5);
+    end
+    wait_core(6000);
+    traffic_stop = 1'b1;
+    strobe_stop = 1'b1;
+    wait_core(600);
+    drain_loads();
+    settle("after core resets");
+    if (core_reset_count != 10) begin
+      fail("core reset count");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // cfg reset alone in mid-traffic (R6) and core reset in each cycle of a register transfer (R5)
+
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] written;
+    bit done;
+    realtime ack_time;
+    start_watchdog(2500000);
+    power_up();
+    traffic_stop = 1'b0;
+    traffic_stamp = 32'd2000;
+    strobe_stop = 1'b0;
+    fork
+      sample_traffic();
+      strobe_loop(600);
+    join_none
+
+    // R6: ten phases of a cfg cycle, each inside a write, then an access in the first cycle after it
+    for (int phase = 0; phase < 10; phase++) begin
+      previous = 32'h0000_0A00 + 32'(phase);
+      written = 32'h0000_0B00 + 32'(phase);
+      write_register(ADDR_PHOTON_OFFSET, previous);
+      note($sformatf("R6 cfg reset at phase %0d/10, %0d cfg cycles into a write", phase, phase % 5));
+      fork
+        cfg_access(1'b1, ADDR_PHOTON_OFFSET, written, data, done, ack_time);
+        begin
+          @(posedge cfg_req);
+          wait_cfg(phase % 5);
+          pulse_cfg_reset(phase, 4 + (phase % 2) * 3);
+        end
+      join
+      first_access_after_cfg_reset();
+
+      // the interrupted write either happened once or not at all; the core kept the rest
+      read_register(ADDR_PHOTON_OFFSET, data);
+      if (data !== previous && data !== written) begin
+        fail($sformatf("R6 register reads 0x%08h after a cfg reset in a write", data));
+      end
+      model.sync_register(ADDR_PHOTON_OFFSET, data);
+      expect_register(ADDR_ID, ID_VALUE, "ID after cfg reset");
+      wait_core(2000);
+    end
+    traffic_stop = 1'b1;
+    strobe_stop = 1'b1;
+    wait_core(700);
+    drain_loads();
+    settle("after cfg resets");
+
+    // R5: core reset at each core cycle of a read and of a write
+    note("R5 core reset in each cycle of a register transfer");
+    for (int offset = 0; offset < 90; offset++) begin
+      core_reset_during_access(1'b0, offset);
+      core_reset_during_access(1'b1, offset);
+    end
+
+    // both resets at their minimum length together
+    note("both resets together at minimum length");
+    write_register(ADDR_PHOTON_OFFSET, 32'h55);
+    fork
+      pulse_core_reset(2, 4);
+      pulse_cfg_reset(7, 4);
+    join
+    first_access_after_cfg_reset();
+    expect_register(ADDR_PHOTON_OFFSET, 32'h0, "both resets");
+    stream_samples(5, traffic_stamp, 1, 2000);
+    settle("after both resets");
+  endtask
+
+  // Request raised at the falling edge before the first functional cfg edge
+  task automatic first_access_after_cfg_reset();
+    logic [31:0] data;
+    bit done;
+    realtime ack_time;
+    while (cfg_busy || cfg_rst_n !== 1'b1) begin
+      @(negedge cfg_clk);
+    end
+    if (cfg_edge >= cfg_release_edge + 1) begin
+      fail("first access after cfg reset: the port was still busy at the first functional edge");
+    end
+    while (cfg_edge < cfg_release_edge) begin
+      @(negedge cfg_clk);
+    end
+    cfg_access(1'b0, ADDR_ID, 32'h0, data, done, ack_time);
+    if (!done || data !== ID_VALUE) begin
+      fail($sformatf("first access after cfg reset: done %0d, data 0x%08h", done, data));
+    end
+  endtask
+
+  // Core reset asserted offset core cycles after the request rises
+  task automatic core_reset_during_access(input bit write, input int offset);
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] data;
+    bit done;
+    realtime ack_time;
+    previous = 32'h0000_1000 + 32'(offset);
+    written = 32'h0002_0000 + 32'(offset);
+    write_register(ADDR_PHOTON_OFFSET, previous);
+    fork
+      cfg_access(write, ADDR_PHOTON_OFFSET, written, data, done, ack_time);
+      begin
+        @(posedge cfg_req);
+        repeat (offset) @(posedge core_clk);
+        pulse_core_reset(offset % 10, 4);
+      end
+    join
+    if (!done) begin
+      fail($sformatf("R5 access with core reset at offset %0d not acknowledged", offset));
+      return;
+    end
+    if (!write) begin
+      if (data !== previous && data !== 32'h0) begin
+        fail($sformatf("R5 read at offset %0d returned 0x%08h", offset, data));
+      end
+      if (ack_time < core_entry_time && data !== previous) begin
+        fail($sformatf("R5 read acknowledged previous the core reset at offset %0d lost its data", offset));
+      end
+    end
+    else begin
+      read_register(ADDR_PHOTON_OFFSET, data);
+      if (data !== written && data !== 32'h0) begin
+        fail($sformatf("R5 write at offset %0d left 0x%08h", offset, data));
+      end
+      if (ack_time < core_entry_time && data === written) begin
+        fail($sformatf("R5 write at offset %0d ran again after the core reset", offset));
+      end
+      model.sync_register(ADDR_PHOTON_OFFSET, data);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Minimum-length resets from a random start (R6)
+
+  bit random_inputs;
+
+  task automatic drive_random_inputs();
+    while (random_inputs) begin
+      @(negedge core_clk);
+      imu_valid = 1'($urandom);
+      imu_data = {$urandom, $urandom, $urandom, $urandom};
+      pose_valid = 1'($urandom);
+      pose_data = {8{$urandom}};
+      slice_strobe = 1'($urandom);
+      slice_index = 7'($urandom);
+    end
+    imu_valid = 1'b0;
+    pose_valid = 1'b0;
+    slice_strobe = 1'b0;
+  endtask
+
+  task automatic drive_random_cfg();
+    while (random_inputs) begin
+      @(negedge cfg_clk);
+      cfg_req = 1'($urandom);
+      cfg_we = 1'($urandom);
+      cfg_addr = 16'($urandom);
+      cfg_wdata = $urandom;
+    end
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+  endtask
+
+  task automatic test_reset_random();
+    logic [31:0] timestamp;
+    start_watchdog(1500000);
+    timestamp = 32'd400;
+
+    // power-up: random inputs while both resets are low for four edges each
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    cfg_busy = 1'b0;
+    random_inputs = 1'b1;
+    fork
+      drive_random_inputs();
+      drive_random_cfg();
+    join_none
+    fork
+      begin
+        @(posedge core_clk);
+        repeat (3) @(posedge core_clk);
+        #(core_period_ns * 0.3);
+        core_rst_n = 1'b1;
+      end
+      begin
+        @(posedge cfg_clk);
+        repeat (3) @(posedge cfg_clk);
+        #(CFG_PERIOD_NS * 0.3);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    random_inputs = 1'b0;
+    wait_cfg(2);
+    short_function_check("power-up at minimum length", timestamp);
+
+    // each alone and both together, four cycles of their own clock
+    for (int i = 0; i < 3; i++) begin
+      note($sformatf("minimum-length reset, core %0d, cfg %0d", i != 1, i != 0));
+      random_inputs = 1'b1;
+      fork
+        drive_random_inputs();
+        drive_random_cfg();
+      join_none
+      wait_core(20);
+      fork
+        if (i != 1) pulse_core_reset(1 + 4 * i, 4);
+        if (i != 0) pulse_cfg_reset(8 - 3 * i, 4);
+      join
+      random_inputs = 1'b0;
+      wait_cfg(2);
+      short_function_check($sformatf("minimum-length reset %0d", i), timestamp);
+    end
+  endtask
+
+  // A few samples, a strobe, a measurement and a full state check
+  task automatic short_function_check(input string what, inout logic [31:0] timestamp);
+    cfg_req = 1'b0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+    end
+    expect_register(ADDR_ID, ID_VALUE, {what, " ID"});
+    stream_samples(40, timestamp, 1, 2500);
+    spaced_strobe(3);
+    send_measurement(model.newest_seq() - 16'd8, 0);
+    drain_loads();
+    settle(what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Dispatch
+
+  task automatic run_test();
+    slice_counter = 0;
+    strobe_stop = 1'b1;
+    case (test_name)
+      "workload": test_workload();
+      "late_latch": test_late_latch();
+      "replay_strobe": test_replay_strobe();
+      "window": test_window();
+      "wrap": test_wrap();
+      "held": test_held();
+      "pose_burst": test_pose_burst();
+      "commit": test_commit();
+      "regmap": test_regmap();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_random": test_reset_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run
+
+  initial begin
+    int watchdog_cycles;
+    error_count = 0;
+    imu_accept_count = 0;
+    pose_accept_count = 0;
+    strobe_accept_count = 0;
+    warp_load_count = 0;
+    strobe_seen = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.0416;
+    end
+    if (!$value$plusargs("lanes=%d", lanes)) begin
+      lanes = 6;
+    end
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 12);
+    model = new();
+    note($sformatf("seed %0d, core period %0.4f ns", seed, core_period_ns));
+    run_test();
+    finish_run();
+  end
+
+endmodule
