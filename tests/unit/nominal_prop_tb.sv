@@ -35,6 +35,9 @@ module nominal_prop_tb;
   int operations;
   int counts [8];
   int cycle;
+  int done_pulses;
+  int expected_pulses;
+  int back_to_back;
 
   nominal_prop dut (
     .clk           (clk),
@@ -62,6 +65,13 @@ module nominal_prop_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Count done pulses, one per operation
+  always @(posedge clk) begin
+    if (np_done) begin
+      done_pulses <= done_pulses + 1;
+    end
   end
 
   // Report a mismatch
@@ -117,9 +127,14 @@ module nominal_prop_tb;
   endfunction
 
   // Start one operation and wait for its done pulse
+  // Every third operation starts in the done cycle of the one before.
   task automatic run_operation(input logic [2:0] op, input int expected_cycles);
     int waited;
-    @(negedge clk);
+    if (($urandom % 3) != 0) begin
+      @(negedge clk);
+    end else if (np_done) begin
+      back_to_back++;
+    end
     np_op = op;
     np_start = 1'b1;
     @(negedge clk);
@@ -153,10 +168,7 @@ module nominal_prop_tb;
     if (waited != expected_cycles) begin
       fail($sformatf("operation %0d took %0d cycles, expected %0d", op, waited, expected_cycles));
     end
-    @(negedge clk);
-    if (np_done) begin
-      fail("done longer than one cycle");
-    end
+    expected_pulses++;
   endtask
 
   // Compare state and F with the model
@@ -243,7 +255,15 @@ module nominal_prop_tb;
     np_start = 1'b1;
     @(negedge clk);
     np_start = 1'b0;
-    repeat (delay) @(negedge clk);
+    repeat (delay) begin
+      if (np_done) begin
+        expected_pulses++;
+      end
+      @(negedge clk);
+    end
+    if (np_done) begin
+      expected_pulses++;
+    end
     rst = 1'b1;
     repeat (2) @(negedge clk);
     rst = 1'b0;
@@ -268,6 +288,9 @@ module nominal_prop_tb;
     void'($urandom(seed));
     errors = 0;
     cycle = 0;
+    done_pulses = 0;
+    expected_pulses = 0;
+    back_to_back = 0;
     operations = 0;
     for (int i = 0; i < 8; i++) begin
       counts[i] = 0;
@@ -332,6 +355,11 @@ module nominal_prop_tb;
     $display("propagate %0d, inject %0d, swap %0d, copy %0d, load %0d, reset state %0d, unused codes %0d, resets %0d",
              counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6], counts[7]);
     $display("cycles from start to done: propagate %0d, inject %0d, others 1", PROPAGATE_CYCLES, INJECT_CYCLES);
+    $display("starts in a done cycle: %0d", back_to_back);
+    @(negedge clk);
+    if (done_pulses != expected_pulses) begin
+      fail($sformatf("%0d done pulses for %0d operations", done_pulses, expected_pulses));
+    end
     if (errors == 0) begin
       $display("NOMINAL_PROP PASS");
     end else begin
