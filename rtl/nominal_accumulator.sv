@@ -5,8 +5,7 @@ module nominal_accumulator (
   input  logic signed [57:0] product,
   input  logic               first,
   input  logic               negate,
-  input  logic signed [27:0] init_word,
-  input  logic               init_negate,
+  input  logic signed [28:0] start_word,
   input  logic [1:0]         accumulate_shift,
   input  logic [1:0]         round_shift,
   input  logic signed [27:0] add_word,
@@ -17,7 +16,6 @@ module nominal_accumulator (
   localparam int WIDTH = 60;
   localparam logic signed [WIDTH-1:0] NORM_THREE = WIDTH'(3) <<< 26;
 
-  logic signed [28:0] init_signed;
   logic signed [WIDTH-1:0] init_wide;
   logic signed [WIDTH-1:0] init_value;
   logic signed [WIDTH-1:0] base;
@@ -31,8 +29,7 @@ module nominal_accumulator (
   logic signed [28:0] sum;
 
   // Place the start word, plus half an LSB of the result
-  assign init_signed = init_negate ? -29'(init_word) : 29'(init_word);
-  assign init_wide = init_signed;
+  assign init_wide = start_word;
 
   always_comb begin
     case (accumulate_shift)

@@ -93,6 +93,17 @@ package nominal_pkg;
   } stage_t;
 
   typedef struct packed {
+    logic first;
+    logic negate;
+    logic [1:0] shift_select;
+    logic last;
+    logic factor;
+    logic add_quat;
+    logic [1:0] quat_index;
+    logic [5:0] dest;
+  } accumulate_t;
+
+  typedef struct packed {
     logic [1:0] shift_select;
     logic last;
     logic factor;

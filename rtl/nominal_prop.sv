@@ -41,7 +41,7 @@ module nominal_prop
   micro_t micro;
   stage_t stage_1;
   stage_t stage_2;
-  stage_t stage_3;
+  accumulate_t stage_3;
   write_t stage_4;
 
   logic [15:0][27:0] working;
@@ -84,6 +84,7 @@ module nominal_prop
   logic signed [57:0] product;
 
   logic signed [27:0] init_word;
+  logic signed [28:0] start_word;
   logic signed [27:0] add_word;
   logic signed [27:0] result;
   logic signed [29:0] factor;
@@ -162,7 +163,14 @@ module nominal_prop
       stage_1.quat_index <= micro.quat_index;
       stage_1.dest <= micro.dest;
       stage_2 <= stage_1;
-      stage_3 <= stage_2;
+      stage_3.first <= stage_2.first;
+      stage_3.negate <= stage_2.negate;
+      stage_3.shift_select <= stage_2.shift_select;
+      stage_3.last <= stage_2.last;
+      stage_3.factor <= stage_2.factor;
+      stage_3.add_quat <= stage_2.add_quat;
+      stage_3.quat_index <= stage_2.quat_index;
+      stage_3.dest <= stage_2.dest;
       stage_4.shift_select <= stage_3.shift_select;
       stage_4.last <= stage_3.last;
       stage_4.factor <= stage_3.factor;
@@ -371,13 +379,18 @@ module nominal_prop
 
   // Select the start and added words
   always_comb begin
-    case (stage_3.init_select)
+    case (stage_2.init_select)
       INIT_ZERO: init_word = '0;
       INIT_ONE: init_word = QUAT_ONE;
       INIT_GRAVITY: init_word = MINUS_GRAVITY;
       4'd3: init_word = '0;
-      default: init_word = working[stage_3.init_select];
+      default: init_word = working[stage_2.init_select];
     endcase
+  end
+
+  // Register the start word a stage early, which keeps the state read out of the accumulate path
+  always_ff @(posedge gated_clk) begin
+    start_word <= stage_2.init_negate ? -29'(init_word) : 29'(init_word);
   end
 
   assign add_word = stage_4.add_quat ? working[stage_4.quat_index] : '0;
@@ -387,8 +400,7 @@ module nominal_prop
     .product          (product),
     .first            (stage_3.first),
     .negate           (stage_3.negate),
-    .init_word        (init_word),
-    .init_negate      (stage_3.init_negate),
+    .start_word       (start_word),
     .accumulate_shift (stage_3.shift_select),
     .round_shift      (stage_4.shift_select),
     .add_word         (add_word),
