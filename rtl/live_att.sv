@@ -234,10 +234,12 @@ module live_att
         live_mul_b[B_WIDTH*i +: B_WIDTH] = {14'd0, half_dt};
         live_mul_round[3*i +: 3] = ROUND_INTEGRATION;
       end
-      if (issue_delta) begin
-        live_mul_a[A_WIDTH*i +: A_WIDTH] = quat_q[DELTA_Q[i][delta_index]];
-        live_mul_b[B_WIDTH*i +: B_WIDTH] = {{2{angle[DELTA_H[i][delta_index]][27]}}, angle[DELTA_H[i][delta_index]]};
-        live_mul_negate[i] = DELTA_NEGATE[i][delta_index];
+      for (int k = 0; k < 3; k++) begin
+        if (issue_delta && delta_index == 2'(k)) begin
+          live_mul_a[A_WIDTH*i +: A_WIDTH] = quat_q[DELTA_Q[i][k]];
+          live_mul_b[B_WIDTH*i +: B_WIDTH] = {{2{angle[DELTA_H[i][k]][27]}}, angle[DELTA_H[i][k]]};
+          live_mul_negate[i] = DELTA_NEGATE[i][k];
+        end
       end
       if (issue_norm && i > 0) begin
         live_mul_round[3*i +: 3] = ROUND_NONE;

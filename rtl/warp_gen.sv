@@ -88,9 +88,6 @@ module warp_gen
     '{2'b10, 2'b00, 2'b11}
   };
 
-  // homography operations per eye: H column, column index
-  localparam logic [5:0] OP_IS_ENTRY = 6'b110100;
-  localparam logic [1:0] OP_COLUMN [6] = '{2'd0, 2'd1, 2'd0, 2'd2, 2'd1, 2'd2};
 
   logic                 strobe_q;
   logic [6:0]           index_q;
@@ -118,7 +115,6 @@ module warp_gen
   logic [24:0]          cycles;
   logic                 op_entry;
   logic                 op_eye;
-  logic [2:0]           op_local;
   logic [1:0]           op_column;
   logic [23:0]          matrix_a [2][9];
   logic [23:0]          matrix_b [2][9];
@@ -326,10 +322,19 @@ module warp_gen
   end
 
   // Decode the homography operation
-  assign op_eye = op_q >= 4'd6;
-  assign op_local = op_eye ? 3'(op_q - 4'd6) : op_q[2:0];
-  assign op_entry = OP_IS_ENTRY[op_local];
-  assign op_column = OP_COLUMN[op_local];
+  // Each eye runs T column 0, T column 1, H column 0, T column 2, H column 1, H column 2,
+  // so one T column register serves every H column.
+  always_comb begin
+    op_eye = op_q >= 4'd6;
+    case (op_q)
+      4'd0, 4'd6: {op_entry, op_column} = {1'b0, 2'd0};
+      4'd1, 4'd7: {op_entry, op_column} = {1'b0, 2'd1};
+      4'd2, 4'd8: {op_entry, op_column} = {1'b1, 2'd0};
+      4'd3, 4'd9: {op_entry, op_column} = {1'b0, 2'd2};
+      4'd4, 4'd10: {op_entry, op_column} = {1'b1, 2'd1};
+      default: {op_entry, op_column} = {1'b1, 2'd2};
+    endcase
+  end
 
   // Drive the lanes
   assign issue = gen_mul_grant;
@@ -338,37 +343,40 @@ module warp_gen
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      gen_mul_a[A_WIDTH*k +: A_WIDTH] = rotation[k][term_q];
-      gen_mul_b[B_WIDTH*k +: B_WIDTH] = {{6{matrix_b[op_eye][3*term_q+op_column][23]}}, matrix_b[op_eye][3*term_q+op_column]};
+      gen_mul_a[A_WIDTH*k +: A_WIDTH] = HALF_TIME_FACTOR;
+      gen_mul_b[B_WIDTH*k +: B_WIDTH] = {5'd0, cycles};
       gen_mul_negate[k] = 1'b0;
-      gen_mul_round[3*k +: 3] = ROUND_QUAT;
-      case (state_q)
-        GEN_TIME: begin
-          gen_mul_a[A_WIDTH*k +: A_WIDTH] = HALF_TIME_FACTOR;
-          gen_mul_b[B_WIDTH*k +: B_WIDTH] = {5'd0, cycles};
-          gen_mul_round[3*k +: 3] = ROUND_HALF_TIME;
-        end
-        GEN_RATE: begin
-          gen_mul_a[A_WIDTH*k +: A_WIDTH] = live_w[28*k +: 28];
-          gen_mul_b[B_WIDTH*k +: B_WIDTH] = {2'd0, half_time_q};
-          gen_mul_round[3*k +: 3] = ROUND_EXTRAPOLATION;
-        end
-        GEN_ROTATE: begin
-          gen_mul_a[A_WIDTH*k +: A_WIDTH] = quat[ROTATION_A[k][op_q[1:0]][term_q[0]]];
-          gen_mul_b[B_WIDTH*k +: B_WIDTH] = {quat[ROTATION_B[k][op_q[1:0]][term_q[0]]][27], quat[ROTATION_B[k][op_q[1:0]][term_q[0]]], 1'b0};
-          gen_mul_negate[k] = ROTATION_NEGATE[k][op_q[1:0]][term_q[0]];
-          gen_mul_round[3*k +: 3] = (op_q[1:0] == 2'(k)) ? ROUND_DIAGONAL : ROUND_QUAT;
-        end
-        GEN_HOMOG: begin
-          if (op_entry) begin
-            gen_mul_a[A_WIDTH*k +: A_WIDTH] = {{4{matrix_a[op_eye][3*k+int'(term_q)][23]}}, matrix_a[op_eye][3*k+int'(term_q)]};
-            gen_mul_b[B_WIDTH*k +: B_WIDTH] = {{2{column_q[term_q][27]}}, column_q[term_q]};
-            gen_mul_round[3*k +: 3] = ROUND_ENTRY;
+      gen_mul_round[3*k +: 3] = ROUND_HALF_TIME;
+      if (state_q == GEN_RATE) begin
+        gen_mul_a[A_WIDTH*k +: A_WIDTH] = live_w[28*k +: 28];
+        gen_mul_b[B_WIDTH*k +: B_WIDTH] = {2'd0, half_time_q};
+        gen_mul_round[3*k +: 3] = ROUND_EXTRAPOLATION;
+      end
+      for (int j = 0; j < 3; j++) begin
+        for (int m = 0; m < 2; m++) begin
+          if (state_q == GEN_ROTATE && op_q[1:0] == 2'(j) && term_q[0] == 1'(m)) begin
+            gen_mul_a[A_WIDTH*k +: A_WIDTH] = quat[ROTATION_A[k][j][m]];
+            gen_mul_b[B_WIDTH*k +: B_WIDTH] = {quat[ROTATION_B[k][j][m]][27], quat[ROTATION_B[k][j][m]], 1'b0};
+            gen_mul_negate[k] = ROTATION_NEGATE[k][j][m];
+            gen_mul_round[3*k +: 3] = (m == 0 && j == k) ? ROUND_DIAGONAL : ROUND_QUAT;
           end
         end
-        default: begin
+        if (state_q == GEN_HOMOG && term_q == 2'(j)) begin
+          if (op_entry) begin
+            gen_mul_a[A_WIDTH*k +: A_WIDTH] = {{4{matrix_a[op_eye][3*k+j][23]}}, matrix_a[op_eye][3*k+j]};
+            gen_mul_b[B_WIDTH*k +: B_WIDTH] = {{2{column_q[j][27]}}, column_q[j]};
+            gen_mul_round[3*k +: 3] = ROUND_ENTRY;
+          end else begin
+            gen_mul_a[A_WIDTH*k +: A_WIDTH] = rotation[k][j];
+            gen_mul_round[3*k +: 3] = ROUND_QUAT;
+            for (int c = 0; c < 3; c++) begin
+              if (op_column == 2'(c)) begin
+                gen_mul_b[B_WIDTH*k +: B_WIDTH] = {{6{matrix_b[op_eye][3*j+c][23]}}, matrix_b[op_eye][3*j+c]};
+              end
+            end
+          end
         end
-      endcase
+      end
     end
   end
 

@@ -393,6 +393,13 @@ module warp_tb;
       end
     end else begin
 
+      // no unknown control or port output
+      if ($isunknown({live_done, reload_ack, reload_count, gen_claim, extrap_req, extrap_done, live_rate_ready, live_mul_req,
+                      gen_mul_req, gen_mul_grant, warp_commit_take, strobes_ignored, slices_generated, warp_slice,
+                      warp_homography})) begin
+        fail("unknown output after reset");
+      end
+
       // outputs right after a reset
       if (rst_seen) begin
         rst_seen = 1'b0;
