@@ -109,6 +109,7 @@ module warp_tb;
   int          clamped_late;
   int          clamped_early;
   int          saturated_entries;
+  int          reloads_in_window;
   int          plan_end;
 
   // bench state
@@ -135,7 +136,8 @@ module warp_tb;
   live_t       model;
   live_t       model_before;
   vec3_t       model_bias;
-  int          last_intake_edge;
+  int          last_accept_edge;
+  int          accept_edge;
   logic        intake_q;
   logic [127:0] intake_data_q;
   logic [31:0] intake_time_q;
@@ -170,6 +172,16 @@ module warp_tb;
   task automatic fail(input string message);
     errors++;
     $display("warp_tb: error at edge %0d: %s", edge_index, message);
+  endtask
+
+  // Take the model state for the open slice
+  task automatic take_slice();
+    slice_taken = 1'b1;
+    slice_live = model;
+    if (slice_boundary && last_accept_edge == slice_edge - 1) begin
+      slice_alternative = model_before;
+      slice_alternative_set = 1'b1;
+    end
   endtask
 
   // Draw a random 28-bit word
@@ -257,6 +269,11 @@ module warp_tb;
     reload_plan[cursor - 10] = 1'b1;
     plan_strobe(cursor, 11);
     cursor += 300;
+    for (int offset = -1; offset <= SAMPLE_DELAY; offset++) begin
+      reload_plan[cursor + offset] = 1'b1;
+      plan_strobe(cursor, 16);
+      cursor += 300;
+    end
 
     // photon times before the newest sample and far beyond it
     commit_plan[cursor - 60] = 1'b1;
@@ -427,6 +444,8 @@ module warp_tb;
         end
       end
 
+      // The slice is taken from the model just before the first reload or sample that
+      // the late-latch rules leave out, and at the latest at the sample-delay edge.
       // reload taken at the last edge
       if (reload_ack) begin
         model_reloads++;
@@ -436,30 +455,33 @@ module warp_tb;
         if (live_q !== reload_q) begin
           fail("live_q after a reload");
         end
+        if (slice_open && !slice_taken && !reload_in_slice(edge_index - 1 - slice_edge, SAMPLE_DELAY)) begin
+          take_slice();
+        end
+        if (slice_open && !slice_taken && edge_index - 1 > slice_edge) begin
+          reloads_in_window++;
+        end
         model.q = reload_q;
         model_bias = reload_bg;
       end
 
-      // The slice takes every sample taken in by live_att before the intake edge of a sample
-      // accepted at edge 0, and every reload up to that edge.
-      if (slice_open && !slice_taken && edge_index - 1 == intake_edge(slice_edge, SAMPLE_DELAY)) begin
-        slice_taken = 1'b1;
-        slice_live = model;
-        if (slice_boundary && last_intake_edge == edge_index - 2) begin
-          slice_alternative = model_before;
+      // sample taken in at the last edge, accepted SAMPLE_DELAY edges before
+      if (intake_q) begin
+        accept_edge = edge_index - 1 - SAMPLE_DELAY;
+        if (slice_open && !slice_taken && !sample_in_slice(accept_edge - slice_edge)) begin
+          take_slice();
+        end
+        model_before = model;
+        model = integrate(model, model_bias, intake_data_q, intake_time_q, gyro_scale, half_dt);
+        last_accept_edge = accept_edge;
+        if (slice_open && slice_boundary && accept_edge == slice_edge) begin
+          slice_alternative = model;
           slice_alternative_set = 1'b1;
         end
       end
 
-      // sample taken in at the last edge
-      if (intake_q) begin
-        model_before = model;
-        model = integrate(model, model_bias, intake_data_q, intake_time_q, gyro_scale, half_dt);
-        last_intake_edge = edge_index - 1;
-        if (slice_open && slice_boundary && edge_index - 1 == intake_edge(slice_edge, SAMPLE_DELAY)) begin
-          slice_alternative = model;
-          slice_alternative_set = 1'b1;
-        end
+      if (slice_open && !slice_taken && edge_index - 1 >= intake_edge(slice_edge, SAMPLE_DELAY)) begin
+        take_slice();
       end
 
       // integrated sample
@@ -649,7 +671,8 @@ module warp_tb;
     clamped_late = 0;
     clamped_early = 0;
     saturated_entries = 0;
-    last_intake_edge = -1000;
+    reloads_in_window = 0;
+    last_accept_edge = -1000;
     commit_pending = 1'b0;
     reload_valid_drive = 1'b0;
     reload_q_drive = '0;
@@ -685,7 +708,8 @@ module warp_tb;
              model_reloads, boundary_checked);
     $display("warp_tb: %0d resets, %0d slices clamped at zero, %0d at the longest interval, %0d saturated entries",
              resets_done, clamped_early, clamped_late, saturated_entries);
-    if (resets_done == 0 || clamped_early == 0 || clamped_late == 0 || saturated_entries == 0) begin
+    $display("warp_tb: %0d reloads taken after a strobe and before the sample-delay edge", reloads_in_window);
+    if (resets_done == 0 || clamped_early == 0 || clamped_late == 0 || saturated_entries == 0 || reloads_in_window == 0) begin
       fail("a planned case was not reached");
     end
     $display("warp_tb: latest completion at edge %0d of the slice, %0d edges before the load", done_edge_max,
