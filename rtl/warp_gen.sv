@@ -259,6 +259,7 @@ module warp_gen
             end
           end
         end
+        // Wait one cycle, so that R's last column is written before T reads it.
         GEN_GAP: begin
           op_q <= '0;
           term_q <= '0;
@@ -292,6 +293,8 @@ module warp_gen
     end
   end
 
+  // Claim live_att from edge SAMPLE_DELAY, where a sample accepted at the strobe edge reaches
+  // it, so that every sample accepted before the strobe is integrated and none after it.
   assign gen_claim = state_q inside {GEN_TIME, GEN_TIME_WAIT, GEN_RATE, GEN_RATE_WAIT, GEN_EXTRAP, GEN_ROTATE, GEN_GAP, GEN_HOMOG, GEN_DRAIN};
   assign extrap_req = state_q == GEN_EXTRAP;
 
