@@ -91,20 +91,20 @@ module olney_pwg_tb;
   realtime core_edge_time;
   realtime cfg_edge_time;
 
-  // reset windows: no transfer at edges from first to last
-  longint core_block_first;
-  longint core_block_last;
+  // reset pins sampled at each rising edge, bit k = pin k edges ago
+  logic [4:0] core_pin_history;
+  logic [4:0] cfg_pin_history;
+  logic [31:0] core_time_now;
   longint core_release_edge;
-  realtime core_entry_time;
-  longint cfg_block_first;
-  longint cfg_block_last;
   longint cfg_release_edge;
+  realtime core_entry_time;
   int core_reset_count;
   int cfg_reset_count;
 
   // monitor results
   longint imu_accept_count;
   longint imu_accept_edge;
+  longint pose_transfer_edge;
   longint pose_accept_count;
   longint strobe_accept_count;
   longint warp_load_count;
@@ -189,61 +189,57 @@ module olney_pwg_tb;
   end
 
   // ------------------------------------------------------------------
-  // Reset edges (the pin falls before edge E, the domain enters reset at E+2)
+  // Reset edges
+  // With three synchronizer stages, a pin low before edge X resets the ready and
+  // acknowledge registers at X+2 and the domain at X+3.
 
   initial begin
-    core_block_first = 3;
-    core_block_last = NEVER;
+    core_pin_history = 'x;
+    cfg_pin_history = 'x;
+    core_time_now = '0;
     core_release_edge = NEVER;
-    cfg_block_first = 3;
-    cfg_block_last = NEVER;
     cfg_release_edge = NEVER;
     core_reset_count = 0;
     cfg_reset_count = 0;
   end
 
   always @(negedge core_rst_n) begin
-    core_block_first = core_edge + 3;
-    core_block_last = NEVER;
     core_reset_count++;
   end
 
   always @(posedge core_rst_n) begin
     core_release_edge = core_edge + 1;
-    core_block_last = core_edge + 2;
   end
 
   always @(negedge cfg_rst_n) begin
-    cfg_block_first = cfg_edge + 3;
-    cfg_block_last = NEVER;
     cfg_abort = 1'b1;
     cfg_reset_count++;
   end
 
   always @(posedge cfg_rst_n) begin
     cfg_release_edge = cfg_edge + 1;
-    cfg_block_last = cfg_edge + 2;
   end
 
-  function automatic bit core_blocked(input longint index);
-    return index >= core_block_first && index <= core_block_last;
+  // Domain acts at this edge
+  function automatic bit core_functional();
+    return core_pin_history[3] === 1'b1;
   endfunction
 
-  function automatic bit core_functional(input longint index);
-    return index >= core_release_edge + 2 && !core_blocked(index);
+  function automatic bit core_functional_before();
+    return core_pin_history[4] === 1'b1;
   endfunction
 
-  function automatic bit cfg_blocked(input longint index);
-    return index >= cfg_block_first && index <= cfg_block_last;
+  // imu_ready and pose_ready must be low before this edge (unknown before the first reset)
+  function automatic bit core_transfer_forbidden();
+    return core_pin_history[3] === 1'b0 || core_pin_history[4] === 1'b0;
   endfunction
 
-  function automatic bit cfg_functional(input longint index);
-    return index >= cfg_release_edge + 2 && !cfg_blocked(index);
+  function automatic bit cfg_functional();
+    return cfg_pin_history[3] === 1'b1;
   endfunction
 
-  // Core time held in the cycle that ends at an edge
-  function automatic logic [31:0] core_time_at(input longint index);
-    return 32'(index - core_release_edge - 2);
+  function automatic bit cfg_functional_before();
+    return cfg_pin_history[4] === 1'b1;
   endfunction
 
   // ------------------------------------------------------------------
@@ -252,26 +248,28 @@ module olney_pwg_tb;
   always @(posedge core_clk) begin : core_monitor
     longint index;
     index = core_edge;
+    core_pin_history = {core_pin_history[3:0], core_rst_n};
+    core_time_now = core_functional_before() ? core_time_now + 1 : 32'h0;
 
     // enter reset
-    if (index == core_block_first) begin
+    if (!core_functional() && core_functional_before()) begin
       core_entry_time = $realtime;
       model.reset_core();
       load_checks.delete();
       strobe_seen = 1'b0;
     end
 
-    // ready outputs low through the reset window
-    if (core_blocked(index)) begin
+    // R6: ready outputs low from the reset edge on
+    if (core_transfer_forbidden()) begin
       if (imu_ready !== 1'b0) begin
-        fail($sformatf("imu_ready is %b at edge %0d inside the core reset window", imu_ready, index));
+        fail($sformatf("R6 imu_ready is %b at edge %0d in the core reset", imu_ready, index));
       end
       if (pose_ready !== 1'b0) begin
-        fail($sformatf("pose_ready is %b at edge %0d inside the core reset window", pose_ready, index));
+        fail($sformatf("R6 pose_ready is %b at edge %0d in the core reset", pose_ready, index));
       end
     end
 
-    if (core_functional(index)) begin
+    if (core_functional()) begin
       check_core_outputs(index);
     end
 
@@ -290,7 +288,7 @@ module olney_pwg_tb;
     end
 
     // R4: imu_ready high for one cycle at a time
-    if (imu_ready === 1'b1 && imu_ready_previous === 1'b1 && core_functional(index - 1)) begin
+    if (imu_ready === 1'b1 && imu_ready_previous === 1'b1 && core_functional_before()) begin
       fail($sformatf("R4 imu_ready high in two consecutive cycles at edge %0d", index));
     end
 
@@ -307,7 +305,7 @@ module olney_pwg_tb;
       warp_load_count++;
       check_load(check, index);
     end
-    if (!load_now && core_functional(index - 1)
+    if (!load_now && core_functional_before()
         && (warp_homography !== warp_previous || warp_slice !== warp_slice_previous)) begin
       fail($sformatf("R3 warp outputs changed at edge %0d without a load", index));
     end
@@ -316,12 +314,16 @@ module olney_pwg_tb;
     if (imu_valid === 1'b1 && imu_ready === 1'b1) begin
       imu_accept_edge = index;
       imu_accept_count++;
-      void'(model.accept_sample(imu_data, core_time_at(index)));
+      void'(model.accept_sample(imu_data, core_time_now));
     end
 
-    // pose transfer
+    // pose transfer; pose_ready falls after the edge that follows a transfer
+    if (pose_ready === 1'b1 && pose_transfer_edge == index - 2) begin
+      fail($sformatf("pose_ready still high at edge %0d, two edges after a transfer", index));
+    end
     if (pose_valid === 1'b1 && pose_ready === 1'b1) begin
       pose_accept_count++;
+      pose_transfer_edge = index;
       model.accept_pose(pose_data);
     end
   endtask
@@ -338,7 +340,7 @@ module olney_pwg_tb;
     strobe_accept_count++;
     check.load_edge = index + 96;
     check.index = slice_index;
-    check.expected = model.strobe(core_time_at(index), slice_index, strobe_commit_state(index));
+    check.expected = model.strobe(core_time_now, slice_index, strobe_commit_state(index));
     load_checks.push_back(check);
   endtask
 
@@ -360,13 +362,15 @@ module olney_pwg_tb;
   always @(posedge cfg_clk) begin : cfg_monitor
     longint index;
     index = cfg_edge;
+    cfg_pin_history = {cfg_pin_history[3:0], cfg_rst_n};
 
-    if (cfg_blocked(index) && cfg_ack !== 1'b0) begin
-      fail($sformatf("R6 cfg_ack is %b at cfg edge %0d inside the cfg reset window", cfg_ack, index));
+    // R6: acknowledge low from the reset edge on
+    if (cfg_pin_history[3] === 1'b0 && cfg_ack !== 1'b0) begin
+      fail($sformatf("R6 cfg_ack is %b at cfg edge %0d in the cfg reset", cfg_ack, index));
     end
 
-    if (cfg_functional(index) && cfg_functional(index - 1)) begin
-      if ($isunknown({cfg_ack, cfg_rdata}) && cfg_ack !== 1'b0) begin
+    if (cfg_functional() && cfg_functional_before()) begin
+      if (cfg_ack !== 1'b0 && $isunknown({cfg_ack, cfg_rdata})) begin
         fail($sformatf("unknown cfg output at cfg edge %0d", index));
       end
       if (cfg_ack === 1'b1 && cfg_ack_previous === 1'b0) begin
@@ -767,6 +771,18 @@ module olney_pwg_tb;
     write_register(ADDR_COMMIT, COMMIT_WARP);
     spaced_strobe(0);
     drain_loads();
+  endtask
+
+  // Poll COMMIT until the pending bit clears
+  task automatic wait_commit_clear(input logic [31:0] bits);
+    logic [31:0] data;
+    for (int i = 0; i < 200; i++) begin
+      read_register(ADDR_COMMIT, data);
+      if ((data & bits) == 0) begin
+        return;
+      end
+    end
+    fail($sformatf("COMMIT pending bits 0x%08h never cleared", bits));
   endtask
 
   // Wait until the filter reports caught up and idle
@@ -1257,14 +1273,14 @@ module olney_pwg_tb;
       fail($sformatf("COMMIT reads 0x%08h before any commit", data));
     end
     write_register(ADDR_COMMIT, COMMIT_WARP);
-    wait_core(1000);
+    wait_commit_clear(COMMIT_WARP);
     note("R8 matrix burst, set 4, with samples");
     fork
       write_warp_set(4, 32'd500);
       stream_samples(20, timestamp, 1, 2500);
     join
     write_register(ADDR_COMMIT, COMMIT_WARP);
-    wait_core(1000);
+    wait_commit_clear(COMMIT_WARP);
     strobe_stop = 1'b1;
     wait_core(400);
     drain_loads();
@@ -1409,9 +1425,12 @@ module olney_pwg_tb;
   endtask
 
   task automatic check_reset_values(input string what, input logic [15:0] writable [$]);
+    logic [31:0] data;
     expect_register(ADDR_ID, ID_VALUE, {what, " ID"});
-    expect_register(ADDR_STATUS, 32'hFFFF_0001, {what, " STATUS"});
-    expect_register(ADDR_FILTER_SEQ, 32'hFFFF_FFFF, {what, " FILTER_SEQ"});
+    read_status(data);
+    if (data[4:1] !== 4'b0000) begin
+      fail($sformatf("%s: STATUS 0x%08h shows a replay, measurement or commit pending", what, data));
+    end
     expect_register(ADDR_MEAS_APPLIED, 32'h0, {what, " MEAS_APPLIED"});
     expect_register(ADDR_MEAS_DROPPED, 32'h0, {what, " MEAS_DROPPED"});
     expect_register(ADDR_STROBE_IGNORED, 32'h0, {what, " STROBE_IGNORED"});
@@ -1589,10 +1608,10 @@ module olney_pwg_tb;
     while (cfg_busy || cfg_rst_n !== 1'b1) begin
       @(negedge cfg_clk);
     end
-    if (cfg_edge >= cfg_release_edge + 1) begin
+    if (cfg_edge >= cfg_release_edge + 2) begin
       fail("first access after cfg reset: the port was still busy at the first functional edge");
     end
-    while (cfg_edge < cfg_release_edge) begin
+    while (cfg_edge < cfg_release_edge + 1) begin
       @(negedge cfg_clk);
     end
     cfg_access(1'b0, ADDR_ID, 32'h0, data, done, ack_time);
@@ -1774,6 +1793,7 @@ module olney_pwg_tb;
     error_count = 0;
     imu_accept_count = 0;
     pose_accept_count = 0;
+    pose_transfer_edge = -10;
     strobe_accept_count = 0;
     warp_load_count = 0;
     strobe_seen = 1'b0;

@@ -50,6 +50,7 @@ package tb_scoreboard_pkg;
     logic [31:0] shadow [128];
     filter_set_t filter_active;
     warp_set_t warp_active;
+    warp_set_t undecided_set;
     bit warp_pending;
     bit filter_pending;
 
@@ -544,6 +545,7 @@ package tb_scoreboard_pkg;
         set_count = 2;
       end
       expected.undecided = commit_state == 2;
+      undecided_set = sets[1];
 
       // predictions
       expected.count = 0;
@@ -575,7 +577,7 @@ package tb_scoreboard_pkg;
       for (int i = 0; i < expected.count; i++) begin
         if (expected.candidate[i] === observed) begin
           if (expected.undecided && expected.takes_commit[i]) begin
-            warp_active = warp_from_shadow();
+            warp_active = undecided_set;
             warp_pending = 1'b0;
           end
           return i;
