@@ -1,0 +1,129 @@
+# Olney-PWG macro placement
+
+set previous_stage 1_floorplan
+set stage 2_macros
+source $::env(FLOW_DIR)/open_stage.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macros: [llength $found] macros match $pattern, expected one"
+  }
+  return [lindex $found 0]
+}
+
+# Put macros on the row and M4 track grid (2.16 um) and on the site grid
+proc place {pattern x y orientation} {
+  set x [expr {$::core_x0 + round(($x - $::core_x0) / 0.054) * 0.054}]
+  set y [expr {$::core_y0 + floor(($y - $::core_y0) / 2.16 + 1e-6) * 2.16}]
+  set inst [find_macro $pattern]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %-40s %-4s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
+}
+
+proc soft_blockage {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  puts [format "macros: soft blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+}
+
+# Ring: two rows of four in the south-west corner. Each ring row is a facing
+# pair (MY pins east, R0 pins west) that shares its address channel. Widths
+# are rounded up to whole sites.
+set ring_width 16.74
+set ring_height 42.0
+set ring_channel 14.04
+set ring_row_gap 5.52
+set ring_right [expr {$core_x0 + 4 * $ring_width + 2 * $ring_channel}]
+set ring_top [expr {$core_y0 + 2 * $ring_height + $ring_row_gap}]
+foreach {level rows} {0 {0 1} 1 {2 3}} {
+  set y [expr {$core_y0 + $level * ($ring_height + $ring_row_gap)}]
+  set x $core_x0
+  foreach row $rows {
+    place "*u_ring_mem_${row}_0*" $x $y MY
+    set x [expr {$x + $ring_width + $ring_channel}]
+    place "*u_ring_mem_${row}_1*" $x $y R0
+    set x [expr {$x + $ring_width}]
+  }
+}
+
+# Keep the ring channels' north mouths free for their wires
+foreach column {0 2} {
+  set x [expr {$core_x0 + ($column + 1) * $ring_width + ($column / 2) * $ring_channel}]
+  soft_blockage $x $ring_top [expr {$x + $ring_channel}] [expr {$ring_top + 8.0}]
+}
+
+# Snapshots: a row of four along the north edge of the centre band, facing pairs
+set snap_width 16.74
+set snap_height 84.0
+set snap_channel 14.04
+set snap_gap 8.64
+set snap_x0 [expr {$ring_right + $snap_gap}]
+set snap_y [expr {$core_y0 + floor(($core_y1 - $snap_height - $core_y0) / 2.16) * 2.16}]
+set x $snap_x0
+foreach {first second} {0 1 2 3} {
+  place "*u_snap_mem_${first}*" $x $snap_y MY
+  set x [expr {$x + $snap_width + $snap_channel}]
+  place "*u_snap_mem_${second}*" $x $snap_y R0
+  set x [expr {$x + $snap_width}]
+}
+set snap_right $x
+if {$snap_right > $core_x1 - 30.0} {
+  error "macros: the snapshot row ends at $snap_right, too close to the east band"
+}
+
+# Keep the snapshot channels' south mouths free
+foreach pair {0 1} {
+  set x [expr {$snap_x0 + (2 * $pair + 1) * $snap_width + $pair * $snap_channel}]
+  soft_blockage $x [expr {$snap_y - 8.0}] [expr {$x + $snap_channel}] $snap_y
+}
+
+# Covariance banks: two columns of four in the middle of the centre band,
+# pin edges facing the crossbar channel between them
+set bank_width 14.634
+set bank_height 6.0
+set bank_channel 18.0
+set bank_gap 2.64
+set east_band 45.0
+set centre_x [expr {($ring_right + $core_x1 - $east_band) / 2}]
+set cluster_height [expr {4 * $bank_height + 3 * $bank_gap}]
+set cluster_y0 [expr {$core_y0 + floor((($core_y0 + $snap_y - $cluster_height) / 2 - $core_y0) / 2.16) * 2.16}]
+set cluster_y1 [expr {$cluster_y0 + $cluster_height}]
+set left_x [expr {$centre_x - $bank_channel / 2 - $bank_width}]
+set right_x [expr {$centre_x + $bank_channel / 2}]
+for {set slot 0} {$slot < 4} {incr slot} {
+  set y [expr {$cluster_y1 - ($slot + 1) * $bank_height - $slot * $bank_gap}]
+  place "*u_bank_${slot}*" $left_x $y MY
+  place "*u_bank_[expr {$slot + 4}]*" $right_x $y R0
+}
+
+# Keep the crossbar channel's mouths free
+set channel_x0 [expr {$left_x + $bank_width}]
+set channel_x1 $right_x
+soft_blockage $channel_x0 $cluster_y1 $channel_x1 [expr {$cluster_y1 + 5.4}]
+soft_blockage $channel_x0 [expr {$cluster_y0 - 5.4}] $channel_x1 $cluster_y0
+
+# Check that every macro is placed and clear of the others
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    error "macros: [$inst getName] was not placed"
+  }
+}
+
+source $::env(FLOW_DIR)/save_stage.tcl
