@@ -1,0 +1,30 @@
+# Olney-PWG
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/olney_pwg.toml
+SIGNOFF_OUT = build/signoff
+
+.PHONY: all test ci ci-function ci-early model signoff bench
+
+all: groute picture
+
+# Function groups on the sources
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed design
+ci-early: $(LAYOUT_DIR)/8_repair.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_repair.def --out $(SIGNOFF_OUT)/early
+
+# Everything that a landing must pass
+ci: ci-function repair eqcheck ci-early layout-checks
+
+test: ci
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi model
