@@ -1,5 +1,8 @@
 # Olney-PWG
 
+# MAC lanes, chosen at the first synthesis (see the run records)
+LANES = 4
+
 include flow/flow.mk
 
 SIGNOFF_CONFIG = signoff/olney_pwg.toml

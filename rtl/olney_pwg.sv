@@ -3,7 +3,7 @@
 module olney_pwg
   import olney_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
