@@ -1,0 +1,55 @@
+Run table
+=========
+
+Each row is one run that decided something. Figures are from the run's own
+reports; a dash means that the run did not reach the stage that gives the
+figure. Setup and hold figures are at SS (setup) and FF (hold) with the
+derates and uncertainties of the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 01 LANES 4
+     - ab0ee69
+     - synthesis
+     - -150 (ideal)
+     - -21.9 (ideal)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 77,096
+     - 22,566
+     - :doc:`01_first_synthesis`
+   * - 01 LANES 6
+     - ab0ee69
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 83,985
+     - 23,493
+     - :doc:`01_first_synthesis`
+   * - 01 LANES 8
+     - ab0ee69
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 91,500
+     - 24,455
+     - :doc:`01_first_synthesis`
