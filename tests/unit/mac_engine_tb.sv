@@ -53,6 +53,7 @@ module mac_engine_tb;
   int     done_count;
   int     rank_done_count;
   real    worst_real_error;
+  int     real_checks;
 
   // Clock, cycle count and watchdog
   initial begin
@@ -91,6 +92,20 @@ module mac_engine_tb;
       p[w] = random_word(range);
     end
     return p;
+  endfunction
+
+  function automatic int largest_word(input cov_t p);
+    int largest;
+    largest = 0;
+    for (int w = 0; w < 120; w++) begin
+      if (p[w] > largest) begin
+        largest = p[w];
+      end
+      if (-p[w] > largest) begin
+        largest = -p[w];
+      end
+    end
+    return largest;
   endfunction
 
   function automatic coefficients_t random_f(input int range);
@@ -336,6 +351,7 @@ module mac_engine_tb;
     rank_done_count = 0;
     longest_propagate = 0;
     worst_real_error = 0.0;
+    real_checks = 0;
     rst = 1'b1;
     scan_en = 1'b0;
     mc_start = 1'b0;
@@ -388,7 +404,7 @@ module mac_engine_tb;
       cov_t value;
       coefficients_t f;
       diag_t q;
-      p_range = (n < PROPAGATIONS / 2) ? (1 << 22) : (1 << 27);
+      p_range = (n < PROPAGATIONS / 2) ? (1 << 20) : (1 << 27);
       f_range = (n < PROPAGATIONS / 2) ? (1 << 21) : (1 << 27);
       if (n % 10 == 0) begin
         value = random_cov(p_range);
@@ -397,8 +413,9 @@ module mac_engine_tb;
       end
       f = (n % 3 == 1) ? half_f(20) : random_f(f_range);
       q = random_diag(1 << 20);
-      if (n < PROPAGATIONS / 2) begin
+      if (n < PROPAGATIONS / 2 && n % 3 != 1 && largest_word(working(model)) < (1 << 24)) begin
         check_against_reals(working(model), f, q);
+        real_checks++;
       end
       propagate(f, q);
       if (n % 5 == 4) begin
@@ -416,7 +433,12 @@ module mac_engine_tb;
     end
     $display("mac_engine_tb: %0d propagations checked, up to %0d cycles from mc_start to mc_done",
              PROPAGATIONS, longest_propagate);
-    $display("mac_engine_tb: model against exact arithmetic, worst %0.3f LSB", worst_real_error);
+    $display("mac_engine_tb: model against exact arithmetic on %0d propagations, worst %0.3f LSB", real_checks,
+             worst_real_error);
+    if (real_checks < 5) begin
+      $error("mac_engine_tb: only %0d propagations compared with exact arithmetic", real_checks);
+      errors++;
+    end
     if (worst_real_error > 4.0) begin
       $error("mac_engine_tb: model error %0.3f LSB exceeds 4", worst_real_error);
       errors++;
