@@ -30,8 +30,9 @@ Findings on the plan
      - Superseded by the checkpoint advance of case 1 below. The window is
        every target still stored, up to 1,023 samples at rewind start, and
        128 ms stands as a known limit with the ring's size as its cause.
-     - ``+test=window``, ages 1,024 and 1,025 at all 32 snapshot phases and
-       served ages below
+     - ``+test=window``: ages 1,024 and 1,025 dropped at all 32 snapshot
+       phases, age 1,023 served at two phases (``+window_phases=N`` for more),
+       ages 1,008, 993, 992 and 960 served
    * - R2
      - The centre band under the snapshot row had to hold the banks and three
        control units, over 80% local density, and the ring read as four rows
@@ -41,25 +42,26 @@ Findings on the plan
        ring, the MAC engine alone below the snapshot row, density given per
        region.
      - utilization in 20 um bins and overflow by region after the first global
-       placement; not yet run
+       placement, not yet run
    * - R3
      - R and H = A R B for two eyes take about 118 products, so two
        multipliers end the late latch near edge 109, past edge 95.
      - high
      - ``live_att`` and ``warp_gen`` share four pipelined multipliers.
-     - ``+test=late_latch``, a sample accepted at edge -1 and at edge 0
-       against the reference model
+     - ``+test=late_latch``, one sample swept from 40 edges before the strobe
+       to edge 0, against the reference model, and the warp unit test (edge -1
+       and edge 0 pair, load at exactly edge 95)
    * - R4
      - With a registered ``imu_ready`` that falls only while ``live_att`` is
        busy, samples at edges -2 and -1 are both accepted and the second
        misses slice ``k``. The pose queue had the same hole.
      - high
      - ``imu_ready`` is high for at most one cycle and stays low until
-       ``live_att`` has integrated the sample (see case 2);
-       ``pose_ready`` falls with one free entry left.
-     - ``+test=late_latch`` with ``imu_valid`` held high and the sample swept
-       from 40 edges before the strobe to edge 0; ``+test=pose_burst``;
-       unit tests of ``imu_in`` and ``pose_in``
+       ``live_att`` has integrated the sample (see case 2). ``pose_ready``
+       falls with one free entry left.
+     - ``+test=late_latch`` with ``imu_valid`` held high and two samples swept
+       from 40 edges before the strobe to edge 0, ``+test=pose_burst``, and
+       the unit tests of ``imu_in`` and ``pose_in``
    * - R5
      - A core reset 0.3 ns after the core raises the acknowledge clears it at
        the next edge, so the host sees zero data or the access runs twice.
@@ -68,8 +70,8 @@ Findings on the plan
        the falling request. An access that meets a core reset before its
        acknowledge is carried out after it, and an acknowledged access keeps
        its data.
-     - unit test of ``cfg_port`` (core reset over every core cycle of a
-       transfer at four phases); ``+test=reset_cfg``
+     - unit test of ``cfg_port`` (a four-cycle core reset over every core
+       cycle of a transfer at four phases) and ``+test=reset_cfg``
    * - R6
      - A reset falling 400 ps after an edge leaves the registered
        ``imu_ready`` high at the next edge, where the sender counts a
@@ -78,8 +80,8 @@ Findings on the plan
      - Three-stage reset synchronizers, ready and acknowledge registers reset
        from the second stage at E+2, the domain from the third at E+3,
        minimum length four edges.
-     - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_random``;
-       unit test of ``cfg_port`` (synchronizer edges)
+     - ``+test=reset_core``, ``+test=reset_cfg`` and ``+test=reset_random``,
+       and the unit test of ``cfg_port`` (synchronizer edges)
    * - R7
      - One propagation needs about 1,050 operand reads and 255 writes through
        eight single-port banks, so seven or eight lanes cannot reach their
@@ -88,8 +90,9 @@ Findings on the plan
      - A bank read is broadcast to every lane that needs it, and the schedule
        generator counts bank ports and reports cycles for LANES 4 to 8. A
        LANES whose banks set the rate is not used.
-     - the schedule generator's report; ``+test=workload`` for the sustained
-       rate
+     - the schedule generator's report (lanes set the rate at LANES 4 to 8),
+       the MAC engine's unit test at LANES 4 to 8, and ``+test=workload`` for
+       the sustained rate
    * - R8
      - Rewriting both eyes' A and B takes 36 writes, about 2,000 core cycles,
        so a strobe in between mixes old and new entries for a slice.
@@ -97,7 +100,7 @@ Findings on the plan
      - Shadow registers with a commit, the warp set at the next strobe and
        the filter set at the next sample boundary outside a replay.
      - unit test of ``reg_file`` (commit swept around the strobe edge, burst
-       across strobes); ``+test=commit``
+       across strobes) and ``+test=commit``
    * - R9
      - A base slew target of 160 ps leaves every net between 150 and 160 ps
        to the ECO, whose moved-instance budget is 2%.
@@ -105,7 +108,7 @@ Findings on the plan
      - The base flow repairs slew below 150 ps at SS with the sign-off limit
        at 200 ps and leaves 3% free sites per region.
      - count of slew and hold violators at the ECO's figures on the routed
-       base; not yet run
+       base, not yet run
    * - R10
      - The ``cfg_clk`` domain has about 90 flops against more than 750 per
        core chain, so nine chains within 2% cannot balance.
@@ -113,7 +116,7 @@ Findings on the plan
      - The 2% balance holds among the eight ``core_clk`` chains, and the
        ``cfg_clk`` chain is as long as its domain.
      - floorplan and scan check on the placed netlist, printing all nine
-       lengths; not yet run
+       lengths, not yet run
 
 Findings on the revised architecture
 ====================================
@@ -144,14 +147,15 @@ Findings on the revised architecture
      - ``imu_ready`` is released by ``live_att``'s completion of the
        forwarded sample.
      - ``+test=replay_strobe``, back-to-back samples around strobes during a
-       replay
+       replay, and the warp unit test (samples and reloads during the
+       generator's claim)
    * - Case 3
      - The timestamp search picked the wrong sample across the 2\ :sup:`32`
        us wrap.
      - high
      - "Not later" is a non-negative signed 32-bit difference, in the
        specification, the model and the RTL.
-     - ``+test=wrap``; unit test of ``pose_in``
+     - ``+test=wrap`` and the unit test of ``pose_in``
    * - Case 4
      - Extrapolation started at the sample's arrival time, which is wrong
        when ``imu_ready`` has held the sample.
@@ -161,4 +165,4 @@ Findings on the revised architecture
        between arrival and timestamp, ``offset = min(offset + 8, arrival -
        timestamp x 960)`` modulo 2\ :sup:`32`, so a held sample does not
        change it.
-     - ``+test=held``; unit test of ``imu_in`` (offset tracker)
+     - ``+test=held`` and the unit test of ``imu_in`` (offset tracker)

@@ -235,10 +235,11 @@ transfer, and the block places no other rule on the sender.
 the block can take a sample and none is offered, ``imu_ready`` is high in every
 second cycle. After a transfer it stays low until ``live_att`` has integrated
 that sample, and it rises again at the second edge after ``live_att``
-completes. The completion does not come after a fixed count: the generator
-has priority on the shared multipliers while it builds a slice, so the gap
-between two transfers grows during a slice's generation. Apart from that,
-``imu_ready`` stays low:
+reports completion. The sample reaches ``live_att`` three edges after its
+acceptance edge and is integrated in 21 cycles, unless the generator holds
+``live_att`` for a slice. In that case the sample waits until the generator
+releases ``live_att``, so the gap between two transfers is not a fixed count.
+Apart from that, ``imu_ready`` stays low:
 
 * while the ring slot that the next sample would take still holds a sample
   that the checkpoint, the filter's working state or a pending replay needs,
@@ -263,8 +264,8 @@ complete at edge A+1 and fill the second entry. It rises again at the edge
 after the queue becomes empty. A registered ready therefore never admits a
 third measurement.
 
-The filter serves the head entry when it is free: it searches the target,
-applies the drop rules and the start-state rule, and replays. The Olney-PWG
+The filter serves the head entry when no replay is active. It searches the
+target, applies the drop rules and the start-state rule, and replays. The Olney-PWG
 specification, section Rewind and replay, gives these rules. Every
 measurement ends in exactly one of ``MEAS_APPLIED[15:0]``,
 ``MEAS_DROPPED[15:0]`` and ``MEAS_DROPPED[31:16]``.
@@ -285,7 +286,8 @@ Slice strobe and homographies
 =============================
 
 Edge 0 is the rising edge at which ``slice_strobe`` is sampled high, and
-``slice_index`` is sampled at the same edge. A strobe is accepted when at
+``slice_index`` is sampled at the same edge and copied unchanged to
+``warp_slice``. A strobe is accepted when at
 least 128 edges have passed since the last accepted strobe. The first strobe
 after a core reset is accepted. A strobe sampled high less than 128 edges
 after the last accepted one is ignored and counted in
@@ -318,13 +320,17 @@ The register port is a four-phase handshake on ``cfg_clk``:
 ``cfg_req`` must stay high until ``cfg_ack`` has risen, and low until
 ``cfg_ack`` has fallen.
 
-The request crosses into ``core_clk`` through a two-flop synchronizer, the
-register file acts on it four core edges later, and the acknowledge crosses
-back through a two-flop synchronizer and the port register. From the RTL,
-``cfg_ack`` rises at the third ``cfg_clk`` edge after C0 and falls at the
-third edge after the edge that first samples ``cfg_req`` low. A synchronizer
-that resolves late adds one edge. A host that answers at the next edge
-therefore completes one access in about ten ``cfg_clk`` cycles (100 ns).
+The request crosses into ``core_clk`` through a two-flop synchronizer. The
+access is issued to the register file at the next core edge, the register file
+acts on it one edge later, and the acknowledge register rises one edge after
+that, holding the read data. The acknowledge then crosses back through a
+two-flop synchronizer and the port register. The core side takes about six
+core cycles from C0, well inside one ``cfg_clk`` period, so ``cfg_ack`` rises
+at the third ``cfg_clk`` edge after C0 (C0+3). It falls at the third edge after
+the edge that first samples ``cfg_req`` low. A synchronizer that resolves late
+adds one edge. One access therefore takes eight ``cfg_clk`` cycles (80 ns) if
+you lower and raise ``cfg_req`` within the cycle in which ``cfg_ack`` changes,
+and ten (100 ns) if your logic answers at the next edge.
 
 Register map
 ------------
@@ -385,8 +391,8 @@ value.
      - ``COMMIT``
      - WO, RO
      - 0
-     - write [0] = 1 commits the warp set, [1] = 1 the filter set; a read
-       returns [0] warp and [1] filter commit pending
+     - a write of 1 to [0] commits the warp set and of 1 to [1] the filter
+       set, and a read returns [0] warp and [1] filter commit pending
    * - 0x0010 to 0x0012
      - ``GYRO_SCALE`` x, y, z
      - RW, filter set
@@ -520,8 +526,10 @@ and active sets, the counters and the commit bits. The filter reinitializes
 its state (q = (1, 0, 0, 0), every other state word 0, P its initial
 diagonal), numbers the next sample 0, and forgets the ring, the snapshots and
 the queue. The SRAM contents survive the reset but are never read before they
-are written again. ``core_time`` restarts at 0. The strobe spacing restarts, so
-the first strobe after the reset is accepted.
+are written again. ``core_time`` restarts at 0. A slice in progress is
+abandoned, ``warp_homography`` and ``warp_slice`` are 0 until the first load
+after the reset, and the strobe spacing restarts, so the first strobe after
+the reset is accepted.
 
 The register port keeps working across a core reset:
 
@@ -556,20 +564,20 @@ Simultaneous requests
    * - Case
      - Outcome
    * - a sample accepted at the edge at which a strobe is sampled (edge 0)
-     - the sample belongs to the next slice; samples accepted at edge -1 or
-       earlier are in this slice
+     - the sample belongs to the next slice, and samples accepted at edge -1
+       or earlier are in this slice
    * - a measurement that arrives during a replay
-     - queued (two entries); it is served after the replay, and its age at
-       rewind start includes the wait
+     - queued in the two-entry queue and searched only after the replay has
+       caught up, with the wait counted in its age at rewind start
    * - two measurements with the same target
-     - both are applied, in arrival order; the second starts from the
-       checkpoint that the first left at the target
+     - both are applied in arrival order, the second from the checkpoint that
+       the first left at the target
    * - a measurement whose target precedes the last applied target
      - dropped and counted in ``MEAS_DROPPED[31:16]``
    * - a warp commit and a strobe
      - the commit is taken by the strobe of edge 0 only if it was pending
        before edge 0, that is, if its write acted in the core domain at edge
-       -1 or earlier; otherwise it waits for the next accepted strobe. The
+       -1 or earlier. Otherwise it waits for the next accepted strobe. The
        core edge at which a write acts depends on the crossing, so the order of
        a commit and a strobe that fall within one core cycle is free
    * - a register write and a commit in one core cycle
@@ -582,8 +590,14 @@ Simultaneous requests
        has been propagated through the sample that the new one would
        overwrite
    * - a live-attitude reload against a strobe
-     - the generator blocks reloads from the edge at which a sample accepted
-       at edge 0 reaches ``live_att`` until it has read the live attitude; a
-       reload taken before that edge is in the slice, one after it waits
+     - a reload that ``live_att`` takes at edge 3 or earlier, where a sample
+       accepted at edge 0 would reach it, is in the slice. From then until the
+       generator releases ``live_att`` a reload waits, and so does a sample
+   * - a live-attitude reload against a new sample
+     - ``live_att`` takes a reload only while it is idle, holds no waiting
+       sample and has last integrated the sample whose number the reload
+       carries. Otherwise it drops the reload and the filter tries again at
+       its next caught-up point, so the sample is never lost from the live
+       attitude
    * - a register access during a core reset or a register-port reset
      - see `Resets`_

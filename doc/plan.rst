@@ -22,9 +22,9 @@ SRAM macros. Because ``olney_pwg`` is the only level, its flat timing is the
 sign-off timing, and the static IR-drop limit of 2% per rail belongs to this
 level alone.
 
-You find the ports, register map and handshakes in the interface
-specification (Olney-PWG interface), and the hand-off to the display
-processor top in the integration notes (Olney-PWG integration notes).
+The ports, the register map and the handshakes are given in the Olney-PWG
+interface, and the hand-off to the display processor top in the Olney-PWG
+integration notes.
 
 Units and pipeline
 ==================
@@ -34,8 +34,8 @@ stores them in the sample ring and forwards each one to ``live_att`` and to the
 filter. The filter (``filter_ctrl`` with ``nominal_prop``, ``mac_engine`` and
 ``meas_update``) works through the samples strictly in number order.
 ``live_att`` integrates every accepted sample at once, so the generator in
-``warp_gen`` always reads an attitude that contains every sample accepted
-before the strobe.
+``warp_gen`` reads an attitude that contains every sample accepted before the
+strobe.
 
 .. list-table:: Units
    :header-rows: 1
@@ -57,7 +57,7 @@ before the strobe.
      - eight 256x64 macros as 1,024 samples of 128 bits, one write port and
        two read ports
      - 300
-     - west
+     - south-west
    * - ``pose_in``
      - core
      - two-entry measurement queue, timestamp search in the ring
@@ -89,7 +89,7 @@ before the strobe.
      - core
      - four 256x128 macros as 32 snapshots
      - 300
-     - centre north
+     - centre, north edge
    * - ``live_att``
      - core
      - live attitude, integrated from every accepted sample
@@ -107,25 +107,29 @@ before the strobe.
      - 2,500
      - north
 
-The cell counts are the plan's estimates. ``live_att`` and ``warp_gen`` share
-one arithmetic unit of four pipelined multipliers (``warp_mul4``), counted in
-their 10,000 cells. A lane is about 3,200 cells (a two-stage 28x28 multiplier,
-a single-cycle saturating accumulator and its operand registers), so each step
-of LANES moves the total by about 4,000 cells. LANES is set, from the first
-synthesis, to the value that comes nearest 52,000 cells among those at which
-the lanes, not the bank ports, set the rate (see `Filter schedule`_). The
-synthesized counts stand in the run records.
+The cell counts are the plan's estimates, and the synthesized counts stand in
+the run records. ``live_att`` and ``warp_gen`` share one arithmetic unit of
+four pipelined multipliers (``warp_mul4``), counted in their 10,000 cells.
+``live_att`` has priority on it and never waits, and the generator takes the
+lanes that ``live_att`` leaves free. A MAC lane is about 3,200 cells (a
+two-stage 28x28 multiplier, a single-cycle saturating accumulator and its
+operand registers), so each step of LANES moves the total by about 4,000
+cells. LANES is set from the first synthesis to the value that comes nearest
+52,000 cells among those at which the throughput target is met and the lanes,
+not the bank ports, set the rate (see `Filter schedule`_). The build
+synthesizes LANES = 4.
 
 Memories
 ========
 
 Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x128``,
 ``sram_64x28``) that contains nothing but the instance. A read is synchronous,
-and its data goes straight into a register in the next cycle.
+and its data goes straight into a register in the next cycle, so read data is
+valid two cycles after a granted request.
 
 .. list-table:: Memories
    :header-rows: 1
-   :widths: 18 10 26 46
+   :widths: 18 10 30 42
 
    * - Memory
      - Macros
@@ -133,43 +137,46 @@ and its data goes straight into a register in the next cycle.
      - Contents
    * - sample ring
      - 8 x 256x64
-     - 1,024 x 128, two macros wide and four deep (``u_ring_mem_<row>_<half>``)
-     - one inertial sample per slot, as received; sample ``n`` is in slot
+     - 1,024 x 128, two macros wide and four deep
+       (``u_ring_mem_<row>_<half>``)
+     - one inertial sample per slot, as received, sample ``n`` in slot
        ``n mod 1024``
    * - snapshots
      - 4 x 256x128
-     - 256 rows of 512 bits, side by side; snapshot slot ``s`` is rows
-       ``8s`` to ``8s+7`` (``u_snap_mem_<n>``)
+     - 256 rows of 512 bits, the four macros side by side, snapshot slot
+       ``s`` in rows ``8s`` to ``8s+7`` (``u_snap_mem_<n>``)
      - 32 snapshots of nominal state, covariance and sample number
    * - covariance banks
      - 8 x 64x28
      - 512 words of 28 bits, each bank single-ported (``u_bank_<n>``)
-     - working P, checkpoint P, scratch for F P
+     - working P, checkpoint P and the F P scratch
+
+The ring has one write port (from ``imu_in``, never stalled) and two read
+ports, one for the filter and one for the timestamp search. A write takes
+priority over a filter read, and a filter read over a search read.
 
 A snapshot row holds 18 words of 28 bits. Rows 0 to 6 hold the 120
 upper-triangle words of P in row-major order (six full rows and 12 words in
 row 6), and row 7 holds the 16 nominal-state words and the 16-bit sample
 number. The snapshot of sample ``n`` (written when ``n mod 32`` is 31) goes to
 slot ``(n / 32) mod 32``, so the 32 slots follow the ring's 32 blocks of 32
-samples. The reference model's filter-control package gives the exact row
-layout.
+samples. The reference model's filter-control package (``filter_model_pkg``)
+gives the exact row layout.
 
-The ring holds 1,024 samples, or 128.0 ms at 8 kHz. The snapshot store holds
-one state for each block of 32 ring samples. The banks hold two P regions of
-120 words each (working and checkpoint, swapped by a pointer) and the F P
-scratch, which together stay inside 512 words (see `Sizes and margins`_).
-The nominal state has its own working and checkpoint register sets in
-``nominal_prop``.
+The ring holds 1,024 samples, or 128.0 ms at 8 kHz. The banks hold two P
+regions of 120 words each (working and checkpoint, swapped by a pointer) and
+66 words of F P scratch, which the schedule generator lays out. The nominal
+state has its own working and checkpoint register sets in ``nominal_prop``.
 
 Number formats
 ==============
 
 Internal state words are 28-bit two's complement. Every right shift that drops
-bits rounds half up, ``(x + 2^(s-1)) >>> s``, and every result written to a
+bits rounds half up, as ``(x + 2^(s-1)) >>> s``, and every result written to a
 28-bit or 24-bit word saturates to its range. The reference model's
-fixed-point primitives (package ``fixed_pkg``) and the nominal, covariance,
-measurement and warp model packages define every operation bit for bit,
-including the order of each sum.
+fixed-point primitives (``fixed_pkg``) and its nominal, covariance,
+measurement and warp packages define every operation bit for bit, including
+the order of each sum.
 
 .. list-table:: Number formats
    :header-rows: 1
@@ -219,14 +226,14 @@ including the order of each sum.
      -
 
 The error state is ordered attitude (0 to 2), velocity (3 to 5), position (6
-to 8), gyro bias (9 to 11) and accelerometer bias (12 to 14), and is stored
-scaled by 2\ :sup:`e` with e = 5, 2, 4, 8 and 4 for these groups. P holds
-S P S, F holds S F S\ :sup:`-1`, and the noise registers hold values already
+to 8), gyro bias (9 to 11) and accelerometer bias (12 to 14). It is stored
+scaled by 2\ :sup:`e`, with e = 5, 2, 4, 8 and 4 for these groups, so P holds
+S P S and F holds S F S\ :sup:`-1`. The noise registers hold values already
 scaled. Gravity is the constant 9.80665 m/s\ :sup:`2` along -z of the world
 frame.
 
-The quaternion step (used for integration, extrapolation and error injection)
-adds the exact product sum ``q x h`` rounded to Q1.26, renormalizes with
+The quaternion step serves integration, extrapolation and error injection. It
+adds the exact product sum ``q x h``, rounded to Q1.26, renormalizes with
 ``c = (3 - |q|^2) / 2`` (the sum of squares rounded to 26 fraction bits, the
 halving truncated) and rounds ``q c`` back to Q1.26. The calibrated rate is
 ``round((raw x scale) >>> 5) - bg`` and the calibrated acceleration
@@ -237,38 +244,79 @@ Filter schedule
 
 For each sample, ``nominal_prop`` calibrates it with the filter's own bias
 estimates, integrates the quaternion, velocity and position, and builds the 33
-nonzero entries of F that are not identity: the attitude block (3x3), the
+entries of F that are neither zero nor identity: the attitude block (3x3), the
 attitude-to-gyro-bias diagonal (3), velocity on attitude (3x3), velocity on
 accelerometer bias (3x3) and position on velocity (diagonal, 3). The MAC
 engine then computes P = F P F' + Q on the upper triangle. The engine copies F
 into its own register file when it starts, so ``nominal_prop`` can integrate
 the next sample while the covariance update runs.
 
-The eight banks are single-ported, so they give eight accesses a cycle, reads
-and writes together. A word read from a bank is broadcast to every lane that
-needs it in that cycle, and each lane takes its other operand from the F
-register file. A committed generator script writes the schedule ROM and the
-matching reference-model package. It orders the products so that no bank is
-asked twice in a cycle, and it fixes the order of every accumulation, because
-the saturating accumulate is not associative. For every LANES from 4 to 8 it
+The eight banks are single-ported and give eight accesses a cycle, reads and
+writes together. A word read from a bank is broadcast to every lane that needs
+it in that cycle, and each lane takes its other operand from the F register
+file. A committed generator script writes the schedule ROM and the matching
+reference-model package. It orders the products so that no bank is asked twice
+in a cycle, and it fixes the order of every accumulation, because the
+saturating accumulate is not associative. For every LANES from 4 to 8 it
 reports the cycles per propagation and whether the lanes or the bank ports set
 the rate. A LANES whose bank ports set the rate is not used.
+
+One propagation is 171 accumulations with 738 products and at least 381 bank
+accesses. The table is the schedule generator's report, in cycles from the
+first bank access to the last write. The lane bound is the products divided by
+LANES plus the write latency, and the port bound is the accesses divided by
+the eight banks.
 
 .. list-table:: Cycles per propagation (schedule generator's report)
    :header-rows: 1
 
    * - LANES
      - Cycles
+     - Lane bound
+     - Port bound
      - Rate set by
-   * - 4 to 8
-     - see the schedule generator's report
-     - see the schedule generator's report
+     - Lane-cycles
+   * - 4
+     - 204
+     - 193
+     - 48
+     - lanes
+     - 816
+   * - 5
+     - 170
+     - 156
+     - 48
+     - lanes
+     - 850
+   * - 6
+     - 145
+     - 131
+     - 48
+     - lanes
+     - 870
+   * - 7
+     - 128
+     - 114
+     - 48
+     - lanes
+     - 896
+   * - 8
+     - 120
+     - 101
+     - 48
+     - lanes
+     - 960
+
+The lanes set the rate at every LANES. The engine adds its start and done
+cycles, and the MAC engine's unit test (seed 1) counts 206 cycles from start
+to done at four lanes and 147 at six. By the same report, the rank-one update
+of one scalar measurement takes 70, 60, 55, 51 and 49 cycles at LANES 4 to 8.
 
 The target is one propagation per about 190 cycles at six lanes, which the
 locked limits state as at most 1,200 lane-cycles per propagation. The
-testbench's sustained workload measures the figure on the whole design. A
-sample arrives every 120,000 cycles, so a propagation is short against the
-sample period, and the budget matters for replay (see `Rewind and replay`_).
+testbench's sustained workload (``+test=workload``) measures the figure on the
+whole design, and its result stands in the run records. A sample arrives every
+120,000 cycles, so the rate matters for replay (see `Rewind and replay`_).
 
 The filter writes a snapshot after every sample whose number is 31 modulo 32.
 During a replay towards a measurement's target, the target's own snapshot is
@@ -282,101 +330,116 @@ later than the measurement's own. "Not later" means that the 32-bit difference
 ``pose timestamp - sample timestamp``, read as a signed number, is zero or
 positive, so the search stays correct across the wrap of the 32-bit
 microsecond time. ``pose_in`` finds the target with a binary search over the
-stored samples, with the window frozen while the search runs.
+stored samples, and the window is frozen while the search runs.
 
-At rewind start, the filter applies these rules in order:
+The filter starts the search for a measurement only when no replay is
+active, so a measurement that arrives during a replay waits in the queue until
+the replay has caught up. The target is chosen among the samples stored when
+the search starts. At rewind start the filter applies these rules in order:
 
-1. If no stored sample qualifies, or the target is no longer stored, the
-   measurement is dropped and counted in ``MEAS_DROPPED[15:0]``.
+1. If no stored sample qualifies, or the target has left the ring since the
+   search started, the measurement is dropped and counted in
+   ``MEAS_DROPPED[15:0]``.
 2. If the target precedes the last applied target, the measurement is dropped
-   and counted in ``MEAS_DROPPED[31:16]``.
-3. Otherwise the filter starts from the newest snapshot at or before the
-   target, provided its sample is still stored, is not older than the last
-   applied target, and is newer than the checkpoint. If there is no such
-   snapshot it starts from the checkpoint.
+   and counted in ``MEAS_DROPPED[31:16]``. The filter makes this comparison
+   against the checkpoint's sample number. While the checkpoint sits at the
+   last applied target the two are the same, and after a checkpoint advance
+   every stored target is later than both. The checkpoint stays within one
+   ring of the newest sample, so the signed 16-bit comparison never wraps,
+   however long the filter runs without a measurement.
+3. Otherwise the filter starts from the newest of the checkpoint and the valid
+   snapshots that lie at or before the target and after the checkpoint. On a
+   tie it uses the checkpoint, which needs no snapshot read. A snapshot slot
+   becomes invalid when the first sample after its snapshot is overwritten in
+   the ring.
 
 It then replays the samples up to the target, applies the measurement as six
 scalar updates (position x, y, z, then attitude error x, y, z), injects the
-error into the nominal state, writes the checkpoint (nominal state and P),
-and replays on to the newest sample, rewriting every snapshot that it passes.
-New samples keep arriving during a replay, and the replay ends only when it has
-caught up. ``live_att`` is then reloaded from the filter. Replayed samples use
-the filter parameter set that is active when they are replayed.
+error into the nominal state, writes the checkpoint (nominal state and P), and
+replays on to the newest sample, rewriting every snapshot that it passes. When
+the target is a snapshot sample, its snapshot is written after the update, the
+injection and the checkpoint write, so it equals the checkpoint. New samples
+keep arriving during a replay, and the replay ends only when it has caught up.
+A replayed sample uses the filter parameter set that is active when it is
+replayed. ``MEAS_APPLIED[31:16]`` reports the last applied target.
+
+When the filter has caught up, ``live_att`` is reloaded with the filter's
+attitude and gyro bias. The reload carries the filter's sample number, and
+``live_att`` takes it only while it is idle, holds no waiting sample and has
+last integrated the sample of that number. Otherwise ``live_att`` drops the
+reload and acknowledges it, and the filter tries again when it next catches
+up. A sample accepted around a reload is therefore never lost from the live
+attitude.
 
 The checkpoint holds the state just after the last applied measurement. Before
 ``imu_in`` may overwrite the ring slot of sample ``m``, the filter checks
 whether the checkpoint is at sample ``m - 1``. If it is, the filter propagates
-the checkpoint through sample ``m`` (checkpoint advance). The last applied
-target is kept separately for the order rule. The checkpoint therefore always
-lies at or after the sample just before the oldest stored sample, so it is a
-valid start state for every stored target, and ``imu_ready`` stays low until
-the advance has finished.
+the checkpoint through sample ``m`` (checkpoint advance). The advance may run
+between any two operations of the sequencer, in the middle of a replay and
+while a search runs. The checkpoint therefore never lies before the sample
+just ahead of the oldest stored sample, so it is a valid start state for every
+stored target. ``imu_ready`` stays low while the slot that the next sample
+would take holds the sample after the checkpoint or the sample after the
+working state, and while a search runs.
 
-The window is therefore every target that is still stored: up to 1,023
-samples, or 127.875 ms, old when its rewind starts. A measurement whose target
+The window is therefore every target that is still stored, which is up to
+1,023 samples, or 127.875 ms, old when its rewind starts. A measurement whose target
 is 1,024 or more samples old, or that no stored sample precedes, is dropped and
 counted. Time spent waiting behind a running replay counts toward the age. The
-128 ms of the requirements stands as a known limit of 1,023 samples, and its
-cause is the size of the ring: 1,024 slots hold the target and the 1,023
+128 ms of the requirements stands as a known limit of 1,023 samples. Its cause
+is the size of the ring, whose 1,024 slots hold the target and the 1,023
 samples after it.
 
-A replay of the whole window takes about 1,024 x 190, or 195,000 cycles, which
-is 1.9 slice times at six lanes. These replay and ownership rules are
-model-checked, and the protocol models' document gives what the models cover
-and leave out.
+At four lanes the covariance update alone takes 206 cycles, so a replay of the
+whole window takes at least 1,023 x 206, or about 211,000 cycles, which is
+2.1 slice times. The measured rate stands in the run records. The replay and
+ownership rules are model-checked, and Protocol models, section What the
+models leave out, says what the models do not cover.
 
 Late latch
 ==========
 
 Cycle 0 is the rising edge of ``core_clk`` at which ``slice_strobe`` is sampled
 high. The homographies of slice ``k`` contain every sample accepted at edge -1
-or earlier, and no sample accepted at edge 0 or later. The front buffer is
-loaded at edge 95, and the warp engine samples ``warp_homography`` and
-``warp_slice`` at edge 96.
+or earlier, and no sample accepted at edge 0 or later.
 
 .. list-table:: Late-latch edges
    :header-rows: 1
-   :widths: 12 88
+   :widths: 22 78
 
    * - Edge
      - Event
    * - -1
-     - last edge at which an accepted sample enters slice ``k``
+     - the last sample of slice ``k`` is accepted
    * - 0
-     - ``slice_strobe`` sampled high; a sample accepted here belongs to slice
-       ``k + 1``; a warp commit pending before this edge is taken for slice
-       ``k``
+     - ``slice_strobe`` is sampled high, and a sample accepted here belongs to
+       slice ``k + 1``
+   * - 2
+     - the sample of edge -1 reaches ``live_att`` (three edges after its
+       acceptance, through the offset tracker's two stages), which integrates
+       it in 21 cycles (rate, half-angle, quaternion step)
+   * - 3
+     - the generator claims ``live_att``, and a sample accepted at edge 0
+       reaches it here and waits until the claim ends
+   * - after the integration
+     - extrapolation to photon time on ``live_att``'s quaternion step, then
+       the rotation matrix and H = A R B for each eye into the back buffer
    * - 95
      - front buffer loaded, ``warp_homography`` and ``warp_slice`` change
    * - 96
-     - warp engine samples ``warp_homography`` and ``warp_slice``
-
-.. list-table:: Late-latch budget (plan, worst case)
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Step
-     - Cycles
-   * - sample accepted at edge -1, carried east through one register at mid-die
-     - 2
-   * - calibration and integration in ``live_att``
-     - 28
-   * - extrapolation of the live attitude to photon time
-     - 12
-   * - rotation matrix and H = A R B for each eye
-     - 40
-   * - back buffer written, front buffer loaded at edge 95
-     - 1
-   * - margin
-     - 13
+     - the warp engine samples ``warp_homography`` and ``warp_slice``
 
 Because ``imu_ready`` is high for at most one cycle at a time and is released
 only when ``live_att`` has integrated the forwarded sample, at most one sample
-is in flight at a strobe. The generator takes the shared multipliers only
-after ``live_att`` has finished the samples accepted before the strobe. The
-photon time is the core time in the cycle before edge 0 plus
-``PHOTON_OFFSET``. A strobe that comes less than 128 cycles after the last
-accepted strobe is ignored and counted.
+is in flight at a strobe. ``live_att`` has priority on the shared multipliers,
+so the generator's first steps (the extrapolation interval and half-angle)
+use the lane cycles that the integration leaves free.
+
+The photon time is the core time in the cycle before edge 0 plus
+``PHOTON_OFFSET``. A reload of ``live_att`` from the filter that ``live_att``
+takes at edge 3 or earlier is in slice ``k``. From then until the generator
+releases ``live_att``, a reload waits. A strobe that comes less than 128
+cycles after the last accepted strobe is ignored and counted.
 
 Time base
 =========
@@ -390,8 +453,8 @@ A timestamp converts to core time as ``stamp_core(ts) = ts x 960`` modulo
 2\ :sup:`32`. This is exact and continuous across the wrap of the
 microsecond time, because 2\ :sup:`32` x 960 is 0 modulo 2\ :sup:`32`.
 ``imu_in`` tracks the offset between the two time bases. For each accepted
-sample it forms ``diff = arrival - stamp_core(ts)`` (modulo 2\ :sup:`32`). The
-first sample after reset sets ``offset = diff``. Each later sample sets
+sample it forms ``diff = arrival - stamp_core(ts)`` modulo 2\ :sup:`32`. The
+first sample after reset sets ``offset = diff``, and each later sample sets
 ``offset = min(offset + 8, diff)``, where the minimum compares the two as
 signed 32-bit numbers. The sample's core time is ``stamp_core(ts) + offset``,
 with the offset as it stands after that sample.
@@ -415,12 +478,14 @@ port-side half of ``cfg_port``, which runs on ``cfg_clk`` (100 MHz,
 asynchronous). The register file is in the ``core_clk`` domain.
 
 Each reset pin is active low, asynchronous at the pin, and synchronized in its
-own domain by ``reset_sync``, a chain of three plain flops without
-asynchronous set or clear. Every other flop has a synchronous, active-high
-reset. The second stage drives ``rst_early``, which resets the ready and
-acknowledge outputs, and the third stage drives ``rst``, which resets the rest
-of the domain. The first stage feeds nothing but the second. In scan mode
-(``scan_mode`` high) both outputs follow the pin.
+own domain by ``reset_sync``, a chain of three plain flops that samples the
+pin on the clock for both edges of the reset. Every other flop has a
+synchronous, active-high reset. The second stage drives ``rst_early``, which
+resets the ready and acknowledge outputs, and the third stage drives ``rst``,
+which resets the rest of the domain. The first stage feeds nothing but the
+second. In scan mode (``scan_mode`` high) both outputs follow the pin. A third
+``reset_sync`` carries ``cfg_rst_n`` into ``core_clk`` for the core-side half
+of the register port.
 
 For a pin that falls before edge E, the ready and acknowledge registers are
 reset at edge E+2, so E+2 is the last edge at which a transfer can complete,
@@ -430,7 +495,7 @@ first functional edge. Each reset's minimum length is four rising edges of its
 own clock with the pin low. ``cfg_rst_n`` also clears the core-side half of the
 register port through its own synchronizer in ``core_clk``, and four
 ``cfg_clk`` cycles (40 ns, about 38 core cycles) always cover it. The
-interface specification gives what each reset does at the ports.
+Olney-PWG interface, section Resets, gives what each reset does at the ports.
 
 The register port crosses with a four-phase request and acknowledge pair, each
 through a two-flop synchronizer. The write enable, address and write data are
@@ -438,7 +503,7 @@ held in ``cfg_clk`` registers while the request is open, and the read data in
 a ``core_clk`` register while the acknowledge is open (the qualified scheme).
 Every crossing path and each reset pin has a maximum delay of 1.0 ns, one core
 period, and no hold check. The core-side handshake is cleared only by the
-``cfg_clk`` reset and the falling request, so a core reset cannot cut an
+``cfg_clk`` reset and by the falling request, so a core reset cannot cut an
 acknowledge short.
 
 Parameters that a running computation reads are written to shadow registers
@@ -449,30 +514,36 @@ replay. A slice or a propagation therefore uses exactly one set.
 
 Clock gates are instances of the ``clock_gate`` wrapper around
 ``ICGx1_ASAP7_75t_R``, with the test enable on ``scan_en``. The MAC lanes,
-``nominal_prop``, ``meas_update`` and ``warp_gen`` are gated, since they are
-idle most of the time.
+``nominal_prop``, ``meas_update``, ``warp_mul4`` and ``warp_gen`` are gated,
+since they are idle most of the time, and the large register banks of
+``live_att`` and ``warp_gen`` have gates of their own in place of hold
+multiplexers.
 
 Scan
 ====
 
 Every flop except the reset synchronizers has a synchronous reset, because
-ASAP7 has no scan flop with an asynchronous reset. The flow replaces the flops
-with ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitches the chains by
+ASAP7 has no scan flop with an asynchronous reset. Synthesis maps every
+register to ``DFFHQNx1_ASAP7_75t_R``, the flow replaces each with its scan twin
+``SDFHx1_ASAP7_75t_R`` after the floorplan, and it stitches the chains by
 location after global placement. There are eight ``core_clk`` chains
-(``scan_in[7:0]``, ``scan_out[7:0]``), whose lengths must lie within 2% of each
-other, and one ``cfg_clk`` chain (``scan_in[8]``, ``scan_out[8]``) that holds
-every ``cfg_clk`` flop, however few. No chain ends on a synchronizer's first
-stage. In shift mode both clocks run at 100 MHz, ``scan_en`` holds every flop
-on its chain and opens every clock gate, and ``scan_mode`` bypasses the reset
-synchronizers. The chain lengths stand in the run records of the layout
-checks.
+(``scan_in[7:0]`` to ``scan_out[7:0]``), cut from west to east into strips of
+equal count, whose lengths must lie within 2% of each other. One ``cfg_clk``
+chain (``scan_in[8]`` to ``scan_out[8]``) holds every ``cfg_clk`` flop, however
+few. No chain ends on a synchronizer's first stage, because the shift-out path
+would then start at a flop that samples another domain. In shift mode both
+clocks run at 100 MHz, ``scan_en`` holds every flop on its chain and opens
+every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The chain
+lengths stand in the run records of the floorplan and scan check.
 
 Floorplan
 =========
 
 The outline is a rectangle 1.5 times as wide as it is tall, long from west to
 east. Its core area is the standard-cell area after synthesis, counted with
-scan flops, plus the macro area, divided by 0.52.
+each flop at the size of its scan twin, plus the macro area, divided by 0.52.
+The core height is rounded to whole rows (0.27 um) and the width to whole
+sites (0.054 um), with a margin of 2.16 um to the die edge.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -481,8 +552,8 @@ scan flops, plus the macro area, divided by 0.52.
    * - Item
      - Plan
      - Measured
-   * - macro area (8 x 702.2, 4 x 1,404.5, 8 x 87.8 um\ :sup:`2`, from the
-       kit's LEF views)
+   * - macro area (8 x 702.2, 4 x 1,404.5 and 8 x 87.8 um\ :sup:`2` from
+       the kit's LEF views)
      - 11,938 um\ :sup:`2`
      - same
    * - standard-cell area with scan flops
@@ -495,37 +566,51 @@ scan flops, plus the macro area, divided by 0.52.
      - about 234 x 156 um
      - see the run records
 
-The regions follow the data flow.
+The regions follow the data flow. The macro placement below is written in the
+flow's macro stage, which finds each macro by its instance name.
 
 .. list-table:: Regions
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - Region
      - Contents
-   * - south-west
-     - sample ring, two rows of four 256x64 macros, flipped in pairs so that
-       facing pin edges share a channel
+   * - south-west corner
+     - sample ring, two rows of four 256x64 macros. Each row is two facing
+       pairs (mirrored west macro, unmirrored east macro) that share a
+       14.04 um channel, so the ring takes about 95 x 90 um.
    * - west band, above the ring
      - ``imu_in``, ``pose_in``, ``filter_ctrl``, ``nominal_prop``,
-       ``meas_update``, ``reg_file``
+       ``meas_update``, beside the west pins
    * - centre, north edge
-     - snapshot row, four 256x128 macros in facing pairs
+     - snapshot row, four 256x128 macros in two facing pairs with 14.04 um
+       channels, 8.64 um east of the ring, about 95 um wide and 84 um tall
    * - centre band below the snapshots
-     - ``mac_engine``: eight banks in two columns of four whose pin edges face
-       a central crossbar channel, lanes on both sides
-   * - east band
-     - ``live_att``, ``warp_gen``, output registers
+     - ``mac_engine``, with the eight banks in two columns of four whose pin
+       edges face an 18 um crossbar channel, centred between the ring and the
+       east band, and the lanes on both sides
+   * - east band, 45 um wide
+     - ``live_att``, ``warp_mul4``, ``warp_gen`` and the output registers,
+       beside the east pins
    * - north edge
-     - register port, clocks, resets, scan pins
+     - ``cfg_port`` and ``reg_file`` under the register-port pins
 
-The 128-bit sample bus to ``live_att`` has one register at mid-die. Macros
-get halos, and the channel mouths get soft blockages. After the first global
-placement a project script reports the utilization in 20 um bins and the
-global-route overflow by region, so that the total of 52% does not hide a
-crowded centre. The clock root is on the north edge. Signals use M1 to M7.
-The power grid has rails on M1 and M2 and a mesh from M5 to M9 with straps over
-every macro, and the block's power pins are on M9.
+Every macro has a 2 um halo free of cells. The channel mouths get soft
+blockages (8 um deep for the ring and snapshot channels, 5.4 um for the
+crossbar channel) to keep them free for their wires. Global placement fills
+the rows to at most 60% where cells gather. After the first global placement
+a project script reports the utilization in 20 um bins and the global-route
+overflow by region, so that the total of 52% does not hide a crowded centre.
+
+Signals are routed on M2 to M7, within the M1 to M7 that the requirements
+allow, and M1 carries the cell pins and rails. Pins are on M4 and M6 on the
+west and east edges and on M5 and M7 on the north edge. The power grid has
+rails on M1 and M2 along the rows and a mesh from M5 to M9 that runs over the
+macros (M5 and M6 at a 5.4 um pitch, M7 at 10.8 um, M8 and M9 at 21.6 um),
+with the macros' M4 supply bars tied to M5. The block's power pins are on M9.
+Tap cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
+on the north edge at the west end of the centre band, which is where the clock
+root sits.
 
 Sizes and margins
 =================
@@ -533,19 +618,19 @@ Sizes and margins
 Per-cycle logic budget
   At SS (0.63 V, 100 C) the period of 1041.6 ps less 30 ps of setup
   uncertainty leaves 1011.6 ps. The 5% late derate leaves about 963 ps of
-  delay before derating (1011.6 / 1.05). The kit's SS Liberty view gives
-  a clock-to-output of about 95 ps for ``DFFHQNx1`` at a light load and a setup
+  delay before derating (1011.6 / 1.05). The kit's SS Liberty view gives a
+  clock-to-output of about 95 ps for ``DFFHQNx1`` at a light load and a setup
   time of about 20 ps, which leaves about 850 ps of logic per cycle. A 28x28
-  product therefore takes two pipeline stages, the saturating accumulate one,
-  an SRAM read (218 ps typical, 240 ps with the 10% derate on the typical-only
-  SRAM views) goes straight into a register, and the crossbar read takes its
-  own cycle.
+  product therefore takes two pipeline stages and the saturating accumulate
+  one, an SRAM read (218 ps typical, 240 ps with the 10% derate on the
+  typical-only SRAM views) goes straight into a register, and the crossbar
+  read takes its own cycle.
 
 Late latch
   The strobe leaves 96 edges until the warp engine samples. The plan's
-  worst-case chain is 83 cycles from edge -1 to the load, so the load at edge
-  95 has 13 cycles of margin. The figures of the RTL stand in the run records
-  of the late-latch test.
+  worst-case chain took 83 cycles from edge -1 to the load, 13 before edge 95.
+  In the warp unit test (seed 1) the latest completion over 283 slices was
+  edge 83, 12 edges before the load.
 
 Line and slice
   One line at 120 Hz and 2,500 lines is 960,000,000 / (120 x 2,500) = 3,200
@@ -553,13 +638,12 @@ Line and slice
   ``slice_index`` is 7 bits wide. A sample arrives every 120,000 cycles.
 
 Measurement window
-  1,023 samples at 125 us are 127.875 ms. A replay of the whole window at 190
-  cycles per propagation takes about 195,000 cycles, 1.9 slice times.
+  1,023 samples at 125 us are 127.875 ms. A replay of the whole window at four
+  lanes takes at least about 211,000 cycles, 2.1 slice times.
 
 Bank capacity
   The eight banks hold 8 x 64 = 512 words. The two P regions take 2 x 120 =
-  240 words, and the rest holds the F P scratch that the schedule generator
-  lays out.
+  240 words and the F P scratch 66, which leaves 206 words free.
 
 Strobe spacing
   A strobe at least 128 cycles after the last accepted one leaves the
