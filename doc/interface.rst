@@ -247,7 +247,9 @@ Apart from that, ``imu_ready`` stays low:
 * from the edge at which the core enters reset until the reset ends (see
   `Resets`_).
 
-Timestamps must increase from sample to sample, modulo 2\ :sup:`32`. The
+Timestamps must increase from sample to sample, modulo 2\ :sup:`32`. If
+they do not, the timestamp search still gives the reference model's answer,
+because the model follows the hardware's probes. The
 arrival time, the offset tracker and the sample's core time are given in the
 Olney-PWG specification, section Time base.
 
@@ -265,8 +267,10 @@ after the queue becomes empty. A registered ready therefore never admits a
 third measurement.
 
 The filter serves the head entry when no replay is active. It searches the
-target, applies the drop rules and the start-state rule, and replays. The Olney-PWG
-specification, section Rewind and replay, gives these rules. Every
+target, applies the drop rules and the start-state rule, and replays. The
+Olney-PWG specification, section Rewind and replay, gives these rules, and the
+reference model's measurement package gives the conversion of position and
+quaternion to the internal formats. Every
 measurement ends in exactly one of ``MEAS_APPLIED[15:0]``,
 ``MEAS_DROPPED[15:0]`` and ``MEAS_DROPPED[31:16]``.
 
@@ -287,8 +291,8 @@ Slice strobe and homographies
 
 Edge 0 is the rising edge at which ``slice_strobe`` is sampled high, and
 ``slice_index`` is sampled at the same edge and copied unchanged to
-``warp_slice``. A strobe is accepted when at
-least 128 edges have passed since the last accepted strobe. The first strobe
+``warp_slice``. A strobe is accepted when at least 128 edges have passed since
+the last accepted strobe. The first strobe
 after a core reset is accepted. A strobe sampled high less than 128 edges
 after the last accepted one is ignored and counted in
 ``STROBE_IGNORED[15:0]``, so drive ``slice_strobe`` for one cycle per slice.

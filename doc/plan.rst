@@ -17,8 +17,8 @@ newest attitude to the slice's photon time and writes one 3x3 homography per
 eye into double-buffered output registers, 96 cycles after the slice strobe.
 
 The block is one flat level, ``olney_pwg``, in ASAP7 at 960 MHz (``core_clk``),
-with a 100 MHz register port (``cfg_clk``). It has about 52,000 cells and 20
-SRAM macros. Because ``olney_pwg`` is the only level, its flat timing is the
+with a 100 MHz register port (``cfg_clk``). It was planned at about 52,000
+cells and has 20 SRAM macros. Because ``olney_pwg`` is the only level, its flat timing is the
 sign-off timing, and the static IR-drop limit of 2% per rail belongs to this
 level alone.
 
@@ -107,17 +107,21 @@ strobe.
      - 2,500
      - north
 
-The cell counts are the plan's estimates, and the synthesized counts stand in
-the run records. ``live_att`` and ``warp_gen`` share one arithmetic unit of
+The cell counts are the plan's estimates. The first synthesis (Run 01: first
+synthesis and the choice of LANES) gave 77,096 cells at LANES 4, 83,985 at six
+and 91,500 at eight, about 48% above the plan at every LANES. Most of the
+excess is in the register file's shadow and active sets, the shared warp
+multipliers and ``nominal_prop``'s two state sets, and the run record gives
+the unit counts. ``live_att`` and ``warp_gen`` share one arithmetic unit of
 four pipelined multipliers (``warp_mul4``), counted in their 10,000 cells.
 ``live_att`` has priority on it and never waits, and the generator takes the
-lanes that ``live_att`` leaves free. A MAC lane is about 3,200 cells (a
+lanes that ``live_att`` leaves free. A MAC lane (a
 two-stage 28x28 multiplier, a single-cycle saturating accumulator and its
-operand registers), so each step of LANES moves the total by about 4,000
-cells. LANES is set from the first synthesis to the value that comes nearest
-52,000 cells among those at which the throughput target is met and the lanes,
-not the bank ports, set the rate (see `Filter schedule`_). The build
-synthesizes LANES = 4.
+operand registers) costs about 3,600 cells in that synthesis. LANES is set
+from the first synthesis to the value that comes nearest 52,000 cells among
+those at which the throughput target is met and the lanes, not the bank ports,
+set the rate (see `Filter schedule`_). Every value from 4 to 8 qualifies, so
+LANES is 4.
 
 Memories
 ========
@@ -557,7 +561,7 @@ sites (0.054 um), with a margin of 2.16 um to the die edge.
      - 11,938 um\ :sup:`2`
      - same
    * - standard-cell area with scan flops
-     - about 7,000 um\ :sup:`2`
+     - about 7,000 um\ :sup:`2` (at 52,000 cells)
      - see the run records
    * - core area at 52%
      - about 36,400 um\ :sup:`2`
@@ -566,7 +570,9 @@ sites (0.054 um), with a margin of 2.16 um to the die edge.
      - about 234 x 156 um
      - see the run records
 
-The regions follow the data flow. The macro placement below is written in the
+The first synthesis counts about 48% more cells than the plan, so the core
+comes out larger than the plan's column shows, and the floorplan run gives
+its size. The regions follow the data flow. The macro placement below is written in the
 flow's macro stage, which finds each macro by its instance name.
 
 .. list-table:: Regions
