@@ -335,7 +335,9 @@ package cov_schedule_pkg;
     33, 7, 33, 8, 33, 9, 33, 10, 33, 11, 33, 12, 33, 13, 33, 14
   };
 
-  // cycles from the first bank access to the last write, by LANES 4 to 8
+  // cycles from the first bank access to the last write, by LANES 4 to 8; the engine adds
+  // 2 from mc_start to mc_done
+  localparam int ENGINE_OVERHEAD = 2;
   localparam int PROPAGATE_STEPS [5] = '{
     204, 170, 145, 128, 120
   };

@@ -118,6 +118,7 @@ module reciprocal (
         end
       end
 
+      // A zero value would never normalize; the caller starts only on a positive one.
       STATE_NORMALIZE: begin
         if (!mantissa_q[27]) begin
           mantissa_q <= mantissa_q << 1;

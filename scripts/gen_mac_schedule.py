@@ -21,6 +21,7 @@ COEFFICIENT_BITS = 6
 PROPAGATE_TABLE = 0
 RANK_TABLE = 1
 TARGET_CYCLES = 190
+ENGINE_OVERHEAD = 2
 SEARCH_SEED = 20261225
 SEARCH_ROUNDS = 400
 WINDOW = 12
@@ -774,7 +775,9 @@ def emit_model(propagate, scratch_words, rank, results):
         lines.append(emit_array(f"{name}_SOURCE_INDEX", [t[1] for t in terms]))
         lines.append(emit_array(f"{name}_COEFFICIENT", [t[2] for t in terms]))
         lines.append("")
-    lines.append("  // cycles from the first bank access to the last write, by LANES 4 to 8")
+    lines.append(f"  // cycles from the first bank access to the last write, by LANES 4 to 8; the engine adds")
+    lines.append(f"  // {ENGINE_OVERHEAD} from mc_start to mc_done")
+    lines.append(f"  localparam int ENGINE_OVERHEAD = {ENGINE_OVERHEAD};")
     lines.append(emit_array("PROPAGATE_STEPS", [len(results[l]["propagate"]) for l in LANE_RANGE]))
     lines.append(emit_array("RANK_STEPS", [len(results[l]["rank"]) for l in LANE_RANGE]))
     lines.append("")
@@ -820,15 +823,19 @@ def main():
               f"{len(result['propagate'])} + {len(result['rank'])} entries")
 
     print("")
-    print("Propagation (P = F P F' + Q), cycles from the first bank access to the last write")
-    print(f"{'LANES':>5} {'cycles':>7} {'lane bound':>11} {'port bound':>11} {'rate set by':>12} {'lane-cycles':>12}")
+    print("Propagation (P = F P F' + Q): table cycles from the first bank access to the last write,")
+    print(f"engine cycles from mc_start to mc_done (table + {ENGINE_OVERHEAD})")
+    print(f"{'LANES':>5} {'table':>6} {'engine':>7} {'lane bound':>11} {'port bound':>11} {'rate set by':>12} "
+          f"{'lane-cycles':>12}")
     failures = 0
     for lanes in LANE_RANGE:
         products, accesses, lane_bound, port_bound = bounds(propagate, lanes)
         cycles = len(results[lanes]["propagate"])
+        engine = cycles + ENGINE_OVERHEAD
         binding = "lanes" if lane_bound >= port_bound else "bank ports"
-        print(f"{lanes:>5} {cycles:>7} {lane_bound:>11} {port_bound:>11} {binding:>12} {cycles * lanes:>12}")
-    print(f"({products} products, at least {accesses} bank accesses; the engine adds its start and done cycles)")
+        print(f"{lanes:>5} {cycles:>6} {engine:>7} {lane_bound:>11} {port_bound:>11} {binding:>12} "
+              f"{engine * lanes:>12}")
+    print(f"({products} products, at least {accesses} bank accesses; bounds are on the table)")
     print("")
     print("Rank-one update (one scalar measurement)")
     print(f"{'LANES':>5} {'cycles':>7} {'lane bound':>11} {'port bound':>11} {'rate set by':>12}")
@@ -837,7 +844,7 @@ def main():
         cycles = len(results[lanes]["rank"])
         binding = "lanes" if lane_bound >= port_bound else "bank ports"
         print(f"{lanes:>5} {cycles:>7} {lane_bound:>11} {port_bound:>11} {binding:>12}")
-    if len(results[6]["propagate"]) > TARGET_CYCLES:
+    if len(results[6]["propagate"]) + ENGINE_OVERHEAD > TARGET_CYCLES:
         print(f"gen_mac_schedule: FAIL six lanes take more than {TARGET_CYCLES} cycles")
         failures += 1
 

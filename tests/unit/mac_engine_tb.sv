@@ -242,6 +242,11 @@ module mac_engine_tb;
     run_op(MC_PROPAGATE, cycles);
     np_f = 'x;
     propagate_cycles = cycles;
+    if (cycles != cov_schedule_pkg::PROPAGATE_STEPS[LANES - 4] + cov_schedule_pkg::ENGINE_OVERHEAD) begin
+      $error("mac_engine_tb: propagation took %0d cycles, the schedule %0d", cycles,
+             cov_schedule_pkg::PROPAGATE_STEPS[LANES - 4] + cov_schedule_pkg::ENGINE_OVERHEAD);
+      errors++;
+    end
     if (cycles > longest_propagate) begin
       longest_propagate = cycles;
     end
