@@ -2,7 +2,7 @@
 
 ROOT := $(abspath $(CURDIR)/../..)
 BUILD := $(ROOT)/build/murphi
-MODELS := replay_messages
+MODELS := replay_messages filter_pipeline
 THREADS ?= 2
 TIME_LIMIT ?= 300
 
@@ -26,7 +26,7 @@ $(BUILD)/%.log: %.m
 	@echo "model: checking $* (limit $(TIME_LIMIT) s)"
 	timeout $(TIME_LIMIT) $(BUILD)/$* > $(BUILD)/$*.out 2>&1 || { tail -40 $(BUILD)/$*.out; exit 1; }
 	grep -q "No error found" $(BUILD)/$*.out || { tail -40 $(BUILD)/$*.out; exit 1; }
-	grep -A1 "State Space Explored" $(BUILD)/$*.out | tail -1 | sed "s/^[[:space:]]*/$*: /" | tee $@
+	grep -A2 "State Space Explored" $(BUILD)/$*.out | tail -1 | sed "s/^[[:space:]]*/$*: /" | tee $@
 
 # Each finding flips one rule back to the form that the model
 # rejected; the run must end in an error trace.
@@ -38,7 +38,9 @@ FINDINGS := \
   replay_messages:RELOAD_CHECKS_SEQ \
   replay_messages:MEAS_AFTER_CATCH_UP \
   replay_messages:SNAP_CLEAR_ON_EVICT
-PIPELINE_FINDINGS :=
+PIPELINE_FINDINGS := \
+  filter_pipeline:IMU_READY_PULSE \
+  filter_pipeline:POSE_READY_EARLY
 
 findings:
 	@mkdir -p $(BUILD)/findings
