@@ -111,6 +111,66 @@ that is cheapest to build.
        correction (Rumur ``liveness``, checked from every reachable state).
        Deadlock detection is on.
 
+Pipeline model
+==============
+
+``filter_pipeline.m`` steps the design one ``core_clk`` edge at a time. Every
+edge takes the inputs of the cycle before it (``imu_valid``, ``pose_valid``,
+``slice_strobe``, and the outcome of a search that starts), and every register
+takes its next value from the values before the edge. It holds all the tables
+of ``filter_ctrl``: the ring contents by slot, the snapshot table with its
+sample numbers, the checkpoint, the working state, the last applied target as
+an age, the queue count and the registered ``oldest_needed_seq``.
+
+The registered outputs are modelled as such. ``imu_ready`` is computed from
+the registers before the edge (``oldest_needed_seq``, the newest sample, the
+wait for ``live_done``), so a change in the filter reaches the port two edges
+later. ``pose_ready`` is computed from the queue count before the edge, so one
+measurement can still arrive after the count reaches one free entry. The only
+stalls are the ones that the specification states: the ``imu_ready`` hold,
+the wait for ``live_done``, the queue's ready, and the generator's priority on
+the shared multipliers. There is no bypass.
+
+.. list-table:: Sequencer steps and their scaled latencies
+   :header-rows: 1
+
+   * - Step
+     - Cycles in the model
+     - Note
+   * - Propagate one sample (forward or replay)
+     - 3
+     - ring read checked at the second cycle
+   * - Checkpoint advance
+     - 3
+     - same datapath as a propagation
+   * - Update and checkpoint write
+     - 2
+     - snapshot of the target written after it
+   * - Start-state load
+     - 2
+     - snapshot read or checkpoint copy
+   * - Search in ``pose_in``
+     - 2
+     - window frozen at its start
+   * - Integration in ``live_att``
+     - 2
+     - stalls while the generator holds the multipliers
+   * - Strobe to latch of the live attitude
+     - at most 5
+     - stands for the late latch's 30 cycles of carry and integration
+
+In an idle cycle the sequencer starts, in this order of priority: a
+checkpoint advance when the next sample would overwrite the checkpoint's first
+sample, the update when the working state sits at the target, a propagation
+when the working state is behind the newest sample, a search when the queue
+holds a measurement and no replay runs, and a reload of ``live_att``.
+
+Besides the checks of the message model, the pipeline model checks that
+``oldest_needed_seq`` never moves back (which makes its two edges of latency
+safe), that no measurement is accepted into a full queue, that no second
+sample is held in ``imu_in`` while one waits, and that the generator latches
+within its budget with the strobe's samples and no later one.
+
 Results
 =======
 
@@ -125,8 +185,19 @@ Results
    * - ``replay_messages``
      - 5,643,997
      - 26,419,041
-     - 88 s
+     - 87 s
      - No error found
+   * - ``filter_pipeline``
+     - 614,855
+     - 1,590,248
+     - 54 s
+     - No error found
+
+The figures are from one run of ``make model`` on this machine, which took
+2 minutes 29 seconds with translation and compilation. The times include
+the liveness checks, which take about half of each run. ``make -C
+model/murphi findings`` took 45 seconds and ended every one of its nine runs
+in the error trace that the table under `Counterexamples`_ names.
 
 Decisions for the specification
 ===============================
@@ -149,9 +220,11 @@ form that the model passes with.
    wraps. ``MEAS_APPLIED[31:16]`` keeps the last applied target for status
    only.
 4. ``oldest_needed_seq`` is the older of the checkpoint's sample plus one and
-   the working state's sample plus one, at all times and not only during a
-   replay. A checkpoint advance can pass a working state that lags, and the
-   working state then still needs its next sample.
+   the working state's sample plus one, at all times. A checkpoint advance
+   can pass a working state that lags, and the working state then still
+   needs its next sample. The contract's reading, with the working state
+   counted only during a replay, also passes the pipeline model; the single
+   formula is chosen because it needs no replay condition.
 5. A checkpoint advance may run between any two operations of the
    sequencer, also in the middle of a replay and while a search runs.
 6. The filter starts the search for the next measurement only when no replay
@@ -171,12 +244,24 @@ form that the model passes with.
 10. The target is chosen among the samples stored when the search starts. At
     rewind start it is checked again, and a target that has left the ring in
     the meantime is dropped with the window count.
+11. The sequencer's priority in an idle cycle is the one given under
+    `Pipeline model`_. The message model shows that any order is safe, so
+    this order is chosen because the checkpoint advance releases
+    ``imu_ready`` soonest.
+12. A checkpoint advance may pass the target of a replay that is still
+    running. The checkpoint write at the update then moves the checkpoint
+    back to the target, and ``FILTER_SEQ[31:16]`` can decrease. The working
+    state's term in ``oldest_needed_seq`` (decision 4) keeps the target's
+    next sample in the ring meanwhile.
+13. ``pose_ready`` is registered from the queue count before the edge and is
+    high only while the queue is empty, so the second entry is filled only
+    by the measurement that arrives in the cycle after the first.
 
 Counterexamples
 ===============
 
-Each counterexample below came from the model with one rule in its earlier
-form. The model switch names the rule, and ``make -C model/murphi findings``
+Each counterexample below came from a model with one rule, or one pair of
+rules, in its earlier form. The model switch names the rule, and ``make -C model/murphi findings``
 reproduces every one.
 
 .. list-table:: Counterexamples and the tests they become
@@ -236,6 +321,28 @@ reproduces every one.
      - ``filter_ctrl`` assertion: every valid snapshot slot lies within one
        ring of the newest sample. At the top level the working state never
        lags a whole ring outside a replay, so no top-level test reaches it.
+   * - ``IMU_READY_PULSE`` (pipeline)
+     - A registered ``imu_ready`` that stays high for a second cycle admits a
+       second sample while the first is still held in ``imu_in``.
+     - None; this confirms the plan's one-cycle rule.
+     - ``imu_valid`` held high for 100 cycles; exactly one acceptance per
+       ``live_done``.
+   * - ``POSE_READY_EARLY`` (pipeline)
+     - A ``pose_ready`` that falls only when the queue is full admits a third
+       measurement into the two-entry queue.
+     - None; this confirms the plan's rule of one free entry.
+     - ``pose_valid`` held high while a replay runs; the queue never takes a
+       third measurement and ``pose_ready`` stays low until an entry is
+       taken.
+
+Decision 12 came from a trial run of the pipeline model with the working
+state's term left out of ``oldest_needed_seq`` altogether: the checkpoint
+advanced past the pending target, the update moved it back, and the
+assertion that ``oldest_needed_seq`` never moves back failed. That switch is
+not kept, so ``make -C model/murphi findings`` does not repeat it. The
+directed test for it is a measurement targeting the oldest stored sample
+while samples keep arriving, so that a checkpoint advance runs during its
+replay.
 
 What the models leave out
 =========================
@@ -245,7 +352,25 @@ What the models leave out
 - Timestamps. The target search picks any stored sample, or none, so every
   outcome of the search is covered, but not the search itself.
 - The register port, the parameter commits and the resets.
-- Snapshot and ring contents beyond their sample numbers, and the SRAM read
-  latencies in the message model.
+- Snapshot and ring contents beyond their sample numbers. The message model
+  has no latencies, and the pipeline model scales every latency down to two
+  or three cycles, so it checks orders of events and not the 190-cycle
+  propagation or the 96-cycle late latch.
+- The ring's read ports. The search result is chosen when the search starts,
+  so the binary search's own ring reads and their priority below the filter
+  are not modelled.
+- The 128-cycle minimum strobe spacing. A strobe is taken only while the
+  generator is idle.
+- Resets in the middle of a replay.
 - Sizes beyond those above. A larger ring or more snapshot slots add no new
   meeting of requests, only longer runs of the same steps.
+
+Checks not yet seen to fail
+===========================
+
+The findings runs make the ownership, order, queue and in-flight checks fail.
+The following checks have not been seen to fail on a bad input, and they count
+as open until a findings run shows each one failing: the three liveness
+properties of each model, the latch budget of the pipeline model, and the
+invariants that the caught-up state and the checkpoint hold every applied
+measurement.
