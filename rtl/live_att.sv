@@ -11,6 +11,7 @@ module live_att
   input  logic                       smp_valid,
   input  logic [127:0]               smp_data,
   input  logic [31:0]                smp_core_time,
+  input  logic [15:0]                smp_seq,
   output logic                       live_done,
 
   // active calibration
@@ -21,6 +22,7 @@ module live_att
   input  logic                       reload_valid,
   input  logic [111:0]               reload_q,
   input  logic [83:0]                reload_bg,
+  input  logic [15:0]                reload_seq,
   output logic                       reload_ack,
   output logic [15:0]                reload_count,
 
@@ -81,6 +83,8 @@ module live_att
   logic                       start_integrate;
   logic                       start_extrap;
   logic                       reload_take;
+  logic                       reload_apply;
+  logic [15:0]                latest_seq_q;
   logic                       active;
   logic                       extrap_mode;
   logic [4:0]                 step;
@@ -138,6 +142,15 @@ module live_att
     end
   end
 
+  // Track the number of the newest sample taken in
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latest_seq_q <= 16'hFFFF;
+    end else if (smp_valid) begin
+      latest_seq_q <= smp_seq;
+    end
+  end
+
   clock_gate u_intake_gate (
     .clk         (clk),
     .enable      (smp_valid),
@@ -156,6 +169,11 @@ module live_att
   assign start_extrap = !busy_q && extrap_req;
   assign start_integrate = !busy_q && pending_q && !gen_claim;
   assign reload_take = reload_valid && !reload_ack && !busy_q && !pending_q && !gen_claim;
+
+  // Apply a reload only when it carries the newest integrated sample
+  // A reload that lost the race with a newer sample is answered and dropped, because
+  // applying it would erase that sample from the live attitude.
+  assign reload_apply = reload_take && reload_seq == latest_seq_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -310,7 +328,7 @@ module live_att
   // Write the live attitude
   clock_gate u_quat_gate (
     .clk         (clk),
-    .enable      (rst || reload_take || write_result),
+    .enable      (rst || reload_apply || write_result),
     .test_enable (scan_en),
     .gated_clk   (quat_clk)
   );
@@ -318,7 +336,7 @@ module live_att
   always_ff @(posedge quat_clk) begin
     if (rst) begin
       quat_q <= '{28'd67108864, 28'd0, 28'd0, 28'd0};
-    end else if (reload_take) begin
+    end else if (reload_apply) begin
       for (int i = 0; i < 4; i++) begin
         quat_q[i] <= reload_q[28*i +: 28];
       end
@@ -329,7 +347,7 @@ module live_att
 
   clock_gate u_bias_gate (
     .clk         (clk),
-    .enable      (rst || reload_take),
+    .enable      (rst || reload_apply),
     .test_enable (scan_en),
     .gated_clk   (bias_clk)
   );
@@ -374,7 +392,7 @@ module live_att
       reload_count <= '0;
     end else begin
       reload_ack <= reload_take;
-      if (reload_take) begin
+      if (reload_apply) begin
         reload_count <= reload_count + 16'd1;
       end
     end

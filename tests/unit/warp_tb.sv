@@ -29,12 +29,14 @@ module warp_tb;
   logic                       smp_valid;
   logic [127:0]               smp_data;
   logic [31:0]                smp_core_time;
+  logic [15:0]                smp_seq;
   logic                       live_done;
   logic [53:0]                gyro_scale;
   logic [15:0]                half_dt;
   logic                       reload_valid;
   logic [111:0]               reload_q;
   logic [83:0]                reload_bg;
+  logic [15:0]                reload_seq;
   logic                       reload_ack;
   logic [15:0]                reload_count;
   logic [111:0]               live_q;
@@ -66,6 +68,11 @@ module warp_tb;
   logic                       reload_valid_drive;
   logic [111:0]               reload_q_drive;
   logic [83:0]                reload_bg_drive;
+  logic [15:0]                reload_seq_drive;
+  logic [15:0]                sent_seq;
+  logic [15:0]                intake_seq_q;
+  logic [15:0]                intake_seq_before_q;
+  bit                         reload_stale;
   logic [53:0]                gyro_scale_drive;
   logic [15:0]                half_dt_drive;
 
@@ -121,6 +128,7 @@ module warp_tb;
   logic        accept_pipe [SAMPLE_DELAY];
   logic [127:0] data_pipe [SAMPLE_DELAY];
   logic [31:0] sample_time_pipe [SAMPLE_DELAY];
+  logic [15:0] seq_pipe [SAMPLE_DELAY];
   logic [127:0] waiting_data [$];
   bit          in_flight;
   int          next_accept_edge;
@@ -370,6 +378,12 @@ module warp_tb;
     end
     intake_data_q <= smp_data;
     intake_time_q <= smp_core_time;
+    if (rst) begin
+      intake_seq_q <= 16'hFFFF;
+    end else if (smp_valid) begin
+      intake_seq_q <= smp_seq;
+    end
+    intake_seq_before_q <= intake_seq_q;
   end
 
   // Drive inputs half a cycle after the edge, away from the clock
@@ -379,11 +393,13 @@ module warp_tb;
   assign #HALF reload_valid = reload_valid_drive;
   assign #HALF reload_q = reload_q_drive;
   assign #HALF reload_bg = reload_bg_drive;
+  assign #HALF reload_seq = reload_seq_drive;
   assign #HALF gyro_scale = gyro_scale_drive;
   assign #HALF half_dt = half_dt_drive;
   assign #HALF smp_valid = accept_pipe[SAMPLE_DELAY-1];
   assign #HALF smp_data = data_pipe[SAMPLE_DELAY-1];
   assign #HALF smp_core_time = sample_time_pipe[SAMPLE_DELAY-1];
+  assign #HALF smp_seq = seq_pipe[SAMPLE_DELAY-1];
 
   // Check, model and drive at every edge
   // Values read here are those of the cycle before this edge.
@@ -393,6 +409,7 @@ module warp_tb;
     if (rst) begin
       model = live_reset();
       model_bias = '0;
+      sent_seq = 16'hFFFF;
       in_flight = 1'b0;
       next_accept_edge = 0;
       any_strobe = 1'b0;
@@ -447,7 +464,17 @@ module warp_tb;
       // The slice is taken from the model just before the first reload or sample that
       // the late-latch rules leave out, and at the latest at the sample-delay edge.
       // reload taken at the last edge
-      if (reload_ack) begin
+      // A reload is dropped when a newer sample came in before it was taken
+      reload_stale = reload_seq != intake_seq_before_q;
+      if (reload_ack && reload_stale) begin
+        if (claim_prev) begin
+          fail("reload taken while the generator held its claim");
+        end
+        if (live_q !== model.q) begin
+          fail("live_q changed by a reload of an older sample");
+        end
+      end
+      if (reload_ack && !reload_stale) begin
         model_reloads++;
         if (claim_prev) begin
           fail("reload taken while the generator held its claim");
@@ -581,11 +608,14 @@ module warp_tb;
       accept_pipe[i] <= accept_pipe[i-1];
       data_pipe[i] <= data_pipe[i-1];
       sample_time_pipe[i] <= sample_time_pipe[i-1];
+      seq_pipe[i] <= seq_pipe[i-1];
     end
     if (!rst && waiting_data.size() > 0 && !in_flight && edge_index >= next_accept_edge) begin
       accept_pipe[0] <= 1'b1;
       data_pipe[0] <= waiting_data.pop_front();
       sample_time_pipe[0] <= time_count - 32'($urandom_range(0, 3000));
+      sent_seq = sent_seq + 16'd1;
+      seq_pipe[0] <= sent_seq;
       in_flight = 1'b1;
     end else begin
       accept_pipe[0] <= 1'b0;
@@ -597,6 +627,8 @@ module warp_tb;
     end else if (!rst && reload_plan.exists(edge_index) && !in_flight && !reload_waiting) begin
       reload_waiting = 1'b1;
       reload_valid_drive <= 1'b1;
+      reload_stale = $urandom_range(0, 5) == 0;
+      reload_seq_drive <= reload_stale ? intake_seq_q - 16'd1 : intake_seq_q;
       for (int i = 0; i < 4; i++) begin
         reload_q_drive[28*i +: 28] <= ($urandom_range(0, 7) == 0) ? random_word() : 28'($signed($urandom_range(0, 1 << 25) - (1 << 24))) + ((i == 0) ? 28'd67108864 : 28'd0);
       end
