@@ -69,7 +69,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST),floorplan,))
 $(eval $(call layout_stage,2_macros,$(LAYOUT_DIR)/1_floorplan.odb,macros,))
 $(eval $(call layout_stage,3_pins,$(LAYOUT_DIR)/2_macros.odb,pins,))
-$(eval $(call layout_stage,4_grid,$(LAYOUT_DIR)/3_pins.odb,grid,))
+$(eval $(call layout_stage,4_grid,$(LAYOUT_DIR)/3_pins.odb,grid,flow/check_supply.tcl))
 $(eval $(call layout_stage,5_scan_swap,$(LAYOUT_DIR)/4_grid.odb,scan_swap,))
 $(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_scan_swap.odb,place,flow/check_constraints.tcl))
 $(eval $(call layout_stage,7_stitch,$(LAYOUT_DIR)/6_place.odb,scan_stitch,flow/check_constraints.tcl))

@@ -42,15 +42,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Check the grid: every supply pin on its net, each net connected
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "grid: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-    }
-  }
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
+source $::env(FLOW_DIR)/check_supply.tcl
 
 source $::env(FLOW_DIR)/save_stage.tcl
