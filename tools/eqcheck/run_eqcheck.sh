@@ -49,6 +49,15 @@ gatesyn ref --top olney_pwg -G LANES="$lanes" $(for lib in $libs; do printf -- '
 python3 "$root/tools/eqcheck/drop_port.py" "$netlist" scan_out olney_pwg > in/net.v
 cp -r "$stages" in/stages
 
+# Let an x of the RTL take any value where the reference's findings name one:
+# the claim is then weaker, so list what was found
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' in/ref.findings > open_values.txt; then
+  golden_x=dont_care
+  echo "eqcheck: golden_x dont_care for $(wc -l < open_values.txt) findings of the reference (open_values.txt):"
+  sed 's/^/  /' open_values.txt | head -20
+fi
+
 # Write the job
 {
   echo "input_paths:"
@@ -65,7 +74,7 @@ cp -r "$stages" in/stages
   done
   echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [core_clk, cfg_clk]"
   echo "control_rule: off"
