@@ -369,7 +369,9 @@ value.
      - ``FILTER_SEQ``
      - RO
      -
-     - [15:0] last propagated sample number, [31:16] checkpoint sample number
+     - [15:0] last propagated sample number, [31:16] checkpoint sample number,
+       which moves back to the target when an update follows a checkpoint
+       advance
    * - 0x0003
      - ``MEAS_APPLIED``
      - RO

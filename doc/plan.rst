@@ -266,55 +266,62 @@ reports the cycles per propagation and whether the lanes or the bank ports set
 the rate. A LANES whose bank ports set the rate is not used.
 
 One propagation is 171 accumulations with 738 products and at least 381 bank
-accesses. The table is the schedule generator's report, in cycles from the
-first bank access to the last write. The lane bound is the products divided by
-LANES plus the write latency, and the port bound is the accesses divided by
-the eight banks.
+accesses. The table is the schedule generator's report. The table cycles run
+from the first bank access to the last write, and the engine adds two cycles
+from its start to its done. The lane bound is the products divided by LANES
+plus the write latency, the port bound is the accesses divided by the eight
+banks, and the lane-cycles are the engine cycles times LANES.
 
 .. list-table:: Cycles per propagation (schedule generator's report)
    :header-rows: 1
 
    * - LANES
-     - Cycles
+     - Table cycles
+     - Engine cycles
      - Lane bound
      - Port bound
      - Rate set by
      - Lane-cycles
    * - 4
      - 204
+     - 206
      - 193
      - 48
      - lanes
-     - 816
+     - 824
    * - 5
      - 170
+     - 172
      - 156
      - 48
      - lanes
-     - 850
+     - 860
    * - 6
      - 145
+     - 147
      - 131
      - 48
      - lanes
-     - 870
+     - 882
    * - 7
      - 128
+     - 130
      - 114
      - 48
      - lanes
-     - 896
+     - 910
    * - 8
      - 120
+     - 122
      - 101
      - 48
      - lanes
-     - 960
+     - 976
 
-The lanes set the rate at every LANES. The engine adds its start and done
-cycles, and the MAC engine's unit test (seed 1) counts 206 cycles from start
-to done at four lanes and 147 at six. By the same report, the rank-one update
-of one scalar measurement takes 70, 60, 55, 51 and 49 cycles at LANES 4 to 8.
+The lanes set the rate at every LANES. The MAC engine's unit test fails when a
+propagation takes any other count than the engine cycles of the table. By the
+same report, the rank-one update of one scalar measurement takes 70, 60, 55,
+51 and 49 cycles at LANES 4 to 8.
 
 The target is one propagation per about 190 cycles at six lanes, which the
 locked limits state as at most 1,200 lane-cycles per propagation. The
@@ -386,6 +393,16 @@ stored target. ``imu_ready`` stays low while the slot that the next sample
 would take holds the sample after the checkpoint or the sample after the
 working state, and while a search runs.
 
+An advance can pass the target of a replay that is still running. The
+checkpoint write at the update then moves the checkpoint back to the target,
+so ``FILTER_SEQ[31:16]`` can decrease, and the working state keeps the
+target's next sample in the ring meanwhile. When several steps are due in one
+idle cycle, the sequencer starts them in this order: a checkpoint advance, the
+update when the working state sits at the target, a propagation when the
+working state is behind the newest sample, a search when the queue holds a
+measurement and no replay runs, and a reload of ``live_att``. The advance
+comes first because it releases ``imu_ready`` soonest.
+
 The window is therefore every target that is still stored, which is up to
 1,023 samples, or 127.875 ms, old when its rewind starts. A measurement whose target
 is 1,024 or more samples old, or that no stored sample precedes, is dropped and
@@ -394,8 +411,8 @@ counted. Time spent waiting behind a running replay counts toward the age. The
 is the size of the ring, whose 1,024 slots hold the target and the 1,023
 samples after it.
 
-At four lanes the covariance update alone takes 206 cycles, so a replay of the
-whole window takes at least 1,023 x 206, or about 211,000 cycles, which is
+At four lanes the covariance update alone takes 206 engine cycles, so a replay
+of the whole window takes at least 1,023 x 206, or about 211,000 cycles, which is
 2.1 slice times. The measured rate stands in the run records. The replay and
 ownership rules are model-checked, and Protocol models, section What the
 models leave out, says what the models do not cover.
