@@ -56,15 +56,9 @@ set_input_delay {*}$cfg_outside -min 0.0 [get_ports {cfg_req cfg_we cfg_addr[*] 
 set_output_delay {*}$cfg_outside -max 4000.0 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
 
-# Scan ports, idle here: chains 0 to 7 on core_clk, chain 8 on cfg_clk
-set_input_delay {*}$core_outside -max 420.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$core_outside -max 420.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$cfg_outside -max 4000.0 [get_ports scan_in[8]]
-set_input_delay {*}$cfg_outside -min 0.0 [get_ports scan_in[8]]
-set_output_delay {*}$cfg_outside -max 4000.0 [get_ports scan_out[8]]
-set_output_delay {*}$cfg_outside -min 0.0 [get_ports scan_out[8]]
+# Scan inputs held low: SI is not sampled while scan_en is low, and the scan
+# outputs are gated low by scan_en, so no scan port is timed in this mode
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Resets, asynchronous at the pins
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]

@@ -55,10 +55,10 @@ set_input_delay {*}$core_outside -max 4000.0 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 4000.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$cfg_outside -max 4000.0 [get_ports scan_in[8]]
-set_input_delay {*}$cfg_outside -min 0.0 [get_ports scan_in[8]]
-set_output_delay {*}$cfg_outside -max 4000.0 [get_ports scan_out[8]]
-set_output_delay {*}$cfg_outside -min 0.0 [get_ports scan_out[8]]
+set_input_delay {*}$cfg_outside -max 4000.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$cfg_outside -max 4000.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # Request into core_clk: one core period to the synchronizer, and no hold check across the crossing
 set_max_delay -ignore_clock_latency 1000.0 -from [get_cells *u_cfg_port.request_q*] -to [get_clocks core_clk]
