@@ -90,8 +90,12 @@ proc port_net {name} {
   return $net
 }
 
-# Link each chain: scan_in to the first SI, each QN to the next SI, the last
-# QN to the scan_out buffer in place of its tie
+# Link each chain: scan_in to the first SI, each QN to the next SI, and the
+# last QN through an AND with scan_en to the scan_out buffer, in place of its
+# tie. The gate holds scan_out low while scan_en is low, as the RTL does, so
+# the functional mode sees no scan output toggle.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]]
+set scan_enable [$block findNet scan_en]
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set names [lindex $chains $chain]
   set previous [port_net "scan_in\[$chain\]"]
@@ -107,12 +111,21 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     error "scan stitch: scan_out\[$chain\] is not driven by a port buffer"
   }
-  set buffer_input [[$driver getInst] findITerm A]
-  set tie_net [$buffer_input getNet]
+  set buffer [$driver getInst]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  lassign [$buffer getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set buffer_input [$buffer findITerm A]
   $buffer_input disconnect
-  $buffer_input connect $previous
+  $buffer_input connect $gated
   puts [format "scan stitch: chain %d, %d flops, %s to %s" $chain [llength $names] [lindex $names 0] [lindex $names end]]
 }
+global_connect
 
 # Remove tie cells that drive nothing now
 foreach inst [$block getInsts] {

@@ -251,7 +251,7 @@ proc follow {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
       lappend sinks $inst
-    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+    } elseif {[string match BUF* $master] || [string match HB* $master] || [string match scan_out_gate_* [$inst getName]]} {
       lassign [follow [[$inst findITerm Y] getNet]] more_sinks more_ports
       lappend sinks {*}$more_sinks
       lappend ports {*}$more_ports
