@@ -8,7 +8,6 @@ stages=$(realpath "$2")
 work="$3"
 lanes="$4"
 shift 4
-root=$(pwd)
 rtl=""
 for file in "$@"; do
   rtl="$rtl $(realpath "$file")"
@@ -39,14 +38,13 @@ for macro in fakeram_256x64 fakeram_256x128 fakeram7_64x28; do
   libs="$libs in/$macro.lib"
 done
 
-# Write the reference without the scan outputs, which the RTL ties low
+# Write the reference. The RTL ties scan_out low and the layout gates it with
+# scan_en, so with scan_en held low the scan outputs are compared too.
 echo "eqcheck: writing the reference, LANES=$lanes"
 gatesyn ref --top olney_pwg -G LANES="$lanes" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
-  --remove-port scan_out --findings in/ref.findings -o in/ref.v $rtl > reference.log 2>&1 \
+  --findings in/ref.findings -o in/ref.v $rtl > reference.log 2>&1 \
   || { tail -20 reference.log; exit 1; }
-
-# Copy the netlist with scan_out made an inner wire
-python3 "$root/tools/eqcheck/drop_port.py" "$netlist" scan_out olney_pwg > in/net.v
+cp "$netlist" in/net.v
 cp -r "$stages" in/stages
 
 # Let an x of the RTL take any value where the reference's findings name one:
