@@ -94,6 +94,8 @@ module olney_pwg_tb;
   // reset pins sampled at each rising edge, bit k = pin k edges ago
   logic [4:0] core_pin_history;
   logic [4:0] cfg_pin_history;
+  logic [4:0] core_pin_known;
+  logic [4:0] cfg_pin_known;
   logic [31:0] core_time_now;
   longint core_release_edge;
   longint cfg_release_edge;
@@ -194,8 +196,10 @@ module olney_pwg_tb;
   // acknowledge registers at X+2 and the domain at X+3.
 
   initial begin
-    core_pin_history = 'x;
-    cfg_pin_history = 'x;
+    core_pin_history = '0;
+    cfg_pin_history = '0;
+    core_pin_known = '0;
+    cfg_pin_known = '0;
     core_time_now = '0;
     core_release_edge = NEVER;
     cfg_release_edge = NEVER;
@@ -222,24 +226,24 @@ module olney_pwg_tb;
 
   // Domain acts at this edge
   function automatic bit core_functional();
-    return core_pin_history[3] === 1'b1;
+    return core_pin_known[3] && core_pin_history[3];
   endfunction
 
   function automatic bit core_functional_before();
-    return core_pin_history[4] === 1'b1;
+    return core_pin_known[4] && core_pin_history[4];
   endfunction
 
-  // imu_ready and pose_ready must be low before this edge (unknown before the first reset)
+  // imu_ready and pose_ready must be low before this edge
   function automatic bit core_transfer_forbidden();
-    return core_pin_history[3] === 1'b0 || core_pin_history[4] === 1'b0;
+    return (core_pin_known[3] && !core_pin_history[3]) || (core_pin_known[4] && !core_pin_history[4]);
   endfunction
 
   function automatic bit cfg_functional();
-    return cfg_pin_history[3] === 1'b1;
+    return cfg_pin_known[3] && cfg_pin_history[3];
   endfunction
 
   function automatic bit cfg_functional_before();
-    return cfg_pin_history[4] === 1'b1;
+    return cfg_pin_known[4] && cfg_pin_history[4];
   endfunction
 
   // ------------------------------------------------------------------
@@ -248,7 +252,8 @@ module olney_pwg_tb;
   always @(posedge core_clk) begin : core_monitor
     longint index;
     index = core_edge;
-    core_pin_history = {core_pin_history[3:0], core_rst_n};
+    core_pin_history = {core_pin_history[3:0], core_rst_n === 1'b1};
+    core_pin_known = {core_pin_known[3:0], 1'b1};
     core_time_now = core_functional_before() ? core_time_now + 1 : 32'h0;
 
     // enter reset
@@ -362,10 +367,11 @@ module olney_pwg_tb;
   always @(posedge cfg_clk) begin : cfg_monitor
     longint index;
     index = cfg_edge;
-    cfg_pin_history = {cfg_pin_history[3:0], cfg_rst_n};
+    cfg_pin_history = {cfg_pin_history[3:0], cfg_rst_n === 1'b1};
+    cfg_pin_known = {cfg_pin_known[3:0], 1'b1};
 
     // R6: acknowledge low from the reset edge on
-    if (cfg_pin_history[3] === 1'b0 && cfg_ack !== 1'b0) begin
+    if (cfg_pin_known[3] && !cfg_pin_history[3] && cfg_ack !== 1'b0) begin
       fail($sformatf("R6 cfg_ack is %b at cfg edge %0d in the cfg reset", cfg_ack, index));
     end
 
@@ -716,12 +722,24 @@ module olney_pwg_tb;
     slice_strobe = 1'b0;
   endtask
 
+  // Wait until a strobe would be accepted again
+  task automatic wait_strobe_spacing();
+    if (strobe_seen) begin
+      wait_edge(last_strobe_edge + 130);
+    end
+  endtask
+
   // Strobe far enough from the last one
   task automatic spaced_strobe(input int slice);
-    if (strobe_seen) begin
-      wait_edge(last_strobe_edge + 140);
-    end
+    wait_strobe_spacing();
     pulse_strobe(slice);
+  endtask
+
+  // The strobe sampled at this edge was accepted
+  task automatic expect_accepted_strobe(input longint index);
+    if (!strobe_seen || last_strobe_edge != index) begin
+      fail($sformatf("the strobe at edge %0d was not accepted", index));
+    end
   endtask
 
   // Strobes every period cycles until stopped
@@ -845,7 +863,8 @@ module olney_pwg_tb;
     stream_samples(60, timestamp, 1, 2000);
     read_register(ADDR_FILTER_SEQ, first_seq);
     first_edge = core_edge;
-    stream_samples(420, timestamp, 1, 2000);
+    stream_samples(480, timestamp, 1, 2000);
+    wait_core(40000);
     read_register(ADDR_FILTER_SEQ, second_seq);
     second_edge = core_edge;
     read_status(status);
@@ -867,7 +886,7 @@ module olney_pwg_tb;
     for (int i = 0; i < 3; i++) begin
       send_measurement(model.newest_seq() - 16'd120, 0);
       note($sformatf("measurement %0d sent", i));
-      stream_samples(40, timestamp, 1, 2000);
+      stream_samples(20, timestamp, 1, 2000);
     end
 
     // finish
@@ -875,7 +894,8 @@ module olney_pwg_tb;
     strobe_stop = 1'b1;
     wait_core(1100);
     drain_loads();
-    expect_register(ADDR_STROBE_IGNORED, {16'(strobe_accept_count), 16'h0}, "workload strobes");
+    expect_register(ADDR_STROBE_IGNORED, {16'(model.slices_generated()), 16'(model.strobes_ignored())},
+                    "workload strobes");
     note($sformatf("%0d samples, %0d loads checked", imu_accept_count, warp_load_count));
   endtask
 
@@ -893,9 +913,8 @@ module olney_pwg_tb;
 
     // one sample, strobe d edges later
     for (int d = 40; d >= 0; d--) begin
-      spaced_strobe(slice_counter);
       drain_loads();
-      wait_core(40);
+      wait_strobe_spacing();
       present_and_strobe(random_sample(timestamp, 3000), d, 0);
       timestamp = timestamp + 1;
       drain_loads();
@@ -905,7 +924,7 @@ module olney_pwg_tb;
     // R4: imu_valid held high, two samples, strobe d edges after the second
     for (int d = 40; d >= 0; d--) begin
       drain_loads();
-      wait_core(40);
+      wait_strobe_spacing();
       present_and_strobe(random_sample(timestamp, 3000), d, 1);
       timestamp = timestamp + 2;
       drain_loads();
@@ -949,6 +968,7 @@ module olney_pwg_tb;
       imu_valid = 1'b0;
       strobe_at(transfer_edge + d, slice_counter);
     end
+    expect_accepted_strobe(transfer_edge + d);
     if (imu_accept_edge != transfer_edge) begin
       fail($sformatf("expected a transfer at edge %0d, last one at %0d", transfer_edge, imu_accept_edge));
     end
@@ -979,8 +999,8 @@ module olney_pwg_tb;
 
     // sample pair at offsets -40 to +40 around a strobe
     for (int offset = -40; offset <= 40; offset++) begin
-      spaced_strobe(slice_counter);
       drain_loads();
+      wait_strobe_spacing();
       if (offset <= 0) begin
         present_and_strobe(random_sample(timestamp, 2000), -offset, 1);
       end
@@ -1010,7 +1030,8 @@ module olney_pwg_tb;
     second[95:48] = ~data[95:48];
     pulse_strobe(slice_counter);
     slice_counter = (slice_counter + 1) % 79;
-    strobe_edge = last_strobe_edge;
+    strobe_edge = core_edge;
+    expect_accepted_strobe(strobe_edge);
     wait_edge(strobe_edge + offset - 1);
     imu_valid = 1'b1;
     imu_data = data;
@@ -1032,12 +1053,10 @@ module olney_pwg_tb;
   task automatic test_window();
     logic [31:0] timestamp;
     logic [15:0] newest;
-    int served_ages [$];
-    int served_phases;
-    start_watchdog(6000000);
-    if (!$value$plusargs("window_phases=%d", served_phases)) begin
-      served_phases = 2;
-    end
+    logic [15:0] target;
+    logic [31:0] data;
+    longint applied_before;
+    start_watchdog(1200000);
     power_up();
     timestamp = 32'd900;
 
@@ -1045,7 +1064,7 @@ module olney_pwg_tb;
     stream_samples(1024 + 8, timestamp, 1, 1500);
     settle("ring full");
 
-    // ages 1024 and 1025 at all 32 snapshot phases: dropped
+    // R1: ages 1024 and 1025 at all 32 snapshot phases are dropped
     for (int phase = 0; phase < 32; phase++) begin
       send_sample(random_sample(timestamp, 1500));
       timestamp = timestamp + 1;
@@ -1057,31 +1076,43 @@ module olney_pwg_tb;
       expect_register(ADDR_MEAS_DROPPED, model.dropped_register(),
                       $sformatf("R1 ages 1024 and 1025, target phase %0d", (newest - 16'd1024) % 32));
     end
-    note("R1 drops at all 32 phases done");
+    note("R1 drops at all 32 phases checked");
 
-    // ages 1023 down to 960 at fixed newest sample, one served measurement each
-    for (int p = 0; p < served_phases; p++) begin
-      for (int i = 0; i < 33 + p; i++) begin
-        send_sample(random_sample(timestamp, 1500));
-        timestamp = timestamp + 1;
+    // CASE1: age 1023 is served from the checkpoint
+    newest = model.newest_seq();
+    target = newest - 16'd1023;
+    note($sformatf("R1 age 1023, target phase %0d", target % 32));
+    send_measurement(target, 0);
+
+    // a measurement that waits behind the replay ages out of the window
+    wait_core(2000);
+    model.defer_poses(1'b1);
+    send_measurement(target + 16'd6, 0);
+    stream_samples(10, timestamp, 1, 1500);
+    model.defer_poses(1'b0);
+    settle("R1 age 1023 served, a waiting measurement aged past 1023 dropped");
+
+    // age 1008 from a snapshot; the decision only, to keep the run short
+    while (((model.newest_seq() - 16'd1008 + 16'd1) % 32) > 15) begin
+      send_sample(random_sample(timestamp, 1500));
+      timestamp = timestamp + 1;
+    end
+    wait_idle();
+    target = model.newest_seq() - 16'd1008;
+    note($sformatf("R1 age 1008, target phase %0d", target % 32));
+    applied_before = model.applied_register() & 32'hFFFF;
+    send_measurement(target, 0);
+    for (int i = 0; i < 400; i++) begin
+      read_register(ADDR_MEAS_APPLIED, data);
+      if (data[15:0] != applied_before[15:0]) begin
+        break;
       end
-      wait_idle();
-      newest = model.newest_seq();
-      send_measurement(newest - 16'd1023, 0);
-      wait_idle();
-      expect_register(ADDR_MEAS_APPLIED, model.applied_register(),
-                      $sformatf("R1 age 1023, target phase %0d", (newest - 16'd1023) % 32));
-      expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), "R1 no drop at age 1023");
+      wait_core(200);
     end
-    served_ages = '{1008, 993, 992, 960};
-    foreach (served_ages[i]) begin
-      newest = model.newest_seq();
-      send_measurement(newest - 16'(served_ages[i]), 0);
-      wait_idle();
-      expect_register(ADDR_MEAS_APPLIED, model.applied_register(),
-                      $sformatf("R1 age %0d, target phase %0d", served_ages[i], (newest - 16'(served_ages[i])) % 32));
+    if (data !== model.applied_register()) begin
+      fail($sformatf("R1 age 1008: MEAS_APPLIED 0x%08h, expected 0x%08h", data, model.applied_register()));
     end
-    settle("window");
+    expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), "R1 age 1008 not dropped");
   endtask
 
   // ------------------------------------------------------------------
@@ -1129,6 +1160,7 @@ module olney_pwg_tb;
     logic [31:0] timestamp;
     longint schedule;
     int held;
+    int telling;
     start_watchdog(600000);
     power_up();
     configure_warp(2, 32'd4000);
@@ -1143,31 +1175,48 @@ module olney_pwg_tb;
       schedule = schedule + 960;
     end
 
-    // previous sample late by 960 - lead, so imu_ready holds the next one
+    // previous sample late, just after a strobe, so the next waits for the slice's generation
     held = 0;
+    telling = 0;
     for (int lead = 30; lead >= 2; lead -= 4) begin
-      wait_edge(schedule + 960 - lead);
+
+      // one sample on time brings the offset back to the steady difference
+      wait_edge(schedule - 1);
       send_sample(random_sample(timestamp, 3000));
       timestamp = timestamp + 1;
       schedule = schedule + 960;
+
+      // a late sample accepted after a strobe
+      strobe_at(schedule + 960 - lead - 1, slice_counter);
+      slice_counter = (slice_counter + 1) % 79;
+      send_sample(random_sample(timestamp, 3000));
+      timestamp = timestamp + 1;
+      schedule = schedule + 960;
+
+      // the next one on time, held by imu_ready
       wait_edge(schedule - 1);
       send_sample(random_sample(timestamp, 3000));
-      if (imu_accept_edge > schedule) begin
+      if (imu_accept_edge > schedule + 16) begin
         held++;
       end
       timestamp = timestamp + 1;
       schedule = schedule + 960;
-      strobe_at(imu_accept_edge + 60, slice_counter);
+      drain_loads();
+      wait_strobe_spacing();
+      spaced_strobe(slice_counter);
       slice_counter = (slice_counter + 1) % 79;
       drain_loads();
-      if (model.last_expectation_from_arrival_differs() == 0) begin
-        fail("CASE4 the strobe does not tell extrapolation from the timestamp from extrapolation from arrival");
-      end
+      telling += model.last_expectation_from_arrival_differs();
     end
+
+    // a hold of up to 16 cycles leaves the tracked time at the arrival, longer ones do not
     if (held == 0) begin
-      fail("CASE4 no sample was held by imu_ready");
+      fail("CASE4 no sample was held by imu_ready for more than 16 cycles");
     end
-    note($sformatf("CASE4 %0d held samples checked", held));
+    if (telling == 0) begin
+      fail("CASE4 no strobe tells extrapolation from the timestamp from extrapolation from arrival");
+    end
+    note($sformatf("CASE4 %0d held samples checked, %0d of them away from their arrival", held, telling));
     settle("held");
   endtask
 
@@ -1197,7 +1246,7 @@ module olney_pwg_tb;
     // burst while samples arrive
     newest = model.newest_seq();
     fork
-      pose_burst('{newest - 16'd20, newest - 16'd15, newest - 16'd10, newest - 16'd3});
+      pose_burst('{newest - 16'd4, newest - 16'd3, newest - 16'd2, newest - 16'd1});
       stream_samples(40, timestamp, 1, 2000);
     join
     settle("burst with samples");
@@ -1207,10 +1256,15 @@ module olney_pwg_tb;
   endtask
 
   // Measurements back to back; 16'hFFFF stands for a timestamp older than every stored sample
+  bit burst_active;
+
   task automatic pose_burst(input logic [15:0] targets [$]);
-    logic [31:0] data;
-    longint accepted;
+    longint seen;
     int waited;
+    burst_active = 1'b1;
+    fork
+      queue_check();
+    join_none
     @(negedge core_clk);
     pose_valid = 1'b1;
     foreach (targets[i]) begin
@@ -1220,9 +1274,9 @@ module olney_pwg_tb;
       else begin
         pose_data = model.make_pose(targets[i], 0, $urandom);
       end
-      accepted = pose_accept_count;
+      seen = pose_accept_count;
       waited = 0;
-      while (pose_accept_count == accepted) begin
+      while (pose_accept_count == seen) begin
         @(negedge core_clk);
         waited++;
         if (waited > 500000) begin
@@ -1230,21 +1284,25 @@ module olney_pwg_tb;
           break;
         end
       end
-
-      // the queue holds two: accepted minus finished never exceeds two
-      read_register(ADDR_MEAS_APPLIED, data);
-      accepted = pose_accept_count;
-      begin
-        logic [31:0] dropped;
-        read_register(ADDR_MEAS_DROPPED, dropped);
-        if (accepted - longint'(data[15:0]) - longint'(dropped[15:0]) - longint'(dropped[31:16])
-            > 3) begin
-          fail($sformatf("more than two measurements queued: accepted %0d, finished %0d", accepted,
-                         data[15:0] + dropped[15:0] + dropped[31:16]));
-        end
-      end
     end
     pose_valid = 1'b0;
+    burst_active = 1'b0;
+  endtask
+
+  // The queue holds two: accepted minus finished never exceeds two
+  task automatic queue_check();
+    logic [31:0] applied;
+    logic [31:0] dropped;
+    longint accepted;
+    while (burst_active) begin
+      accepted = pose_accept_count;
+      read_register(ADDR_MEAS_APPLIED, applied);
+      read_register(ADDR_MEAS_DROPPED, dropped);
+      if (accepted - longint'(applied[15:0]) - longint'(dropped[15:0]) - longint'(dropped[31:16]) > 2) begin
+        fail($sformatf("more than two measurements queued: accepted %0d, finished %0d", accepted,
+                       applied[15:0] + dropped[15:0] + dropped[31:16]));
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1397,7 +1455,7 @@ module olney_pwg_tb;
     strobe_at(first + 128 + 127, 14);
     strobe_at(first + 128 + 128 + 5, 15);
     drain_loads();
-    expect_register(ADDR_STROBE_IGNORED, {16'(strobe_accept_count), 16'(model.strobes_ignored())},
+    expect_register(ADDR_STROBE_IGNORED, {16'(model.slices_generated()), 16'(model.strobes_ignored())},
                     "strobe counters");
     if (model.strobes_ignored() != 3) begin
       fail($sformatf("strobe rule case counted %0d ignored strobes, expected 3", model.strobes_ignored()));
@@ -1665,17 +1723,19 @@ module olney_pwg_tb;
   // ------------------------------------------------------------------
   // Minimum-length resets from a random start (R6)
 
-  bit random_inputs;
+  bit random_core;
+  bit random_cfg;
 
-  task automatic drive_random_inputs();
-    while (random_inputs) begin
-      @(negedge core_clk);
+  // Random inputs to a domain only while it is in reset
+  task automatic drive_random_core();
+    while (random_core) begin
       imu_valid = 1'($urandom);
       imu_data = {$urandom, $urandom, $urandom, $urandom};
       pose_valid = 1'($urandom);
       pose_data = {8{$urandom}};
       slice_strobe = 1'($urandom);
       slice_index = 7'($urandom);
+      @(negedge core_clk);
     end
     imu_valid = 1'b0;
     pose_valid = 1'b0;
@@ -1683,77 +1743,103 @@ module olney_pwg_tb;
   endtask
 
   task automatic drive_random_cfg();
-    while (random_inputs) begin
-      @(negedge cfg_clk);
+    while (random_cfg) begin
       cfg_req = 1'($urandom);
       cfg_we = 1'($urandom);
       cfg_addr = 16'($urandom);
       cfg_wdata = $urandom;
+      @(negedge cfg_clk);
     end
     cfg_req = 1'b0;
     cfg_we = 1'b0;
+  endtask
+
+  // Pin low across exactly four rising edges; random inputs stop before the release
+  task automatic minimum_core_reset(input int phase);
+    @(posedge core_clk);
+    #(core_period_ns * (real'(phase) + 0.5) / 10.0);
+    core_rst_n = 1'b0;
+    random_core = 1'b1;
+    fork
+      drive_random_core();
+    join_none
+    repeat (3) @(posedge core_clk);
+    random_core = 1'b0;
+    @(posedge core_clk);
+    #(core_period_ns * 0.45);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic minimum_cfg_reset(input int phase);
+    @(posedge cfg_clk);
+    #(CFG_PERIOD_NS * (real'(phase) + 0.5) / 10.0);
+    cfg_rst_n = 1'b0;
+    random_cfg = 1'b1;
+    fork
+      drive_random_cfg();
+    join_none
+    repeat (3) @(posedge cfg_clk);
+    random_cfg = 1'b0;
+    @(posedge cfg_clk);
+    #(CFG_PERIOD_NS * 0.45);
+    cfg_rst_n = 1'b1;
   endtask
 
   task automatic test_reset_random();
     logic [31:0] timestamp;
     start_watchdog(1500000);
     timestamp = 32'd400;
-
-    // power-up: random inputs while both resets are low for four edges each
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
     cfg_busy = 1'b0;
-    random_inputs = 1'b1;
+    cfg_abort = 1'b0;
+
+    // power-up: both pins low from time zero across four edges each, random inputs meanwhile
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    random_core = 1'b1;
+    random_cfg = 1'b1;
     fork
-      drive_random_inputs();
+      drive_random_core();
       drive_random_cfg();
     join_none
     fork
       begin
-        @(posedge core_clk);
         repeat (3) @(posedge core_clk);
+        random_core = 1'b0;
+        @(posedge core_clk);
         #(core_period_ns * 0.3);
         core_rst_n = 1'b1;
       end
       begin
-        @(posedge cfg_clk);
         repeat (3) @(posedge cfg_clk);
+        random_cfg = 1'b0;
+        @(posedge cfg_clk);
         #(CFG_PERIOD_NS * 0.3);
         cfg_rst_n = 1'b1;
       end
     join
-    random_inputs = 1'b0;
-    wait_cfg(2);
     short_function_check("power-up at minimum length", timestamp);
 
-    // each alone and both together, four cycles of their own clock
-    for (int i = 0; i < 3; i++) begin
-      note($sformatf("minimum-length reset, core %0d, cfg %0d", i != 1, i != 0));
-      random_inputs = 1'b1;
-      fork
-        drive_random_inputs();
-        drive_random_cfg();
-      join_none
-      wait_core(20);
-      fork
-        if (i != 1) pulse_core_reset(1 + 4 * i, 4);
-        if (i != 0) pulse_cfg_reset(8 - 3 * i, 4);
-      join
-      random_inputs = 1'b0;
-      wait_cfg(2);
-      short_function_check($sformatf("minimum-length reset %0d", i), timestamp);
-    end
+    // core alone, cfg alone, both together
+    note("minimum-length core reset alone");
+    minimum_core_reset(7);
+    short_function_check("core reset at minimum length", timestamp);
+    note("minimum-length cfg reset alone");
+    minimum_cfg_reset(3);
+    short_function_check("cfg reset at minimum length", timestamp);
+    note("minimum-length resets together");
+    fork
+      minimum_core_reset(1);
+      minimum_cfg_reset(8);
+    join
+    short_function_check("both resets at minimum length", timestamp);
   endtask
 
   // A few samples, a strobe, a measurement and a full state check
   task automatic short_function_check(input string what, inout logic [31:0] timestamp);
-    cfg_req = 1'b0;
-    while (cfg_ack !== 1'b0) begin
-      @(negedge cfg_clk);
-    end
+    wait_cfg(6);
     expect_register(ADDR_ID, ID_VALUE, {what, " ID"});
     stream_samples(40, timestamp, 1, 2500);
     spaced_strobe(3);

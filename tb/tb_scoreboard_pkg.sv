@@ -76,8 +76,8 @@ package tb_scoreboard_pkg;
     int dropped_window;
     int dropped_order;
     int poses;
-    int targets_at [int];
-    logic [255:0] pose_at [int] [$];
+    bit deferring;
+    logic [255:0] deferred [$];
 
     // live attitude: candidates besides the filter's own
     chain_t stale [$];
@@ -119,8 +119,8 @@ package tb_scoreboard_pkg;
       dropped_window = 0;
       dropped_order = 0;
       poses = 0;
-      targets_at.delete();
-      pose_at.delete();
+      deferring = 1'b0;
+      deferred.delete();
       stale.delete();
       ignored = 0;
       slices = 0;
@@ -403,17 +403,38 @@ package tb_scoreboard_pkg;
       target = oldest_index() + position;
     endfunction
 
-    // A transfer on the pose port, decided as at its rewind start
+    // Measurements held back until the bench knows the samples present at their search
+    function void defer_poses(input bit on);
+      deferring = on;
+      if (!on) begin
+        foreach (deferred[i]) begin
+          decide_pose(deferred[i]);
+        end
+        deferred.delete();
+      end
+    endfunction
+
+    // A transfer on the pose port
     function void accept_pose(input logic [255:0] data);
+      poses++;
+      if (deferring) begin
+        deferred.push_back(data);
+      end
+      else begin
+        decide_pose(data);
+      end
+    endfunction
+
+    // A measurement decided as at its search and rewind start
+    function void decide_pose(input logic [255:0] data);
       bit found;
       int target;
       start_t start;
       state_t state;
       cov_t cov;
-      poses++;
       search(data[255:224], found, target);
-      start = choose_start(found, 16'(target), have_sample(), 16'(oldest_index()), newest_seq(), have_applied,
-                           16'(last_target), 16'(checkpoint_seq));
+      start = choose_start(found, 16'(target), have_sample(), 16'(oldest_index()), newest_seq(),
+                           16'(checkpoint_seq));
       if (start.decision == DROP_WINDOW) begin
         dropped_window++;
         return;
