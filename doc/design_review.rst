@@ -31,8 +31,11 @@ Findings on the plan
        every target still stored, up to 1,023 samples at rewind start, and
        128 ms stands as a known limit with the ring's size as its cause.
      - ``+test=window``: ages 1,024 and 1,025 dropped at all 32 snapshot
-       phases, age 1,023 served at two phases (``+window_phases=N`` for more),
-       ages 1,008, 993, 992 and 960 served
+       phases, age 1,023 served from the checkpoint with a full state check,
+       a measurement that ages out while it waits behind a replay, and the
+       start decision at age 1,008. Served ages are checked at one phase
+       each, not swept from 960 to 1,024 at all 32 phases as the finding
+       asked.
    * - R2
      - The centre band under the snapshot row had to hold the banks and three
        control units, over 80% local density, and the ring read as four rows
@@ -138,7 +141,7 @@ Findings on the revised architecture
        propagates the checkpoint through it if the checkpoint directly
        precedes it. The last applied target is kept separately for the order
        check. The window becomes every target still stored.
-     - ``+test=window``, served ages up to 1,023 samples
+     - ``+test=window``, age 1,023 served from the checkpoint
    * - Case 2
      - A fixed 31-cycle ``imu_ready`` count ignored the generator's priority
        on the shared multipliers, so ``live_att`` could lose a sample during

@@ -96,6 +96,9 @@ assume a ``BUFx2_ASAP7_75t_R`` on each input and 5 fF on each output.
      - 4.0 ns
      - input and output delay
 
+In the functional mode the scan ports are not timed. ``scan_in`` is not
+sampled there, and ``scan_out`` is held low while ``scan_en`` is low.
+
 Because the budgets count from the mean clock arrival inside the block, the
 top balances its own port flops against the block's clock insertion delay,
 which the block's timing model carries.

@@ -174,10 +174,12 @@ receiver needs before the next edge.
      - 9
      - both
      - 4.0 ns in shift
-     - chain outputs, as ``scan_in``
+     - chain outputs, as ``scan_in``, held low while ``scan_en`` is low
 
 In the shift mode both clocks run at 100 MHz and every data port has a 4.0 ns
-budget. The reset pins are asynchronous, and their paths into the reset
+budget. In the functional mode the scan ports are not timed, because
+``scan_in`` is not sampled and ``scan_out`` is held low while ``scan_en`` is
+low. The reset pins are asynchronous, and their paths into the reset
 synchronizers are bounded to one core period. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF in the block's constraints.
 
@@ -592,7 +594,7 @@ Simultaneous requests
      - ``imu_ready`` stays low while the slot that the next sample would take
        holds a sample that the replay still needs
    * - checkpoint advance against a new sample
-     - the advance comes first: ``imu_ready`` stays low until the checkpoint
+     - the advance comes first, and ``imu_ready`` stays low until the checkpoint
        has been propagated through the sample that the new one would
        overwrite
    * - a live-attitude reload against a strobe
