@@ -300,7 +300,6 @@ module olney_pwg
     .rst                   (core_rst),
     .newest_seq            (newest_seq),
     .oldest_seq            (oldest_seq),
-    .have_sample           (have_sample),
     .oldest_needed_seq     (oldest_needed_seq),
     .fr_req                (fr_req),
     .fr_addr               (fr_addr),
@@ -353,8 +352,7 @@ module olney_pwg
     .applied_count         (applied_count),
     .last_target_seq       (last_target_seq),
     .dropped_window        (dropped_window),
-    .dropped_order         (dropped_order),
-    .reload_count          ()
+    .dropped_order         (dropped_order)
   );
 
   // Centre: nominal state and F
