@@ -69,23 +69,26 @@ foreach column {0 2} {
   soft_blockage $x $ring_top [expr {$x + $ring_channel}] [expr {$ring_top + 8.0}]
 }
 
-# Snapshots: a row of four along the north edge of the centre band, facing pairs
+# Snapshots: a row of four along the north edge of the centre band, facing
+# pairs, ending at the east band. The channel left to the west of the row
+# joins the west band to the centre band past the ring's north-east corner.
 set snap_width 16.74
 set snap_height 84.0
 set snap_channel 14.04
-set snap_gap 8.64
-set snap_x0 [expr {$ring_right + $snap_gap}]
+set east_band 45.0
+set snap_row_width [expr {4 * $snap_width + 2 * $snap_channel}]
+set snap_x0 [expr {$core_x1 - $east_band - $snap_row_width}]
 set snap_y [expr {$core_y0 + floor(($core_y1 - $snap_height - $core_y0) / 2.16) * 2.16}]
+if {$snap_x0 - $ring_right < 10.0} {
+  error "macros: the snapshot row's west channel is [expr {$snap_x0 - $ring_right}] um, under 10 um"
+}
+puts [format "macros: west channel %.1f um between the ring and the snapshot row" [expr {$snap_x0 - $ring_right}]]
 set x $snap_x0
 foreach {first second} {0 1 2 3} {
   place "*u_snap_mem_${first}*" $x $snap_y MY
   set x [expr {$x + $snap_width + $snap_channel}]
   place "*u_snap_mem_${second}*" $x $snap_y R0
   set x [expr {$x + $snap_width}]
-}
-set snap_right $x
-if {$snap_right > $core_x1 - 30.0} {
-  error "macros: the snapshot row ends at $snap_right, too close to the east band"
 }
 
 # Keep the snapshot channels' south mouths free
@@ -100,7 +103,6 @@ set bank_width 14.634
 set bank_height 6.0
 set bank_channel 18.0
 set bank_gap 2.64
-set east_band 45.0
 set centre_x [expr {($ring_right + $core_x1 - $east_band) / 2}]
 set cluster_height [expr {4 * $bank_height + 3 * $bank_gap}]
 set cluster_y0 [expr {$core_y0 + floor((($core_y0 + $snap_y - $cluster_height) / 2 - $core_y0) / 2.16) * 2.16}]
