@@ -6,9 +6,24 @@ OLNEY_CHECKS_MK := 1
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
+CHECK_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Netlists and databases under test
+CHECK_SYNTH_NETLIST ?= build/olney_pwg/synth/olney_pwg.v
+CHECK_FINAL_NETLIST ?= build/olney_pwg/final/olney_pwg.v
+CHECK_FINAL_DB ?= build/olney_pwg/final/olney_pwg.odb
+CHECK_START_DB ?= build/olney_pwg/layout/5_scan_swap.odb
 
 # Simulation: Poppy, four-state
 SIMULATE = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS)
+
+# Target script: laypnr's Tcl shell
+CHECK_ROUTER = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -no_init -exit
+
+# Cell models: Yosys writes them from the kit's typical Liberty of every flavour
+CELL_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(firstword $(sort $(wildcard $(CHECK_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*)))))
+CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
 
 .PHONY: unit scan-shift four-state check-targets FORCE
 FORCE:
@@ -60,5 +75,75 @@ unit: $(patsubst %,$(UNIT_DIR)/%.result,$(UNIT_BENCHES)) $(UNIT_DIR)/model_check
 	  done; \
 	  echo "unit: $$failed of $(words $^) failed"; \
 	  test $$failed -eq 0
+
+# Netlist simulation models. Liberty gives the clock gate no function, so the
+# project's own model of it stands beside the kit's cells
+NETLIST_MODELS = $(CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv model/sram/fakeram_256x64.sv \
+  model/sram/fakeram_256x128.sv model/sram/fakeram7_64x28.sv
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	@test $(words $(CELL_LIBERTY)) -eq 15 || { echo "olney_pwg_cell_models found $(words $(CELL_LIBERTY)) of 15 Liberty files"; exit 1; }
+	@echo "checks: cell models from $(words $(CELL_LIBERTY)) Liberty files"
+	@yosys -q -p "$(foreach file,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(file);) write_verilog -noattr $@.new" > $(@D)/yosys.log 2>&1 \
+	  || { tail -5 $(@D)/yosys.log; exit 1; }
+	@mv $@.new $@
+
+# Scan shift through every chain of the final netlist
+SCAN_DIR = $(CHECKS_DIR)/scan_shift
+scan-shift: $(CELL_MODELS)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@test -f $(CHECK_FINAL_NETLIST) || { echo "olney_pwg_scan_shift no final netlist at $(CHECK_FINAL_NETLIST)"; exit 1; }
+	@python3 scripts/scan_shift.py prepare --netlist $(CHECK_FINAL_NETLIST) --models $(NETLIST_MODELS) \
+	  --bench tests/scan/scan_shift_tb.sv --out $(SCAN_DIR) --name scan_shift
+	@echo "scan shift: simulating, log in $(SCAN_DIR)/sim.log"
+	@status=0; $(SIMULATE) --timescale 1ns/1ps -f $(SCAN_DIR)/sources.f --top scan_shift_tb --seed 1 \
+	  $$(cat $(SCAN_DIR)/plusargs) > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
+	  test $$status -eq 0 || echo "scan shift: the simulator ended with $$status"; \
+	  python3 scripts/scan_shift.py judge --chains $(SCAN_DIR)/chains.tsv --log $(SCAN_DIR)/sim.log --name scan_shift \
+	  && test $$status -eq 0
+
+# Four-state reset test of the synthesized and the final netlist
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
+four_state_netlist_synth = $(CHECK_SYNTH_NETLIST)
+four_state_netlist_final = $(CHECK_FINAL_NETLIST)
+
+$(FOUR_STATE_DIR)/%.result: $(CELL_MODELS) FORCE
+	@rm -rf $(FOUR_STATE_DIR)/$* && mkdir -p $(FOUR_STATE_DIR)/$*
+	@echo "four state: $* netlist $(four_state_netlist_$*)"
+	@out=$(FOUR_STATE_DIR)/$*; status=0; \
+	  if [ ! -f $(four_state_netlist_$*) ]; then \
+	    echo "olney_pwg_four_state_$* no netlist at $(four_state_netlist_$*)"; status=1; \
+	  elif python3 scripts/four_state.py prepare --netlist $(four_state_netlist_$*) --models $(NETLIST_MODELS) \
+	      --bench tests/four_state/four_state_tb.sv --out $$out --name four_state_$*; then \
+	    $(SIMULATE) --timescale 1ns/1ps -f $$out/sources.f --top four_state_tb --seed 1 > $$out/sim.log 2>&1 || status=$$?; \
+	    test $$status -eq 0 || echo "four state: the simulator ended with $$status"; \
+	    python3 scripts/four_state.py judge --log $$out/sim.log --name four_state_$* || status=1; \
+	  else status=1; fi; \
+	  if [ $$status -eq 0 ]; then echo PASS > $@; else echo FAIL > $@; fi
+
+four-state: $(FOUR_STATE_DIR)/synth.result $(FOUR_STATE_DIR)/final.result
+	@failed=0; \
+	  for result in $^; do \
+	    echo "four state: $$(basename $$result .result) $$(cat $$result)"; \
+	    test "$$(cat $$result)" = PASS || failed=$$((failed + 1)); \
+	  done; \
+	  test $$failed -eq 0
+
+# Targets that sign-off does not measure, on the final database
+TARGETS_DIR = $(CHECKS_DIR)/targets
+check-targets:
+	@mkdir -p $(TARGETS_DIR)
+	@echo "check targets: $(CHECK_FINAL_DB), log in $(TARGETS_DIR)/check_targets.log"
+	@status=0; \
+	  PLATFORM_DIR=$(CHECK_PLATFORM_DIR) CHECK_DB=$(CHECK_FINAL_DB) CHECK_START_DB=$(CHECK_START_DB) \
+	  CHECK_MODES="func=constraints/olney_pwg_func.sdc shift=constraints/olney_pwg_shift.sdc" \
+	  CHECK_HOLD_PATTERN='hold*' CHECK_SKEW_BOUND="$(CTS_MAX_SKEW)" \
+	  $(CHECK_ROUTER) scripts/check_targets.tcl > $(TARGETS_DIR)/check_targets.log 2>&1 || status=$$?; \
+	  grep -E '^(olney_pwg_|check targets: )' $(TARGETS_DIR)/check_targets.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^check targets: PASS$$' $(TARGETS_DIR)/check_targets.log; then \
+	    grep -q '^check targets: ' $(TARGETS_DIR)/check_targets.log || tail -5 $(TARGETS_DIR)/check_targets.log; \
+	    echo "check targets: failed, exit $$status"; exit 1; \
+	  fi
 
 endif
