@@ -23,7 +23,7 @@ FLOW_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCR
   ASAP7_USE_VT="$(ASAP7_USE_VT)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=1.5 PLACE_DENSITY=$(PLACE_DENSITY) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
 
-.PHONY: eqcheck synth floorplan macros pins grid scan_swap place stitch repair groute picture flow-ci layout-checks FORCE
+.PHONY: eqcheck synth floorplan macros pins grid scan_swap place stitch repair groute picture layout-checks FORCE
 FORCE:
 
 # Record the sum of a step's inputs; the file changes only when they do

@@ -43,9 +43,9 @@ proc soft_blockage {x0 y0 x1 y1} {
   puts [format "macros: soft blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
 }
 
-# Ring: two rows of four in the south-west corner. Each ring row is a facing
-# pair (MY pins east, R0 pins west) that shares its address channel. Widths
-# are rounded up to whole sites.
+# Place the ring as two rows of four in the south-west corner. Each ring row
+# is a facing pair (MY pins east, R0 pins west) that shares its address
+# channel. Widths are rounded up to whole sites.
 set ring_width 16.74
 set ring_height 42.0
 set ring_channel 14.04
@@ -69,8 +69,8 @@ foreach column {0 2} {
   soft_blockage $x $ring_top [expr {$x + $ring_channel}] [expr {$ring_top + 8.0}]
 }
 
-# Snapshots: a row of four along the north edge of the centre band, facing
-# pairs, ending at the east band. The channel left to the west of the row
+# Place the snapshots in a row of four along the north edge of the centre
+# band, in facing pairs, ending at the east band. The channel left to the west of the row
 # joins the west band to the centre band past the ring's north-east corner.
 set snap_width 16.74
 set snap_height 84.0
@@ -97,8 +97,8 @@ foreach pair {0 1} {
   soft_blockage $x [expr {$snap_y - 8.0}] [expr {$x + $snap_channel}] $snap_y
 }
 
-# Covariance banks: two columns of four in the middle of the centre band,
-# pin edges facing the crossbar channel between them
+# Place the covariance banks in two columns of four in the middle of the
+# centre band, pin edges facing the crossbar channel between them
 set bank_width 14.634
 set bank_height 6.0
 set bank_channel 18.0

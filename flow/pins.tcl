@@ -41,7 +41,7 @@ proc macro_box {pattern} {
 set ring [macro_box "*u_ring_mem_*"]
 set snapshots [macro_box "*u_snap_mem_*"]
 
-# West: inertial samples and pose measurements above the ring, buses in order
+# Put inertial samples and pose measurements on the west edge above the ring, buses in order
 set west_low [expr {[lindex $ring 3] + 4.0}]
 set west_region left:$west_low-[expr {$die_height - 4.0}]
 set_io_pin_constraint -pin_names [port_names {imu_valid imu_ready}] -region $west_region
@@ -49,13 +49,13 @@ set_io_pin_constraint -pin_names [port_names {imu_data[*]}] -region $west_region
 set_io_pin_constraint -pin_names [port_names {pose_valid pose_ready}] -region $west_region
 set_io_pin_constraint -pin_names [port_names {pose_data[*]}] -region $west_region -group -order
 
-# East: slice strobe and homographies over the whole edge
+# Put the slice strobe and homographies on the east edge
 set east_region right:4.0-[expr {$die_height - 4.0}]
 set_io_pin_constraint -pin_names [port_names {slice_strobe slice_index[*]}] -region $east_region -group -order
 set_io_pin_constraint -pin_names [port_names {warp_slice[*]}] -region $east_region -group -order
 set_io_pin_constraint -pin_names [port_names {warp_homography[*]}] -region $east_region -group -order
 
-# North over the west band: register port, its clock and reset, scan
+# Put the register port, its clock and reset, and scan on the north edge over the west band
 set north_west top:4.0-[expr {[lindex $snapshots 0] - 2.0}]
 set_io_pin_constraint -pin_names [port_names {cfg_clk cfg_rst_n cfg_req cfg_we cfg_ack}] -region $north_west
 set_io_pin_constraint -pin_names [port_names {cfg_addr[*]}] -region $north_west -group -order
@@ -63,7 +63,7 @@ set_io_pin_constraint -pin_names [port_names {cfg_wdata[*]}] -region $north_west
 set_io_pin_constraint -pin_names [port_names {cfg_rdata[*]}] -region $north_west -group -order
 set_io_pin_constraint -pin_names [port_names {scan_en scan_mode scan_in[*] scan_out[*]}] -region $north_west
 
-# North at the centre band's west end: the core clock root and its reset
+# Put the core clock root and its reset on the north edge at the centre band's west end
 set north_centre top:[expr {[lindex $ring 2] + 2.0}]-[expr {[lindex $snapshots 0] + 20.0}]
 set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n}] -region $north_centre
 

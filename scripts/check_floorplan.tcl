@@ -19,7 +19,7 @@ proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Utilization: cells and macros over the core, taps aside, and the outline
+# Check utilization (cells and macros over the core, taps aside) and the outline
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -46,7 +46,7 @@ if {abs($aspect - 1.5) > 0.02} {
   pass $text
 }
 
-# Threshold flavours: SLVT at most 32% of the cells, taps aside
+# Check the threshold flavours: SLVT at most 32% of the cells, taps aside
 set flavours {}
 set cells 0
 foreach inst [$block getInsts] {
@@ -64,7 +64,7 @@ if {$slvt > 0.32 * $cells} {
   pass "$cells cells: $text"
 }
 
-# Macros: the expected count
+# Count the macros
 if {[llength $macros] != 20} {
   fail "[llength $macros] macros, expected 20"
 }
@@ -81,7 +81,7 @@ proc find_macro {pattern} {
   return [[ord::get_db_block] findInst [lindex $found 0]]
 }
 
-# Orientation: facing pairs, the MY macro west of its R0 partner with the channel between them
+# Check orientation: in each facing pair the MY macro stands west of its R0 partner across a channel
 set pairs {}
 foreach row {0 1 2 3} {
   lappend pairs "*u_ring_mem_${row}_0*" "*u_ring_mem_${row}_1*"
@@ -109,7 +109,7 @@ if {$facing == 10} {
   pass "10 facing macro pairs, pins towards their shared channels"
 }
 
-# Regions: ring in the south-west corner, snapshots along the north edge
+# Check the regions: ring in the south-west corner, snapshots along the north edge
 set ring_box {}
 foreach inst $macros {
   if {![string match *u_ring_mem_* [$inst getName]]} continue
@@ -139,7 +139,7 @@ if {$north_gap > 2.16 * $dbu} {
   pass "snapshot row along the north edge"
 }
 
-# Keep-outs: no cell within 2 um of a macro, and soft blockages at the channel mouths
+# Check keep-outs: no cell within 2 um of a macro, soft blockages at the channel mouths
 set halo [expr {2 * $dbu - 1}]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -169,7 +169,7 @@ if {$intruders > 0} {
   pass "macro halos clear, $soft soft blockages at channel mouths"
 }
 
-# Pin sides by interface
+# Check pin sides by interface
 set wrong 0
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -202,7 +202,7 @@ if {$wrong} {
   pass "$counted ports on their edges (west imu and pose, east slice and warp, north the rest), M7 or below"
 }
 
-# Routing layers: signals on M1 to M7, the supply pins on M9
+# Check routing layers: signals on M1 to M7, the supply pins on M9
 set top_signal $::env(MAX_ROUTING_LAYER)
 if {[[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel] > 7} {
   fail "signals may be routed up to $top_signal"
@@ -240,7 +240,7 @@ if {$high_wires} {
   pass "signals limited to $top_signal, supply pins on M9"
 }
 
-# Scan chains: trace each from scan_in through SI and QN to scan_out, across
+# Trace each scan chain from scan_in through SI and QN to scan_out, across
 # the buffers that repair puts on long links
 proc follow {net} {
   set sinks {}
