@@ -609,7 +609,9 @@ flow's macro stage, which finds each macro by its instance name.
        ``meas_update``, beside the west pins
    * - centre, north edge
      - snapshot row, four 256x128 macros in two facing pairs with 14.04 um
-       channels, 8.64 um east of the ring, about 95 um wide and 84 um tall
+       channels, about 95 um wide and 84 um tall, ending at the east band.
+       The channel left between the ring and the row, at least 10 um wide,
+       joins the west band to the centre band.
    * - centre band below the snapshots
      - ``mac_engine``, with the eight banks in two columns of four whose pin
        edges face an 18 um crossbar channel, centred between the ring and the
