@@ -554,13 +554,11 @@ chain (``scan_in[8]`` to ``scan_out[8]``) holds every ``cfg_clk`` flop, however
 few. No chain ends on a synchronizer's first stage, because the shift-out path
 would then start at a flop that samples another domain. In shift mode both
 clocks run at 100 MHz, ``scan_en`` holds every flop on its chain and opens
-every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each
-scan output is gated with ``scan_en``, so it stays low in the functional mode
-as the RTL ties it. In the
-first trial run of the flow (see `Floorplan`_), the eight ``core_clk`` chains
-held 1,773 or 1,774 flops each
-(a spread of 0.06%). The final lengths stand in the run records of the
-floorplan and scan check.
+every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each scan
+output is gated with ``scan_en``, so it stays low in the functional mode as the
+RTL ties it. In the first trial run of the flow (see `Floorplan`_), the eight
+``core_clk`` chains held 1,773 or 1,774 flops each (a spread of 0.06%). The
+final lengths stand in the run records of the floorplan and scan check.
 
 Floorplan
 =========
