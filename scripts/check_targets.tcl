@@ -94,13 +94,13 @@ if {[file extension $::env(CHECK_DB)] eq ".def"} {
 }
 set block [ord::get_db_block]
 
-# Utilization at the end, reported only: the 52% target holds at the start
+# Report the final utilization
 set final [area_figures $block]
 set final_utilization [expr {100.0 * ([dict get $final cell] + [dict get $final macro]) / [dict get $final core]}]
 target olney_pwg_utilization REPORT [format "%.1f%% at the end (cells %.0f um2, macros %.0f um2, core %.0f um2); the 52%% target is judged at the start" \
   $final_utilization [dict get $final cell] [dict get $final macro] [dict get $final core]]
 
-# Utilization at the start, judged in the final core
+# Judge the starting utilization
 if {$start eq ""} {
   target olney_pwg_start_utilization FAIL "no start database $::env(CHECK_START_DB)"
 } else {
@@ -116,7 +116,7 @@ if {$start eq ""} {
   }
 }
 
-# Threshold flavours of the cells
+# Count cells by flavour, and hold buffers
 set flavours [dict create L 0 R 0 SL 0]
 set cells 0
 set unknown {}
@@ -147,7 +147,7 @@ if {[llength $unknown]} {
   target olney_pwg_slvt_share PASS $text
 }
 
-# Hold buffers, by the repair's instance names
+# Judge hold-buffer area
 set hold_share [expr {100.0 * $hold_area / [dict get $final cell]}]
 set text [format "%.2f%% of cell area (%d buffers named %s, %.0f um2 of %.0f um2), under 10%%" \
   $hold_share $hold_count $::env(CHECK_HOLD_PATTERN) $hold_area [dict get $final cell]]
@@ -159,7 +159,7 @@ if {$hold_count == 0} {
   target olney_pwg_hold_buffer_area PASS $text
 }
 
-# Timing scenes: every mode at every corner
+# Make a scene of each mode and corner
 set modes {}
 foreach entry $::env(CHECK_MODES) {
   lassign [split $entry =] mode sdc
@@ -173,7 +173,7 @@ foreach mode [dict keys $modes] {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics: extracted where the database is routed, else estimated from the placement
+# Extract parasitics, or estimate them on an unrouted database
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -195,8 +195,8 @@ foreach mode [dict keys $modes] {
   set_propagated_clock [all_clocks]
 }
 
-# Clock latency at each register clock pin: the midpoint of early and late
-# arrival, which takes the 5% derates back out
+# Take each clock pin's latency as the midpoint of early and late arrival,
+# which removes the 5% derates
 proc clock_latencies {scene pins} {
   set latencies {}
   foreach pin $pins {
@@ -208,7 +208,7 @@ proc clock_latencies {scene pins} {
   return $latencies
 }
 
-# Skew and insertion delay of each clock in each scene
+# Judge skew and report insertion delay
 set skew_bound $::env(CHECK_SKEW_BOUND)
 foreach scene_object [get_scenes] {
   set scene [get_name $scene_object]
@@ -250,7 +250,7 @@ foreach scene_object [get_scenes] {
   }
 }
 
-# Clock-path slew limits that the constraints of each mode set
+# Read each mode's clock-path slew limit
 set clock_limits {}
 dict for {mode sdc} $modes {
   set file [open $sdc]
@@ -301,7 +301,7 @@ proc clock_network_pins {} {
   return $pins
 }
 
-# Slew at every pin of the clock network, in each scene of a mode with a limit
+# Judge slew at every clock-network pin
 if {[dict size $clock_limits] == 0} {
   target olney_pwg_clock_slew N/A "no mode's constraints set set_max_transition -clock_path, so no clock-path limit applies"
 }
@@ -340,7 +340,7 @@ foreach scene_object [get_scenes] {
   }
 }
 
-# Verdict
+# Give the verdict
 if {$failures} {
   puts "check targets: FAIL, $failures targets missed"
   exit 1

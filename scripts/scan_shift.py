@@ -62,7 +62,7 @@ class Netlist:
             self._statement()
         del self.tokens
 
-    # Token helpers
+    # Read tokens
     def _peek(self, offset=0):
         index = self.position + offset
         return self.tokens[index][1] if index < len(self.tokens) else None
@@ -80,7 +80,7 @@ class Netlist:
         while self._take() != symbol:
             pass
 
-    # Statements of the module body
+    # Parse module statements
     def _statement(self):
         word = self._peek()
         if word == "module":
@@ -371,7 +371,7 @@ def prepare(arguments):
     netlist = Netlist(arguments.netlist)
     print(f"scan shift: {len(netlist.instances)} instances in module {netlist.module}", flush=True)
 
-    # Models for every cell
+    # Check a model for every cell
     models = read_models(arguments.models)
     stubs, missing = check_models(netlist, models)
     if missing:
@@ -400,7 +400,7 @@ def prepare(arguments):
                   f"with {len(head)} flops traced from scan_in and {len(flops)} to scan_out", flush=True)
         rows.append((chain, length, inversions % 2, status))
 
-    # Testbench inputs: lengths and polarities, then the source list
+    # Write lengths, polarities and sources
     (out / "chains.tsv").write_text("".join(f"{c}\t{n}\t{p}\t{s}\n" for c, n, p, s in rows))
     plusargs = [f"+length{c}={n} +invert{c}={p}" for c, n, p, _ in rows]
     (out / "plusargs").write_text(" ".join(plusargs) + "\n")

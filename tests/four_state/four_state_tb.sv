@@ -65,7 +65,7 @@ module four_state_tb;
     .scan_out        (scan_out)
   );
 
-  // Clocks, asynchronous to each other
+  // Run the clocks apart
   always #CORE_HALF core_clk = !core_clk;
   initial begin
     #CFG_PHASE;
@@ -227,7 +227,7 @@ module four_state_tb;
     slice_checked = 1'b1;
   end
 
-  // Finish
+  // Report the verdict
   initial begin
     wait (slice_checked && read_done);
     $display("four_state_tb: %0d checks, %0d misses", checks, errors);
@@ -240,7 +240,7 @@ module four_state_tb;
     $finish;
   end
 
-  // Watchdog
+  // Stop a hung run
   always @(posedge core_clk) begin
     if (core_edge > WATCHDOG_CORE_EDGES) begin
       $display("FOUR STATE FAIL watchdog at core edge %0d", core_edge);

@@ -21,7 +21,7 @@ module scan_shift_tb;
   logic         cfg_ack;
   logic [31:0]  cfg_rdata;
 
-  // Shift mode: every other input held
+  // Hold every other input for shifting
   olney_pwg dut (
     .core_clk        (core_clk),
     .cfg_clk         (cfg_clk),
@@ -49,7 +49,7 @@ module scan_shift_tb;
     .scan_out        (scan_out)
   );
 
-  // Both clocks at 100 MHz, apart in phase
+  // Run both clocks at 100 MHz
   always #HALF core_clk = !core_clk;
   initial begin
     #CFG_PHASE;
