@@ -9,8 +9,10 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 
 # Repair slew, load and fanout with 30% in hand: nets then stay under 150 ps
-# at SS, so the ECO's tighter limit finds little to fix
-repair_design -slew_margin 30 -cap_margin 10
+# at SS, so the ECO's tighter limit finds little to fix. Include the nets of
+# scan_en and scan_mode, which the functional constraints hold constant and
+# repair would else pass over.
+repair_design -slew_margin 30 -cap_margin 10 -case_ports
 
 # Legalize
 detailed_placement
