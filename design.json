@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/olney_pwg_func.sdc",
-      "constraints/olney_pwg_shift.sdc"
+      "constraints/olney_pwg_func.sdc"
     ]
   },
   "goal": {
