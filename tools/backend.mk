@@ -7,8 +7,4 @@ OLNEY_TOOLS_BACKEND_MK := 1
 # takes the slew aims at the register pins from -max_slew and -max_sink_slew
 CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -max_sink_slew $(CTS_SINK_SLEW)
 
-# Design repair: laypnr leaves every load on a port under set_case_analysis
-# (scan_en, scan_mode) unless -case_ports is given
-REPAIR_DESIGN_ARGS = -case_ports
-
 endif
