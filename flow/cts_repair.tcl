@@ -10,11 +10,9 @@ estimate_parasitics -placement
 # constraints, so that the routed base leaves the ECO few nets to mend
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 
-# Buffer slew, load and fanout. The router's own settings include scan_en and
-# scan_mode, which the functional constraints hold constant and which would
-# otherwise keep one driver for every scan flop.
+# Buffer slew, load and fanout, the scan enable's net from its port buffer included
 set instances_before [llength [$block getInsts]]
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design
 puts "repair: repair_design added [expr {[llength [$block getInsts]] - $instances_before}] instances"
 
 # Check that scan_en reaches its flops through a buffer tree
