@@ -118,7 +118,6 @@ module olney_pwg_tb;
   logic cfg_ack_previous;
   logic cfg_req_previous;
   logic [31:0] cfg_rdata_previous;
-  realtime cfg_ack_rise_time;
 
   // register port agent
   bit cfg_busy;
@@ -324,7 +323,7 @@ module olney_pwg_tb;
 
     // pose transfer; pose_ready falls after the edge that follows a transfer
     if (pose_ready === 1'b1 && pose_transfer_edge == index - 2) begin
-      fail($sformatf("pose_ready still high at edge %0d, two edges after a transfer", index));
+      fail($sformatf("R4 pose_ready still high at edge %0d, two edges after a transfer", index));
     end
     if (pose_valid === 1'b1 && pose_ready === 1'b1) begin
       pose_accept_count++;
@@ -379,8 +378,8 @@ module olney_pwg_tb;
       if (cfg_ack !== 1'b0 && $isunknown({cfg_ack, cfg_rdata})) begin
         fail($sformatf("unknown cfg output at cfg edge %0d", index));
       end
-      if (cfg_ack === 1'b1 && cfg_ack_previous === 1'b0) begin
-        cfg_ack_rise_time = cfg_edge_time - CFG_PERIOD_NS;
+      // the host drops its request when its own reset comes, so skip just after one
+      if (cfg_ack === 1'b1 && cfg_ack_previous === 1'b0 && cfg_pin_history == 5'b11111) begin
         if (cfg_req_previous !== 1'b1) begin
           fail($sformatf("cfg_ack rose at cfg edge %0d without a request", index));
         end
@@ -435,7 +434,7 @@ module olney_pwg_tb;
     end
     if (!cfg_abort && cfg_ack === 1'b1) begin
       read_data = cfg_rdata;
-      ack_time = cfg_ack_rise_time;
+      ack_time = cfg_edge_time - CFG_PERIOD_NS;
       done = 1'b1;
       if (write) begin
         model.write_register(address, data, ack_time);
@@ -990,6 +989,7 @@ module olney_pwg_tb;
     settle("before replay");
 
     // replay of about 280 samples
+    note("CASE2 measurement at sample 20 starts a replay");
     send_measurement(16'd20, 0);
     wait_core(50);
     read_status(status);
@@ -1010,6 +1010,7 @@ module olney_pwg_tb;
       timestamp = timestamp + 2;
     end
     drain_loads();
+    note($sformatf("CASE2 81 offsets checked, %0d samples in all", imu_accept_count));
     read_status(status);
     if (!status[STATUS_REPLAY]) begin
       fail("CASE2 the replay ended before the sweep finished");
@@ -1123,32 +1124,32 @@ module olney_pwg_tb;
     start_watchdog(1000000);
     power_up();
     configure_warp(1, 32'd2500);
-    timestamp = 32'hFFFF_FFFF - 32'd299;
+    timestamp = 32'hFFFF_FFFF - 32'd99;
     strobe_stop = 1'b0;
     fork
       strobe_loop(700);
     join_none
 
     // samples across the wrap, two timestamp steps each
-    stream_samples(250, timestamp, 2, 2000);
+    stream_samples(110, timestamp, 2, 2000);
     wait_idle();
 
-    // targets before the wrap, across it and after it
-    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd200, $urandom));
+    // targets before the wrap, just before it, at it and after it
+    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd60, $urandom));
     send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd1, $urandom));
     send_pose(model.make_pose_at_stamp(32'd0, $urandom));
-    send_pose(model.make_pose_at_stamp(32'd60, $urandom));
+    send_pose(model.make_pose_at_stamp(32'd40, $urandom));
     wait_idle();
 
     // older than the last applied target, and older than every stored sample
-    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd100, $urandom));
-    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd400, $urandom));
-    stream_samples(60, timestamp, 2, 2000);
+    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd80, $urandom));
+    send_pose(model.make_pose_at_stamp(32'hFFFF_FFFF - 32'd150, $urandom));
+    stream_samples(30, timestamp, 2, 2000);
     strobe_stop = 1'b1;
     settle("wrap");
-    if (model.dropped_register() != 32'h0001_0001) begin
-      fail($sformatf("CASE3 the case itself is wrong: expected drops 0x00010001, model 0x%08h",
-                     model.dropped_register()));
+    if (model.dropped_register() != 32'h0001_0001 || model.applied_register() != 32'h0046_0004) begin
+      fail($sformatf("CASE3 the case itself is wrong: model drops 0x%08h, applied 0x%08h",
+                     model.dropped_register(), model.applied_register()));
     end
     drain_loads();
   endtask
@@ -1299,7 +1300,7 @@ module olney_pwg_tb;
       read_register(ADDR_MEAS_APPLIED, applied);
       read_register(ADDR_MEAS_DROPPED, dropped);
       if (accepted - longint'(applied[15:0]) - longint'(dropped[15:0]) - longint'(dropped[31:16]) > 2) begin
-        fail($sformatf("more than two measurements queued: accepted %0d, finished %0d", accepted,
+        fail($sformatf("R4 more than two measurements queued: accepted %0d, finished %0d", accepted,
                        applied[15:0] + dropped[15:0] + dropped[31:16]));
       end
     end
@@ -1640,9 +1641,16 @@ module olney_pwg_tb;
 
     // R5: core reset at each core cycle of a read and of a write
     note("R5 core reset in each cycle of a register transfer");
+    acked_before_reset = 0;
+    carried_after_reset = 0;
     for (int offset = 0; offset < 90; offset++) begin
       core_reset_during_access(1'b0, offset);
       core_reset_during_access(1'b1, offset);
+    end
+    note($sformatf("R5 %0d accesses acknowledged before the core reset, %0d carried out after it",
+                   acked_before_reset, carried_after_reset));
+    if (acked_before_reset == 0 || carried_after_reset == 0) begin
+      fail("R5 the sweep did not reach both sides of the core reset");
     end
 
     // both resets at their minimum length together
@@ -1663,11 +1671,12 @@ module olney_pwg_tb;
     logic [31:0] data;
     bit done;
     realtime ack_time;
+    @(negedge cfg_clk);
     while (cfg_busy || cfg_rst_n !== 1'b1) begin
       @(negedge cfg_clk);
     end
     if (cfg_edge >= cfg_release_edge + 2) begin
-      fail("first access after cfg reset: the port was still busy at the first functional edge");
+      fail($sformatf("first access after cfg reset: the port was still busy at cfg edge %0d, release edge %0d", cfg_edge, cfg_release_edge));
     end
     while (cfg_edge < cfg_release_edge + 1) begin
       @(negedge cfg_clk);
@@ -1677,6 +1686,9 @@ module olney_pwg_tb;
       fail($sformatf("first access after cfg reset: done %0d, data 0x%08h", done, data));
     end
   endtask
+
+  int acked_before_reset;
+  int carried_after_reset;
 
   // Core reset asserted offset core cycles after the request rises
   task automatic core_reset_during_access(input bit write, input int offset);
@@ -1700,12 +1712,18 @@ module olney_pwg_tb;
       fail($sformatf("R5 access with core reset at offset %0d not acknowledged", offset));
       return;
     end
+    if (ack_time < core_entry_time) begin
+      acked_before_reset++;
+    end
     if (!write) begin
+      if (data === 32'h0) begin
+        carried_after_reset++;
+      end
       if (data !== previous && data !== 32'h0) begin
         fail($sformatf("R5 read at offset %0d returned 0x%08h", offset, data));
       end
       if (ack_time < core_entry_time && data !== previous) begin
-        fail($sformatf("R5 read acknowledged previous the core reset at offset %0d lost its data", offset));
+        fail($sformatf("R5 read acknowledged before the core reset at offset %0d lost its data", offset));
       end
     end
     else begin
@@ -1715,6 +1733,9 @@ module olney_pwg_tb;
       end
       if (ack_time < core_entry_time && data === written) begin
         fail($sformatf("R5 write at offset %0d ran again after the core reset", offset));
+      end
+      if (data === written) begin
+        carried_after_reset++;
       end
       model.sync_register(ADDR_PHOTON_OFFSET, data);
     end
