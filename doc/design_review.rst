@@ -108,8 +108,9 @@ Findings on the plan
      - A base slew target of 160 ps leaves every net between 150 and 160 ps
        to the ECO, whose moved-instance budget is 2%.
      - medium
-     - The base flow repairs slew below 150 ps at SS with the sign-off limit
-       at 200 ps and leaves 3% free sites per region.
+     - The base flow repairs slew to 140 ps at SS with the sign-off limit at
+       200 ps, and it starts detailed routing only with 3% of the sites free
+       in every 20 um bin.
      - count of slew and hold violators at the ECO's figures on the routed
        base, not yet run
    * - R10

@@ -148,15 +148,22 @@ placement, power grid and clock tree are those of the base.
    * - View
      - Contents
    * - GDS
-     - layout of the block
+     - the routed layout with the standard cells' layouts merged in. The SRAM
+       macros have no layout in the kit, so they stay empty cells of their
+       own names.
+   * - DEF
+     - the routed layout
    * - netlist
-     - routed Verilog netlist with the scan chains stitched
+     - routed Verilog netlist with the scan chains stitched, without tap and
+       filler cells
    * - SPEF
-     - extracted parasitics of the routed layout
+     - extracted parasitics at the slow and the fast corner. The kit has one
+       set of extraction rules, so both files hold the same wires.
    * - Liberty
-     - timing model of the block
+     - timing model of the block at the slow and the fast corner, written from
+       the functional constraints without their driving cells
    * - LEF
-     - outline, pins and routing blockages
+     - abstract with the outline, the pins and the occupied layers blocked
    * - SDC
      - the block's functional and shift-mode constraints
 
@@ -179,9 +186,11 @@ placement, power grid and clock tree are those of the base.
 
 Use the views of the revision that you integrate, and do not mix them. The
 ECO adds at most 3% to the instances and moves at most 2%, and its netlist is
-equivalent to the frozen RTL. The flow of this repository currently runs from
-synthesis to global routing, so none of these views has been built yet. Their
-build and the sign-off status of each revision will stand in the run records.
+equivalent to the frozen RTL. The flow's hand-off stage writes the base
+revision's views. No run that builds them has been recorded yet, and the ECO
+script is not yet in the repository, so neither revision's views exist so far.
+Their build and the sign-off status of each revision will stand in the run
+records.
 
 Known limits
 ============
@@ -189,6 +198,8 @@ Known limits
 * Pose measurements are served up to 1,023 samples (127.875 ms) behind the
   newest sample, not 128 ms, because the ring holds 1,024 samples. Older ones
   are dropped and counted.
+* The kit's SRAM macros have abstract views only and no layout, so the GDS
+  holds them as empty cells of their own names.
 * The SRAM views are typical only. Timing through the macros carries a 10%
   derate, and figures that rest on these views are estimates.
 * The IR-drop analysis uses the macro powers that the requirements give as

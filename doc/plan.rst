@@ -556,9 +556,10 @@ would then start at a flop that samples another domain. In shift mode both
 clocks run at 100 MHz, ``scan_en`` holds every flop on its chain and opens
 every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each scan
 output is gated with ``scan_en``, so it stays low in the functional mode as the
-RTL ties it. In the first trial run of the flow (see `Floorplan`_), the eight
-``core_clk`` chains held 1,773 or 1,774 flops each (a spread of 0.06%). The
-final lengths stand in the run records of the floorplan and scan check.
+RTL ties it. In the first clean run of the flow (see `Floorplan`_), the eight
+``core_clk`` chains held 1,773 or 1,774 flops each (a spread of 0.06%) and the
+``cfg_clk`` chain 88. The final lengths stand in the run records of the
+floorplan and scan check.
 
 Floorplan
 =========
@@ -582,19 +583,19 @@ sites (0.054 um), with a margin of 2.16 um to the die edge.
      - same
    * - standard-cell area with scan flops
      - about 7,000 um\ :sup:`2` (at 52,000 cells)
-     - 12,011 um\ :sup:`2`
+     - about 12,100 um\ :sup:`2`
    * - core area at 52%
      - about 36,400 um\ :sup:`2`
-     - 46,054 um\ :sup:`2`
+     - 46,238 um\ :sup:`2`
    * - core width x height at 1.5:1
      - about 234 x 156 um
-     - 262.8 x 175.2 um
+     - 263.5 x 175.5 um
 
-The measured column is from the first trial run of the flow on the landed RTL
-at LANES 4, kept in the tool logs. Its top still had two sequencer connections
-open, so the run records will replace these figures with those of the final
-netlist. The cells came out about 48% above the plan, so the core is larger
-than the plan's column shows. The regions follow the data flow. The macro placement below is written in the
+The measured column is from the first clean run of the flow on the committed
+top at LANES 4 (78,503 cells), kept in the tool logs, and the cell area is the
+core's 52% less the macros. The run records will replace these figures with
+those of the final netlist. The cells came out about 50% above the plan, so
+the core is larger than the plan's column shows. The regions follow the data flow. The macro placement below is written in the
 flow's macro stage, which finds each macro by its instance name.
 
 .. list-table:: Regions
@@ -639,8 +640,9 @@ rails on M1 and M2 along the rows and a mesh from M5 to M9 that runs over the
 macros (M5 and M6 at a 5.4 um pitch, M7 at 10.8 um, M8 and M9 at 21.6 um),
 with the macros' M4 supply bars tied to M5. The block's power pins are on M9.
 Tap cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
-on the north edge at the west end of the centre band, which is where the clock
-root sits.
+on the north edge at the west end of the centre band, where the clock root
+sits. Each clock tree is built at SS with a skew bound of 30 ps, and the SRAM
+clock pins hang on copies of their nearest leaf buffers.
 
 Sizes and margins
 =================
@@ -674,6 +676,14 @@ Measurement window
 Bank capacity
   The eight banks hold 8 x 64 = 512 words. The two P regions take 2 x 120 =
   240 words and the F P scratch 66, which leaves 206 words free.
+
+ECO margins
+  The ECO revision tightens the hold uncertainty to 10 ps and the transition
+  limit to 150 ps on the routed base, within 3% added and 2% moved instances.
+  The base flow therefore repairs slew to 140 ps at SS, although its sign-off
+  limit is 200 ps, repairs hold with 5 ps in hand, and starts detailed routing
+  only with no overflow, at least 3% of the sites free in every 20 um bin and
+  setup and hold within 10 ps.
 
 Strobe spacing
   A strobe at least 128 cycles after the last accepted one leaves the
