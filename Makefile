@@ -4,13 +4,15 @@
 LANES = 4
 
 include flow/flow.mk
+include flow/backend.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all test ci ci-function ci-early model signoff bench
+.PHONY: all test ci ci-function ci-early model signoff signoff-run bench
 
-all: groute picture
+all: backend
 
 # Function groups on the sources
 ci-function:
@@ -31,3 +33,9 @@ test: ci
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi model
+
+# Whole sign-off: rebuild to GDS, run the command and the project's own checks
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/olney_pwg
+
+signoff: signoff-run scan-shift four-state check-targets
