@@ -401,6 +401,11 @@ value.
      - 0
      - a write of 1 to [0] commits the warp set and of 1 to [1] the filter
        set, and a read returns [0] warp and [1] filter commit pending
+   * - 0x0008
+     - ``CONFIG``
+     - RO
+     - LANES
+     - [3:0] the number of MAC lanes that the block was built with
    * - 0x0010 to 0x0012
      - ``GYRO_SCALE`` x, y, z
      - RW, filter set

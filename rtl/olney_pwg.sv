@@ -556,7 +556,9 @@ module olney_pwg
     .reg_rdata     (reg_rdata)
   );
 
-  reg_file u_reg_file (
+  reg_file #(
+    .LANES (LANES)
+  ) u_reg_file (
     .clk                   (core_clk),
     .rst                   (core_rst),
     .reg_req               (reg_req),

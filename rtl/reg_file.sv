@@ -1,6 +1,8 @@
 // Register file
 
-module reg_file (
+module reg_file #(
+  parameter int LANES = 4
+) (
   input  logic          clk,
   input  logic          rst,
 
@@ -53,6 +55,7 @@ module reg_file (
   localparam logic [15:0] ADDR_STROBE_IGNORED = 16'h0005;
   localparam logic [15:0] ADDR_RELOADS = 16'h0006;
   localparam logic [15:0] ADDR_COMMIT = 16'h0007;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0008;
   localparam logic [15:0] ADDR_GYRO_SCALE = 16'h0010;
   localparam logic [15:0] ADDR_ACCEL_SCALE = 16'h0013;
   localparam logic [15:0] ADDR_HALF_DT = 16'h0016;
@@ -264,6 +267,9 @@ module reg_file (
     end
     if (reg_addr == ADDR_COMMIT) begin
       read_value = {30'd0, filter_pending_q, warp_pending_q};
+    end
+    if (reg_addr == ADDR_CONFIG) begin
+      read_value = 32'(LANES);
     end
     for (int i = 0; i < 3; i++) begin
       if (reg_addr == ADDR_GYRO_SCALE + 16'(i)) begin

@@ -160,6 +160,9 @@ module reg_file_tb;
     if (address == 'h0007) begin
       return {30'd0, filter_pending, warp_pending};
     end
+    if (address == 'h0008) begin
+      return 32'd4;
+    end
     if (field_mask(address) != 0) begin
       return shadow[address];
     end
