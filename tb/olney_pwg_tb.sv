@@ -847,8 +847,19 @@ module olney_pwg_tb;
     longint first_edge;
     longint second_edge;
     real cycles_per_propagation;
+    logic [31:0] config_value;
     start_watchdog(1500000);
     power_up();
+
+    // lane count from the design
+    read_register(ADDR_CONFIG, config_value);
+    lanes = 0;
+    if (config_value[3:0] >= 4'd4 && config_value[3:0] <= 4'd8 && config_value[31:4] == 28'h0) begin
+      lanes = int'(config_value[3:0]);
+    end
+    else begin
+      fail($sformatf("R7 CONFIG reads 0x%08h, not a lane count", config_value));
+    end
     configure_warp(1, 32'd3000);
 
     // stream with strobes
@@ -878,7 +889,9 @@ module olney_pwg_tb;
       note($sformatf("R7 %0d propagations in %0d cycles", second_seq[15:0] - first_seq[15:0],
                      second_edge - first_edge));
       $display("FIGURE propagate_cycles %0d", int'(cycles_per_propagation + 0.5));
-      $display("FIGURE lanes %0d", lanes);
+      if (lanes > 0) begin
+        $display("FIGURE lanes %0d", lanes);
+      end
     end
 
     // a few measurements among the samples
@@ -1400,11 +1413,15 @@ module olney_pwg_tb;
     writable.push_back(ADDR_PHOTON_OFFSET);
     for (int a = 16'h40; a <= 16'h63; a++) writable.push_back(16'(a));
     read_only = '{ADDR_ID, ADDR_STATUS, ADDR_FILTER_SEQ, ADDR_MEAS_APPLIED, ADDR_MEAS_DROPPED,
-                  ADDR_STROBE_IGNORED, ADDR_RELOADS};
+                  ADDR_STROBE_IGNORED, ADDR_RELOADS, ADDR_CONFIG};
     for (int a = 16'h100; a <= 16'h113; a++) read_only.push_back(16'(a));
-    unmapped = '{16'h0008, 16'h000F, 16'h001D, 16'h001F, 16'h0021, 16'h003F, 16'h0064, 16'h00FF,
+    unmapped = '{16'h0009, 16'h000F, 16'h001D, 16'h001F, 16'h0021, 16'h003F, 16'h0064, 16'h00FF,
                  16'h0114, 16'h0200, 16'h8000, 16'hFFFF};
     check_reset_values("after power-up", writable);
+    read_register(ADDR_CONFIG, data);
+    if (data[31:4] !== 28'h0 || data[3:0] < 4'd4 || data[3:0] > 4'd8) begin
+      fail($sformatf("CONFIG reads 0x%08h, not a lane count from 4 to 8", data));
+    end
 
     // writable registers keep their width
     note("write and read back");
@@ -1912,9 +1929,6 @@ module olney_pwg_tb;
     end
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 1.0416;
-    end
-    if (!$value$plusargs("lanes=%d", lanes)) begin
-      lanes = 6;
     end
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);

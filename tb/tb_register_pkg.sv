@@ -10,6 +10,7 @@ package tb_register_pkg;
   localparam logic [15:0] ADDR_STROBE_IGNORED = 16'h0005;
   localparam logic [15:0] ADDR_RELOADS = 16'h0006;
   localparam logic [15:0] ADDR_COMMIT = 16'h0007;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0008;
 
   // filter set
   localparam logic [15:0] ADDR_GYRO_SCALE = 16'h0010;
