@@ -1,14 +1,11 @@
 // Filter control reference model
 package filter_model_pkg;
+  import olney_pkg::RING_DEPTH;
+  import olney_pkg::P_WORDS;
 
-  // sizes
-  localparam int RING_DEPTH = 1024;
-  localparam int SNAP_EVERY = 32;
+  // snapshot rows
   localparam int ROW_WORDS = 18;
   localparam int STATE_ROW = 7;
-  localparam int P_WORDS = 120;
-  localparam int STATE_WORDS = 16;
-  localparam int SEARCH_STEPS = 11;
 
   // Sample numbers before the first sample after reset
   localparam logic [15:0] SEQ_NONE = 16'hFFFF;
@@ -189,37 +186,30 @@ package filter_model_pkg;
     return seq_diff(newest, checkpoint) >= RING_DEPTH;
   endfunction
 
-  // Oldest sample that the checkpoint, the working state or a frozen search still needs
-  function automatic seq_t oldest_needed(input logic freeze, input seq_t newest, input seq_t checkpoint,
-                                         input seq_t working);
-    if (freeze) begin
-      return newest + 16'd1 - 16'(RING_DEPTH);
-    end
+  // Oldest sample that the checkpoint or the working state still needs
+  function automatic seq_t oldest_needed(input seq_t checkpoint, input seq_t working);
     return seq_min(checkpoint, working) + 16'd1;
   endfunction
 
-  // Drop rules and start state of a measurement
+  // Drop rules and start state of a measurement.
+  // The target was found among the samples stored at the search and is checked again here.
+  // The checkpoint stays at or after the last applied target and within one ring of the newest
+  // sample, so the order rule and the snapshot rule compare with it.
   function automatic start_t choose_start(input logic found, input seq_t target, input logic have_sample,
-                                          input seq_t oldest, input seq_t newest, input logic have_applied,
-                                          input seq_t last_target, input seq_t checkpoint);
+                                          input seq_t oldest, input seq_t newest, input seq_t checkpoint);
     start_t result;
     seq_t point;
-    logic snapshot_usable;
     point = snapshot_point(target);
     result.start_seq = checkpoint;
     if (!found || !is_stored(have_sample, oldest, newest, target)) begin
       result.decision = DROP_WINDOW;
       return result;
     end
-    if (have_applied && seq_diff(target, last_target) < 0) begin
+    if (seq_diff(target, checkpoint) < 0) begin
       result.decision = DROP_ORDER;
       return result;
     end
-    snapshot_usable = seq_diff(point, oldest) >= 0;
-    if (have_applied && seq_diff(point, last_target) < 0) begin
-      snapshot_usable = 1'b0;
-    end
-    if (snapshot_usable && seq_diff(point, checkpoint) > 0) begin
+    if (seq_diff(point, checkpoint) > 0) begin
       result.decision = START_SNAPSHOT;
       result.start_seq = point;
       return result;

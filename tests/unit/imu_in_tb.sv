@@ -1,6 +1,7 @@
 // imu_in unit testbench
 
 module imu_in_tb;
+  import olney_pkg::*;
   import filter_model_pkg::*;
 
   localparam int SAMPLES = 70000;

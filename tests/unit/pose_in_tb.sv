@@ -1,6 +1,7 @@
 // pose_in unit testbench
 
 module pose_in_tb;
+  import olney_pkg::*;
   import filter_model_pkg::*;
 
   localparam int TRIALS = 600;

@@ -1,6 +1,7 @@
 // snapshot_store unit testbench
 
 module snapshot_store_tb;
+  import olney_pkg::*;
   import filter_model_pkg::*;
 
   localparam int CYCLES = 100000;
