@@ -859,23 +859,24 @@ module filter_ctrl
 
   // ------------------------------------------------------------------
   // Assertions
+  // They stay off until the reset has set every register, since the reset itself is unknown before its first edge.
 
   // A snapshot start lies within one ring of the newest sample, and its restored row is its own
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (main_state == MAIN_DECIDE && target_stored && order_ok && point_newer) |-> (newest_seq - point_seq) < RING_SAMPLES);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (main_state == MAIN_LOAD_STATE_WAIT && !wait_mv) |-> ss_rdata[463:448] == point_seq);
 
   // The checkpoint stays within one ring of the newest sample
-  assert property (@(posedge clk) disable iff (rst) (newest_seq - checkpoint_seq) <= RING_SAMPLES);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (newest_seq - checkpoint_seq) <= RING_SAMPLES);
 
   // One issuer at a time for each unit
-  assert property (@(posedge clk) disable iff (rst) !(front_np_issue && main_np_issue));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(front_np_issue && main_np_issue));
 
-  assert property (@(posedge clk) disable iff (rst) !((back_mc_issue || back_stream_issue) && main_mc_issue));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((back_mc_issue || back_stream_issue) && main_mc_issue));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !((front_save_state || back_stream_issue) && (main_save_state || main_save_cov || main_load_state || main_load_cov)));
 
   // ------------------------------------------------------------------
