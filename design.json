@@ -77,7 +77,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=late_latch",
+      "+test=replay_strobe",
+      "+test=window",
+      "+test=wrap",
+      "+test=held",
+      "+test=pose_burst",
+      "+test=commit",
+      "+test=regmap",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_random"
     ]
   },
   "spec": "doc/plan.rst",
