@@ -53,6 +53,7 @@ module filter_ctrl_snapshot (
   logic [2:0]  row;
   logic [4:0]  word;
   logic [4:0]  last_word;
+  logic [28*32-1:0] row_words;
   logic        last_row;
 
   // Covariance rows hold 18 words, the last one 12
@@ -187,9 +188,13 @@ module filter_ctrl_snapshot (
   end
 
   // Covariance words to the engine
+  // The row is widened to 32 words so that every value of the word index selects
+  // a defined field.
+  assign row_words = {{(28*32-512){1'b0}}, ss_rdata};
+
   always_ff @(posedge clk) begin
     if (state == MOVE_LOAD_STREAM && (!st_in_valid || st_in_ready) && word <= last_word) begin
-      st_in_data <= ss_rdata[28*word +: 28];
+      st_in_data <= row_words[28*word +: 28];
     end
   end
 

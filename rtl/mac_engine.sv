@@ -96,6 +96,7 @@ module mac_engine
   logic [LANES-1:0]       lane_addend_field_q;
   logic [LANES-1:0]       lane_last_field_q;
   logic [3:0]             addend_index_field_q;
+  logic [16*28-1:0]       q_diag_wide;
 
   // word placement
   logic [6:0] word_address;
@@ -623,9 +624,12 @@ module mac_engine
   end
 
   // Addend of the lane that starts a diagonal word
+  // Q is widened to 16 words so that every index selects a defined field.
+  assign q_diag_wide = {28'd0, q_diag};
+
   always_ff @(posedge clk) begin
     if (entry_valid_q) begin
-      addend_q <= q_diag[28 * addend_index_field_q +: 28];
+      addend_q <= q_diag_wide[28 * addend_index_field_q +: 28];
     end
   end
 

@@ -15,6 +15,8 @@ module mac_network #(
   output logic [7:0][27:0]        write_data
 );
 
+  logic [7:0][27:0] result_wide;
+
   localparam logic [27:0] F_UNIT = 28'd33554432;
   localparam logic [27:0] GAIN_UNIT = 28'd4194304;
 
@@ -36,9 +38,14 @@ module mac_network #(
   end
 
   // Lane results to the banks
+  // The results are widened to eight entries so that every lane code selects a
+  // defined value.
   always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      result_wide[l] = (l < LANES) ? result[l] : '0;
+    end
     for (int b = 0; b < 8; b++) begin
-      write_data[b] = result[bank_lane[b]];
+      write_data[b] = result_wide[bank_lane[b]];
     end
   end
 
