@@ -124,6 +124,17 @@ module olney_pwg_tb;
   bit cfg_abort;
   bit commit_in_flight;
 
+  // test state shared by tasks
+  bit strobe_stop;
+  int slice_counter;
+  bit traffic_stop;
+  logic [31:0] traffic_stamp;
+  bit burst_active;
+  int acked_before_reset;
+  int carried_after_reset;
+  bit random_core;
+  bit random_cfg;
+
   // pending homography checks
   typedef struct {
     longint load_edge;
@@ -742,9 +753,6 @@ module olney_pwg_tb;
   endtask
 
   // Strobes every period cycles until stopped
-  bit strobe_stop;
-  int slice_counter;
-
   task automatic strobe_loop(input int period);
     while (!strobe_stop) begin
       pulse_strobe(slice_counter);
@@ -1270,8 +1278,6 @@ module olney_pwg_tb;
   endtask
 
   // Measurements back to back; 16'hFFFF stands for a timestamp older than every stored sample
-  bit burst_active;
-
   task automatic pose_burst(input logic [15:0] targets [$]);
     longint seen;
     int waited;
@@ -1526,9 +1532,6 @@ module olney_pwg_tb;
   // ------------------------------------------------------------------
   // Core reset alone in mid-traffic (R6)
 
-  bit traffic_stop;
-  logic [31:0] traffic_stamp;
-
   // Samples with imu_valid held high, so the first transfer after a reset is offered at once
   task automatic sample_traffic();
     longint seen;
@@ -1577,6 +1580,7 @@ module olney_pwg_tb;
   endtask
 
   task automatic test_reset_core();
+    int resets_before;
     start_watchdog(1500000);
     power_up();
     traffic_stop = 1'b0;
@@ -1590,6 +1594,7 @@ module olney_pwg_tb;
     join_none
 
     // R6: ten phases within a cycle, lengths from the minimum up
+    resets_before = core_reset_count;
     for (int phase = 0; phase < 10; phase++) begin
       wait_core(4000 + $urandom_range(4000));
       note($sformatf("R6 core reset at phase %0d/10, %0d cycles", phase, 4 + (phase % 3) * 5));
@@ -1601,8 +1606,8 @@ module olney_pwg_tb;
     wait_core(600);
     drain_loads();
     settle("after core resets");
-    if (core_reset_count != 10) begin
-      fail("core reset count");
+    if (core_reset_count - resets_before != 10) begin
+      fail($sformatf("R6 %0d core resets seen, 10 applied", core_reset_count - resets_before));
     end
   endtask
 
@@ -1704,9 +1709,6 @@ module olney_pwg_tb;
     end
   endtask
 
-  int acked_before_reset;
-  int carried_after_reset;
-
   // Core reset asserted offset core cycles after the request rises
   task automatic core_reset_during_access(input bit write, input int offset);
     logic [31:0] previous;
@@ -1760,9 +1762,6 @@ module olney_pwg_tb;
 
   // ------------------------------------------------------------------
   // Minimum-length resets from a random start (R6)
-
-  bit random_core;
-  bit random_cfg;
 
   // Random inputs to a domain only while it is in reset
   task automatic drive_random_core();
@@ -1921,6 +1920,7 @@ module olney_pwg_tb;
     strobe_accept_count = 0;
     warp_load_count = 0;
     strobe_seen = 1'b0;
+    commit_in_flight = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
