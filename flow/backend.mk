@@ -14,7 +14,7 @@ CTS_SINK_SLEW ?= 60
 # Repair: the flow's own slew target under the constraints' 200 ps, and margins in ps
 REPAIR_MAX_SLEW ?= 140
 SETUP_MARGIN ?= 0
-HOLD_MARGIN ?= 5
+HOLD_MARGIN ?= 8
 
 # Routing: a fifth of M2 and M3, which carry the pin access, is held back in
 # global route, and none of M4 to M7: with a reserve there, single tracks

@@ -10,10 +10,27 @@ estimate_parasitics -placement
 # constraints, so that the routed base leaves the ECO few nets to mend
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 
-# Buffer slew, load and fanout, the scan enable's net from its port buffer included
+# Give each switching input port that still meets logic a buffer of its own
+set port_buffer BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [get_property [get_property [get_cells -of_objects $loads] liberty_cell] is_buffer]} continue
+  insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "repair: buffered $port_buffers input ports that met logic"
+
+# Buffer slew, load and fanout with the scan ports free of their functional
+# case analysis: the scan enable switches between shift and capture, and its
+# tree would otherwise go unrepaired as a constant
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set instances_before [llength [$block getInsts]]
 repair_design
 puts "repair: repair_design added [expr {[llength [$block getInsts]] - $instances_before}] instances"
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Check that scan_en reaches its flops through a buffer tree
 set scan_nets [list [get_nets -of_objects [get_ports scan_en]]]

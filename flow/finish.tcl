@@ -52,7 +52,9 @@ foreach inst [$block getInsts] {
 puts [format "finish: %d hold buffers, %.0f um2, %.1f%% of %.0f um2 of standard cells" \
   $hold_buffers $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 
-# Count the nets that the ECO's 150 ps limit would catch, beside the base's 200 ps
+# Count the pins that the ECO's 150 ps limit would catch, beside the base's
+# 200 ps, with the scan ports free so that the scan enable tree is measured too
+unset_case_analysis [get_ports {scan_en scan_mode}]
 foreach limit {200 150} {
   set_max_transition $limit [current_design]
   with_output_to_variable slew_text {report_check_types -max_slew -violators}

@@ -16,8 +16,11 @@ global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_D
 estimate_parasitics -global_routing
 report_stage_timing ${stage}_global_first
 
-# Repair slew and timing on the global routes' wires
+# Repair slew and timing on the global routes' wires, slew with the scan
+# ports free of their functional case analysis as behind the tree
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set instances_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
