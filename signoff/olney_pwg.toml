@@ -2,10 +2,14 @@
 include = "signoff/olney_pwg.limits.toml"
 design = "design.json"
 
+# build folder of the layout under judgement
+[vars]
+build = "build/olney_pwg"
+
 [files]
-synth = "build/olney_pwg/synth/olney_pwg.v"
-def = "build/olney_pwg/final/olney_pwg.def"
-gds = "build/olney_pwg/final/olney_pwg.gds"
+synth = "$build/synth/olney_pwg.v"
+def = "$build/final/olney_pwg.def"
+gds = "$build/final/olney_pwg.gds"
 
 [[mode]]
 name = "func"
