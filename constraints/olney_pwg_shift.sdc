@@ -12,6 +12,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Scan mode: the tester holds scan_mode high for the whole test, so the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports scan_mode]
 
+# Resets: the tester holds both reset pins inactive while it shifts
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -33,7 +36,7 @@ set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # Core ports, shifted at the tester's pace
-set core_inputs [get_ports {imu_valid imu_data[*] pose_valid pose_data[*] slice_strobe slice_index[*] core_rst_n}]
+set core_inputs [get_ports {imu_valid imu_data[*] pose_valid pose_data[*] slice_strobe slice_index[*]}]
 set core_outputs [get_ports {imu_ready pose_ready warp_homography[*] warp_slice[*]}]
 set_input_delay {*}$core_outside -max 4000.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
@@ -41,7 +44,7 @@ set_output_delay {*}$core_outside -max 4000.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Register port
-set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n}]
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$cfg_outside -max 4000.0 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0.0 $cfg_inputs
