@@ -88,7 +88,6 @@ module olney_pwg_tb;
   // edge counters, updated just before each rising edge
   longint core_edge;
   longint cfg_edge;
-  realtime core_edge_time;
   realtime cfg_edge_time;
 
   // reset pins sampled at each rising edge, bit k = pin k edges ago
@@ -101,14 +100,12 @@ module olney_pwg_tb;
   longint cfg_release_edge;
   realtime core_entry_time;
   int core_reset_count;
-  int cfg_reset_count;
 
   // monitor results
   longint imu_accept_count;
   longint imu_accept_edge;
   longint pose_transfer_edge;
   longint pose_accept_count;
-  longint strobe_accept_count;
   longint warp_load_count;
   longint last_strobe_edge;
   bit strobe_seen;
@@ -172,12 +169,10 @@ module olney_pwg_tb;
   initial begin
     core_clk = 1'b0;
     core_edge = 0;
-    core_edge_time = 0;
     wait (core_period_ns > 0.0);
     forever begin
       #(core_period_ns / 2.0);
       core_edge = core_edge + 1;
-      core_edge_time = $realtime;
       core_clk = 1'b1;
       #(core_period_ns / 2.0);
       core_clk = 1'b0;
@@ -214,7 +209,6 @@ module olney_pwg_tb;
     core_release_edge = NEVER;
     cfg_release_edge = NEVER;
     core_reset_count = 0;
-    cfg_reset_count = 0;
   end
 
   always @(negedge core_rst_n) begin
@@ -227,7 +221,6 @@ module olney_pwg_tb;
 
   always @(negedge cfg_rst_n) begin
     cfg_abort = 1'b1;
-    cfg_reset_count++;
   end
 
   always @(posedge cfg_rst_n) begin
@@ -352,10 +345,9 @@ module olney_pwg_tb;
     end
     strobe_seen = 1'b1;
     last_strobe_edge = index;
-    strobe_accept_count++;
     check.load_edge = index + 96;
     check.index = slice_index;
-    check.expected = model.strobe(core_time_now, slice_index, strobe_commit_state(index));
+    check.expected = model.strobe(core_time_now, slice_index, strobe_commit_state());
     load_checks.push_back(check);
   endtask
 
@@ -363,6 +355,10 @@ module olney_pwg_tb;
     int match;
     if (warp_slice !== check.index) begin
       fail($sformatf("warp_slice %0d at edge %0d, expected %0d", warp_slice, index, check.index));
+    end
+    if (check.expected.overflow) begin
+      fail($sformatf("slice %0d at edge %0d has more live-attitude candidates than the scoreboard holds",
+                     check.index, index));
     end
     match = model.match_load(check.expected, warp_homography);
     if (match < 0) begin
@@ -498,7 +494,7 @@ module olney_pwg_tb;
   endtask
 
   // Warp commit state at a strobe edge: 0 none, 1 pending, 2 undecided
-  function automatic int strobe_commit_state(input longint index);
+  function automatic int strobe_commit_state();
     if (model.warp_commit_pending()) begin
       return 1;
     end
@@ -583,7 +579,7 @@ module olney_pwg_tb;
                              10042 + $urandom_range(200) - 100);
   endfunction
 
-  // Stream samples with imu_valid held high, one timestamp step each
+  // Stream samples as fast as they are accepted, one timestamp step apart
   task automatic stream_samples(input int count, inout logic [31:0] timestamp, input int step,
                                 input int rate_range);
     for (int i = 0; i < count; i++) begin
@@ -1917,7 +1913,6 @@ module olney_pwg_tb;
     imu_accept_count = 0;
     pose_accept_count = 0;
     pose_transfer_edge = -10;
-    strobe_accept_count = 0;
     warp_load_count = 0;
     strobe_seen = 1'b0;
     commit_in_flight = 1'b0;

@@ -9,7 +9,7 @@ package tb_scoreboard_pkg;
   import warp_model_pkg::*;
   import tb_register_pkg::*;
 
-  localparam int MAX_CANDIDATES = 16;
+  localparam int MAX_CANDIDATES = 64;
   localparam int RING_DEPTH = olney_pkg::RING_DEPTH;
 
   class tb_scoreboard;
@@ -20,6 +20,7 @@ package tb_scoreboard_pkg;
       logic [431:0] candidate [MAX_CANDIDATES];
       bit takes_commit [MAX_CANDIDATES];
       bit undecided;
+      bit overflow;
       logic [431:0] from_arrival;
     } expectation_t;
 
@@ -112,7 +113,7 @@ package tb_scoreboard_pkg;
       offset = 0;
       checkpoint_seq = -1;
       checkpoint_state = reset_state();
-      checkpoint_cov = initial_covariance();
+      checkpoint_cov = reset_covariance();
       have_applied = 1'b0;
       last_target = 0;
       applied = 0;
@@ -287,10 +288,6 @@ package tb_scoreboard_pkg;
     // ------------------------------------------------------------------
     // Filter history
 
-    function cov_t initial_covariance();
-      return reset_covariance();
-    endfunction
-
     function state_t state_before(input int seq);
       if (seq < 0) begin
         return reset_state();
@@ -300,7 +297,7 @@ package tb_scoreboard_pkg;
 
     function cov_t cov_before(input int seq);
       if (seq < 0) begin
-        return initial_covariance();
+        return reset_covariance();
       end
       return covariances[seq];
     endfunction
@@ -538,21 +535,24 @@ package tb_scoreboard_pkg;
     // Homographies for a strobe; commit_state 0 none, 1 pending, 2 undecided
     function expectation_t strobe(input logic [31:0] strobe_time, input logic [6:0] index, input int commit_state);
       expectation_t expected;
+      chain_t sources [$];
       chain_t chains [$];
       chain_t arrival_chain;
       warp_set_t sets [2];
       int set_count;
       slices++;
 
-      // live attitude candidates; a reload brings q and the bias but not the rate
+      // live attitude candidates; a reload brings q and the bias but keeps the newest rate
       bring_up_to_date();
-      chains = stale;
-      add_chain(chains, filter_live());
-      foreach (stale[i]) begin
-        chain_t mixed;
-        mixed = filter_live();
-        mixed.live.rate = stale[i].live.rate;
-        add_chain(chains, mixed);
+      sources = stale;
+      add_chain(sources, filter_live());
+      foreach (sources[i]) begin
+        foreach (sources[j]) begin
+          chain_t mixed;
+          mixed = sources[i];
+          mixed.live.rate = sources[j].live.rate;
+          add_chain(chains, mixed);
+        end
       end
 
       // warp set candidates
@@ -570,9 +570,13 @@ package tb_scoreboard_pkg;
 
       // predictions
       expected.count = 0;
+      expected.overflow = 1'b0;
       for (int s = 0; s < set_count; s++) begin
         foreach (chains[i]) begin
-          if (expected.count < MAX_CANDIDATES) begin
+          if (expected.count == MAX_CANDIDATES) begin
+            expected.overflow = 1'b1;
+          end
+          else begin
             expected.candidate[expected.count] = homography_pair(chains[i].live, strobe_time, sets[s]);
             expected.takes_commit[expected.count] = (commit_state == 1) || (s == 1);
             expected.count++;
