@@ -105,6 +105,7 @@ module olney_pwg_tb;
   longint imu_accept_count;
   longint imu_accept_edge;
   longint pose_transfer_edge;
+  longint pose_transfer_edge_previous;
   longint pose_accept_count;
   longint warp_load_count;
   longint last_strobe_edge;
@@ -326,11 +327,12 @@ module olney_pwg_tb;
     end
 
     // pose transfer; pose_ready falls after the edge that follows a transfer
-    if (pose_ready === 1'b1 && pose_transfer_edge == index - 2) begin
+    if (pose_ready === 1'b1 && (pose_transfer_edge == index - 2 || pose_transfer_edge_previous == index - 2)) begin
       fail($sformatf("R4 pose_ready still high at edge %0d, two edges after a transfer", index));
     end
     if (pose_valid === 1'b1 && pose_ready === 1'b1) begin
       pose_accept_count++;
+      pose_transfer_edge_previous = pose_transfer_edge;
       pose_transfer_edge = index;
       model.accept_pose(pose_data);
     end
@@ -1913,6 +1915,7 @@ module olney_pwg_tb;
     imu_accept_count = 0;
     pose_accept_count = 0;
     pose_transfer_edge = -10;
+    pose_transfer_edge_previous = -10;
     warp_load_count = 0;
     strobe_seen = 1'b0;
     commit_in_flight = 1'b0;
