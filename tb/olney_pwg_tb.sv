@@ -349,7 +349,7 @@ module olney_pwg_tb;
     last_strobe_edge = index;
     check.load_edge = index + 96;
     check.index = slice_index;
-    check.expected = model.strobe(core_time_now, slice_index, strobe_commit_state());
+    check.expected = model.strobe(core_time_now, strobe_commit_state());
     load_checks.push_back(check);
   endtask
 

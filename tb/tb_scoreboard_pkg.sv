@@ -71,7 +71,6 @@ package tb_scoreboard_pkg;
     int checkpoint_seq;
     state_t checkpoint_state;
     cov_t checkpoint_cov;
-    bit have_applied;
     int last_target;
     int applied;
     int dropped_window;
@@ -114,7 +113,6 @@ package tb_scoreboard_pkg;
       checkpoint_seq = -1;
       checkpoint_state = reset_state();
       checkpoint_cov = reset_covariance();
-      have_applied = 1'b0;
       last_target = 0;
       applied = 0;
       dropped_window = 0;
@@ -128,8 +126,6 @@ package tb_scoreboard_pkg;
     endfunction
 
     function logic [31:0] reset_value(input logic [15:0] address);
-      error_t q;
-      q = default_q_diag();
       if (address >= ADDR_GYRO_SCALE && address < ADDR_HALF_DT) begin
         return SCALE_ONE;
       end
@@ -478,7 +474,6 @@ package tb_scoreboard_pkg;
       checkpoint_seq = target;
       checkpoint_state = state;
       checkpoint_cov = cov;
-      have_applied = 1'b1;
       last_target = target;
       applied++;
     endfunction
@@ -533,7 +528,7 @@ package tb_scoreboard_pkg;
     endfunction
 
     // Homographies for a strobe; commit_state 0 none, 1 pending, 2 undecided
-    function expectation_t strobe(input logic [31:0] strobe_time, input logic [6:0] index, input int commit_state);
+    function expectation_t strobe(input logic [31:0] strobe_time, input int commit_state);
       expectation_t expected;
       chain_t sources [$];
       chain_t chains [$];
