@@ -177,7 +177,11 @@ module filter_ctrl_snapshot (
       end
     end
     if (state == MOVE_SAVE_COV && st_valid) begin
-      ss_wdata[28*word +: 28] <= st_data;
+      for (int i = 0; i < 18; i++) begin
+        if (word == 5'(i)) begin
+          ss_wdata[28*i +: 28] <= st_data;
+        end
+      end
       ss_we <= 1'b1;
       ss_row <= {slot_q, row};
     end
