@@ -10,7 +10,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all test ci ci-function ci-early model signoff signoff-run bench
+.PHONY: all test ci ci-function ci-early model signoff signoff-run bench doc-picture
 
 all: backend
 
@@ -39,3 +39,10 @@ signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/olney_pwg
 
 signoff: signoff-run scan-shift four-state check-targets
+
+# Small picture of the routed layout for the README (committed; made here)
+doc/layout.png: $(FINAL_DIR)/olney_pwg.def flow/final_picture.tcl
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=720 $(PICTURE) flow/final_picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/doc_picture.log; exit 1; }
+
+doc-picture: doc/layout.png

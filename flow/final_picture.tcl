@@ -24,7 +24,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1600 $::env(PICTURE_FILE)
+# Draw at the width asked for, 1600 pixels by default
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_FILE)
 if {![file exists $::env(PICTURE_FILE)]} {
   error "picture: no image written"
 }
