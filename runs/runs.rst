@@ -53,3 +53,25 @@ derates and uncertainties of the functional constraints.
      - 91,500
      - 24,455
      - :doc:`01_first_synthesis`
+   * - 02 placement
+     - d5bcb9f
+     - global route
+     - -13.2
+     - -0.029
+     - ``-``
+     - 40
+     - ``-``
+     - 78,503
+     - 11,063 (std cells)
+     - :doc:`02_placement`
+   * - 03 first whole sign-off
+     - 2206315
+     - GDS, sign-off FAIL
+     - +42.1
+     - 0
+     - -58.7 (shift)
+     - 0
+     - 0
+     - 78,570
+     - 14,115 (placed cells)
+     - :doc:`03_first_signoff`
