@@ -383,6 +383,11 @@ module olney_pwg_tb;
       fail($sformatf("R6 cfg_ack is %b at cfg edge %0d in the cfg reset", cfg_ack, index));
     end
 
+    // R6: read data zero from the reset edge on
+    if (cfg_pin_known[4] && !cfg_pin_history[4] && cfg_rdata !== 32'h0) begin
+      fail($sformatf("R6 cfg_rdata is 0x%08h at cfg edge %0d in the cfg reset", cfg_rdata, index));
+    end
+
     if (cfg_functional() && cfg_functional_before()) begin
       if (cfg_ack !== 1'b0 && $isunknown({cfg_ack, cfg_rdata})) begin
         fail($sformatf("unknown cfg output at cfg edge %0d", index));
@@ -398,6 +403,15 @@ module olney_pwg_tb;
       end
       if (cfg_ack === 1'b1 && cfg_ack_previous === 1'b1 && cfg_rdata !== cfg_rdata_previous) begin
         fail($sformatf("R5 cfg_rdata changed while cfg_ack is high at cfg edge %0d", index));
+      end
+
+      // read data holds from one acknowledge to the next
+      if ($isunknown(cfg_rdata)) begin
+        fail($sformatf("unknown cfg_rdata at cfg edge %0d", index));
+      end
+      if (cfg_ack !== 1'b1 && cfg_rdata !== cfg_rdata_previous) begin
+        fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h at cfg edge %0d with cfg_ack low",
+                       cfg_rdata_previous, cfg_rdata, index));
       end
     end
 
@@ -443,6 +457,9 @@ module olney_pwg_tb;
     end
     if (!cfg_abort && cfg_ack === 1'b1) begin
       read_data = cfg_rdata;
+      if (write && cfg_rdata !== 32'h0) begin
+        fail($sformatf("cfg_rdata is 0x%08h at the acknowledge of a write to 0x%04h", cfg_rdata, address));
+      end
       ack_time = cfg_edge_time - CFG_PERIOD_NS;
       done = 1'b1;
       if (write) begin
