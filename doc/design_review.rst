@@ -6,9 +6,10 @@ The plan was reviewed against the requirements before design work began, and
 the architecture changes that followed were reviewed again in the same way.
 Each row gives a case that fails under the plan as it stood, the fix that the
 Olney-PWG specification now carries, and the test or run that covers it.
-Testbench runs are named by their plusargs (``+test=NAME``). Unit tests are in
-the unit test folder, and their results and those of the testbench stand in
-the run records.
+Testbench runs are named by their plusargs (``+test=NAME``). Every one of the
+twelve runs passed in the bench check of run 03 (Run 03: first whole sign-off
+on a routed GDS), so a "Covered by" entry that names a run gives only what
+that run checks. Unit tests are in the unit test folder.
 
 Findings on the plan
 ====================
@@ -44,8 +45,11 @@ Findings on the plan
      - Ring as two rows of four, control units in the west band above the
        ring, the MAC engine alone below the snapshot row, density given per
        region.
-     - utilization in 20 um bins and overflow by region after the first global
-       placement, not yet run
+     - Run 02 (Run 02: first placement on a designed floorplan). The
+       utilization in 20 um bins peaked at 83% in one bin at the east edge
+       of the centre band, and the global-route overflow was 40 (17 in the
+       centre band, 23 at the snapshot channel mouths). In run 03 the
+       overflow at global route was 0.
    * - R3
      - R and H = A R B for two eyes take about 118 products, so two
        multipliers end the late latch near edge 109, past edge 95.
@@ -93,9 +97,10 @@ Findings on the plan
      - A bank read is broadcast to every lane that needs it, and the schedule
        generator counts bank ports and reports cycles for LANES 4 to 8. A
        LANES whose banks set the rate is not used.
-     - the schedule generator's report (lanes set the rate at LANES 4 to 8),
-       the MAC engine's unit test at LANES 4 to 8, and ``+test=workload`` for
-       the sustained rate
+     - The schedule generator's report, in which the lanes set the rate at
+       every LANES from 4 to 8, and ``+test=workload`` in run 03, which
+       measured 212 cycles per propagation at LANES 4 (848 lane-cycles
+       against the limit of 1,200).
    * - R8
      - Rewriting both eyes' A and B takes 36 writes, about 2,000 core cycles,
        so a strobe in between mixes old and new entries for a slice.
@@ -111,16 +116,19 @@ Findings on the plan
      - The base flow repairs slew to 140 ps at SS with the sign-off limit at
        200 ps, and it starts detailed routing only with 3% of the sites free
        in every 20 um bin.
-     - count of slew and hold violators at the ECO's figures on the routed
-       base, not yet run
+     - Run 03. The flow's final report counted 0 pins over 150 ps, and
+       sign-off's electrical check found the worst slew at SS to be 130.8 ps.
+       The count of hold violators at 10 ps of uncertainty against the 3%
+       and 2% budgets has not been run.
    * - R10
      - The ``cfg_clk`` domain has about 90 flops against more than 750 per
        core chain, so nine chains within 2% cannot balance.
      - medium
      - The 2% balance holds among the eight ``core_clk`` chains, and the
        ``cfg_clk`` chain is as long as its domain.
-     - floorplan and scan check on the placed netlist, printing all nine
-       lengths, not yet run
+     - The floorplan and scan check of run 02. The eight ``core_clk``
+       chains held 1,773 and 7 x 1,774 flops (a spread of 0.06%), and the
+       ``cfg_clk`` chain 88.
 
 Findings on the revised architecture
 ====================================
@@ -170,3 +178,69 @@ Findings on the revised architecture
        timestamp x 960)`` modulo 2\ :sup:`32`, so a held sample does not
        change it.
      - ``+test=held`` and the unit test of ``imu_in`` (offset tracker)
+
+Faults found later
+==================
+
+These faults were found by runs and models after the RTL and the flow had
+been written. None of them changes the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Synthesis folded the reset synchronizer's scan bypass into an OA222
+       whose redundant term kept ``core_rst_n`` live after the functional
+       case analysis on ``scan_mode``, so the raw pin reached 4,352 core
+       flops in run 03.
+     - high
+     - Each bypass output is one kit AND-OR cell (``AO22x1_ASAP7_75t_R``)
+       instantiated in the synchronizer, which synthesis keeps whole
+       (commit f3c60e0).
+     - Sign-off's crossing check, whose next whole run has not been made.
+   * - F2
+     - A live-attitude reload taken after a newer sample's integration
+       erased that sample from the live attitude. The protocol model found
+       it (Protocol models, section Counterexamples).
+     - high
+     - The reload carries the filter's sample number, and ``live_att``
+       drops a reload whose number is not that of the newest sample it has
+       integrated (commit 0b3ddca).
+     - The warp unit test, which drives stale and current reloads and
+       fails with the check removed (147 failures).
+   * - F3
+     - In the mutant check's build, every covariance word but the first of
+       each snapshot row was stored as zero. Synthesis writes the row's
+       variable part-select as a select with a negative signed offset, and
+       the simulator of that build (Verilator 5.046) truncates the offset to
+       five bits. The fault is the simulator's, and the RTL was correct.
+     - low
+     - The write is a decoded loop with no variable offset. The RTL's
+       function did not change (commit eb8e5ba).
+     - The mutant check's reference runs. After this fix they still fail
+       on that reading for another cause, a difference after a measurement
+       update, which stands as a pending miss of the mutant check.
+   * - F4
+     - Hold in the shift mode failed by 59 ps at SS from ``scan_in[2]``,
+       because the flow repaired hold only under the functional
+       constraints. ``core_rst_n``, ``scan_in[1]`` and ``scan_in[2]`` met
+       logic with no port buffer. Both were seen in run 03.
+     - medium
+     - To be fixed in the flow, by hold repair under the shift-mode
+       constraints as well and a check that every input port has a buffer
+       of its own. No recorded run includes the fix yet.
+     - Sign-off's slack and electrical checks, whose next whole run has not
+       been made.
+   * - F5
+     - Static IR drop at the covariance bank cluster was 2.59% on VDD and
+       2.30% on VSS in run 03, against the limit of 2%, with the worst point
+       at bank 2.
+     - high
+     - Open. The grid over the bank cluster is to be strengthened.
+     - Sign-off's IR check.
