@@ -363,14 +363,14 @@ value.
    * - 0x0001
      - ``STATUS``
      - RO
-     -
+     - 0xFFFF0001
      - [0] filter caught up with the newest sample, [1] replay active, [2]
        measurement pending, [3] warp commit pending, [4] filter commit
        pending, [31:16] newest sample number
    * - 0x0002
      - ``FILTER_SEQ``
      - RO
-     -
+     - 0xFFFFFFFF
      - [15:0] last propagated sample number, [31:16] checkpoint sample number,
        which moves back to the target when an update follows a checkpoint
        advance
@@ -405,7 +405,8 @@ value.
      - ``CONFIG``
      - RO
      - LANES
-     - [3:0] the number of MAC lanes that the block was built with
+     - [3:0] the number of MAC lanes that the block was built with (4), the
+       other bits 0
    * - 0x0010 to 0x0012
      - ``GYRO_SCALE`` x, y, z
      - RW, filter set
@@ -492,6 +493,14 @@ The noise values are scaled as the specification's number formats give, and
 the position rows of Q are always 0. The identity matrices have 0x100000 on
 the diagonal. The counters are 16 bits wide.
 
+The sample numbers in ``STATUS`` and ``FILTER_SEQ`` reset to 0xFFFF, the number
+before sample 0, so the first sample after a reset moves them to 0. With no
+sample, the filter counts as caught up. ``STATUS[0]`` is 0 while the core is
+in reset and 1 from its first functional edge, which is before any register
+access can reach the core, so ``STATUS`` reads 0xFFFF0001 until a sample
+arrives or a commit is written. ``CONFIG`` is fixed when the block is built and is not changed by a
+reset.
+
 Shadow sets and commits
 -----------------------
 
@@ -511,19 +520,27 @@ old set or the new one.
 Resets
 ======
 
-Each reset pin is synchronized in its own clock domain by three flops. For a
-pin that falls before edge E of the domain's clock:
+Each reset pin is synchronized in its own clock domain by three flops. The
+edges in the table count rising edges of the domain's own clock. E is the
+edge at which the first stage first samples the pin low, and R the edge at
+which it first samples the pin high again.
 
-* the ready and acknowledge registers are reset at edge E+2, so the last edge
-  at which a transfer can complete is E+2, and
-* the domain enters reset at edge E+3.
+.. list-table:: Reset edges
+   :header-rows: 1
+   :widths: 14 86
 
-For a pin that rises before edge R:
-
-* the ready and acknowledge registers may rise from edge R+2, and
-* R+3 is the first functional edge of the domain. ``imu_ready`` and
-  ``pose_ready`` also take the domain's reset, so they rise at R+3 at the
-  earliest.
+   * - Edge
+     - Event
+   * - E+2
+     - The ready and acknowledge registers are reset and are low after this
+       edge. It is the last edge at which a transfer can complete.
+   * - E+3
+     - The domain enters reset. Every other register takes its reset value.
+   * - R+2
+     - The ready and acknowledge registers may rise from this edge on.
+   * - R+3
+     - First functional edge of the domain. ``imu_ready`` and ``pose_ready``
+       also take the domain's reset, so they rise at R+3 at the earliest.
 
 The minimum length of each reset is four rising edges of the domain's own
 clock with the pin low. ``cfg_rst_n`` also clears the core-side half of the
