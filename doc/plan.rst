@@ -17,8 +17,9 @@ newest attitude to the slice's photon time and writes one 3x3 homography per
 eye into double-buffered output registers, 96 cycles after the slice strobe.
 
 The block is one flat level, ``olney_pwg``, in ASAP7 at 960 MHz (``core_clk``),
-with a 100 MHz register port (``cfg_clk``). It was planned at about 52,000
-cells and has 20 SRAM macros. Because ``olney_pwg`` is the only level, its flat timing is the
+with a 100 MHz register port (``cfg_clk``) and 20 SRAM macros. It was planned
+at about 52,000 cells, and synthesis gives 78,570 (run 03, see `Units and
+pipeline`_). Because ``olney_pwg`` is the only level, its flat timing is the
 sign-off timing, and the static IR-drop limit of 2% per rail belongs to this
 level alone.
 
@@ -109,15 +110,38 @@ strobe.
 
 The cell counts are the plan's estimates. The first synthesis (Run 01: first
 synthesis and the choice of LANES) gave 77,096 cells at LANES 4, 83,985 at six
-and 91,500 at eight, about 48% above the plan at every LANES. Most of the
-excess is in the register file's shadow and active sets, the shared warp
-multipliers and ``nominal_prop``'s two state sets, and the run record gives
-the unit counts. ``live_att`` and ``warp_gen`` share one arithmetic unit of
-four pipelined multipliers (``warp_mul4``), counted in their 10,000 cells.
-``live_att`` has priority on it and never waits, and the generator takes the
-lanes that ``live_att`` leaves free. A MAC lane (a
-two-stage 28x28 multiplier, a single-cycle saturating accumulator and its
-operand registers) costs about 3,600 cells in that synthesis. LANES is set
+and 91,500 at eight, about 48% above the plan at every LANES. With every unit
+in place, synthesis gave 78,570 cells at LANES 4 in run 03 (Run 03: first
+whole sign-off on a routed GDS), 51% above the plan's 52,000. Three units
+account for most of the excess.
+
+.. list-table:: Units above their estimates (Run 01)
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Unit
+     - Plan
+     - Synthesized
+     - Main cause
+   * - ``reg_file`` and ``cfg_port``
+     - 2,500
+     - 9,321
+     - shadow and active sets of the matrices, about 2,400 flops
+   * - ``live_att``, ``warp_gen``, ``warp_mul4``
+     - 10,000
+     - 18,267
+     - four multiplier lanes of about 2,400 cells each
+   * - ``nominal_prop``
+     - 6,000
+     - 9,417
+     - two 448-bit state sets and the F registers
+
+``live_att`` and ``warp_gen`` share one arithmetic unit of four pipelined
+multipliers (``warp_mul4``), counted in their 10,000 cells. ``live_att`` has
+priority on it and never waits, and the generator takes the lanes that
+``live_att`` leaves free. A MAC lane (a two-stage 28x28 multiplier, a
+single-cycle saturating accumulator and its operand registers) costs about
+3,600 cells in the first synthesis. LANES is set
 from the first synthesis to the value that comes nearest 52,000 cells among
 those at which the throughput target is met and the lanes, not the bank ports,
 set the rate (see `Filter schedule`_). Every value from 4 to 8 qualifies, so
@@ -326,7 +350,8 @@ same report, the rank-one update of one scalar measurement takes 70, 60, 55,
 The target is one propagation per about 190 cycles at six lanes, which the
 locked limits state as at most 1,200 lane-cycles per propagation. The
 testbench's sustained workload (``+test=workload``) measures the figure on the
-whole design, and its result stands in the run records. A sample arrives every
+whole design. In run 03 it measured 212 cycles per propagation at LANES 4,
+against the engine's 206, which gives 848 lane-cycles. A sample arrives every
 120,000 cycles, so the rate matters for replay (see `Rewind and replay`_).
 
 The filter writes a snapshot after every sample whose number is 31 modulo 32.
@@ -411,9 +436,9 @@ counted. Time spent waiting behind a running replay counts toward the age. The
 is the size of the ring, whose 1,024 slots hold the target and the 1,023
 samples after it.
 
-At four lanes the covariance update alone takes 206 engine cycles, so a replay
-of the whole window takes at least 1,023 x 206, or about 211,000 cycles, which is
-2.1 slice times. The measured rate stands in the run records. The replay and
+At the rate that run 03 measured (212 cycles per propagation at four lanes),
+a replay of the whole window takes about 1,023 x 212, or 217,000 cycles, which
+is 2.1 slice times. The replay and
 ownership rules are model-checked, and Protocol models, section What the
 models leave out, says what the models do not cover.
 
@@ -504,8 +529,12 @@ pin on the clock for both edges of the reset. Every other flop has a
 synchronous, active-high reset. The second stage drives ``rst_early``, which
 resets the ready and acknowledge outputs, and the third stage drives ``rst``,
 which resets the rest of the domain. The first stage feeds nothing but the
-second. In scan mode (``scan_mode`` high) both outputs follow the pin. A third
-``reset_sync`` carries ``cfg_rst_n`` into ``core_clk`` for the core-side half
+second. In scan mode (``scan_mode`` high) both outputs follow the pin. Each
+output's bypass is one kit AND-OR cell (``AO22x1_ASAP7_75t_R``) that the RTL
+instantiates. Synthesis keeps it whole, so the functional mode's case analysis
+on ``scan_mode`` cuts the pin from the domain's flops. A bypass written as
+plain logic was folded into a larger gate that kept the pin live in run 03. A
+third ``reset_sync`` carries ``cfg_rst_n`` into ``core_clk`` for the core-side half
 of the register port.
 
 For a pin that falls before edge E, the ready and acknowledge registers are
@@ -556,10 +585,8 @@ would then start at a flop that samples another domain. In shift mode both
 clocks run at 100 MHz, ``scan_en`` holds every flop on its chain and opens
 every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Each scan
 output is gated with ``scan_en``, so it stays low in the functional mode as the
-RTL ties it. In the first clean run of the flow (see `Floorplan`_), the eight
-``core_clk`` chains held 1,773 or 1,774 flops each (a spread of 0.06%) and the
-``cfg_clk`` chain 88. The final lengths stand in the run records of the
-floorplan and scan check.
+RTL ties it. In run 02 the eight ``core_clk`` chains held 1,773 or 1,774
+flops each (a spread of 0.06%) and the ``cfg_clk`` chain 88.
 
 Floorplan
 =========
@@ -583,19 +610,27 @@ sites (0.054 um), with a margin of 2.16 um to the die edge.
      - same
    * - standard-cell area with scan flops
      - about 7,000 um\ :sup:`2` (at 52,000 cells)
-     - about 12,100 um\ :sup:`2`
+     - about 12,100 um\ :sup:`2` (at 78,570 cells)
    * - core area at 52%
      - about 36,400 um\ :sup:`2`
-     - 46,238 um\ :sup:`2`
+     - 46,257 um\ :sup:`2`
    * - core width x height at 1.5:1
      - about 234 x 156 um
-     - 263.5 x 175.5 um
+     - 263.574 x 175.5 um
+   * - die width x height
+     - about 238 x 160 um
+     - 267.894 x 179.82 um
+   * - die area
+     - about 38,200 um\ :sup:`2`
+     - 48,173 um\ :sup:`2`
 
-The measured column is from the first clean run of the flow on the committed
-top at LANES 4 (78,503 cells), kept in the tool logs, and the cell area is the
-core's 52% less the macros. The run records will replace these figures with
-those of the final netlist. The cells came out about 50% above the plan, so
-the core is larger than the plan's column shows. The regions follow the data flow. The macro placement below is written in the
+The measured column is from run 03 at LANES 4. Its standard-cell area is the
+core's 52% less the macros. Because the cells came out about 50% above the
+plan, the core is about 27% larger than the plan's. After the clock trees,
+repair and hold buffers, the placed cells took 14,115 um\ :sup:`2`, so the
+core was 56.7% full at sign-off in run 03.
+
+The regions follow the data flow. The macro placement below is written in the
 flow's macro stage, which finds each macro by its instance name.
 
 .. list-table:: Regions
@@ -639,10 +674,13 @@ west and east edges and on M5 and M7 on the north edge. The power grid has
 rails on M1 and M2 along the rows and a mesh from M5 to M9 that runs over the
 macros (M5 and M6 at a 5.4 um pitch, M7 at 10.8 um, M8 and M9 at 21.6 um),
 with the macros' M4 supply bars tied to M5. The block's power pins are on M9.
-Tap cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
+In run 03 the static IR drop at the given macro powers peaked at the
+covariance bank cluster, at 2.59% on VDD and 2.30% on VSS, above the limit of
+2%. The grid over the cluster is to be strengthened. Tap cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
 on the north edge at the west end of the centre band, where the clock root
 sits. Each clock tree is built at SS with a skew bound of 30 ps, and the SRAM
-clock pins hang on copies of their nearest leaf buffers.
+clock pins hang on copies of their nearest leaf buffers. In run 03 the
+``core_clk`` insertion delay was about 256 ps at SS with a skew of 24 ps.
 
 Sizes and margins
 =================
@@ -671,7 +709,7 @@ Line and slice
 
 Measurement window
   1,023 samples at 125 us are 127.875 ms. A replay of the whole window at four
-  lanes takes at least about 211,000 cycles, 2.1 slice times.
+  lanes takes about 217,000 cycles (run 03's rate), 2.1 slice times.
 
 Bank capacity
   The eight banks hold 8 x 64 = 512 words. The two P regions take 2 x 120 =
@@ -681,11 +719,21 @@ ECO margins
   The ECO revision tightens the hold uncertainty to 10 ps and the transition
   limit to 150 ps on the routed base, within 3% added and 2% moved instances.
   The base flow therefore repairs slew to 140 ps at SS, although its sign-off
-  limit is 200 ps, repairs hold with 5 ps in hand, and starts detailed routing
+  limit is 200 ps, repairs hold with 8 ps in hand, and starts detailed routing
   only with no overflow, at least 3% of the sites free in every 20 um bin and
-  setup and hold within 10 ps.
+  setup and hold within 10 ps. In run 03 global route ended with no overflow
+  and its fullest 20 um bin at 89%, and the final layout had no pin over
+  150 ps.
 
 Strobe spacing
   A strobe at least 128 cycles after the last accepted one leaves the
   generator its 96-cycle latch and the reload window. Real strobes come 102,400
   cycles apart.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit FREEZE_COMMIT on. A later change to the RTL must
+give its reason in its commit message, naming the run report, review finding
+or failing test that asks for it. The ECO revision's netlist is proven equal
+to the RTL of the freeze.
