@@ -101,7 +101,8 @@ sampled there, and ``scan_out`` is held low while ``scan_en`` is low.
 
 Because the budgets count from the mean clock arrival inside the block, the
 top balances its own port flops against the block's clock insertion delay,
-which the block's timing model carries.
+which the block's timing model carries (about 256 ps for ``core_clk`` at SS in
+run 03, see `Figures of run 03`_).
 
 Pins
 ====
@@ -131,40 +132,52 @@ Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on the
 north edge, at least 4 um from each corner. Signals route on M2 to M7 inside
 the block, and M8 and M9 carry its power mesh. The block's power pins
 (``VDD``, ``VSS``) are on M9, and your grid connects to them there. The
-outline is a rectangle 1.5 times as wide as it is tall. Its size comes from
-the floorplan run and is stated in the LEF view and the run records.
+outline is a rectangle 1.5 times as wide as it is tall. In run 03 the die was
+267.894 x 179.82 um (48,173 um\ :sup:`2`). The LEF view of the build that you
+receive gives its final size.
 
 Views
 =====
 
 Both revisions are delivered with the same set of views. The ECO revision is
 a timing ECO on the routed base database, so its pins, outline, macro
-placement, power grid and clock tree are those of the base.
+placement, power grid and clock tree are those of the base. ``make handoff``
+builds the base revision from the RTL to GDS and writes its views into the
+``handoff`` folder of the build.
 
 .. list-table:: Views per revision
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 30 54
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``olney_pwg.gds``
      - the routed layout with the standard cells' layouts merged in. The SRAM
        macros have no layout in the kit, so they stay empty cells of their
        own names.
    * - DEF
+     - ``olney_pwg.def``
      - the routed layout
    * - netlist
+     - ``olney_pwg.v``
      - routed Verilog netlist with the scan chains stitched, without tap and
        filler cells
    * - SPEF
+     - ``olney_pwg_slow.spef``, ``olney_pwg_fast.spef``
      - extracted parasitics at the slow and the fast corner. The kit has one
        set of extraction rules, so both files hold the same wires.
    * - Liberty
-     - timing model of the block at the slow and the fast corner, written from
-       the functional constraints without their driving cells
+     - ``olney_pwg_slow.lib``, ``olney_pwg_fast.lib``
+     - timing model of the block at each corner, written with that corner
+       alone loaded, from the functional constraints without their driving
+       cells
    * - LEF
+     - ``olney_pwg.lef``
      - abstract with the outline, the pins and the occupied layers blocked
    * - SDC
+     - ``olney_pwg_func.sdc``, ``olney_pwg_shift.sdc``
      - the block's functional and shift-mode constraints
 
 .. list-table:: Revisions
@@ -186,11 +199,62 @@ placement, power grid and clock tree are those of the base.
 
 Use the views of the revision that you integrate, and do not mix them. The
 ECO adds at most 3% to the instances and moves at most 2%, and its netlist is
-equivalent to the frozen RTL. The flow's hand-off stage writes the base
-revision's views. No run that builds them has been recorded yet, and the ECO
-script is not yet in the repository, so neither revision's views exist so far.
-Their build and the sign-off status of each revision will stand in the run
-records.
+equivalent to the frozen RTL.
+
+The ECO revision is not built yet. Its script and its sign-off configuration
+are not in the repository, so only the base revision's views can be made. No
+recorded run has built the hand-off views so far. Run 03 built the base
+revision to GDS and ran the whole sign-off on it.
+
+Figures of run 03
+=================
+
+Run 03 (Run 03: first whole sign-off on a routed GDS) is the base revision's
+first whole sign-off. Its verdict was SIGNOFF FAIL, so the base revision is not
+signed off. The misses were the shift-mode hold, three ports without a port
+buffer, static IR drop, crossings not yet listed, twelve unread pose bits, the
+mutant check's reference run and the missing record row. The figures below
+are those that a top needs first.
+
+.. list-table:: Run 03
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Limit
+   * - setup slack, ``func``, SS
+     - 42 ps
+     - 0 ps or more
+   * - hold slack, ``func``, FF
+     - 7 ps
+     - 0 ps or more
+   * - hold slack, ``shift``, SS
+     - -59 ps (missed)
+     - 0 ps or more
+   * - ``core_clk`` insertion delay, SS
+     - about 256 ps
+     -
+   * - ``cfg_clk`` insertion delay, SS
+     - 57.5 ps
+     -
+   * - ``core_clk`` skew at the port registers, SS
+     - 12.9 ps
+     - 52 ps
+   * - worst signal slew, SS
+     - 130.8 ps
+     - 200 ps
+   * - power, ``+test=workload`` activity, TT (estimate)
+     - 96 mW
+     -
+   * - static IR drop, VDD
+     - 2.59% (missed)
+     - 2%
+
+The power figure is an estimate. It rests on the SRAM macros' typical-only
+views and the macro powers that the requirements give, and the macros take
+75 mW of the 96 mW. The activity comes from a simulation without cell delays,
+so glitch power is left out.
 
 Known limits
 ============
