@@ -627,8 +627,8 @@ sites (0.054 um), with a margin of 2.16 um to the die edge.
 The measured column is from run 03 at LANES 4. Its standard-cell area is the
 core's 52% less the macros. Because the cells came out about 50% above the
 plan, the core is about 27% larger than the plan's. After the clock trees,
-repair and hold buffers, the placed cells took 14,115 um\ :sup:`2`, so the
-core was 56.7% full at sign-off in run 03.
+repair and hold buffers, the placed cells took 14,115 um\ :sup:`2`, and
+sign-off reported a utilization of 56.7% in run 03.
 
 The regions follow the data flow. The macro placement below is written in the
 flow's macro stage, which finds each macro by its instance name.
