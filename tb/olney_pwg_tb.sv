@@ -99,6 +99,7 @@ module olney_pwg_tb;
   longint core_release_edge;
   longint cfg_release_edge;
   realtime core_entry_time;
+  longint core_entry_edge;
   int core_reset_count;
 
   // monitor results
@@ -260,9 +261,15 @@ module olney_pwg_tb;
     core_pin_known = {core_pin_known[3:0], 1'b1};
     core_time_now = core_functional_before() ? core_time_now + 1 : 32'h0;
 
+    // R6: warp outputs zero from the reset edge until the first load after it
+    if (core_pin_known[4] && !core_pin_history[4] && (warp_homography !== '0 || warp_slice !== '0)) begin
+      fail($sformatf("R6 warp outputs not 0 at edge %0d in the core reset", index));
+    end
+
     // enter reset
     if (!core_functional() && core_functional_before()) begin
       core_entry_time = $realtime;
+      core_entry_edge = index;
       model.reset_core();
       load_checks.delete();
       strobe_seen = 1'b0;
@@ -1624,6 +1631,65 @@ module olney_pwg_tb;
     if (core_reset_count - resets_before != 10) begin
       fail($sformatf("R6 %0d core resets seen, 10 applied", core_reset_count - resets_before));
     end
+
+    // R6: core resets while the shared multipliers generate a slice or integrate a sample
+    resets_before = core_reset_count;
+    for (int offset = 6; offset <= 86; offset += 16) begin
+      reset_during_slice(offset);
+    end
+    for (int offset = 5; offset <= 25; offset += 5) begin
+      reset_during_integration(offset);
+    end
+    stream_samples(6, traffic_stamp, 1, 2000);
+    spaced_strobe(slice_counter);
+    drain_loads();
+    settle("after resets in multiplier use");
+    if (core_reset_count - resets_before != 11) begin
+      fail($sformatf("R6 %0d core resets in multiplier use seen, 11 applied", core_reset_count - resets_before));
+    end
+  endtask
+
+  // Pin low before edge E puts the core in reset at E+3, offset edges after a given edge
+  task automatic core_reset_after(input longint index, input int offset);
+    wait_edge(index + offset - 5);
+    pulse_core_reset(offset % 10, 4);
+    if (core_entry_edge != index + offset) begin
+      fail($sformatf("R6 the core entered reset at edge %0d, %0d edges after edge %0d", core_entry_edge,
+                     core_entry_edge - index, index));
+    end
+  endtask
+
+  // Core reset offset edges after a strobe, then a live attitude from reset and the next slice
+  task automatic reset_during_slice(input int offset);
+    longint strobe_edge;
+    stream_samples(4, traffic_stamp, 1, 2000);
+    wait_strobe_spacing();
+    pulse_strobe(slice_counter);
+    slice_counter = (slice_counter + 1) % 79;
+    strobe_edge = core_edge;
+    expect_accepted_strobe(strobe_edge);
+    note($sformatf("R6 core reset %0d edges into the generation of a slice", offset));
+    core_reset_after(strobe_edge, offset);
+    check_after_busy_reset($sformatf("core reset %0d edges after a strobe", offset));
+  endtask
+
+  // Core reset offset edges after a sample's transfer, while live_att integrates it
+  task automatic reset_during_integration(input int offset);
+    stream_samples(3, traffic_stamp, 1, 2000);
+    note($sformatf("R6 core reset %0d edges after a transfer, during its integration", offset));
+    core_reset_after(imu_accept_edge, offset);
+    check_after_busy_reset($sformatf("core reset %0d edges after a transfer", offset));
+  endtask
+
+  task automatic check_after_busy_reset(input string what);
+    wait_core(4);
+    for (int i = 0; i < 4; i++) begin
+      expect_register(ADDR_LIVE_Q + 16'(i), (i == 0) ? QUAT_ONE : 32'h0, {what, ": live attitude"});
+    end
+    stream_samples(2, traffic_stamp, 1, 2000);
+    spaced_strobe(slice_counter);
+    slice_counter = (slice_counter + 1) % 79;
+    drain_loads();
   endtask
 
   // ------------------------------------------------------------------
