@@ -26,7 +26,7 @@ ROUTE_SLACK_LIMIT ?= 10
 BACKEND_ENV = $(FLOW_ENV) CTS_ARGS="$(CTS_ARGS)" \
   REPAIR_MAX_SLEW=$(REPAIR_MAX_SLEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
-BACKEND_COMMON = flow/backend_settings.tcl flow/save_stage.tcl $(FLOW_SDC)
+BACKEND_COMMON = flow/backend_settings.tcl flow/save_stage.tcl flow/check_port_buffers.tcl $(FLOW_SDC)
 
 .PHONY: cts cts_repair route finish gds final_picture handoff backend
 
@@ -43,7 +43,7 @@ $(LAYOUT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).inputs
 	  || { grep -v "ODB-0227" $(LOG_DIR)/$(1).log | tail -20; exit 1; }; \
 	  echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 	@$$(LOG_CHECK) $(LOG_DIR)/$(1).log
-	@grep -E "^(timing|clocks|repair|route|density|finish): " $(LOG_DIR)/$(1).log || true
+	@grep -E "^(timing|clocks|repair|route|density|finish|port buffers): " $(LOG_DIR)/$(1).log || true
 endef
 
 $(eval $(call backend_stage,10_cts,$(LAYOUT_DIR)/8_repair.odb,cts,))

@@ -98,6 +98,8 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+source $::env(FLOW_DIR)/check_port_buffers.tcl
+
 # Reports
 report_cts -out_file $::env(REPORTS_DIR)/$stage.cts.rpt
 report_stage_timing $stage

@@ -10,19 +10,6 @@ estimate_parasitics -placement
 # constraints, so that the routed base leaves the ECO few nets to mend
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 
-# Give each switching input port that still meets logic a buffer of its own
-set port_buffer BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
-set port_buffers 0
-foreach port [all_inputs -no_clocks] {
-  set net [get_nets -of_objects $port]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] == 0} continue
-  if {[llength $loads] == 1 && [get_property [get_property [get_cells -of_objects $loads] liberty_cell] is_buffer]} continue
-  insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
-  incr port_buffers
-}
-puts "repair: buffered $port_buffers input ports that met logic"
-
 # Buffer slew, load and fanout with the scan ports free of their functional
 # case analysis: the scan enable switches between shift and capture, and its
 # tree would otherwise go unrepaired as a constant
@@ -65,6 +52,7 @@ puts "repair: hold repair added $hold_buffers instances, design area $area_befor
 # Legalize
 detailed_placement
 check_placement -verbose
+source $::env(FLOW_DIR)/check_port_buffers.tcl
 
 report_stage_timing $stage
 report_clock_spread $stage

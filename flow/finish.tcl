@@ -22,6 +22,8 @@ if {!$taps} {
   error "finish: the taps are gone"
 }
 
+source $::env(FLOW_DIR)/check_port_buffers.tcl
+
 # Write the final database and DEF before extraction, which drops the router's patches
 source $::env(FLOW_DIR)/save_stage.tcl
 

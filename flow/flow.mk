@@ -73,8 +73,8 @@ $(eval $(call layout_stage,4_grid,$(LAYOUT_DIR)/3_pins.odb,grid,flow/check_suppl
 $(eval $(call layout_stage,5_scan_swap,$(LAYOUT_DIR)/4_grid.odb,scan_swap,))
 $(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_scan_swap.odb,place,flow/check_constraints.tcl))
 $(eval $(call layout_stage,7_stitch,$(LAYOUT_DIR)/6_place.odb,scan_stitch,flow/check_constraints.tcl))
-$(eval $(call layout_stage,8_repair,$(LAYOUT_DIR)/7_stitch.odb,repair,flow/check_constraints.tcl flow/report_timing.tcl))
-$(eval $(call layout_stage,9_groute,$(LAYOUT_DIR)/8_repair.odb,groute,flow/report_timing.tcl scripts/report_density.tcl))
+$(eval $(call layout_stage,8_repair,$(LAYOUT_DIR)/7_stitch.odb,repair,flow/check_constraints.tcl flow/check_port_buffers.tcl flow/report_timing.tcl))
+$(eval $(call layout_stage,9_groute,$(LAYOUT_DIR)/8_repair.odb,groute,flow/check_port_buffers.tcl flow/report_timing.tcl scripts/report_density.tcl))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 macros: $(LAYOUT_DIR)/2_macros.odb

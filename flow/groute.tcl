@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 estimate_parasitics -global_routing
 
+source $::env(FLOW_DIR)/check_port_buffers.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
 source $::env(SCRIPTS_DIR)/report_density.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

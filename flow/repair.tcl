@@ -6,7 +6,23 @@ source $::env(FLOW_DIR)/open_stage.tcl
 estimate_parasitics -placement
 
 # Buffer every switching port, as sign-off asks
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+set port_buffer BUFx2_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+buffer_ports -buffer_cell $port_buffer
+
+# Buffer the inputs that buffer_ports passes over because the functional
+# constraints hold them constant: scan_en, scan_mode and the scan inputs.
+# Later repairs take out a buffer put in by hand on a net that they see as
+# constant, so each is kept with set_dont_touch.
+set hand_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port]]
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1 && [get_property [get_property [get_cells -of_objects $loads] liberty_cell] is_buffer]} continue
+  set buffer [insert_buffer -net [get_name $port] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+  incr hand_buffers
+}
+puts "repair: buffered $hand_buffers ports under case analysis by hand"
 
 # Repair slew, load and fanout with 30% in hand: nets then stay under 150 ps
 # at SS, so the ECO's tighter limit finds little to fix. Include the nets of
@@ -18,6 +34,7 @@ repair_design -slew_margin 30 -cap_margin 10 -case_ports
 detailed_placement
 check_placement -verbose
 
+source $::env(FLOW_DIR)/check_port_buffers.tcl
 source $::env(FLOW_DIR)/check_constraints.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

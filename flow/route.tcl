@@ -72,6 +72,8 @@ set all_violations [regexp -all {violation type} [read $check_report]]
 close $check_report
 puts "route: $violations violations left by the router, $all_violations in all by its checker"
 
+source $::env(FLOW_DIR)/check_port_buffers.tcl
+
 # Check antennas. ASAP7's technology LEF has no antenna rules, so this finds
 # nothing here; the stage stops if it ever does, since nothing repairs them.
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/$stage.antenna.rpt]
