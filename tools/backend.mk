@@ -7,4 +7,9 @@ OLNEY_TOOLS_BACKEND_MK := 1
 # takes the slew aims at the register pins from -max_slew and -max_sink_slew
 CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -max_sink_slew $(CTS_SINK_SLEW)
 
+# Hold repair in the shift mode: -hold_missed_only pads only the ends that miss
+# the margin, so the functional ends, padded already, and the paths through
+# them stay as they are
+SHIFT_HOLD_ARGS = -hold_missed_only
+
 endif
