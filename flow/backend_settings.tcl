@@ -8,24 +8,30 @@ if {![info exists corners]} {
 }
 define_corners {*}$corners
 set corner_process {slow SS fast FF}
+set corner_libraries {}
 foreach corner $corners {
   set process [dict get $corner_process $corner]
   foreach vt $::env(ASAP7_USE_VT) {
-    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    dict lappend corner_libraries $corner $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
+      dict lappend corner_libraries $corner $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
     }
   }
 
   # Load the SRAMs' typical views at both corners, the only views they have
   foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
-    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+    dict lappend corner_libraries $corner $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+  }
+  foreach library [dict get $corner_libraries $corner] {
+    read_liberty -corner $corner $library
   }
 }
 
 read_db $::env(RESULTS_DIR)/$previous_stage.odb
 
-# Read the constraints; behind a built tree the port budgets follow its mean arrival
+# Read the constraints as the mode func, beside which a stage may time the
+# shift mode; behind a built tree the port budgets follow its mean arrival
+set_mode func
 read_sdc $::env(SDC_FILE)
 if {[info exists clock_tree_built] && $clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -126,4 +132,58 @@ proc report_clock_spread {stage} {
       puts $line
     }
   }
+}
+
+# Worst setup or hold slack and its total, in ps, in each scene of a mode
+proc mode_slack {mode} {
+  set figures {}
+  foreach scene [get_scenes -modes $mode *] {
+    set name [get_name $scene]
+    set scene [sta::find_scene $name]
+    foreach {check min_max} {setup max hold min} {
+      dict set figures "$name $check" [format "%.1f %.1f" \
+        [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $min_max] * 1e12}]]
+    }
+  }
+  return $figures
+}
+
+# Repair hold in the shift mode as well. The functional constraints hold
+# scan_en and the scan inputs constant, so the paths from the scan inputs get
+# no hold check there. The shift constraints become a second mode with
+# scenes of its own, and one repair pads the ends of either mode that miss
+# the margin. Functional setup and hold must come out as they went in.
+proc repair_shift_hold {stage estimate} {
+  set_mode shift
+  foreach corner $::corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
+  }
+  estimate_parasitics $estimate
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+  set functional [mode_slack func]
+  dict for {key figures} [mode_slack shift] {
+    puts "repair: $stage before shift hold repair, shift $key WNS TNS $figures ps"
+  }
+
+  set block [ord::get_db_block]
+  set instances_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(SHIFT_HOLD_ARGS)
+  puts "repair: $stage shift hold repair added [expr {[llength [$block getInsts]] - $instances_before}] instances"
+  dict for {key figures} [mode_slack shift] {
+    puts "repair: $stage after shift hold repair, shift $key WNS TNS $figures ps"
+  }
+
+  # Check that the functional mode lost nothing
+  dict for {key figures} [mode_slack func] {
+    lassign [dict get $functional $key] worst_before total_before
+    lassign $figures worst total
+    if {$worst < $worst_before || $total < $total_before} {
+      error "repair: $stage shift hold repair changed functional $key from $worst_before, $total_before to $worst, $total ps"
+    }
+    puts "repair: $stage functional $key WNS TNS $figures ps, none worse"
+  }
+  set_mode func
 }

@@ -41,13 +41,15 @@ if {$scan_fanout > 64} {
   error "repair: scan_en drives $scan_fanout pins from one net"
 }
 
-# Repair setup at both corners, then hold with a few ps in hand
+# Repair setup at both corners, then hold with a few ps in hand in the
+# functional and the shift mode
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set instances_before [llength [$block getInsts]]
 set area_before [sta::format_area [rsz::design_area] 1]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set hold_buffers [expr {[llength [$block getInsts]] - $instances_before}]
 puts "repair: hold repair added $hold_buffers instances, design area $area_before to [sta::format_area [rsz::design_area] 1] um2"
+repair_shift_hold $stage -placement
 
 # Legalize
 detailed_placement

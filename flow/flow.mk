@@ -16,6 +16,7 @@ REPORTS_DIR = $(OLNEY_BUILD)/reports
 LOG_DIR = $(OLNEY_BUILD)/logs
 STAMP_DIR = $(OLNEY_BUILD)/stamps
 FLOW_SDC = constraints/olney_pwg_func.sdc
+SHIFT_SDC = constraints/olney_pwg_shift.sdc
 
 # Settings of the layout stages, passed to every stage
 FLOW_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCRIPTS_DIR=scripts \

@@ -25,6 +25,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set instances_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "route: hold repair at global route added [expr {[llength [$block getInsts]] - $instances_before}] instances"
+repair_shift_hold $stage -global_routing
 detailed_placement
 check_placement -verbose
 
@@ -47,9 +48,15 @@ source $::env(FLOW_DIR)/save_stage.tcl
 set stage $route_stage
 
 # Go on to detailed routing only without overflow, with 3% of the sites free in
-# every 20 um bin, and with timing within a few ps
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
+# every 20 um bin, and with timing within a few ps in both modes
+set slacks {}
+foreach mode {func shift} {
+  dict for {key figures} [mode_slack $mode] {
+    dict lappend slacks [lindex $key 1] [lindex $figures 0]
+  }
+}
+set setup_slack [tcl::mathfunc::min {*}[dict get $slacks setup]]
+set hold_slack [tcl::mathfunc::min {*}[dict get $slacks hold]]
 if {$total > 0 || $fullest > 97.0 || $setup_slack < -$::env(ROUTE_SLACK_LIMIT) || $hold_slack < -$::env(ROUTE_SLACK_LIMIT)} {
   error [format "route: not routing in detail: overflow %d, fullest bin %.0f%%, setup %.1f ps, hold %.1f ps" \
     $total $fullest $setup_slack $hold_slack]
