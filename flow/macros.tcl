@@ -43,6 +43,11 @@ proc soft_blockage {x0 y0 x1 y1} {
   puts [format "macros: soft blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
 }
 
+# Stand facing pairs that meet back to back one site apart. Each macro's M4
+# obstruction is one wide shape, which M4 keeps 0.072 um from other metal,
+# and widths rounded up to whole sites leave only 0.02 um.
+set pair_gap 0.054
+
 # Place the ring as two rows of four in the south-west corner. Each ring row
 # is a facing pair (MY pins east, R0 pins west) that shares its address
 # channel. Widths are rounded up to whole sites.
@@ -50,22 +55,24 @@ set ring_width 16.74
 set ring_height 42.0
 set ring_channel 14.04
 set ring_row_gap 5.52
-set ring_right [expr {$core_x0 + 4 * $ring_width + 2 * $ring_channel}]
+set ring_right [expr {$core_x0 + 4 * $ring_width + 2 * $ring_channel + $pair_gap}]
 set ring_top [expr {$core_y0 + 2 * $ring_height + $ring_row_gap}]
+set ring_channels {}
 foreach {level rows} {0 {0 1} 1 {2 3}} {
   set y [expr {$core_y0 + $level * ($ring_height + $ring_row_gap)}]
   set x $core_x0
   foreach row $rows {
     place "*u_ring_mem_${row}_0*" $x $y MY
-    set x [expr {$x + $ring_width + $ring_channel}]
-    place "*u_ring_mem_${row}_1*" $x $y R0
     set x [expr {$x + $ring_width}]
+    lappend ring_channels $x
+    set x [expr {$x + $ring_channel}]
+    place "*u_ring_mem_${row}_1*" $x $y R0
+    set x [expr {$x + $ring_width + $pair_gap}]
   }
 }
 
 # Keep the ring channels' north mouths free for their wires
-foreach column {0 2} {
-  set x [expr {$core_x0 + ($column + 1) * $ring_width + ($column / 2) * $ring_channel}]
+foreach x [lsort -unique -real $ring_channels] {
   soft_blockage $x $ring_top [expr {$x + $ring_channel}] [expr {$ring_top + 8.0}]
 }
 
@@ -76,7 +83,7 @@ set snap_width 16.74
 set snap_height 84.0
 set snap_channel 14.04
 set east_band 45.0
-set snap_row_width [expr {4 * $snap_width + 2 * $snap_channel}]
+set snap_row_width [expr {4 * $snap_width + 2 * $snap_channel + $pair_gap}]
 set snap_x0 [expr {$core_x1 - $east_band - $snap_row_width}]
 set snap_y [expr {$core_y0 + floor(($core_y1 - $snap_height - $core_y0) / 2.16) * 2.16}]
 if {$snap_x0 - $ring_right < 10.0} {
@@ -84,16 +91,18 @@ if {$snap_x0 - $ring_right < 10.0} {
 }
 puts [format "macros: west channel %.1f um between the ring and the snapshot row" [expr {$snap_x0 - $ring_right}]]
 set x $snap_x0
+set snap_channels {}
 foreach {first second} {0 1 2 3} {
   place "*u_snap_mem_${first}*" $x $snap_y MY
-  set x [expr {$x + $snap_width + $snap_channel}]
-  place "*u_snap_mem_${second}*" $x $snap_y R0
   set x [expr {$x + $snap_width}]
+  lappend snap_channels $x
+  set x [expr {$x + $snap_channel}]
+  place "*u_snap_mem_${second}*" $x $snap_y R0
+  set x [expr {$x + $snap_width + $pair_gap}]
 }
 
 # Keep the snapshot channels' south mouths free
-foreach pair {0 1} {
-  set x [expr {$snap_x0 + (2 * $pair + 1) * $snap_width + $pair * $snap_channel}]
+foreach x $snap_channels {
   soft_blockage $x [expr {$snap_y - 8.0}] [expr {$x + $snap_channel}] $snap_y
 }
 
@@ -121,11 +130,29 @@ set channel_x1 $right_x
 soft_blockage $channel_x0 $cluster_y1 $channel_x1 [expr {$cluster_y1 + 5.4}]
 soft_blockage $channel_x0 [expr {$cluster_y0 - 5.4}] $channel_x1 $cluster_y0
 
-# Check that every macro is placed and clear of the others
+# Check that every macro is placed, and at least M4's wide-metal spacing
+# from the others
+set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getPlacementStatus] ne "FIRM"} {
     error "macros: [$inst getName] was not placed"
   }
+  lappend macros $inst
 }
+set spacing [expr {round(0.072 * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    if {max($gap_x, $gap_y) < $spacing} {
+      error "macros: [$inst getName] stands [expr {max($gap_x, $gap_y) / double($dbu)}] um from [$other getName]"
+    }
+  }
+}
+puts "macros: [llength $macros] macros placed, each at least 0.072 um from the others"
 
 source $::env(FLOW_DIR)/save_stage.tcl
