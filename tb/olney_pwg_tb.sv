@@ -1420,7 +1420,51 @@ module olney_pwg_tb;
     settle("calibration active");
     send_measurement(model.newest_seq() - 16'd10, 0);
     settle("measurement after calibration");
+
+    // measurement noise over its range, with large innovations
+    noise_range_update(timestamp, 32'd1, 32'd1, '{655, -1311, 327}, 0.002);
+    noise_range_update(timestamp, 32'h07FF_FFFF, 32'h07FF_FFFF, '{49152, -196608, 1600}, 0.3);
+    noise_range_update(timestamp, 32'd1048576, 32'h0800_0000, '{-24000, 9000, 131072}, 0.05);
+    noise_range_update(timestamp, 32'd2, 32'd65536, '{2000000, -3000, 0}, -0.9);
   endtask
+
+  // Commit R_POS and R_ATT, then one measurement moved from the filter's pose
+  task automatic noise_range_update(inout logic [31:0] timestamp, input logic [31:0] position_noise,
+                                    input logic [31:0] attitude_noise, input int shift [3], input real angle);
+    note($sformatf("R_POS 0x%07h, R_ATT 0x%07h, measurement moved by %0d %0d %0d and %0.3f rad",
+                   position_noise, attitude_noise, shift[0], shift[1], shift[2], angle));
+    write_register(ADDR_R_POS, position_noise);
+    write_register(ADDR_R_ATT, attitude_noise);
+    write_register(ADDR_COMMIT, COMMIT_FILTER);
+    stream_samples(3, timestamp, 1, 2500);
+    wait_commit_clear(COMMIT_FILTER);
+    send_pose(moved_pose(model.newest_seq() - 16'd2, shift, angle));
+    settle($sformatf("measurement with R_POS 0x%07h and R_ATT 0x%07h", position_noise, attitude_noise));
+  endtask
+
+  // Pose of a sample, position shifted (LSB 2^-16 m) and attitude turned about (0.6, 0.8, 0)
+  function automatic logic [255:0] moved_pose(input logic [15:0] target, input int shift [3], input real angle);
+    logic [255:0] data;
+    real q [4];
+    real r [4];
+    real p [4];
+    data = model.make_pose(target, 0, $urandom);
+    for (int i = 0; i < 3; i++) begin
+      data[223 - 32 * i -: 32] = data[223 - 32 * i -: 32] + 32'(shift[i]);
+    end
+    for (int c = 0; c < 4; c++) begin
+      q[c] = real'($signed(data[127 - 32 * c -: 32])) / 1073741824.0;
+    end
+    r = '{$cos(angle / 2.0), 0.6 * $sin(angle / 2.0), 0.8 * $sin(angle / 2.0), 0.0};
+    p[0] = q[0] * r[0] - q[1] * r[1] - q[2] * r[2] - q[3] * r[3];
+    p[1] = q[0] * r[1] + q[1] * r[0] + q[2] * r[3] - q[3] * r[2];
+    p[2] = q[0] * r[2] - q[1] * r[3] + q[2] * r[0] + q[3] * r[1];
+    p[3] = q[0] * r[3] + q[1] * r[2] - q[2] * r[1] + q[3] * r[0];
+    for (int c = 0; c < 4; c++) begin
+      data[127 - 32 * c -: 32] = 32'($rtoi(p[c] * 1073741824.0));
+    end
+    return data;
+  endfunction
 
   // ------------------------------------------------------------------
   // Register map and the 128-cycle strobe rule
