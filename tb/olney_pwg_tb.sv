@@ -1422,28 +1422,43 @@ module olney_pwg_tb;
     settle("measurement after calibration");
 
     // measurement noise over its range, with large innovations
-    noise_range_update(timestamp, 32'd1, 32'd1, '{655, -1311, 327}, 0.002);
-    noise_range_update(timestamp, 32'h07FF_FFFF, 32'h07FF_FFFF, '{49152, -196608, 1600}, 0.3);
-    noise_range_update(timestamp, 32'd1048576, 32'h0800_0000, '{-24000, 9000, 131072}, 0.05);
-    noise_range_update(timestamp, 32'd2, 32'd65536, '{2000000, -3000, 0}, -0.9);
+    noise_range_update(timestamp, 32'd1, 32'd4194304, '{-2000000, 2000000, 327}, '{0.6, -0.8, 0.0}, 0.9, 1'b1);
+    noise_range_update(timestamp, 32'd4096, 32'd4194304, '{655, -1311, 327}, '{-0.6, 0.8, 0.0}, 0.9, 1'b1);
+    noise_range_update(timestamp, 32'h07FF_FFFF, 32'h07FF_FFFF, '{49152, -196608, 1600}, '{0.6, 0.8, 0.0}, 0.3,
+                       1'b0);
+    noise_range_update(timestamp, 32'd1048576, 32'h0800_0000, '{2000000, 2000000, 131072}, '{0.0, 0.6, 0.8}, 0.05,
+                       1'b0);
+    noise_range_update(timestamp, 32'd2, 32'd1, '{2000000, -2000000, 0}, '{0.6, 0.8, 0.0}, -0.9, 1'b0);
   endtask
 
   // Commit R_POS and R_ATT, then one measurement moved from the filter's pose
   task automatic noise_range_update(inout logic [31:0] timestamp, input logic [31:0] position_noise,
-                                    input logic [31:0] attitude_noise, input int shift [3], input real angle);
-    note($sformatf("R_POS 0x%07h, R_ATT 0x%07h, measurement moved by %0d %0d %0d and %0.3f rad",
-                   position_noise, attitude_noise, shift[0], shift[1], shift[2], angle));
+                                    input logic [31:0] attitude_noise, input int shift [3], input real axis [3],
+                                    input real angle, input bit against_correlation);
+    logic [15:0] target;
+    real turn [3];
     write_register(ADDR_R_POS, position_noise);
     write_register(ADDR_R_ATT, attitude_noise);
     write_register(ADDR_COMMIT, COMMIT_FILTER);
     stream_samples(3, timestamp, 1, 2500);
     wait_commit_clear(COMMIT_FILTER);
-    send_pose(moved_pose(model.newest_seq() - 16'd2, shift, angle));
+
+    // Turn against P(0,1) when asked
+    // The first attitude update's gain then moves the second attitude innovation past the word range.
+    target = model.newest_seq() - 16'd2;
+    turn = axis;
+    if (against_correlation && model.covariance_word(int'(target), 0, 1) < 0) begin
+      turn[0] = -axis[0];
+    end
+    note($sformatf("R_POS 0x%07h, R_ATT 0x%07h, measurement moved by %0d %0d %0d and %0.3f rad about %0.1f %0.1f %0.1f",
+                   position_noise, attitude_noise, shift[0], shift[1], shift[2], angle, turn[0], turn[1], turn[2]));
+    send_pose(moved_pose(target, shift, turn, angle));
     settle($sformatf("measurement with R_POS 0x%07h and R_ATT 0x%07h", position_noise, attitude_noise));
   endtask
 
-  // Pose of a sample, position shifted (LSB 2^-16 m) and attitude turned about (0.6, 0.8, 0)
-  function automatic logic [255:0] moved_pose(input logic [15:0] target, input int shift [3], input real angle);
+  // Pose of a sample, position shifted (LSB 2^-16 m) and attitude turned about a unit axis
+  function automatic logic [255:0] moved_pose(input logic [15:0] target, input int shift [3], input real axis [3],
+                                              input real angle);
     logic [255:0] data;
     real q [4];
     real r [4];
@@ -1455,7 +1470,7 @@ module olney_pwg_tb;
     for (int c = 0; c < 4; c++) begin
       q[c] = real'($signed(data[127 - 32 * c -: 32])) / 1073741824.0;
     end
-    r = '{$cos(angle / 2.0), 0.6 * $sin(angle / 2.0), 0.8 * $sin(angle / 2.0), 0.0};
+    r = '{$cos(angle / 2.0), axis[0] * $sin(angle / 2.0), axis[1] * $sin(angle / 2.0), axis[2] * $sin(angle / 2.0)};
     p[0] = q[0] * r[0] - q[1] * r[1] - q[2] * r[2] - q[3] * r[3];
     p[1] = q[0] * r[1] + q[1] * r[0] + q[2] * r[3] - q[3] * r[2];
     p[2] = q[0] * r[2] - q[1] * r[3] + q[2] * r[0] + q[3] * r[1];

@@ -340,6 +340,12 @@ package tb_scoreboard_pkg;
       checkpoint_cov = cov;
     endfunction
 
+    // Covariance word P(i,j) after a sample
+    function word_t covariance_word(input int seq, input int i, input int j);
+      compute_to(seq);
+      return cov_word(covariances[seq], i, j);
+    endfunction
+
     function logic [31:0] filter_word(input int i);
       state_t state;
       state = state_before(samples.size() - 1);
