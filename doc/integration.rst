@@ -101,8 +101,8 @@ sampled there, and ``scan_out`` is held low while ``scan_en`` is low.
 
 Because the budgets count from the mean clock arrival inside the block, the
 top balances its own port flops against the block's clock insertion delay,
-which the block's timing model carries (about 256 ps for ``core_clk`` at SS in
-run 03, see `Figures of run 03`_).
+which the block's timing model carries (about 254 ps for ``core_clk`` at SS in
+run 04, see `Figures of run 04`_).
 
 Pins
 ====
@@ -132,8 +132,8 @@ Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on the
 north edge, at least 4 um from each corner. Signals route on M2 to M7 inside
 the block, and M8 and M9 carry its power mesh. The block's power pins
 (``VDD``, ``VSS``) are on M9, and your grid connects to them there. The
-outline is a rectangle 1.5 times as wide as it is tall. In run 03 the die was
-267.894 x 179.82 um (48,173 um\ :sup:`2`). The LEF view of the build that you
+outline is a rectangle 1.5 times as wide as it is tall. In run 04 the die was
+266.652 x 179.01 um (47,733 um\ :sup:`2`). The LEF view of the build that you
 receive gives its final size.
 
 Views
@@ -203,20 +203,19 @@ equivalent to the frozen RTL.
 
 The ECO revision is not built yet. Its script and its sign-off configuration
 are not in the repository, so only the base revision's views can be made. No
-recorded run has built the hand-off views so far. Run 03 built the base
+recorded run has built the hand-off views so far. Run 04 built the base
 revision to GDS and ran the whole sign-off on it.
 
-Figures of run 03
+Figures of run 04
 =================
 
-Run 03 (Run 03: first whole sign-off on a routed GDS) is the base revision's
-first whole sign-off. Its verdict was SIGNOFF FAIL, so the base revision is not
-signed off. The misses were the shift-mode hold, three ports without a port
-buffer, static IR drop, crossings not yet listed, twelve unread pose bits, the
-mutant check's reference run and the missing record row. The figures below
-are those that a top needs first.
+Run 04 (Run 04: whole sign-off after the first fixes) is the base revision's
+latest whole sign-off. Its verdict was SIGNOFF FAIL on the static IR drop
+alone, with the mutant check open, so the base revision is not signed off. The
+grid change that followed (run 05) brought the drop under 2% in a partial
+sign-off run. The figures below are those that a top needs first.
 
-.. list-table:: Run 03
+.. list-table:: Run 04
    :header-rows: 1
    :widths: 50 25 25
 
@@ -224,36 +223,30 @@ are those that a top needs first.
      - Value
      - Limit
    * - setup slack, ``func``, SS
-     - 42 ps
+     - 25 ps
      - 0 ps or more
    * - hold slack, ``func``, FF
-     - 7 ps
+     - 10 ps
      - 0 ps or more
-   * - hold slack, ``shift``, SS
-     - -59 ps (missed)
+   * - hold slack, ``shift``, FF
+     - 10 ps
      - 0 ps or more
    * - ``core_clk`` insertion delay, SS
-     - about 256 ps
-     -
-   * - ``cfg_clk`` insertion delay, SS
-     - 57.5 ps
+     - about 254 ps
      -
    * - ``core_clk`` skew at the port registers, SS
-     - 12.9 ps
+     - 14.6 ps
      - 52 ps
-   * - worst signal slew, SS
-     - 130.8 ps
-     - 200 ps
    * - power, ``+test=workload`` activity, TT (estimate)
-     - 96 mW
+     - 96.5 mW
      -
-   * - static IR drop, VDD
-     - 2.59% (missed)
+   * - static IR drop, VDD (run 04, then run 05)
+     - 2.70%, then 1.83%
      - 2%
 
 The power figure is an estimate. It rests on the SRAM macros' typical-only
 views and the macro powers that the requirements give, and the macros take
-75 mW of the 96 mW. The activity comes from a simulation without cell delays,
+75 mW of the 96.5 mW. The activity comes from a simulation without cell delays,
 so glitch power is left out.
 
 Known limits

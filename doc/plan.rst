@@ -610,25 +610,25 @@ sites (0.054 um), with a margin of 2.16 um to the die edge.
      - same
    * - standard-cell area with scan flops
      - about 7,000 um\ :sup:`2` (at 52,000 cells)
-     - about 12,100 um\ :sup:`2` (at 78,570 cells)
+     - 11,891 um\ :sup:`2` (at 76,027 cells)
    * - core area at 52%
      - about 36,400 um\ :sup:`2`
-     - 46,257 um\ :sup:`2`
+     - 45,827 um\ :sup:`2`
    * - core width x height at 1.5:1
      - about 234 x 156 um
-     - 263.574 x 175.5 um
+     - 262.332 x 174.69 um
    * - die width x height
      - about 238 x 160 um
-     - 267.894 x 179.82 um
+     - 266.652 x 179.01 um
    * - die area
      - about 38,200 um\ :sup:`2`
-     - 48,173 um\ :sup:`2`
+     - 47,733 um\ :sup:`2`
 
-The measured column is from run 03 at LANES 4. Its standard-cell area is the
-core's 52% less the macros. Because the cells came out about 50% above the
-plan, the core is about 27% larger than the plan's. After the clock trees,
-repair and hold buffers, the placed cells took 14,115 um\ :sup:`2`, and
-sign-off reported a utilization of 56.7% in run 03.
+The measured column is from run 04 at LANES 4, the outline that the
+specification's die-area goal takes. Because the cells came out about 45% above
+the plan, the core is about 26% larger than the plan's. After the clock trees,
+repair and hold buffers, the placed cells took 14,257 um\ :sup:`2`, and
+sign-off reported a utilization of 57.6% in run 04.
 
 The regions follow the data flow. The macro placement below is written in the
 flow's macro stage, which finds each macro by its instance name.
@@ -733,7 +733,7 @@ Strobe spacing
 RTL freeze
 ==========
 
-The RTL is frozen from commit FREEZE_COMMIT on. A later change to the RTL must
+The RTL is frozen from commit eb8e5ba on. A later change to the RTL must
 give its reason in its commit message, naming the run report, review finding
 or failing test that asks for it. The ECO revision's netlist is proven equal
 to the RTL of the freeze.

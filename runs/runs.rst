@@ -75,3 +75,25 @@ derates and uncertainties of the functional constraints.
      - 78,570
      - 14,115 (placed cells)
      - :doc:`03_first_signoff`
+   * - 04 whole sign-off
+     - 4c8376e
+     - GDS, sign-off FAIL (ir)
+     - +25.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 76,027
+     - 14,257 (placed cells)
+     - :doc:`04_second_signoff`
+   * - 05 grid change, partial sign-off
+     - 2461043
+     - GDS, six checks
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - ``-``
+     - ``-``
+     - :doc:`05_grid`
