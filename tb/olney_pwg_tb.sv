@@ -732,7 +732,7 @@ module olney_pwg_tb;
   // ------------------------------------------------------------------
   // Tests
 
-  // Helpers for tests
+  // Shared test tasks
 
   // Wait for the falling edge after rising edge index
   task automatic wait_edge(input longint index);
