@@ -24,7 +24,7 @@ FLOW_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCR
   ASAP7_USE_VT="$(ASAP7_USE_VT)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=1.5 PLACE_DENSITY=$(PLACE_DENSITY) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
 
-.PHONY: eqcheck synth floorplan macros pins grid scan_swap place stitch repair groute picture layout-checks FORCE
+.PHONY: equivalence synth floorplan macros pins grid scan_swap place stitch repair groute picture layout-checks FORCE
 FORCE:
 
 # Record the sum of a step's inputs; the file changes only when they do
@@ -97,13 +97,13 @@ $(REPORTS_DIR)/olney_pwg.png: $(LAYOUT_DIR)/9_groute.odb flow/picture.tcl
 picture: $(REPORTS_DIR)/olney_pwg.png
 
 # Equivalence of the repaired placement with the RTL, scan held off
-EQ_DIR = $(OLNEY_BUILD)/eqcheck
+EQ_DIR = $(OLNEY_BUILD)/equivalence
 $(EQ_DIR)/pass: $(LAYOUT_DIR)/8_repair.odb $(SYNTH_NETLIST)
 	@rm -f $@
 	@$(FLOW_ENV) $(EQ_RUN) $(LAYOUT_DIR)/8_repair.v $(SYNTH_DIR)/stages $(EQ_DIR) $(LANES) $(RTL_FILES)
 	@touch $@
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # Floorplan and scan targets on the repaired placement
 layout-checks: $(LAYOUT_DIR)/8_repair.odb scripts/check_floorplan.tcl

@@ -2,8 +2,8 @@ Run 02: first placement on a designed floorplan
 ===============================================
 
 The committed RTL (commit d5bcb9f, LANES 4) was taken through the front of the
-flow from a clean build folder: ``make synth groute eqcheck layout-checks
-picture``, four threads. Timing is at SS with ideal clocks, 5% derates (10% on
+flow from a clean build folder: ``make`` with the synthesis, global-route,
+equivalence, floorplan-check and picture targets, four threads. Timing is at SS with ideal clocks, 5% derates (10% on
 the SRAM views) and 30 ps of setup uncertainty.
 
 .. list-table::
