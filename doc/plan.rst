@@ -672,11 +672,14 @@ Signals are routed on M2 to M7, within the M1 to M7 that the requirements
 allow, and M1 carries the cell pins and rails. Pins are on M4 and M6 on the
 west and east edges and on M5 and M7 on the north edge. The power grid has
 rails on M1 and M2 along the rows and a mesh from M5 to M9 that runs over the
-macros (M5 and M6 at a 5.4 um pitch, M7 at 10.8 um, M8 and M9 at 21.6 um),
-with the macros' M4 supply bars tied to M5. The block's power pins are on M9.
-In run 03 the static IR drop at the given macro powers peaked at the
-covariance bank cluster, at 2.59% on VDD and 2.30% on VSS, above the limit of
-2%. The grid over the cluster is to be strengthened. Tap cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
+macros (M5 straps 0.216 um wide at a 5.4 um pitch, M6 at 2.7 um, M7 at
+10.8 um, M8 and M9 at 21.6 um), with the macros' M4 supply bars tied to M5. The
+block's power pins are on M9. Each covariance bank feeds its current from its
+M4 bars into the nearest M5 strap and from there through the M5 to M6 vias, so
+M5 is wide enough for four cuts a via and M6 runs twice as dense as M5. With
+the earlier grid (M5 0.12 um, M6 at 5.4 um) the static drop peaked at the bank
+cluster at 2.70% on VDD in run 04; with this grid it is 1.83% on VDD and 1.57%
+on VSS (run 05), within the limit of 2%. Tap cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
 on the north edge at the west end of the centre band, where the clock root
 sits. Each clock tree is built at SS with a skew bound of 30 ps, and the SRAM
 clock pins hang on copies of their nearest leaf buffers. In run 03 the
