@@ -27,6 +27,15 @@ routing,ir,drc``):
    * - Figure
      - Run 04
      - Run 05
+   * - sign-off setup slack, func, SS
+     - 25.5 ps
+     - 25.9 ps
+   * - sign-off hold slack, func, FF
+     - 9.9 ps
+     - 9.5 ps
+   * - sign-off hold slack, shift, FF
+     - 9.9 ps
+     - 3.9 ps
    * - drop on VDD
      - 2.70% (18.9 mV)
      - 1.83% (12.8 mV)
@@ -45,3 +54,7 @@ routing,ir,drc``):
 
 The other checks (function, logic, LVS, power and the record) were not run on
 this layout; the whole sign-off on it is the next run.
+
+Two margins are thin on this layout: shift-mode hold at FF is 3.9 ps (from
+``scan_in[6]`` to a scan input in ``u_warp_mul4``), and the drop on VDD is
+12.8 mV against 14.0 mV.

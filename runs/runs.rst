@@ -89,9 +89,9 @@ derates and uncertainties of the functional constraints.
    * - 05 grid change, partial sign-off
      - 2461043
      - GDS, six checks
-     - pass
+     - +25.9
      - 0
-     - pass
+     - +3.9 (shift, FF)
      - 0
      - 0
      - ``-``

@@ -55,8 +55,8 @@ check's own proof did not decide them.
 
 Closed: the specification and interface (`doc/`), the protocol models, the
 reference model, the whole RTL (frozen from commit eb8e5ba), the testbench
-(twelve runs, all passing on the RTL, the synthesized and the final netlists),
-equivalence of every netlist, the floorplan, grid, scan chains, clock trees,
+(twelve runs, all passing on the RTL, and on the synthesized and final
+netlists of run 04), equivalence of the netlists (run 04 and the CI proof), the floorplan, grid, scan chains, clock trees,
 routing, GDS and the project's own scan-shift, four-state and target checks.
 
 Open: a whole sign-off on the final grid; the mutant bar; the hand-off views,
