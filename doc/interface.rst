@@ -279,14 +279,15 @@ measurement ends in exactly one of ``MEAS_APPLIED[15:0]``,
 Measurement window
 ------------------
 
-A measurement is served when its target is still stored in the ring at rewind
-start, which is up to 1,023 samples (127.875 ms) behind the newest sample. A
-target 1,024 or more samples old, or a measurement that no stored sample
-precedes, is dropped and counted in ``MEAS_DROPPED[15:0]``. A measurement
-whose target precedes the last applied target is dropped and counted in
-``MEAS_DROPPED[31:16]``. Time that a measurement waits in the queue behind a
-replay counts toward its age. The 128 ms of the requirements is a known limit
-of 1,023 samples, because the ring holds 1,024 slots.
+A measurement is served when its target is at most 1,024 samples (128.0 ms)
+behind the newest sample at rewind start. A target up to 1,023 samples old is
+still stored in the ring. A target exactly 1,024 samples old has left the ring
+and is served from the checkpoint, which then holds that sample's state. A
+target 1,025 or more samples old, or a measurement that neither a stored
+sample nor the checkpoint precedes, is dropped and counted in
+``MEAS_DROPPED[15:0]``. A measurement whose target precedes the last applied
+target is dropped and counted in ``MEAS_DROPPED[31:16]``. Time that a
+measurement waits in the queue behind a replay counts toward its age.
 
 Slice strobe and homographies
 =============================

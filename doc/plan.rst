@@ -373,17 +373,24 @@ active, so a measurement that arrives during a replay waits in the queue until
 the replay has caught up. The target is chosen among the samples stored when
 the search starts. At rewind start the filter applies these rules in order:
 
-1. If no stored sample qualifies, or the target has left the ring since the
-   search started, the measurement is dropped and counted in
-   ``MEAS_DROPPED[15:0]``.
-2. If the target precedes the last applied target, the measurement is dropped
+1. If no stored sample qualifies, the filter looks at the checkpoint. When
+   the checkpoint holds the sample just before the oldest stored one, and
+   that sample's timestamp is not later than the measurement's, the target is
+   the checkpoint's sample. The checkpoint keeps its sample's timestamp beside
+   its sample number for this rule. The start state after a reset holds no
+   sample and never qualifies.
+2. If no stored sample and no checkpoint qualifies, or the target has left
+   the ring since the search started, the measurement is dropped and counted
+   in ``MEAS_DROPPED[15:0]``. A checkpoint target has left when the
+   checkpoint has moved on since the search started.
+3. If the target precedes the last applied target, the measurement is dropped
    and counted in ``MEAS_DROPPED[31:16]``. The filter makes this comparison
    against the checkpoint's sample number. While the checkpoint sits at the
    last applied target the two are the same, and after a checkpoint advance
    every stored target is later than both. The checkpoint stays within one
    ring of the newest sample, so the signed 16-bit comparison never wraps,
    however long the filter runs without a measurement.
-3. Otherwise the filter starts from the newest of the checkpoint and the valid
+4. Otherwise the filter starts from the newest of the checkpoint and the valid
    snapshots that lie at or before the target and after the checkpoint. On a
    tie it uses the checkpoint, which needs no snapshot read. A snapshot slot
    becomes invalid when the first sample after its snapshot is overwritten in
@@ -428,16 +435,18 @@ working state is behind the newest sample, a search when the queue holds a
 measurement and no replay runs, and a reload of ``live_att``. The advance
 comes first because it releases ``imu_ready`` soonest.
 
-The window is therefore every target that is still stored, which is up to
-1,023 samples, or 127.875 ms, old when its rewind starts. A measurement whose target
-is 1,024 or more samples old, or that no stored sample precedes, is dropped and
-counted. Time spent waiting behind a running replay counts toward the age. The
-128 ms of the requirements stands as a known limit of 1,023 samples. Its cause
-is the size of the ring, whose 1,024 slots hold the target and the 1,023
-samples after it.
+The window is therefore every target that is still stored, and the sample
+just before the oldest stored one while the checkpoint holds it. That is up to
+1,024 samples, or 128.0 ms, old when its rewind starts. A target 1,024 samples
+old has lost its own ring slot, but its state is the checkpoint and the 1,024
+samples after it are all stored, so the filter starts from the checkpoint,
+applies the measurement at once and replays the whole ring. A measurement
+whose target is 1,025 or more samples old, or that neither a stored sample
+nor the checkpoint precedes, is dropped and counted. Time spent waiting behind
+a running replay counts toward the age.
 
 At the rate that run 03 measured (212 cycles per propagation at four lanes),
-a replay of the whole window takes about 1,023 x 212, or 217,000 cycles, which
+a replay of the whole window takes about 1,024 x 212, or 217,000 cycles, which
 is 2.1 slice times. The replay and
 ownership rules are model-checked, and Protocol models, section What the
 models leave out, says what the models do not cover.
@@ -711,7 +720,7 @@ Line and slice
   ``slice_index`` is 7 bits wide. A sample arrives every 120,000 cycles.
 
 Measurement window
-  1,023 samples at 125 us are 127.875 ms. A replay of the whole window at four
+  1,024 samples at 125 us are 128.0 ms. A replay of the whole window at four
   lanes takes about 217,000 cycles (run 03's rate), 2.1 slice times.
 
 Bank capacity

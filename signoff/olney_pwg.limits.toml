@@ -102,3 +102,9 @@ macro_mw.fakeram7_64x28 = 0.4
 figure = "lane_cycles"
 value = "bench_propagate_cycles * bench_lanes"
 max = 1200
+
+# outline at RTL freeze: 266.652 x 179.01 um, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 47700
+max = 47740
