@@ -19,6 +19,10 @@ LOG_CHECK = tools/hooks/check_log.sh
 # Pictures: OpenROAD's GUI, drawn off screen from the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit
 
+# Floorplan picture: the GUI's display controls, heat maps and labels work
+# only in a session started with -gui
+FLOORPLAN_PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) -exit
+
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist
 EQ_RUN = tools/eqcheck/run_eqcheck.sh
 
