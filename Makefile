@@ -28,7 +28,11 @@ ci-early: $(LAYOUT_DIR)/8_repair.odb
 # Everything that a landing must pass
 ci: ci-function repair equivalence ci-early layout-checks
 
-test: ci
+# Run the function groups beside the flow, each at its pinned thread count
+CI_JOBS = 3
+
+test:
+	$(MAKE) -j $(CI_JOBS) ci
 
 # Protocol models, outside CI
 model:
@@ -40,9 +44,9 @@ signoff-run: gds
 
 signoff: signoff-run scan-shift four-state check-targets
 
-# Small picture of the routed layout for the README (committed; made here)
+# Small floorplan picture of the routed layout for the README (committed; made here)
 doc/layout.png: $(FINAL_DIR)/olney_pwg.def flow/final_picture.tcl
-	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=720 $(PICTURE) flow/final_picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1 \
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=720 $(FLOORPLAN_PICTURE) flow/final_picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/doc_picture.log; exit 1; }
 
 doc-picture: doc/layout.png

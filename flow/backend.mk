@@ -83,7 +83,7 @@ gds: $(FINAL_DIR)/olney_pwg.gds
 # Picture of the routed layout
 $(REPORTS_DIR)/olney_pwg_routed.png: $(FINAL_DIR)/olney_pwg.def flow/final_picture.tcl
 	@echo "flow: routed picture"
-	@$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/final_picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 \
+	@$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ $(FLOORPLAN_PICTURE) flow/final_picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/final_picture.log; exit 1; }
 	@test -s $@
 
