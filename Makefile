@@ -5,6 +5,7 @@ LANES = 4
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/olney_pwg.toml

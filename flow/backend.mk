@@ -3,8 +3,6 @@
 include tools/backend.mk
 
 FINAL_DIR = $(OLNEY_BUILD)/final
-HANDOFF_DIR = $(OLNEY_BUILD)/handoff
-VIEWS_DIR = $(OLNEY_BUILD)/views
 
 # Clock trees: skew bound and slew aims in ps, at SS
 CTS_MAX_SKEW ?= 30
@@ -28,7 +26,7 @@ BACKEND_ENV = $(FLOW_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC) CTS_ARGS="$(CTS_ARGS)" SHI
   ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
 BACKEND_COMMON = flow/backend_settings.tcl flow/save_stage.tcl flow/check_port_buffers.tcl $(FLOW_SDC) $(SHIFT_SDC)
 
-.PHONY: cts cts_repair route finish gds final_picture handoff backend
+.PHONY: cts cts_repair route finish gds final_picture backend
 
 # Back-end stages: name, script, inputs besides the previous database
 define backend_stage
@@ -89,39 +87,4 @@ $(REPORTS_DIR)/olney_pwg_routed.png: $(FINAL_DIR)/olney_pwg.def flow/final_pictu
 
 final_picture: $(REPORTS_DIR)/olney_pwg_routed.png
 
-# Timing views are written from the functional constraints without their
-# driving cells, which a model would otherwise count into every arc
-$(VIEWS_DIR)/olney_pwg_views.sdc: $(FLOW_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" $< > $@
-
-# Hand-off views, one session for each corner; the slow one also writes the
-# netlist and the abstract
-define views_session
-$(1) &: $(LAYOUT_DIR)/13_finish.odb $(VIEWS_DIR)/olney_pwg_views.sdc flow/views.tcl flow/backend_settings.tcl
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	@echo "flow: views at the $(2) corner"
-	@$$(BACKEND_ENV) SDC_FILE=$(VIEWS_DIR)/olney_pwg_views.sdc VIEW_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $$(ROUTER) flow/views.tcl > $(LOG_DIR)/views_$(2).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(2).log; exit 1; }
-	@$$(LOG_CHECK) $(LOG_DIR)/views_$(2).log
-endef
-
-$(eval $(call views_session,$(addprefix $(HANDOFF_DIR)/olney_pwg,_slow.lib _slow.spef .v .lef),slow))
-$(eval $(call views_session,$(addprefix $(HANDOFF_DIR)/olney_pwg,_fast.lib _fast.spef),fast))
-
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/olney_pwg,.gds .def .v .lef _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
-
-$(HANDOFF_DIR)/olney_pwg.gds: $(FINAL_DIR)/olney_pwg.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/olney_pwg.def: $(FINAL_DIR)/olney_pwg.def
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/olney_pwg_%.sdc: constraints/olney_pwg_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-handoff: $(HANDOFF_FILES)
-	@ls -l $(HANDOFF_FILES)
-
-backend: handoff final_picture
+backend: handoff-base final_picture
