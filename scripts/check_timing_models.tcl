@@ -100,6 +100,30 @@ proc measure {groups} {
   return $figures
 }
 
+# Clock arrival at a register's clock pin in ps, midway between early and late
+proc clock_midpoint {pin} {
+  set clock [get_name [get_property $pin clocks]]
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "model check: cannot read the arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Mean clock arrival at every flop of a clock; macros and clock gates are no
+# sinks of the tree
+proc mean_insertion {clock} {
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $master] || [string match ICG* $master]} continue
+    lappend times [clock_midpoint $pin]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # Worst slack of a dict of port slacks, or none
 proc worst {slacks} {
   if {![dict size $slacks]} {
@@ -132,6 +156,33 @@ if {$role eq "flat"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(CHECK_SPEF)
   set signoff_figures [measure $groups]
+
+  # Report the clock arrival at each group's port registers, midway between
+  # early and late, against the mean of every flop of that clock
+  foreach {group inputs outputs} $groups {
+    set clock_pins {}
+    foreach {direction ports side} [list from $inputs endpoint to $outputs startpoint] {
+      if {![llength $ports]} continue
+      foreach end [find_timing_paths -$direction [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [get_cells -of_objects [get_property $end $side]]
+        foreach pin [get_pins -of_objects $cell] {
+          if {[get_property $pin is_register_clock]} {
+            dict set clock_pins [get_full_name $pin] $pin
+          }
+        }
+      }
+    }
+    set arrivals {}
+    dict for {name pin} $clock_pins {
+      dict lappend arrivals [get_name [get_property $pin clocks]] [clock_midpoint $pin]
+    }
+    dict for {clock times} $arrivals {
+      set mean [mean_insertion $clock]
+      puts [format "model check: %-8s flat %-10s %s port registers %d, clock arrival %+.1f to %+.1f ps from the mean of %.1f ps" \
+        $corner $group $clock [llength $times] [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$times] - $mean}] $mean]
+    }
+  }
 
   # Time it again without reconvergence pessimism removal. The block's
   # constraints count outputs from one of its own registers, which shares
