@@ -181,9 +181,17 @@ package filter_model_pkg;
   // ------------------------------------------------------------------
   // filter_ctrl
 
-  // Checkpoint must take the sample that the next acceptance would overwrite
-  function automatic logic advance_due(input seq_t newest, input seq_t checkpoint);
-    return seq_diff(newest, checkpoint) >= RING_DEPTH;
+  // Checkpoint must take the sample that the next acceptance would overwrite.
+  // The advance waits for an offered sample, so that between samples the checkpoint keeps the sample
+  // just before the oldest stored one for a target 1,024 samples old.
+  function automatic logic advance_due(input seq_t newest, input seq_t checkpoint, input logic offered = 1'b1);
+    return offered && seq_diff(newest, checkpoint) >= RING_DEPTH;
+  endfunction
+
+  // The checkpoint holds a sample whose timestamp is not later than the pose's
+  function automatic logic checkpoint_precedes(input logic checkpoint_stamped, input logic [31:0] checkpoint_stamp,
+                                               input logic [31:0] pose_stamp);
+    return checkpoint_stamped && time_diff(pose_stamp, checkpoint_stamp) >= 0;
   endfunction
 
   // Oldest sample that the checkpoint or the working state still needs
@@ -192,15 +200,22 @@ package filter_model_pkg;
   endfunction
 
   // Drop rules and start state of a measurement.
-  // The target was found among the samples stored at the search and is checked again here.
+  // The target was found among the samples stored at the search and is checked again here. When none
+  // was found, target is the sample just before the oldest one stored at the search, and it is served
+  // from the checkpoint only while the checkpoint still sits there and precedes the pose.
   // The checkpoint stays at or after the last applied target and within one ring of the newest
   // sample, so the order rule and the snapshot rule compare with it.
   function automatic start_t choose_start(input logic found, input seq_t target, input logic have_sample,
-                                          input seq_t oldest, input seq_t newest, input seq_t checkpoint);
+                                          input seq_t oldest, input seq_t newest, input seq_t checkpoint,
+                                          input logic checkpoint_before_pose = 1'b0);
     start_t result;
     seq_t point;
     point = snapshot_point(target);
     result.start_seq = checkpoint;
+    if (!found && checkpoint_before_pose && target == checkpoint) begin
+      result.decision = START_CHECKPOINT;
+      return result;
+    end
     if (!found || !is_stored(have_sample, oldest, newest, target)) begin
       result.decision = DROP_WINDOW;
       return result;
