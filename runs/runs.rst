@@ -97,3 +97,14 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`05_grid`
+   * - 08 hand-off views, base and ECO
+     - 28133f2
+     - views and model check
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - :doc:`08_handoff`
