@@ -64,6 +64,13 @@ is enough for the data check, because every start state lies at or after the
 last applied target and must therefore hold every applied measurement, and
 because each propagation is checked to read exactly the next sample.
 
+Timestamps are kept as sample positions, since they increase from sample to
+sample. A pose lies at the newest sample that is not later than it, or before
+every sample. The checkpoint's timestamp is the number of the sample whose
+timestamp it keeps, and it is compared with the pose's position. Each model
+also counts the samples accepted since the reset (up to the ring size plus
+two), so that a pose can lie at a sample that has already left the ring.
+
 Message model
 =============
 
@@ -79,7 +86,15 @@ second search result) is an error.
 sample, apply the pending measurement, advance the checkpoint, start a
 search, take a search result, or reload ``live_att``. The model therefore
 shows that every priority among them is safe, and the RTL may pick the one
-that is cheapest to build.
+that is cheapest to build. Because the advance may also run while a search
+is open, the message model reaches a checkpoint that moves on between the
+search and its result, which the RTL never does.
+
+``pose_in`` answers a search with a pose up to the ring size plus one
+samples behind the newest, or before every sample. Without a stored answer
+it reports the sample just before the oldest stored one, and
+``filter_ctrl`` takes that sample from the checkpoint when the checkpoint
+still sits there and its timestamp is not later than the pose's.
 
 .. list-table:: Checks of the message model
    :header-rows: 1
@@ -98,6 +113,10 @@ that is cheapest to build.
        earlier measurement. A caught-up working state holds every applied
        measurement. ``live_att`` integrates each accepted sample exactly once
        and in order.
+   * - Data
+     - The checkpoint's timestamp is always its own sample's. A checkpoint
+       target is the pose's own sample, never the reset state and never a
+       sample later than the pose.
    * - Order
      - Measurements are applied in target order. The order check of the
        design agrees with the true sample order, which the model keeps as a
@@ -117,7 +136,9 @@ Pipeline model
 ``filter_pipeline.m`` steps the design one ``core_clk`` edge at a time. Every
 edge takes the inputs of the cycle before it (``imu_valid``, ``pose_valid``,
 ``slice_strobe``, and the outcome of a search that starts), and every register
-takes its next value from the values before the edge. It holds all the tables
+takes its next value from the values before the edge. The sender may offer a
+sample in any cycle, also while ``imu_ready`` is low, and ``imu_in``
+registers the offer. It holds all the tables
 of ``filter_ctrl``: the ring contents by slot, the snapshot table with its
 sample numbers, the checkpoint, the working state, the last applied target as
 an age, the queue count and the registered ``oldest_needed_seq``.
@@ -161,7 +182,7 @@ the shared multipliers. There is no bypass.
 
 In an idle cycle the sequencer starts, in this order of priority: a
 checkpoint advance when the next sample would overwrite the checkpoint's first
-sample, the update when the working state sits at the target, a propagation
+sample and a sample is offered, the update when the working state sits at the target, a propagation
 when the working state is behind the newest sample, a search when the queue
 holds a measurement and no replay runs, and a reload of ``live_att``.
 
@@ -169,7 +190,12 @@ Besides the checks of the message model, the pipeline model checks that
 ``oldest_needed_seq`` never moves back (which makes its two edges of latency
 safe), that no measurement is accepted into a full queue, that no second
 sample is held in ``imu_in`` while one waits, and that the generator latches
-within its budget with the strobe's samples and no later one.
+within its budget with the strobe's samples and no later one. It also checks
+the window: a measurement whose target is at most one ring size behind the
+newest sample at rewind start, and not before the last applied target, is
+served unless a sample was accepted during its search, or, for a target
+exactly one ring size behind, unless a sample has been offered since the
+newest one was accepted.
 
 Results
 =======
@@ -183,21 +209,24 @@ Results
      - Time
      - Result
    * - ``replay_messages``
-     - 5,643,997
-     - 26,419,041
-     - 87 s
+     - 8,125,067
+     - 37,936,930
+     - 133 s
      - No error found
    * - ``filter_pipeline``
-     - 614,855
-     - 1,590,248
-     - 54 s
+     - 1,864,144
+     - 8,172,672
+     - 187 s
      - No error found
 
-The figures are from one run of ``make model`` on this machine, which took
-2 minutes 29 seconds with translation and compilation. The times include
-the liveness checks, which take about half of each run. ``make -C
-model/murphi findings`` took 45 seconds and ended every one of its nine runs
-in the error trace that the table under `Counterexamples`_ names.
+The figures are from one run of each model's target of ``make model`` on
+this machine, the two side by side, which took 2 minutes 17 seconds and
+3 minutes 11 seconds with translation and compilation. The times include
+the liveness checks, which take about half of each run. The checkpoint
+target, the timestamp and the free offer on ``imu_valid`` raised the state
+counts from 5,643,997 and 614,855. ``make -C model/murphi findings`` took
+62 seconds and ended every one of its 14 runs in the error trace that the
+table under `Counterexamples`_ names.
 
 Decisions for the specification
 ===============================
@@ -256,6 +285,24 @@ form that the model passes with.
 13. ``pose_ready`` is registered from the queue count before the edge and is
     high only while the queue is empty, so the second entry is filled only
     by the measurement that arrives in the cycle after the first.
+14. When no stored sample qualifies, ``pose_in`` reports the sample just
+    before the oldest one that it searched. The checkpoint serves that
+    target when it still sits there, it holds a sample (not the reset
+    state), and that sample's timestamp is not later than the pose's. The
+    checkpoint keeps the timestamp of its sample, taken from the ring read
+    of each advance and from the target's timestamp at each checkpoint
+    write. The target's timestamp is the search's last qualifying probe, or
+    the checkpoint's own for a checkpoint target, and it is taken when the
+    search ends, because an advance may pass the target before the update.
+15. A checkpoint advance waits until a sample is offered on ``imu_valid``.
+    Between samples the checkpoint therefore stays at the sample just
+    before the oldest stored one, and a target 1,024 samples old is served.
+    A sample offered before the search lets the advance go first, and the
+    target is then dropped. A sample offered during the search waits for
+    the decision, and the advance then runs before the update.
+16. A checkpoint target gets no snapshot after its update. Its slot already
+    holds the snapshot of the sample one ring later, which the replay
+    rewrites when it passes that sample.
 
 Counterexamples
 ===============
@@ -334,6 +381,42 @@ reproduces every one.
      - ``pose_valid`` held high while a replay runs; the queue never takes a
        third measurement and ``pose_ready`` stays low until an entry is
        taken.
+   * - ``CHECKPOINT_STAMPED``
+     - The reset state, which holds no sample, sits just before the first
+       sample, and a pose earlier than every sample is applied to it.
+     - Decision 14.
+     - ``filter_ctrl`` unit test: the random traffic after each reset aims
+       poses before the first sample (ages over 1,030 while the ring fills),
+       and each decision is checked against the reference model.
+   * - ``CHECKPOINT_STAMP_CHECK``
+     - Without the timestamp compare, a pose two samples before the oldest
+       stored one is applied at the checkpoint's later sample.
+     - Decision 14.
+     - ``filter_ctrl`` unit test: age 1,025 at four snapshot phases is
+       dropped while the checkpoint sits at age 1,024.
+   * - ``STAMP_ON_UPDATE``
+     - The checkpoint write at an update leaves the timestamp of the
+       checkpoint's earlier sample.
+     - Decision 14.
+     - ``filter_ctrl`` unit test: a second measurement on the last applied
+       target once it is 1,024 samples old is served from the checkpoint,
+       and the search's target timestamp is checked against the ring at
+       every search.
+   * - ``CHECKPOINT_TARGET_NO_SNAPSHOT``
+     - A checkpoint target on a snapshot sample writes its snapshot over the
+       newer snapshot of the sample one ring later.
+     - Decision 16.
+     - ``filter_ctrl`` unit test: a target 1,024 samples old on a snapshot
+       sample, with no snapshot row written for it and the newer snapshot
+       checked after the replay.
+   * - ``ADVANCE_ON_OFFER`` (pipeline)
+     - An advance that starts as soon as the checkpoint sits just before the
+       oldest stored sample moves it on right after each sample, so a target
+       1,024 samples old is dropped although no sample is offered.
+     - Decision 15.
+     - ``filter_ctrl`` unit test: age 1,024 served with no sample offered,
+       served with a sample offered 0 to 40 cycles into its search, and
+       dropped with a sample offered before the search.
 
 Decision 12 came from a trial run of the pipeline model with the working
 state's term left out of ``oldest_needed_seq`` altogether: the checkpoint
@@ -349,8 +432,11 @@ What the models leave out
 
 - The arithmetic. The filter state is the pair described above, and a
   measurement carries no values.
-- Timestamps. The target search picks any stored sample, or none, so every
-  outcome of the search is covered, but not the search itself.
+- Timestamp values. A timestamp is the position of its sample, so the
+  models assume timestamps that increase from sample to sample, as the
+  interface requires. The target search picks any stored sample, or a pose
+  before the oldest stored one, so every outcome of the search is covered,
+  but not the search itself.
 - The register port, the parameter commits and the resets.
 - Snapshot and ring contents beyond their sample numbers. The message model
   has no latencies, and the pipeline model scales every latency down to two
@@ -371,6 +457,7 @@ Checks not yet seen to fail
 The findings runs make the ownership, order, queue and in-flight checks fail.
 The following checks have not been seen to fail on a bad input, and they count
 as open until a findings run shows each one failing: the three liveness
-properties of each model, the latch budget of the pipeline model, and the
+properties of each model, the latch budget of the pipeline model, the
 invariants that the caught-up state and the checkpoint hold every applied
-measurement.
+measurement, and the pipeline model's copy of the checkpoint-timestamp
+invariant (its message-model copy fails under ``STAMP_ON_UPDATE``).

@@ -37,10 +37,15 @@ FINDINGS := \
   replay_messages:READY_ON_LIVE_DONE \
   replay_messages:RELOAD_CHECKS_SEQ \
   replay_messages:MEAS_AFTER_CATCH_UP \
-  replay_messages:SNAP_CLEAR_ON_EVICT
+  replay_messages:SNAP_CLEAR_ON_EVICT \
+  replay_messages:CHECKPOINT_STAMPED \
+  replay_messages:CHECKPOINT_STAMP_CHECK \
+  replay_messages:STAMP_ON_UPDATE \
+  replay_messages:CHECKPOINT_TARGET_NO_SNAPSHOT
 PIPELINE_FINDINGS := \
   filter_pipeline:IMU_READY_PULSE \
-  filter_pipeline:POSE_READY_EARLY
+  filter_pipeline:POSE_READY_EARLY \
+  filter_pipeline:ADVANCE_ON_OFFER
 
 findings:
 	@mkdir -p $(BUILD)/findings

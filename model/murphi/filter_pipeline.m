@@ -9,6 +9,9 @@ const
   QUEUE: 2;
   LAG_MAX: 2;
   AGE_MAX: RING;
+  HISTORY_MAX: RING + 2;
+  -- search age that stands for no search
+  NO_SEARCH: RING + 2;
 
   -- latencies in cycles (scaled)
   PROP_CYCLES: 3;
@@ -22,12 +25,14 @@ const
   -- rule choices (the specification's rules are all true)
   IMU_READY_PULSE: true;
   POSE_READY_EARLY: true;
+  ADVANCE_ON_OFFER: true;
 
 type
   seq_t: 0..MOD-1;
   diff_t: -(MOD/2)..(MOD/2)-1;
   lag_t: 0..LAG_MAX;
   age_t: 0..AGE_MAX;
+  history_t: 0..HISTORY_MAX;
   slot_t: 0..RING-1;
   snap_t: 0..SLOTS-1;
 
@@ -52,6 +57,9 @@ type
 var
   -- imu_in
   imu_ready: boolean;
+  valid_port: boolean;
+  offer_since: boolean;
+  history: history_t;
   wait_live: boolean;
   held_valid: boolean;
   held_seq: seq_t;
@@ -81,16 +89,23 @@ var
   search_count: 0..SEARCH_CYCLES;
   search_found: boolean;
   search_target: seq_t;
+  search_pose_real: boolean;
+  search_pose: seq_t;
+  search_newest: seq_t;
 
   -- filter_ctrl
   op: op_t;
   op_count: 0..PROP_CYCLES;
   work: state_t;
   checkpoint: state_t;
+  checkpoint_stamped: boolean;
+  checkpoint_stamp: seq_t;
   load_st: state_t;
   snapshots: array [snap_t] of snap_entry_t;
   target_valid: boolean;
   target: seq_t;
+  target_stamp: seq_t;
+  target_found: boolean;
   replay: boolean;
   last_valid: boolean;
   last_age: age_t;
@@ -152,10 +167,21 @@ begin
   return have_sample & later_or_equal(add(newest, 1 - RING), oldest_needed_seq);
 end;
 
+-- oldest stored sample, the first sample before the ring is full
+function oldest(): seq_t;
+begin
+  if history >= RING then
+    return add(newest, 1 - RING);
+  end;
+  return 0;
+end;
+
+-- the next acceptance would overwrite the checkpoint's next sample, and a sample is offered
 function advance_due(): boolean;
 begin
   return have_sample & ring[add(newest, 1) % RING].full
-         & ring[add(newest, 1) % RING].seq = add(checkpoint.pos, 1);
+         & ring[add(newest, 1) % RING].seq = add(checkpoint.pos, 1)
+         & (valid_port | !ADVANCE_ON_OFFER);
 end;
 
 -- the sequencer picks a search in this cycle
@@ -192,6 +218,9 @@ end;
 startstate "reset"
 begin
   imu_ready := false;
+  valid_port := false;
+  offer_since := false;
+  history := 0;
   wait_live := false;
   held_valid := false;
   undefine held_seq;
@@ -222,12 +251,17 @@ begin
   search_count := 0;
   search_found := false;
   undefine search_target;
+  search_pose_real := false;
+  undefine search_pose;
+  undefine search_newest;
 
   op := OP_IDLE;
   op_count := 0;
   work.pos := MOD - 1;
   work.lag := 0;
   checkpoint := work;
+  checkpoint_stamped := false;
+  undefine checkpoint_stamp;
   undefine load_st;
   for s: snap_t do
     snapshots[s].valid := false;
@@ -235,6 +269,8 @@ begin
   end;
   target_valid := false;
   undefine target;
+  undefine target_stamp;
+  undefine target_found;
   replay := false;
   last_valid := false;
   last_age := 0;
@@ -243,13 +279,15 @@ end;
 
 -- One rising edge of core_clk. The inputs of the cycle before it are
 -- imu_valid, pose_valid, slice_strobe and, for a search that starts in
--- this cycle, the age of the sample that it will find (RING: none, or
--- no search).
-ruleset imu_valid: boolean; pose_valid: boolean; strobe: boolean; age: 0..RING do
+-- this cycle, the age of its pose. Ages below RING find a stored sample,
+-- RING and RING + 1 lie before the oldest stored sample at a sample that
+-- has existed, and NO_SEARCH lies before every sample (or no search starts).
+-- The sender may offer a sample while imu_ready is low.
+ruleset imu_valid: boolean; pose_valid: boolean; strobe: boolean; age: 0..NO_SEARCH do
 rule "core_clk edge"
-  (search_starts() -> (age = RING | stored(add(newest, -age))))
-  & (!search_starts() -> age = RING)
-  & (!imu_valid | imu_ready)
+  (search_starts() -> ((age < RING -> stored(add(newest, -age)))
+                       & ((age = RING | age = RING + 1) -> history > age)))
+  & (!search_starts() -> age = NO_SEARCH)
   & (!pose_valid | pose_ready)
   & (!strobe | gen_phase = GEN_IDLE)
 ==>
@@ -264,6 +302,9 @@ var imu_accept: boolean;
     next: seq_t;
     reload_now: boolean;
     pop: boolean;
+    served: boolean;
+    stamp_ok: boolean;
+    pose_age: 0..MOD-1;
     old_needed: seq_t;
     was_hold: boolean;
     was_wait: boolean;
@@ -301,7 +342,14 @@ begin
       search_found := age < RING;
       if age < RING then
         search_target := add(newest, -age);
+      else
+        search_target := add(oldest(), -1);
       end;
+      search_pose_real := age <= RING + 1;
+      if age <= RING + 1 then
+        search_pose := add(newest, -age);
+      end;
+      search_newest := newest;
     elsif have_sample & !live_busy & gen_phase = GEN_IDLE
           & live.lag > 0 & !reload_valid then
       reload_now := true;
@@ -332,6 +380,8 @@ begin
     end;
     if op_count + 1 = PROP_CYCLES then
       checkpoint.pos := add(checkpoint.pos, 1);
+      checkpoint_stamped := true;
+      checkpoint_stamp := checkpoint.pos;
       op := OP_IDLE;
       op_count := 0;
     else
@@ -354,11 +404,15 @@ begin
       last_valid := true;
       last_age := (newest - target + MOD) % MOD;
       checkpoint := work;
-      if snap_point(target) then
+      checkpoint_stamped := true;
+      checkpoint_stamp := target_stamp;
+      if snap_point(target) & target_found then
         write_snapshot(work);
       end;
       target_valid := false;
       undefine target;
+      undefine target_stamp;
+      undefine target_found;
       if work.pos = newest then
         replay := false;
       end;
@@ -383,6 +437,7 @@ begin
     if search_count + 1 = SEARCH_CYCLES then
       pop := true;
       op := OP_IDLE;
+      served := false;
       if search_found & stored(search_target) then
         t := search_target;
         assert later_or_equal(t, checkpoint.pos) = (!last_valid | (newest - t + MOD) % MOD <= last_age)
@@ -405,15 +460,47 @@ begin
           end;
           target_valid := true;
           target := t;
+          target_stamp := t;
+          target_found := true;
           replay := true;
           load_st := start;
           op := OP_LOAD;
           op_count := 0;
+          served := true;
+        end;
+      elsif !search_found & checkpoint.pos = search_target then
+        -- checkpoint target: the sample just before the oldest stored one at the search
+        stamp_ok := checkpoint_stamped & search_pose_real & later_or_equal(search_pose, checkpoint_stamp);
+        if stamp_ok then
+          t := checkpoint.pos;
+          assert search_pose = t "checkpoint target is not the pose's sample";
+          assert !last_valid | (newest - t + MOD) % MOD <= last_age "checkpoint target precedes the last applied target";
+          target_valid := true;
+          target := t;
+          target_stamp := checkpoint_stamp;
+          target_found := false;
+          replay := true;
+          load_st := checkpoint;
+          op := OP_LOAD;
+          op_count := 0;
+          served := true;
+        end;
+      end;
+
+      -- window: a target at most RING samples old and in order is served, unless a
+      -- sample was accepted during the search, or one is offered for a target RING old
+      if search_pose_real & newest = search_newest then
+        pose_age := (newest - search_pose + MOD) % MOD;
+        if pose_age <= RING & (!last_valid | pose_age <= last_age) & (pose_age < RING | !offer_since) then
+          assert served "measurement inside the window dropped";
         end;
       end;
       search_count := 0;
       search_found := false;
       undefine search_target;
+      search_pose_real := false;
+      undefine search_pose;
+      undefine search_newest;
     else
       search_count := search_count + 1;
     end;
@@ -476,6 +563,10 @@ begin
     ring[slot].seq := held_seq;
     newest := held_seq;
     have_sample := true;
+    offer_since := false;
+    if history < HISTORY_MAX then
+      history := history + 1;
+    end;
     if last_valid & last_age < AGE_MAX then
       last_age := last_age + 1;
     end;
@@ -486,6 +577,10 @@ begin
     held_valid := false;
     undefine held_seq;
   end;
+  if imu_valid & !imu_accept then
+    offer_since := true;
+  end;
+  valid_port := imu_valid;
   if imu_accept then
     assert !held_valid "second sample while one is held";
     held_valid := true;
@@ -532,6 +627,9 @@ invariant "at most one sample in flight"
 
 invariant "checkpoint has every applied measurement"
   checkpoint.lag = 0;
+
+invariant "checkpoint timestamp is its sample's"
+  checkpoint_stamped -> checkpoint_stamp = checkpoint.pos;
 
 invariant "checkpoint samples stay stored"
   have_sample -> (checkpoint.pos = newest | stored(add(checkpoint.pos, 1)));

@@ -9,6 +9,7 @@ const
   QUEUE: 2;
   LAG_MAX: 2;
   AGE_MAX: RING;
+  HISTORY_MAX: RING + 2;
 
   -- rule choices (the specification's rules are all true)
   START_NEWEST: true;
@@ -19,12 +20,17 @@ const
   RELOAD_CHECKS_SEQ: true;
   MEAS_AFTER_CATCH_UP: true;
   SNAP_CLEAR_ON_EVICT: true;
+  CHECKPOINT_STAMPED: true;
+  CHECKPOINT_STAMP_CHECK: true;
+  STAMP_ON_UPDATE: true;
+  CHECKPOINT_TARGET_NO_SNAPSHOT: true;
 
 type
   seq_t: 0..MOD-1;
   diff_t: -(MOD/2)..(MOD/2)-1;
   lag_t: 0..LAG_MAX;
   age_t: 0..AGE_MAX;
+  history_t: 0..HISTORY_MAX;
   slot_t: 0..RING-1;
   snap_t: 0..SLOTS-1;
 
@@ -48,11 +54,13 @@ type
   filter_phase_t: enum { FC_RUN, FC_SEARCH };
   gen_phase_t: enum { GEN_IDLE, GEN_WAIT };
 
-  -- messages
+  -- messages; a pose lies at the newest sample not later than it, or before every sample
   result_t: record
     present: boolean;
     found: boolean;
     target: seq_t;
+    pose_real: boolean;
+    pose: seq_t;
   end;
 
   reload_t: record
@@ -64,6 +72,7 @@ var
   -- sensor hub and imu_in
   newest: seq_t;
   have_sample: boolean;
+  history: history_t;
   imu_phase: imu_phase_t;
   ring: array [slot_t] of ring_entry_t;
 
@@ -87,9 +96,13 @@ var
   filter_phase: filter_phase_t;
   work: state_t;
   checkpoint: state_t;
+  checkpoint_stamped: boolean;
+  checkpoint_stamp: seq_t;
   snapshots: array [snap_t] of snap_entry_t;
   target_valid: boolean;
   target: seq_t;
+  target_stamp: seq_t;
+  target_found: boolean;
   replay: boolean;
   last_valid: boolean;
   last_target: seq_t;
@@ -127,6 +140,15 @@ end;
 function ring_full(): boolean;
 begin
   return ring[add(newest, 1) % RING].full;
+end;
+
+-- oldest stored sample, the first sample before the ring is full
+function oldest(): seq_t;
+begin
+  if history >= RING then
+    return add(newest, 1 - RING);
+  end;
+  return 0;
 end;
 
 function oldest_needed(): seq_t;
@@ -205,6 +227,7 @@ startstate "reset"
 begin
   newest := MOD - 1;
   have_sample := false;
+  history := 0;
   imu_phase := IMU_OPEN;
   for i: slot_t do
     ring[i].full := false;
@@ -226,17 +249,23 @@ begin
   result_msg.present := false;
   undefine result_msg.found;
   undefine result_msg.target;
+  undefine result_msg.pose_real;
+  undefine result_msg.pose;
 
   filter_phase := FC_RUN;
   work.pos := MOD - 1;
   work.lag := 0;
   checkpoint := work;
+  checkpoint_stamped := false;
+  undefine checkpoint_stamp;
   for s: snap_t do
     snapshots[s].valid := false;
     undefine snapshots[s].st;
   end;
   target_valid := false;
   undefine target;
+  undefine target_stamp;
+  undefine target_found;
   replay := false;
   last_valid := false;
   undefine last_target;
@@ -255,6 +284,9 @@ var slot: slot_t;
 begin
   newest := add(newest, 1);
   have_sample := true;
+  if history < HISTORY_MAX then
+    history := history + 1;
+  end;
   slot := newest % RING;
   if ring[slot].full then
     assert !later_or_equal(ring[slot].seq, oldest_needed()) "ring slot overwritten while needed";
@@ -365,19 +397,31 @@ begin
   queue_count := queue_count + 1;
 end;
 
-ruleset age: 0..RING do
+-- Ages below RING find a stored sample. Ages RING and RING + 1 lie before the
+-- oldest stored sample, at a sample that has existed; RING + 2 lies before
+-- every sample. Without a stored answer the target is the sample just before
+-- the oldest stored one, as pose_in reports it.
+ruleset age: 0..RING + 2 do
   rule "pose_in answers a search"
-    search_msg & (age = RING | stored(add(newest, -age)))
+    search_msg
+    & (age < RING -> stored(add(newest, -age)))
+    & ((age = RING | age = RING + 1) -> history > age)
   ==>
   begin
     search_msg := false;
     assert !result_msg.present "second search result";
     result_msg.present := true;
     result_msg.found := age < RING;
+    result_msg.pose_real := age <= RING + 1;
+    if age <= RING + 1 then
+      result_msg.pose := add(newest, -age);
+    else
+      undefine result_msg.pose;
+    end;
     if age < RING then
       result_msg.target := add(newest, -age);
     else
-      undefine result_msg.target;
+      result_msg.target := add(oldest(), -1);
     end;
   end;
 end;
@@ -428,11 +472,17 @@ begin
   end;
   last_age := (newest - target + MOD) % MOD;
   checkpoint := work;
-  if SNAP_AFTER_APPLY & snap_point(target) then
+  if STAMP_ON_UPDATE then
+    checkpoint_stamped := true;
+    checkpoint_stamp := target_stamp;
+  end;
+  if SNAP_AFTER_APPLY & snap_point(target) & (target_found | !CHECKPOINT_TARGET_NO_SNAPSHOT) then
     write_snapshot(work);
   end;
   target_valid := false;
   undefine target;
+  undefine target_stamp;
+  undefine target_found;
   if work.pos = newest then
     replay := false;
   end;
@@ -446,6 +496,8 @@ rule "filter_ctrl advances the checkpoint"
 begin
   ring_read(add(checkpoint.pos, 1));
   checkpoint.pos := add(checkpoint.pos, 1);
+  checkpoint_stamped := true;
+  checkpoint_stamp := checkpoint.pos;
 end;
 
 rule "filter_ctrl starts a search"
@@ -468,6 +520,7 @@ var t: seq_t;
     true_order_ok: boolean;
     eligible: boolean;
     found_start: boolean;
+    stamp_ok: boolean;
 begin
   queue_count := queue_count - 1;
   filter_phase := FC_RUN;
@@ -516,16 +569,45 @@ begin
         work := start;
         target_valid := true;
         target := t;
+        target_stamp := t;
+        target_found := true;
         replay := true;
       else
         error "stored target in order has no start state";
       end;
+    end;
+  elsif !result_msg.found & checkpoint.pos = result_msg.target then
+    -- checkpoint target: the sample just before the oldest stored one at the search
+    if !checkpoint_stamped then
+      stamp_ok := !CHECKPOINT_STAMPED;
+    elsif !CHECKPOINT_STAMP_CHECK then
+      stamp_ok := true;
+    else
+      stamp_ok := result_msg.pose_real & later_or_equal(result_msg.pose, checkpoint_stamp);
+    end;
+    if stamp_ok then
+      t := checkpoint.pos;
+      assert result_msg.pose_real & result_msg.pose = t "checkpoint target is not the pose's sample";
+      assert !last_valid | (newest - t + MOD) % MOD <= last_age "checkpoint target precedes the last applied target";
+      assert checkpoint.lag = 0 "start state lacks an applied measurement";
+      work := checkpoint;
+      target_valid := true;
+      target := t;
+      if checkpoint_stamped then
+        target_stamp := checkpoint_stamp;
+      else
+        undefine target_stamp;
+      end;
+      target_found := false;
+      replay := true;
     end;
   end;
 
   result_msg.present := false;
   undefine result_msg.found;
   undefine result_msg.target;
+  undefine result_msg.pose_real;
+  undefine result_msg.pose;
 end;
 
 rule "filter_ctrl reloads live_att"
@@ -553,6 +635,9 @@ invariant "at most one sample in flight to live_att"
 
 invariant "checkpoint has every applied measurement"
   checkpoint.lag = 0;
+
+invariant "checkpoint timestamp is its sample's"
+  checkpoint_stamped -> checkpoint_stamp = checkpoint.pos;
 
 invariant "checkpoint samples stay stored"
   have_sample -> (checkpoint.pos = newest | stored(add(checkpoint.pos, 1)));
