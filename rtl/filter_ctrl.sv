@@ -10,6 +10,7 @@ module filter_ctrl
   input  logic [15:0]  newest_seq,
   input  logic [15:0]  oldest_seq,
   output logic [15:0]  oldest_needed_seq,
+  input  logic         sample_offered,
 
   // sample ring read port F
   output logic         fr_req,
@@ -25,6 +26,8 @@ module filter_ctrl
   input  logic         pm_valid,
   input  logic         pm_found,
   input  logic [15:0]  pm_target_seq,
+  input  logic [31:0]  pm_target_stamp,
+  input  logic [31:0]  pm_stamp,
 
   // nominal_prop
   output logic         np_start,
@@ -142,7 +145,11 @@ module filter_ctrl
   logic [15:0] target_seq;
   logic [15:0] point_seq;
   logic        found;
-  logic        target_stored;
+  logic [31:0] target_stamp;
+  logic [31:0] checkpoint_stamp;
+  logic        checkpoint_stamped;
+  logic        checkpoint_not_later;
+  logic        target_held;
   logic        order_ok;
   logic        point_newer;
   logic        reload_wanted;
@@ -206,6 +213,7 @@ module filter_ctrl
   logic [15:0] target_after_oldest;
   logic [15:0] target_after_checkpoint;
   logic [15:0] point_after_checkpoint;
+  logic [31:0] pose_after_checkpoint;
 
   // ------------------------------------------------------------------
   // Window comparisons, one subtraction each and registered
@@ -221,7 +229,7 @@ module filter_ctrl
     end
     else begin
       more <= !ahead[15] && ahead != 16'd0;
-      advance_due <= !overdue[15];
+      advance_due <= !overdue[15] && sample_offered;
     end
   end
 
@@ -245,13 +253,24 @@ module filter_ctrl
   // Measurement checks
   // The checkpoint lies at or after the last applied target and at most one sample before the oldest stored
   // one, so a snapshot after it is written, still in its slot and holds every applied measurement.
+  // Without a stored answer the search reports the sample just before the oldest one it searched, and the
+  // checkpoint serves that target only if it still sits there, so an advance since the search drops it.
   assign target_after_oldest = target_seq - oldest_seq;
   assign target_after_checkpoint = target_seq - checkpoint_seq;
   assign point_after_checkpoint = point_seq - checkpoint_seq;
+  assign pose_after_checkpoint = pm_stamp - checkpoint_stamp;
 
   always_ff @(posedge clk) begin
+    if (main_state == MAIN_DECIDE_POINT) begin
+      checkpoint_not_later <= checkpoint_stamped && !pose_after_checkpoint[31];
+    end
     if (main_state == MAIN_DECIDE_COMPARE) begin
-      target_stored <= found && !target_after_oldest[15];
+      if (found) begin
+        target_held <= !target_after_oldest[15];
+      end
+      else begin
+        target_held <= checkpoint_not_later && target_seq == checkpoint_seq;
+      end
       order_ok <= !target_after_checkpoint[15];
       point_newer <= !point_after_checkpoint[15] && point_after_checkpoint != 16'd0;
     end
@@ -359,7 +378,7 @@ module filter_ctrl
         main_next = MAIN_DECIDE;
       end
       MAIN_DECIDE: begin
-        if (!target_stored || !order_ok) begin
+        if (!target_held || !order_ok) begin
           main_next = MAIN_RUN;
         end
         else if (point_newer) begin
@@ -414,9 +433,11 @@ module filter_ctrl
           main_next = MAIN_CHECKPOINT_WAIT;
         end
       end
+      // A checkpoint target has left the ring, and its snapshot slot already holds the snapshot of the
+      // sample one ring later, which the replay rewrites, so it gets no snapshot of its own.
       MAIN_CHECKPOINT_WAIT: begin
         if (np_free && mc_free) begin
-          if (target_seq[4:0] == 5'd31) begin
+          if (target_seq[4:0] == 5'd31 && found) begin
             main_save_state = 1'b1;
             main_next = MAIN_SAVE_STATE_WAIT;
           end
@@ -490,6 +511,7 @@ module filter_ctrl
       replay_active <= 1'b0;
       filter_seq <= 16'hFFFF;
       checkpoint_seq <= 16'hFFFF;
+      checkpoint_stamped <= 1'b0;
       last_target_seq <= '0;
       applied_count <= '0;
       dropped_window <= '0;
@@ -502,11 +524,12 @@ module filter_ctrl
       end
       if (main_state == MAIN_ADVANCE_RUN && back_complete) begin
         checkpoint_seq <= back_seq;
+        checkpoint_stamped <= 1'b1;
       end
 
       // Drop or start
       if (main_state == MAIN_DECIDE) begin
-        if (!target_stored) begin
+        if (!target_held) begin
           dropped_window <= dropped_window + 16'd1;
         end
         else if (!order_ok) begin
@@ -530,6 +553,7 @@ module filter_ctrl
       end
       if (main_state == MAIN_CHECKPOINT_WAIT && main_next != MAIN_CHECKPOINT_WAIT) begin
         checkpoint_seq <= target_seq;
+        checkpoint_stamped <= 1'b1;
         last_target_seq <= target_seq;
         applied_count <= applied_count + 16'd1;
         reload_wanted <= 1'b1;
@@ -555,9 +579,26 @@ module filter_ctrl
     if (main_state == MAIN_SEARCH_WAIT && pm_valid) begin
       found <= pm_found;
       target_seq <= pm_target_seq;
+      if (pm_found) begin
+        target_stamp <= pm_target_stamp;
+      end
+      else begin
+        target_stamp <= checkpoint_stamp;
+      end
     end
     if (main_state == MAIN_DECIDE_POINT) begin
       point_seq <= target_seq[4:0] == 5'd31 ? target_seq : {target_seq[15:5] - 11'd1, 5'd31};
+    end
+  end
+
+  // Timestamp of the checkpoint's sample
+  // The advance reads its sample through the front stage, and np_sample keeps it until the next ring read.
+  always_ff @(posedge clk) begin
+    if (main_state == MAIN_ADVANCE_RUN && back_complete) begin
+      checkpoint_stamp <= np_sample[127:96];
+    end
+    if (main_state == MAIN_CHECKPOINT_WAIT && main_next != MAIN_CHECKPOINT_WAIT) begin
+      checkpoint_stamp <= target_stamp;
     end
   end
 
@@ -863,7 +904,11 @@ module filter_ctrl
 
   // A snapshot start lies within one ring of the newest sample, and its restored row is its own
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (main_state == MAIN_DECIDE && target_stored && order_ok && point_newer) |-> (newest_seq - point_seq) < RING_SAMPLES);
+    (main_state == MAIN_DECIDE && target_held && order_ok && point_newer) |-> (newest_seq - point_seq) < RING_SAMPLES);
+
+  // A checkpoint target is exactly one ring behind the newest sample
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (main_state == MAIN_DECIDE && target_held && !found) |-> (newest_seq - checkpoint_seq) == RING_SAMPLES);
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (main_state == MAIN_LOAD_STATE_WAIT && !wait_mv) |-> ss_rdata[463:448] == point_seq);

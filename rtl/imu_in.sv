@@ -27,6 +27,7 @@ module imu_in (
   output logic [15:0]  oldest_seq,
   output logic         have_sample,
   input  logic [15:0]  oldest_needed_seq,
+  output logic         sample_offered,
 
   output logic [31:0]  core_time
 );
@@ -85,6 +86,7 @@ module imu_in (
   end
 
   assign accepted = valid_port && ready_port;
+  assign sample_offered = valid_port;
 
   // Ready for one cycle at a time
   always_ff @(posedge clk) begin

@@ -64,6 +64,7 @@ module olney_pwg
   logic [15:0]  oldest_seq;
   logic         have_sample;
   logic [15:0]  oldest_needed_seq;
+  logic         sample_offered;
   logic [31:0]  core_time;
 
   // ring read ports
@@ -85,6 +86,7 @@ module olney_pwg
   logic         pm_valid;
   logic         pm_found;
   logic [15:0]  pm_target_seq;
+  logic [31:0]  pm_target_stamp;
   logic [95:0]  pm_pos;
   logic [127:0] pm_quat;
   logic [31:0]  pm_stamp;
@@ -246,6 +248,7 @@ module olney_pwg
     .oldest_seq        (oldest_seq),
     .have_sample       (have_sample),
     .oldest_needed_seq (oldest_needed_seq),
+    .sample_offered    (sample_offered),
     .core_time         (core_time)
   );
 
@@ -269,29 +272,30 @@ module olney_pwg
 
   // West: pose measurements
   pose_in u_pose_in (
-    .clk           (core_clk),
-    .rst           (core_rst),
-    .rst_early     (core_rst_early),
-    .pose_valid    (pose_valid),
-    .pose_data     (pose_data),
-    .pose_ready    (pose_ready),
-    .newest_seq    (newest_seq),
-    .oldest_seq    (oldest_seq),
-    .have_sample   (have_sample),
-    .pr_req        (pr_req),
-    .pr_addr       (pr_addr),
-    .pr_gnt        (pr_gnt),
-    .pr_rvalid     (pr_rvalid),
-    .pr_rdata      (pr_rdata),
-    .pm_pending    (pm_pending),
-    .pm_search     (pm_search),
-    .pm_take       (pm_take),
-    .pm_valid      (pm_valid),
-    .pm_found      (pm_found),
-    .pm_target_seq (pm_target_seq),
-    .pm_pos        (pm_pos),
-    .pm_quat       (pm_quat),
-    .pm_stamp      (pm_stamp)
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .rst_early       (core_rst_early),
+    .pose_valid      (pose_valid),
+    .pose_data       (pose_data),
+    .pose_ready      (pose_ready),
+    .newest_seq      (newest_seq),
+    .oldest_seq      (oldest_seq),
+    .have_sample     (have_sample),
+    .pr_req          (pr_req),
+    .pr_addr         (pr_addr),
+    .pr_gnt          (pr_gnt),
+    .pr_rvalid       (pr_rvalid),
+    .pr_rdata        (pr_rdata),
+    .pm_pending      (pm_pending),
+    .pm_search       (pm_search),
+    .pm_take         (pm_take),
+    .pm_valid        (pm_valid),
+    .pm_found        (pm_found),
+    .pm_target_seq   (pm_target_seq),
+    .pm_target_stamp (pm_target_stamp),
+    .pm_pos          (pm_pos),
+    .pm_quat         (pm_quat),
+    .pm_stamp        (pm_stamp)
   );
 
   // Centre: filter sequencer
@@ -301,6 +305,7 @@ module olney_pwg
     .newest_seq            (newest_seq),
     .oldest_seq            (oldest_seq),
     .oldest_needed_seq     (oldest_needed_seq),
+    .sample_offered        (sample_offered),
     .fr_req                (fr_req),
     .fr_addr               (fr_addr),
     .fr_gnt                (fr_gnt),
@@ -312,6 +317,8 @@ module olney_pwg
     .pm_valid              (pm_valid),
     .pm_found              (pm_found),
     .pm_target_seq         (pm_target_seq),
+    .pm_target_stamp       (pm_target_stamp),
+    .pm_stamp              (pm_stamp),
     .np_start              (np_start),
     .np_op                 (np_op),
     .np_sample             (np_sample),

@@ -29,6 +29,7 @@ module pose_in (
   output logic         pm_valid,
   output logic         pm_found,
   output logic [15:0]  pm_target_seq,
+  output logic [31:0]  pm_target_stamp,
   output logic [95:0]  pm_pos,
   output logic [127:0] pm_quat,
   output logic [31:0]  pm_stamp
@@ -59,6 +60,8 @@ module pose_in (
   logic [10:0]  low_minus_high;
   logic [31:0]  stamp_difference;
   logic         not_later;
+  logic [31:0]  probe_stamp;
+  logic [31:0]  low_stamp;
   logic [15:0]  window_span;
 
   // Port registers
@@ -207,8 +210,18 @@ module pose_in (
     // The ring's read register is shared with port F, so the timestamp is compared in the cycle of pr_rvalid.
     if (state == SEARCH_READ && pr_rvalid) begin
       not_later <= !stamp_difference[31];
+      probe_stamp <= pr_rdata[127:96];
     end
   end
+
+  // Keep the timestamp of the newest qualifying probe, which is the target's once the search ends
+  always_ff @(posedge clk) begin
+    if (state == SEARCH_UPDATE && not_later) begin
+      low_stamp <= probe_stamp;
+    end
+  end
+
+  assign pm_target_stamp = low_stamp;
 
   // Result
   always_ff @(posedge clk) begin
