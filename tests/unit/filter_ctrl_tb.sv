@@ -31,6 +31,7 @@ module filter_ctrl_tb;
   logic [15:0]  oldest_seq;
   logic         have_sample;
   logic [15:0]  oldest_needed_seq;
+  logic         sample_offered;
   logic [31:0]  core_time;
 
   logic         fr_req;
@@ -53,6 +54,7 @@ module filter_ctrl_tb;
   logic         pm_valid;
   logic         pm_found;
   logic [15:0]  pm_target_seq;
+  logic [31:0]  pm_target_stamp;
   logic [95:0]  pm_pos;
   logic [127:0] pm_quat;
   logic [31:0]  pm_stamp;
@@ -121,6 +123,7 @@ module filter_ctrl_tb;
     .oldest_seq        (oldest_seq),
     .have_sample       (have_sample),
     .oldest_needed_seq (oldest_needed_seq),
+    .sample_offered    (sample_offered),
     .core_time         (core_time)
   );
 
@@ -163,6 +166,7 @@ module filter_ctrl_tb;
     .pm_valid      (pm_valid),
     .pm_found      (pm_found),
     .pm_target_seq (pm_target_seq),
+    .pm_target_stamp (pm_target_stamp),
     .pm_pos        (pm_pos),
     .pm_quat       (pm_quat),
     .pm_stamp      (pm_stamp)
@@ -309,6 +313,10 @@ module filter_ctrl_tb;
   int        advance_wait;
   seq_t      search_oldest;
   logic      expected_found;
+  logic      checkpoint_stamped_model;
+  seq_t      checkpoint_seen;
+  logic      checkpoint_target_update;
+  int        checkpoint_targets;
   int        snapshot_reads;
   logic      to_target;
   int        state_rows;
@@ -687,7 +695,7 @@ module filter_ctrl_tb;
   // Predict the search from the window at pm_search
   always @(posedge clk) begin
     if (!rst && pm_search) begin
-      search_count = have_sample ? int'(newest_seq - oldest_seq) + 1 : 0;
+      search_count = have_sample ? int'(16'(newest_seq - oldest_seq)) + 1 : 0;
       search_oldest = oldest_seq;
     end
     if (!rst && pm_valid) begin
@@ -711,6 +719,13 @@ module filter_ctrl_tb;
         fail($sformatf("search result found %b target %0d, expected position %0d", pm_found, pm_target_seq,
                        position));
       end
+      else if (position >= 0 && pm_target_stamp !== stamps[position]) begin
+        fail($sformatf("search result stamp 0x%08h, expected 0x%08h", pm_target_stamp, stamps[position]));
+      end
+      else if (position < 0 && pm_target_seq !== search_oldest - 16'd1) begin
+        fail($sformatf("search without an answer gives target %0d, expected %0d", pm_target_seq,
+                       search_oldest - 16'd1));
+      end
       expected_target = pm_target_seq;
       expected_found = pm_found;
     end
@@ -720,7 +735,8 @@ module filter_ctrl_tb;
   always @(posedge clk) begin
     if (!rst && dut.main_state == dut.MAIN_DECIDE_COMPARE) begin
       start_t start;
-      start = choose_start(expected_found, expected_target, have_sample, oldest_seq, newest_seq, checkpoint_seq);
+      start = choose_start(expected_found, expected_target, have_sample, oldest_seq, newest_seq, checkpoint_seq,
+                           checkpoint_precedes(checkpoint_stamped_model, samples[checkpoint_seq][127:96], pm_stamp));
       expected_decision = start.decision;
       expected_start = start.start_seq;
       decision_check_due = 1'b1;
@@ -776,6 +792,20 @@ module filter_ctrl_tb;
     end
   end
 
+  // The checkpoint holds a sample once it has moved or taken an update after the reset
+  always @(posedge clk) begin
+    if (rst) begin
+      checkpoint_stamped_model = 1'b0;
+      checkpoint_seen = SEQ_NONE;
+    end
+    else begin
+      if (checkpoint_seq !== checkpoint_seen || mu_start) begin
+        checkpoint_stamped_model = 1'b1;
+      end
+      checkpoint_seen = checkpoint_seq;
+    end
+  end
+
   // Snapshot reads only restore a snapshot start
   always @(posedge clk) begin
     if (!rst && dut.main_state == dut.MAIN_DECIDE_COMPARE) begin
@@ -810,6 +840,10 @@ module filter_ctrl_tb;
       if (to_target && k == expected_target) begin
         fail($sformatf("snapshot of target %0d written before its update", k));
       end
+      if (checkpoint_target_update && k == expected_target) begin
+        fail($sformatf("snapshot of checkpoint target %0d written into the slot of sample %0d", k,
+                       k + 16'(RING_DEPTH)));
+      end
       reference_at(k, state, p);
       if (unpack_state(ss_wdata[447:0]) != state) begin
         fail($sformatf("state row of sample %0d", k));
@@ -836,7 +870,14 @@ module filter_ctrl_tb;
       checkpoint_state = base_state;
       checkpoint_cov = base_cov;
       checkpoint_cursor = base_seq;
-      snapshot_due_check = expected_target[4:0] == 5'd31;
+      snapshot_due_check = expected_target[4:0] == 5'd31 && expected_found;
+      checkpoint_target_update = !expected_found;
+      if (!expected_found) begin
+        checkpoint_targets++;
+      end
+    end
+    if (rst || (!rst && pm_search)) begin
+      checkpoint_target_update = 1'b0;
     end
   end
 
@@ -945,7 +986,7 @@ module filter_ctrl_tb;
     end
     model_started = !rst;
     expected_needed = oldest_needed(checkpoint_seq, filter_seq);
-    expected_advance = advance_due(newest_seq, checkpoint_seq);
+    expected_advance = advance_due(newest_seq, checkpoint_seq, sample_offered);
   end
 
   // Samples taken while a reload is offered
@@ -1066,7 +1107,41 @@ module filter_ctrl_tb;
     snapshot_due_check = 1'b0;
   endtask
 
-  int edge_ages [6] = '{960, 992, 1000, 1016, 1023, 1024};
+  int edge_ages [7] = '{960, 992, 1000, 1016, 1023, 1024, 1025};
+  int offer_delays [7] = '{0, 2, 5, 9, 14, 20, 40};
+
+  // Offer one sample and wait until the filter rests with it
+  task automatic take_one_sample();
+    seq_t newest_before;
+    newest_before = newest_seq;
+    force_sample = 1'b1;
+    wait (newest_seq != newest_before);
+    wait_rest(400000);
+  endtask
+
+  // Stream samples until the checkpoint sits one ring behind the newest sample, at a phase of the newest
+  task automatic fill_past_last_target(input int phase);
+    sample_gap = 1;
+    wait (seq_diff(newest_seq, last_applied_model) > 1100 || (!have_applied_model && newest_seq == 16'd1100));
+    wait (newest_seq[4:0] == 5'(phase));
+    sample_gap = 0;
+    wait_rest(400000);
+    while (newest_seq[4:0] != 5'(phase)) begin
+      take_one_sample();
+    end
+  endtask
+
+  // Check that one measurement was applied from the checkpoint, or dropped for the window
+  task automatic expect_outcome(input logic served, input int applied_before, input int dropped_before,
+                                input string what);
+    if (served && (int'(applied_count) != applied_before + 1 || expected_found || expected_decision != START_CHECKPOINT)) begin
+      fail($sformatf("%s: not served from the checkpoint (applied %0d, found %b, %s)", what, applied_count,
+                     expected_found, expected_decision.name()));
+    end
+    if (!served && int'(dropped_window) != dropped_before + 1) begin
+      fail($sformatf("%s: not dropped for the window", what));
+    end
+  endtask
 
   initial begin
     int replay_samples;
@@ -1118,21 +1193,107 @@ module filter_ctrl_tb;
     sample_gap = 0;
     wait_rest(400000);
 
-    // Ages at the edge of the window, at several snapshot phases
+    // Ages at the edge of the window, at several snapshot phases; with no sample offered since the newest
+    // one, 1,023 is served from the ring, 1,024 from the checkpoint and 1,025 is dropped
     $display("filter_ctrl_tb: window edge");
     apply_reset();
     for (int phase = 0; phase < 32; phase += 8) begin
       foreach (edge_ages[a]) begin
-        sample_gap = 1;
-        wait (seq_diff(newest_seq, last_applied_model) > 1100 || (!have_applied_model && newest_seq == 16'd1100));
-        wait (newest_seq[4:0] == 5'(phase));
-        sample_gap = 0;
-        wait_rest(400000);
+        int applied_before;
+        int dropped_before;
+        fill_past_last_target(phase);
+        applied_before = int'(applied_count);
+        dropped_before = int'(dropped_window);
         send_pose(edge_ages[a]);
         wait_rest(400000);
         $display("filter_ctrl_tb: phase %0d age %0d, applied %0d, dropped %0d", phase, edge_ages[a], applied_count,
                  dropped_window);
+        if (edge_ages[a] <= 1024 && int'(applied_count) != applied_before + 1) begin
+          fail($sformatf("age %0d at phase %0d not applied", edge_ages[a], phase));
+        end
+        if (edge_ages[a] == 1024) begin
+          expect_outcome(1'b1, applied_before, dropped_before, "age 1024");
+        end
+        if (edge_ages[a] == 1025) begin
+          expect_outcome(1'b0, applied_before, dropped_before, "age 1025");
+        end
       end
+    end
+
+    // A second measurement on the last applied target once it is 1,024 samples old uses the timestamp that
+    // the checkpoint write kept, since no advance has run since the update
+    $display("filter_ctrl_tb: last applied target served again from the checkpoint");
+    for (int i = 0; i < 2; i++) begin
+      int applied_before;
+      int dropped_before;
+      int age;
+      fill_past_last_target(3 + i * 16);
+      age = 1000 + i * 7;
+      send_pose(age);
+      wait_rest(400000);
+      while (seq_diff(newest_seq, last_applied_model) < 1024) begin
+        take_one_sample();
+      end
+      applied_before = int'(applied_count);
+      dropped_before = int'(dropped_window);
+      send_pose(1024);
+      wait_rest(400000);
+      expect_outcome(1'b1, applied_before, dropped_before, "last applied target at age 1024");
+    end
+
+    // A checkpoint target on a snapshot sample writes no snapshot, since its slot holds the newest sample's
+    $display("filter_ctrl_tb: checkpoint target on a snapshot sample");
+    for (int i = 0; i < 2; i++) begin
+      int applied_before;
+      int dropped_before;
+      fill_past_last_target(31);
+      applied_before = int'(applied_count);
+      dropped_before = int'(dropped_window);
+      send_pose(1024);
+      wait_rest(400000);
+      expect_outcome(1'b1, applied_before, dropped_before, "age 1024 on a snapshot sample");
+      if (expected_target[4:0] != 5'd31) begin
+        fail($sformatf("target %0d is not a snapshot sample", expected_target));
+      end
+    end
+
+    // A sample offered during the search waits for the decision, and the checkpoint target is served.
+    // The advance then runs before the update, and the checkpoint write moves the checkpoint back.
+    $display("filter_ctrl_tb: sample offered during the search of a target 1,024 samples old");
+    foreach (offer_delays[d]) begin
+      int applied_before;
+      int dropped_before;
+      fill_past_last_target(d * 5);
+      applied_before = int'(applied_count);
+      dropped_before = int'(dropped_window);
+      fork
+        send_pose(1024);
+        begin
+          @(posedge pm_search);
+          repeat (offer_delays[d]) @(negedge clk);
+          force_sample = 1'b1;
+        end
+      join
+      wait_rest(400000);
+      expect_outcome(1'b1, applied_before, dropped_before, $sformatf("offer %0d cycles into the search", offer_delays[d]));
+    end
+
+    // A sample offered before the search lets the advance go first, so the checkpoint has left the target
+    $display("filter_ctrl_tb: sample offered before the search of a target 1,024 samples old");
+    for (int i = 0; i < 3; i++) begin
+      int applied_before;
+      int dropped_before;
+      int n;
+      fill_past_last_target(i * 7);
+      applied_before = int'(applied_count);
+      dropped_before = int'(dropped_window);
+      n = int'(newest_seq) - 1024;
+      force_sample = 1'b1;
+      wait (dut.main_state == dut.MAIN_ADVANCE_SWAP_WAIT);
+      repeat (i * 40) @(negedge clk);
+      send_pose(int'(newest_seq) - n);
+      wait_rest(400000);
+      expect_outcome(1'b0, applied_before, dropped_before, "offer before the search");
     end
 
     // Counterexample: a snapshot target, then a later target before the next snapshot
@@ -1256,8 +1417,10 @@ module filter_ctrl_tb;
              window_drops, order_drops, advances, commits, reloads_seen, reloads_dropped);
     $display("filter_ctrl_tb: search answers overwritten during the search %0d, found and then overwritten %0d, samples taken during a reload offer %0d",
              overwritten_answers, found_then_overwritten, reload_races);
+    $display("filter_ctrl_tb: checkpoint targets %0d", checkpoint_targets);
     if (checks == 0 || snapshot_checks == 0 || snapshot_starts == 0 || checkpoint_starts == 0 || advances == 0
-        || commits == 0 || reloads_seen == 0 || window_drops == 0 || order_drops == 0 || reload_races == 0) begin
+        || commits == 0 || reloads_seen == 0 || window_drops == 0 || order_drops == 0 || reload_races == 0
+        || checkpoint_targets == 0) begin
       fail("a case was never exercised");
     end
     if (errors == 0) begin

@@ -24,6 +24,7 @@ module imu_in_tb;
   logic [15:0]  oldest_seq;
   logic         have_sample;
   logic [15:0]  oldest_needed_seq;
+  logic         sample_offered;
   logic [31:0]  core_time;
 
   imu_in dut (.*);
@@ -35,6 +36,7 @@ module imu_in_tb;
   logic         m_stage;
   logic         m_busy;
   logic         m_hold;
+  logic         m_offered;
   logic         m_have;
   logic         m_full;
   seq_t         m_newest;
@@ -94,6 +96,9 @@ module imu_in_tb;
         if (ring_we !== m_ring_we) begin
           fail("ring_we");
         end
+        if (sample_offered !== m_offered) begin
+          fail($sformatf("sample_offered %b, expected %b", sample_offered, m_offered));
+        end
         if (m_ring_we && (ring_waddr !== 10'(m_newest + 16'd1) || ring_wdata !== m_data)) begin
           fail("ring write address or data");
         end
@@ -115,6 +120,7 @@ module imu_in_tb;
       m_stage = 1'b0;
       m_busy = 1'b0;
       m_hold = 1'b0;
+      m_offered = 1'b0;
       m_have = 1'b0;
       m_full = 1'b0;
       m_newest = SEQ_NONE;
@@ -158,6 +164,7 @@ module imu_in_tb;
       if (m_hold) begin
         hold_cycles++;
       end
+      m_offered = imu_valid;
       m_ready = n_ready;
       m_accepted = n_accepted;
       m_hold = n_hold;

@@ -26,6 +26,7 @@ module pose_in_tb;
   logic         pm_valid;
   logic         pm_found;
   logic [15:0]  pm_target_seq;
+  logic [31:0]  pm_target_stamp;
   logic [95:0]  pm_pos;
   logic [127:0] pm_quat;
   logic [31:0]  pm_stamp;
@@ -170,7 +171,7 @@ module pose_in_tb;
   function automatic logic [31:0] pick_stamp();
     int count;
     int position;
-    count = have_sample ? int'(newest_seq - oldest_seq) + 1 : 0;
+    count = have_sample ? int'(16'(newest_seq - oldest_seq)) + 1 : 0;
     if (count == 0) begin
       return $urandom;
     end
@@ -193,7 +194,7 @@ module pose_in_tb;
     logic [15:0] saved_newest;
     logic [15:0] saved_oldest;
     logic saved_have;
-    count = have_sample ? int'(newest_seq - oldest_seq) + 1 : 0;
+    count = have_sample ? int'(16'(newest_seq - oldest_seq)) + 1 : 0;
     for (int i = 0; i < count; i++) begin
       stamps[i] = ring_stamp[10'(oldest_seq + 16'(i))];
     end
@@ -242,9 +243,16 @@ module pose_in_tb;
       if (pm_target_seq !== saved_oldest + 16'(position)) begin
         fail($sformatf("pm_target_seq %0d, expected %0d", pm_target_seq, saved_oldest + 16'(position)));
       end
+      if (pm_target_stamp !== stamps[position]) begin
+        fail($sformatf("pm_target_stamp 0x%08h, expected 0x%08h", pm_target_stamp, stamps[position]));
+      end
     end
     else begin
       missed_count++;
+      // Without an answer the target is the sample just before the oldest one searched
+      if (pm_target_seq !== saved_oldest - 16'd1) begin
+        fail($sformatf("pm_target_seq %0d without an answer, expected %0d", pm_target_seq, saved_oldest - 16'd1));
+      end
     end
     pm_take <= 1'b1;
     @(negedge clk);
