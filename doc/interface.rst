@@ -231,7 +231,11 @@ Inertial samples
 A sample is transferred at a rising edge of ``core_clk`` at which
 ``imu_valid`` and ``imu_ready`` are both high (its acceptance edge). The block
 numbers the samples from 0 after a core reset. ``imu_valid`` may fall without a
-transfer, and the block places no other rule on the sender.
+transfer. The sender must raise ``imu_valid`` without waiting for
+``imu_ready``. Once the ring is full, the block makes room for the next sample
+only when one is offered (the checkpoint advance, about one propagation of
+212 cycles), so a sender that waits for ``imu_ready`` first would wait
+forever.
 
 ``imu_ready`` is a register and is high for at most one cycle at a time. When
 the block can take a sample and none is offered, ``imu_ready`` is high in every
@@ -245,7 +249,7 @@ Apart from that, ``imu_ready`` stays low:
 
 * while the ring slot that the next sample would take still holds a sample
   that the checkpoint, the filter's working state or a pending replay needs,
-* while a measurement's timestamp search runs (the window is frozen), and
+  and
 * from the edge at which the core enters reset until the reset ends (see
   `Resets`_).
 
@@ -282,7 +286,8 @@ Measurement window
 A measurement is served when its target is at most 1,024 samples (128.0 ms)
 behind the newest sample at rewind start. A target up to 1,023 samples old is
 still stored in the ring. A target exactly 1,024 samples old has left the ring
-and is served from the checkpoint, which then holds that sample's state. A
+and is served from the checkpoint, which holds that sample's state until the
+next sample is offered. A
 target 1,025 or more samples old, or a measurement that neither a stored
 sample nor the checkpoint precedes, is dropped and counted in
 ``MEAS_DROPPED[15:0]``. A measurement whose target precedes the last applied

@@ -366,7 +366,9 @@ later than the measurement's own. "Not later" means that the 32-bit difference
 ``pose timestamp - sample timestamp``, read as a signed number, is zero or
 positive, so the search stays correct across the wrap of the 32-bit
 microsecond time. ``pose_in`` finds the target with a binary search over the
-stored samples, and the window is frozen while the search runs.
+stored samples. Samples keep arriving during the search, and one of them may
+take the oldest slot when neither the checkpoint nor the working state needs
+it. Rule 2 below drops a measurement whose target left the ring that way.
 
 The filter starts the search for a measurement only when no replay is
 active, so a measurement that arrives during a replay waits in the queue until
@@ -401,7 +403,9 @@ scalar updates (position x, y, z, then attitude error x, y, z), injects the
 error into the nominal state, writes the checkpoint (nominal state and P), and
 replays on to the newest sample, rewriting every snapshot that it passes. When
 the target is a snapshot sample, its snapshot is written after the update, the
-injection and the checkpoint write, so it equals the checkpoint. New samples
+injection and the checkpoint write, so it equals the checkpoint. A checkpoint
+target gets no snapshot after its update, because its slot already holds the
+snapshot of the sample one ring later, which the replay rewrites. New samples
 keep arriving during a replay, and the replay ends only when it has caught up.
 A replayed sample uses the filter parameter set that is active when it is
 replayed. ``MEAS_APPLIED[31:16]`` reports the last applied target.
@@ -416,20 +420,23 @@ attitude.
 
 The checkpoint holds the state just after the last applied measurement. Before
 ``imu_in`` may overwrite the ring slot of sample ``m``, the filter checks
-whether the checkpoint is at sample ``m - 1``. If it is, the filter propagates
-the checkpoint through sample ``m`` (checkpoint advance). The advance may run
-between any two operations of the sequencer, in the middle of a replay and
-while a search runs. The checkpoint therefore never lies before the sample
-just ahead of the oldest stored sample, so it is a valid start state for every
-stored target. ``imu_ready`` stays low while the slot that the next sample
-would take holds the sample after the checkpoint or the sample after the
-working state, and while a search runs.
+whether the checkpoint is at sample ``m - 1``. If it is, and a sample is
+offered on ``imu_valid``, the filter propagates the checkpoint through sample
+``m`` (checkpoint advance). Between samples the checkpoint therefore stays at
+the sample just before the oldest stored one, which is what lets it serve a
+target 1,024 samples old. The advance may run between any two operations of
+the sequencer and in the middle of a replay. A search is one operation, so an
+offered sample waits for its decision. The checkpoint never lies before the
+sample just ahead of the oldest stored sample, so it is a valid start state
+for every stored target. ``imu_ready`` stays low while the slot that the next
+sample would take holds the sample after the checkpoint or the sample after
+the working state.
 
 An advance can pass the target of a replay that is still running. The
 checkpoint write at the update then moves the checkpoint back to the target,
 so ``FILTER_SEQ[31:16]`` can decrease, and the working state keeps the
 target's next sample in the ring meanwhile. When several steps are due in one
-idle cycle, the sequencer starts them in this order: a checkpoint advance, the
+idle cycle, the sequencer starts them in this order: a checkpoint advance once a sample is offered, the
 update when the working state sits at the target, a propagation when the
 working state is behind the newest sample, a search when the queue holds a
 measurement and no replay runs, and a reload of ``live_att``. The advance
@@ -443,7 +450,11 @@ samples after it are all stored, so the filter starts from the checkpoint,
 applies the measurement at once and replays the whole ring. A measurement
 whose target is 1,025 or more samples old, or that neither a stored sample
 nor the checkpoint precedes, is dropped and counted. Time spent waiting behind
-a running replay counts toward the age.
+a running replay counts toward the age. A target 1,024 samples old is served
+only while no sample has been offered since the newest one was accepted. A
+sample offered before the search lets the advance go first, and the
+measurement is then dropped. One offered during the search waits for the
+decision.
 
 At the rate that run 03 measured (212 cycles per propagation at four lanes),
 a replay of the whole window takes about 1,024 x 212, or 217,000 cycles, which
