@@ -24,6 +24,24 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "repair: buffered $hand_buffers ports under case analysis by hand"
 
+# Give each scan input two more buffers behind its port buffer. A scan-in
+# path starts at a 0 ps minimum input delay and often ends at a flop beside
+# the port, so its shift-mode hold rests on one buffer and a short wire, and
+# routing took most of the repair's margin there (run 05, 3.9 ps at FF).
+set delay_buffers 0
+foreach port [get_ports {scan_in[*]}] {
+  set port_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]]
+  set out_net [get_nets -of_objects [get_pins -of_objects $port_cell -filter "direction == output"]]
+  set loads [get_pins -of_objects $out_net -filter "direction == input"]
+  foreach step {1 2} {
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $port_buffer \
+      -buffer_name scan_in_delay -net_name scan_in_delay_net]
+    set_dont_touch $buffer
+    incr delay_buffers
+  }
+}
+puts "repair: $delay_buffers delay buffers behind the scan inputs"
+
 # Repair slew, load and fanout with 30% in hand: nets then stay under 150 ps
 # at SS, so the ECO's tighter limit finds little to fix. Include the nets of
 # scan_en and scan_mode, which the functional constraints hold constant and
