@@ -1,7 +1,7 @@
 // Olney-PWG top-level testbench
 //
 // Named checks
-//   R1        measurement window sweep
+//   R1        window edge: ages 1023 and 1024 served, 1025 dropped
 //   R3        late latch at edge -1 and edge 0
 //   R4        held imu_valid, two samples before a strobe
 //   R5        core reset in each cycle of a register transfer
@@ -1094,69 +1094,236 @@ module olney_pwg_tb;
   // ------------------------------------------------------------------
   // Measurement window (R1, CASE1)
 
+  localparam int WINDOW_FILL = 1024 + 8;
+  localparam int WINDOW_STEP_US = 125;
+
   task automatic test_window();
     logic [31:0] timestamp;
-    logic [15:0] newest;
-    logic [15:0] target;
-    logic [31:0] data;
-    longint applied_before;
-    start_watchdog(1200000);
+    logic [31:0] first_stamp;
+    int wrap_target;
+    start_watchdog(4000000);
     power_up();
+
+    // R1: the start state after a reset holds no sample, so a measurement before sample 0 is dropped
     timestamp = 32'd900;
+    first_stamp = timestamp;
+    stream_samples(40, timestamp, WINDOW_STEP_US, 1500);
+    wait_idle();
+    note("R1 measurements before sample 0 with the checkpoint at the start state after reset");
+    send_pose(model.make_pose_at_stamp(first_stamp - 32'd1, $urandom));
+    send_pose(model.make_pose_at_stamp(32'd0, $urandom));
+    if (model.dropped_register() != 32'h0000_0002) begin
+      fail($sformatf("R1 the case itself is wrong: the model drops 0x%08h", model.dropped_register()));
+    end
+    settle("R1 start state after reset");
+
+    // Reset the core and place the timestamps so that the first age-1,024 target is the last before the wrap
+    wrap_target = WINDOW_FILL + 32 - 1024;
+    while (wrap_target % 32 != 31) begin
+      wrap_target++;
+    end
+    pulse_core_reset(4, 6);
+    wait_core(20);
+    timestamp = 32'd0 - 32'd100 - 32'(WINDOW_STEP_US * wrap_target);
 
     // fill the ring
-    stream_samples(1024 + 8, timestamp, 1, 1500);
+    stream_samples(WINDOW_FILL, timestamp, WINDOW_STEP_US, 1500);
     settle("ring full");
 
-    // R1: ages 1024 and 1025 at all 32 snapshot phases are dropped
-    for (int phase = 0; phase < 32; phase++) begin
+    // R1: age 1,025 at every snapshot phase is dropped and changes nothing else
+    for (int i = 0; i < 32; i++) begin
       send_sample(random_sample(timestamp, 1500));
-      timestamp = timestamp + 1;
+      timestamp = timestamp + 32'(WINDOW_STEP_US);
       wait_idle();
-      newest = model.newest_seq();
-      send_measurement(newest - 16'd1024, 0);
-      send_measurement(newest - 16'd1025, 0);
-      wait_idle();
-      expect_register(ADDR_MEAS_DROPPED, model.dropped_register(),
-                      $sformatf("R1 ages 1024 and 1025, target phase %0d", (newest - 16'd1024) % 32));
+      window_dropped(1025, (i % 2 == 0) ? WINDOW_STEP_US - 1 : int'($urandom_range(WINDOW_STEP_US - 2)));
     end
-    note("R1 drops at all 32 phases checked");
+    note("R1 age 1025 dropped at all 32 phases");
 
-    // CASE1: age 1023 is served from the checkpoint
-    newest = model.newest_seq();
-    target = newest - 16'd1023;
-    note($sformatf("R1 age 1023, target phase %0d", target % 32));
-    send_measurement(target, 0);
-
-    // a measurement that waits behind the replay ages out of the window
-    wait_core(2000);
-    model.defer_poses(1'b1);
-    send_measurement(target + 16'd6, 0);
-    stream_samples(10, timestamp, 1, 1500);
-    model.defer_poses(1'b0);
-    settle("R1 age 1023 served, a waiting measurement aged past 1023 dropped");
-
-    // age 1008 from a snapshot; the decision only, to keep the run short
-    while (((model.newest_seq() - 16'd1008 + 16'd1) % 32) > 15) begin
-      send_sample(random_sample(timestamp, 1500));
-      timestamp = timestamp + 1;
+    // R1: ages 1,024 and 1,023 served at the phases around a snapshot sample
+    if (int'(model.newest_seq()) + samples_to_phase(1024, 31) - 1024 != wrap_target) begin
+      fail($sformatf("R1 the case itself is wrong: the wrap lies before sample %0d", wrap_target + 1));
     end
-    wait_idle();
-    target = model.newest_seq() - 16'd1008;
-    note($sformatf("R1 age 1008, target phase %0d", target % 32));
-    applied_before = model.applied_register() & 32'hFFFF;
-    send_measurement(target, 0);
+    window_served(1024, 31, 110, 1'b1, timestamp);
+    window_served(1023, 31, 0, 1'b0, timestamp);
+    window_served(1024, 0, 0, 1'b0, timestamp);
+    window_served(1023, 0, WINDOW_STEP_US - 1, 1'b0, timestamp);
+    window_served(1024, 30, WINDOW_STEP_US - 1, 1'b0, timestamp);
+    window_served(1023, 30, 63, 1'b0, timestamp);
+
+    // R1: steady lateness of 128.0 ms
+    steady_lateness(timestamp);
+
+    // covariance that the last replay left, through a measurement from its snapshots
+    note("R1 measurement 20 samples old from a snapshot of the last replay");
+    send_pose(window_pose(int'(model.newest_seq()) - 20, 0));
+    settle("R1 measurement after the last replay");
+  endtask
+
+  // Samples to send before a target of this age lies on this snapshot phase, at least one
+  function automatic int samples_to_phase(input int age, input int phase);
+    int count;
+    count = 1;
+    while ((int'(model.newest_seq()) + count - age) % 32 != phase) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Measurement of a target, moved by a random offset and turn so that its update depends on P
+  function automatic logic [255:0] window_pose(input int target, input int stamp_offset);
+    int shift [3];
+    real axis [3];
+    real norm;
+    for (int i = 0; i < 3; i++) begin
+      shift[i] = int'($urandom_range(16000)) - 8000;
+      axis[i] = real'(int'($urandom_range(200)) - 100) + 0.5;
+    end
+    norm = $sqrt(axis[0] * axis[0] + axis[1] * axis[1] + axis[2] * axis[2]);
+    for (int i = 0; i < 3; i++) begin
+      axis[i] = axis[i] / norm;
+    end
+    return moved_pose(16'(target), shift, axis, 0.01 + real'($urandom_range(40)) / 1000.0, stamp_offset);
+  endfunction
+
+  // Poll the counters until the head measurement is applied or dropped
+  task automatic wait_decision(input logic [31:0] applied_before, input logic [31:0] dropped_before,
+                               input string what);
+    logic [31:0] applied;
+    logic [31:0] dropped;
     for (int i = 0; i < 400; i++) begin
-      read_register(ADDR_MEAS_APPLIED, data);
-      if (data[15:0] != applied_before[15:0]) begin
-        break;
+      read_register(ADDR_MEAS_APPLIED, applied);
+      read_register(ADDR_MEAS_DROPPED, dropped);
+      if (applied[15:0] != applied_before[15:0] || dropped != dropped_before) begin
+        return;
       end
-      wait_core(200);
+      wait_core(100);
     end
-    if (data !== model.applied_register()) begin
-      fail($sformatf("R1 age 1008: MEAS_APPLIED 0x%08h, expected 0x%08h", data, model.applied_register()));
+    fail($sformatf("%s: neither applied nor dropped, MEAS_APPLIED 0x%08h, MEAS_DROPPED 0x%08h", what, applied,
+                   dropped));
+  endtask
+
+  // A target age samples old, dropped from the window with the filter idle
+  task automatic window_dropped(input int age, input int stamp_offset);
+    logic [31:0] status;
+    logic [31:0] sequence_before;
+    logic [31:0] data;
+    logic [31:0] dropped_before;
+    int target;
+    string what;
+    target = int'(model.newest_seq()) - age;
+    what = $sformatf("R1 age %0d at phase %0d, stamp +%0d us", age, target % 32, stamp_offset);
+    read_register(ADDR_FILTER_SEQ, sequence_before);
+    dropped_before = model.dropped_register();
+    send_pose(model.make_pose(16'(target), stamp_offset, $urandom));
+    if (model.dropped_register() != dropped_before + 32'd1) begin
+      fail($sformatf("%s: the case itself is wrong, the model does not drop it", what));
     end
-    expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), "R1 age 1008 not dropped");
+    wait_decision(model.applied_register(), dropped_before, what);
+
+    // counted as a drop from the window, and nothing else moves
+    expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), {what, " MEAS_DROPPED"});
+    expect_register(ADDR_MEAS_APPLIED, model.applied_register(), {what, " MEAS_APPLIED"});
+    read_register(ADDR_FILTER_SEQ, data);
+    if (data !== sequence_before) begin
+      fail($sformatf("%s: FILTER_SEQ moved from 0x%08h to 0x%08h", what, sequence_before, data));
+    end
+    read_status(status);
+    if (status[STATUS_REPLAY] || status[STATUS_MEAS_PENDING] || !status[STATUS_CAUGHT_UP]) begin
+      fail($sformatf("%s: STATUS 0x%08h after the drop", what, status));
+    end
+    check_state(what);
+  endtask
+
+  // A target age samples old on a snapshot phase, served, then the replay of the whole ring and a full check
+  task automatic window_served(input int age, input int phase, input int stamp_offset, input bit ageing,
+                               inout logic [31:0] timestamp);
+    logic [31:0] applied_before;
+    logic [31:0] dropped_before;
+    logic [31:0] stamp;
+    int target;
+    string what;
+    stream_samples(samples_to_phase(age, phase), timestamp, WINDOW_STEP_US, 1500);
+    wait_idle();
+    target = int'(model.newest_seq()) - age;
+    stamp = model.sample_stamp(target) + 32'(stamp_offset);
+    what = $sformatf("R1 age %0d at phase %0d, target %0d, stamp 0x%08h", age, target % 32, target, stamp);
+    note(what);
+
+    // the case itself: the stamp selects this target
+    if (model.target_of_stamp(stamp) != target) begin
+      fail($sformatf("%s: the case itself is wrong, the model targets %0d", what, model.target_of_stamp(stamp)));
+    end
+    applied_before = model.applied_register();
+    dropped_before = model.dropped_register();
+    send_pose(window_pose(target, stamp_offset));
+    wait_decision(applied_before, dropped_before, what);
+    expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), {what, " not dropped"});
+    expect_register(ADDR_MEAS_APPLIED, model.applied_register(), {what, " applied"});
+    if (ageing) begin
+      waiting_pose_ages_out(target, timestamp);
+    end
+    settle(what);
+  endtask
+
+  // A measurement of the same target waits behind the replay, and one more sample ages it to 1,025
+  task automatic waiting_pose_ages_out(input int target, inout logic [31:0] timestamp);
+    logic [31:0] status;
+    logic [31:0] dropped_before;
+    note($sformatf("R1 measurement of target %0d waits behind the replay while one sample arrives", target));
+    model.defer_poses(1'b1);
+    send_measurement(16'(target), 50);
+    send_sample(random_sample(timestamp, 1500));
+    timestamp = timestamp + 32'(WINDOW_STEP_US);
+    read_status(status);
+    if (!status[STATUS_REPLAY] || !status[STATUS_MEAS_PENDING]) begin
+      fail($sformatf("R1 STATUS 0x%08h: the measurement no longer waits behind a replay", status));
+    end
+    dropped_before = model.dropped_register();
+    model.defer_poses(1'b0);
+    if (model.dropped_register() != dropped_before + 32'd1) begin
+      fail("R1 the case itself is wrong: the model does not drop the waiting measurement");
+    end
+  endtask
+
+  // Poses stamped exactly 128.0 ms before their arrival, with samples delivered 40 us after their timestamps
+  // An arrival less than 125 us after the newest sample's timestamp targets the sample 1,024 back, and one
+  // after the next timestamp but before that sample's delivery targets the sample 1,023 back.
+  task automatic steady_lateness(inout logic [31:0] timestamp);
+    int arrival [4] = '{60, 140, WINDOW_STEP_US - 1, WINDOW_STEP_US};
+    int phases [4] = '{5, 13, 18, 26};
+    logic [31:0] applied_before;
+    logic [31:0] dropped_before;
+    logic [31:0] stamp;
+    int age;
+    int target;
+    string what;
+    age = (arrival[0] < WINDOW_STEP_US) ? 1024 : 1023;
+    stream_samples(samples_to_phase(age, phases[0]), timestamp, WINDOW_STEP_US, 1500);
+    wait_idle();
+    for (int j = 0; j < 4; j++) begin
+      stamp = model.sample_stamp(int'(model.newest_seq())) + 32'(arrival[j]) - 32'd128000;
+      target = model.target_of_stamp(stamp);
+      what = $sformatf("R1 steady 128.0 ms lateness, arrival %0d us after the newest stamp, target %0d at phase %0d",
+                       arrival[j], target, target % 32);
+      note(what);
+      if (target != int'(model.newest_seq()) - age || target % 32 != phases[j]) begin
+        fail($sformatf("%s: the case itself is wrong, expected age %0d at phase %0d", what, age, phases[j]));
+      end
+      applied_before = model.applied_register();
+      dropped_before = model.dropped_register();
+      send_pose(window_pose(target, int'(stamp - model.sample_stamp(target))));
+      wait_decision(applied_before, dropped_before, what);
+
+      // the next samples arrive during the replay
+      if (j < 3) begin
+        age = (arrival[j + 1] < WINDOW_STEP_US) ? 1024 : 1023;
+        stream_samples(samples_to_phase(age, phases[j + 1]), timestamp, WINDOW_STEP_US, 1500);
+      end
+      settle(what);
+      if (model.dropped_register() != dropped_before) begin
+        fail($sformatf("%s: the case itself is wrong, the model drops it", what));
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1458,12 +1625,12 @@ module olney_pwg_tb;
 
   // Pose of a sample, position shifted (LSB 2^-16 m) and attitude turned about a unit axis
   function automatic logic [255:0] moved_pose(input logic [15:0] target, input int shift [3], input real axis [3],
-                                              input real angle);
+                                              input real angle, input int stamp_offset = 0);
     logic [255:0] data;
     real q [4];
     real r [4];
     real p [4];
-    data = model.make_pose(target, 0, $urandom);
+    data = model.make_pose(target, stamp_offset, $urandom);
     for (int i = 0; i < 3; i++) begin
       data[223 - 32 * i -: 32] = data[223 - 32 * i -: 32] + 32'(shift[i]);
     end

@@ -233,8 +233,9 @@ package tb_scoreboard_pkg;
       chain_t chain;
       filter_set_t live_sets [$];
 
-      // checkpoint advance before the slot is overwritten
-      while (samples.size() > 0 && advance_due(newest_seq(), 16'(checkpoint_seq))) begin
+      // Advance the checkpoint only when a sample comes to overwrite the slot of the sample after it.
+      // Between samples it therefore keeps the sample just before the oldest stored one.
+      while (samples.size() > 0 && samples.size() - 1 - checkpoint_seq >= RING_DEPTH) begin
         advance_checkpoint();
       end
 
@@ -380,7 +381,7 @@ package tb_scoreboard_pkg;
     function logic [255:0] make_pose_at_stamp(input logic [31:0] stamp, input int unsigned noise);
       bit found;
       int target;
-      search(stamp, found, target);
+      find_target(stamp, found, target);
       if (!found) begin
         return pose_data(stamp, reset_state(), noise);
       end
@@ -400,6 +401,30 @@ package tb_scoreboard_pkg;
       position = search_position(stamps, count, stamp);
       found = position >= 0;
       target = oldest_index() + position;
+    endfunction
+
+    // Target of a measurement: a stored sample, else the checkpoint's sample
+    // The checkpoint qualifies only while it holds the sample just before the oldest stored one and that
+    // sample is not later than the measurement. The start state after a reset holds no sample.
+    function void find_target(input logic [31:0] stamp, output bit found, output int target);
+      search(stamp, found, target);
+      if (!found && checkpoint_seq >= 0 && checkpoint_seq == oldest_index() - 1
+          && time_diff(stamp, sample_timestamp(samples[checkpoint_seq])) >= 0) begin
+        found = 1'b1;
+        target = checkpoint_seq;
+      end
+    endfunction
+
+    // Target that a timestamp would get now, -1 for a drop from the window
+    function int target_of_stamp(input logic [31:0] stamp);
+      bit found;
+      int target;
+      find_target(stamp, found, target);
+      return found ? target : -1;
+    endfunction
+
+    function logic [31:0] sample_stamp(input int seq);
+      return sample_timestamp(samples[seq]);
     endfunction
 
     // Measurements held back until the bench knows the samples present at their search
@@ -428,20 +453,25 @@ package tb_scoreboard_pkg;
     function void decide_pose(input logic [255:0] data);
       bit found;
       int target;
-      start_t start;
+      int point;
+      bit from_snapshot;
       state_t state;
       cov_t cov;
-      search(data[255:224], found, target);
-      start = choose_start(found, 16'(target), have_sample(), 16'(oldest_index()), newest_seq(),
-                           16'(checkpoint_seq));
-      if (start.decision == DROP_WINDOW) begin
+
+      // drop rules in their order; the order rule compares with the checkpoint's sample
+      find_target(data[255:224], found, target);
+      if (!found) begin
         dropped_window++;
         return;
       end
-      if (start.decision == DROP_ORDER) begin
+      if (target < checkpoint_seq) begin
         dropped_order++;
         return;
       end
+
+      // newest snapshot at or before the target, valid while the sample after it is stored
+      point = ((target + 1) / 32) * 32 - 1;
+      from_snapshot = point > checkpoint_seq && point + 1 >= oldest_index();
 
       // the filter's attitude so far stays a live candidate until a reload is seen
       if (samples.size() > 0) begin
@@ -450,11 +480,11 @@ package tb_scoreboard_pkg;
       end
 
       // start state, replay to the target with the active set, update
-      if (start.decision == START_SNAPSHOT) begin
-        compute_to(int'(start.start_seq));
-        state = states[start.start_seq];
-        cov = covariances[start.start_seq];
-        computed_seq = int'(start.start_seq);
+      if (from_snapshot) begin
+        compute_to(point);
+        state = states[point];
+        cov = covariances[point];
+        computed_seq = point;
       end
       else begin
         state = checkpoint_state;
