@@ -12,4 +12,8 @@ CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -max_sink_slew $(
 # them stay as they are
 SHIFT_HOLD_ARGS = -hold_missed_only
 
+# Hold repair in the ECO: pad only the ends that miss the margin, and move no
+# placed cell, so that the base's placement stays as it was around the repair
+ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
+
 endif
