@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/checks.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
 SIGNOFF_OUT = build/signoff
@@ -43,7 +44,7 @@ model:
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/olney_pwg
 
-signoff: signoff-run scan-shift four-state check-targets
+signoff: signoff-run scan-shift four-state check-targets signoff-eco eco-checks
 
 # Small floorplan picture of the routed layout for the README (committed; made here)
 doc/layout.png: $(FINAL_DIR)/olney_pwg.def flow/final_picture.tcl
