@@ -1,0 +1,87 @@
+# Olney-PWG ECO revision
+include = "signoff/olney_pwg_eco.limits.toml"
+design = "design.json"
+
+# proofs of the mutant check need far longer than the default at this size
+patience = 8
+
+# build folder of the base layout; the ECO writes under its eco/ folder
+[vars]
+build = "build/olney_pwg"
+
+# the ECO changes the layout only, so the synthesized netlist stays the reference
+[files]
+synth = "$build/synth/olney_pwg.v"
+def = "$build/eco/final/olney_pwg.def"
+gds = "$build/eco/final/olney_pwg.gds"
+
+# base constraints with the ECO's hold uncertainty and transition limit, patched by make
+[[mode]]
+name = "func"
+sdc = ["$build/eco/constraints/olney_pwg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/eco/constraints/olney_pwg_shift.sdc"]
+
+# routed base: cells may be resized or added as buffers, the tree, pins and outline stay,
+# and M8 and M9 carry only the power grid
+[frozen]
+start = "$build/final/olney_pwg.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/sram/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Low bits of the pose quaternion
+[[allow]]
+what = "unread_input"
+names = ["pose_data[0]", "pose_data[1]", "pose_data[2]", "pose_data[32]", "pose_data[33]", "pose_data[34]", "pose_data[64]", "pose_data[65]", "pose_data[66]", "pose_data[96]", "pose_data[97]", "pose_data[98]"]
+reason = "the pose quaternion is Q1.30 and the filter rounds it to Q1.26, so the three lowest bits of each component cannot change the result"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in three stages in its own clock; cfg_rst_n also in core_clk for the register port's core side"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_q", "u_cfg_port.acknowledge_q"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+# Register port held access and read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.write_q", "u_cfg_port.address_q", "u_cfg_port.write_data_q", "u_cfg_port.read_hold_q"]
+reason = "held stable while the handshake is open and sampled only under the synchronized request or acknowledge"
+
+# changes against the base's cells: the ECO's placed cells less those it added,
+# plus those it removed
+[[goal]]
+figure = "added_percent"
+value = "100 * cells_added / (placed_cells - cells_added + cells_removed)"
+max = 3
+
+[[goal]]
+figure = "moved_percent"
+value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
+max = 2
