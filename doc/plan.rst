@@ -748,6 +748,17 @@ ECO margins
   and its fullest 20 um bin at 89%, and the final layout had no pin over
   150 ps.
 
+ECO repair
+  The ECO repairs on the base's parasitics from the flow's extraction, while
+  sign-off extracts afresh. On the layout of run 07 the two read the worst
+  hold slack at FF as 4.5 ps and 3.4 ps. The ECO therefore repairs hold to
+  3 ps above the 10 ps uncertainty, which also covers the wires of new
+  buffers, priced from their placement until they are routed. It repairs
+  slew to 7% under the 150 ps limit (139.5 ps, as the base flow's 140 ps), and
+  sign-off read 137.2 ps at worst after it. A new or resized cell may move at
+  most 10 um, half of a 20 um bin, in every one of which the base leaves 3% of
+  the sites free, so it finds a site while the cells around it stay locked.
+
 Strobe spacing
   A strobe at least 128 cycles after the last accepted one leaves the
   generator its 96-cycle latch and the reload window. Real strobes come 102,400
