@@ -28,15 +28,17 @@ Findings on the plan
        snapshot phases, because 32 snapshots 32 samples apart leave the oldest
        between 992 and 1,023 samples old.
      - high
-     - Superseded by the checkpoint advance of case 1 below. The window is
-       every target still stored, up to 1,023 samples at rewind start, and
-       128 ms stands as a known limit with the ring's size as its cause.
-     - ``+test=window``: ages 1,024 and 1,025 dropped at all 32 snapshot
-       phases, age 1,023 served from the checkpoint with a full state check,
-       a measurement that ages out while it waits behind a replay, and the
-       start decision at age 1,008. Served ages are checked at one phase
-       each, not swept from 960 to 1,024 at all 32 phases as the finding
-       asked.
+     - Superseded by the checkpoint advance of case 1 below, and then by the
+       checkpoint target of fault F6. The window is 1,024 samples
+       (128.0 ms) at rewind start.
+     - ``+test=window``: age 1,025 dropped at all 32 snapshot phases, ages
+       1,023 and 1,024 served with a full state check at phases 31, 0 and 30,
+       four poses at a steady 128.0 ms lateness (phases 5, 13, 18 and 26)
+       served, and a measurement that ages out while it waits behind a
+       replay. Served ages are not checked at all 32 phases in this bench,
+       because each is a whole-ring replay of about 217,000 cycles and 64 of
+       them would take about 85 s against the bench's 40 s. The
+       ``filter_ctrl`` unit test serves checkpoint targets at other phases.
    * - R2
      - The centre band under the snapshot row had to hold the banks and three
        control units, over 80% local density, and the ring read as four rows

@@ -625,6 +625,13 @@ Simultaneous requests
      - the advance comes first, and ``imu_ready`` stays low until the checkpoint
        has been propagated through the sample that the new one would
        overwrite
+   * - a measurement whose target is 1,024 samples old against a new sample
+     - if the sample is offered before the search starts, or in the idle
+       cycle in which the search would start, the advance goes first. The
+       target then is 1,025 samples old, so the measurement is dropped and
+       counted in ``MEAS_DROPPED[15:0]``. A sample offered during the search
+       waits for the decision, and the measurement is served from the
+       checkpoint
    * - a live-attitude reload against a strobe
      - a reload that ``live_att`` takes at edge 3 or earlier, where a sample
        accepted at edge 0 would reach it, is in the slice. From then until the

@@ -38,16 +38,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "flow: %d flops, standard cells %.0f um2 with scan, macros %.0f um2" $flops $cell_area $macro_area]
 
-# Size the core: 52% of it for cells and macros, 1.5 times as wide as tall
-set row_height 0.270
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# Size the core at the outline frozen with the RTL: 52% of that netlist's
+# cells and macros, 1.5 times as wide as tall. Later netlists keep it, so
+# their starting utilization is reported, not set.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "flow: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "flow: core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height $utilization]
 
 # Make the rows and tracks
 initialize_floorplan -site asap7sc7p5t \

@@ -6,6 +6,11 @@ OLNEY_BUILD ?= build/olney_pwg
 LANES ?= 6
 ASAP7_USE_VT ?= LVT RVT
 CORE_UTILIZATION ?= 52
+
+# Core outline in um, frozen at RTL freeze (commit eb8e5ba): 52% utilization
+# of that netlist at an aspect of 1.5, on whole rows and sites
+CORE_WIDTH ?= 262.332
+CORE_HEIGHT ?= 174.69
 PLACE_DENSITY ?= 0.60
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -21,7 +26,8 @@ SHIFT_SDC = constraints/olney_pwg_shift.sdc
 # Settings of the layout stages, passed to every stage
 FLOW_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCRIPTS_DIR=scripts \
   RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORTS_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) \
-  ASAP7_USE_VT="$(ASAP7_USE_VT)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=1.5 PLACE_DENSITY=$(PLACE_DENSITY) \
+  ASAP7_USE_VT="$(ASAP7_USE_VT)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
+  CORE_ASPECT=1.5 PLACE_DENSITY=$(PLACE_DENSITY) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
 
 .PHONY: equivalence synth floorplan macros pins grid scan_swap place stitch repair groute picture layout-checks FORCE

@@ -24,11 +24,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Lay a mesh from M5 to M9, running over the macros. A covariance bank feeds
 # its current from the M4 bars into the nearest M5 strap, and from there
 # through few M5-M6 crossings, so M5 is wide enough for four cuts and M6 runs
-# twice as dense as M5, to hold the bank's static drop under 2%.
+# twice as dense as M5. The banks' current then gathers on few M7 straps, so
+# M8, which carries no signals, runs twice as dense as M9 to take it up
+# through more M7-M8 crossings.
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 
 # Join the layers; V6 and V8 arrays need wider cut pitches than pdngen picks
