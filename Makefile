@@ -12,7 +12,7 @@ include flow/eco.mk
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all test ci ci-function ci-early model signoff signoff-run bench doc-picture
+.PHONY: all test ci ci-function ci-early model signoff signoff-parts signoff-run bench doc-picture
 
 all: backend
 
@@ -40,11 +40,18 @@ test:
 model:
 	$(MAKE) -C model/murphi model
 
-# Whole sign-off: rebuild to GDS, run the command and the project's own checks
-signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/olney_pwg
+# Whole sign-off of both revisions: rebuild to GDS, run the command and the
+# project's own checks. Every part runs even after one fails, and the exit
+# status says whether any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-signoff: signoff-run scan-shift four-state check-targets signoff-eco eco-checks
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg
+
+signoff-parts: signoff-run scan-shift four-state check-targets signoff-eco eco-checks
+
+signoff:
+	$(MAKE) -k signoff-parts
 
 # Small floorplan picture of the routed layout for the README (committed; made here)
 doc/layout.png: $(FINAL_DIR)/olney_pwg.def flow/final_picture.tcl

@@ -2,9 +2,6 @@
 include = "signoff/olney_pwg_eco.limits.toml"
 design = "design.json"
 
-# proofs of the mutant check need far longer than the default at this size
-patience = 8
-
 # build folder of the base layout; the ECO writes under its eco/ folder
 [vars]
 build = "build/olney_pwg"
