@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+# Survivor miter proof
+
+import argparse
+import os
+import re
+import signal
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+CASES = Path(__file__).resolve().parent
+
+PACKAGES = ["rtl/olney_pkg.sv", "rtl/nominal_pkg.sv", "rtl/warp_pkg.sv"]
+CELL_MODEL = "model/cells/ICGx1_ASAP7_75t_R.sv"
+
+# Each unit with its sources and the registers whose match the miter states itself
+SURVIVORS = {
+    "22": {
+        "unit": "nominal_prop",
+        "files": ["rtl/clock_gate.sv", "rtl/mul_pipe.sv", "rtl/nominal_accumulator.sv", "rtl/nominal_state.sv",
+                  "rtl/nominal_prop.sv"],
+        "own_invariants": [r"^stage_[1-4](\.|$)", r"^[ab]_operand$", r"^u_multiplier\.", r"^start_word$",
+                           r"^u_accumulator\.accumulator$"],
+        "depth": 6,
+    },
+    "30": {
+        "unit": "mac_engine",
+        "parameters": ["LANES=4"],
+        "files": ["rtl/clock_gate.sv", "model/sram/fakeram7_64x28.sv", "rtl/sram_64x28.sv",
+                  "rtl/mac_schedule_rom.sv", "rtl/mac_lane.sv", "rtl/mac_network.sv", "rtl/mac_engine.sv"],
+        "own_invariants": [r"^coefficients_q(\[|$)"],
+        "depth": 1,
+    },
+    "12": {
+        "unit": "warp_mul4",
+        "files": ["rtl/clock_gate.sv", "rtl/warp_lane.sv", "rtl/warp_mul4.sv"],
+        "own_invariants": [r"^g_lane\[3\]\.u_lane\.part_valid$"],
+        "depth": 8,
+    },
+}
+
+
+def run(command, log, cwd=None, timeout=None):
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout).returncode
+
+
+def stop_session(session):
+    for entry in Path("/proc").iterdir():
+        if not entry.name.isdigit():
+            continue
+        try:
+            fields = (entry / "stat").read_text().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        if int(fields[3]) == session:
+            try:
+                os.kill(int(entry.name), signal.SIGKILL)
+            except OSError:
+                pass
+
+
+def make_mutant(number, work):
+    """Copy the RTL, apply the mutation and give each changed module a _mutant suffix."""
+    copy = work / "mutant"
+    shutil.rmtree(copy, ignore_errors=True)
+    copy.mkdir(parents=True)
+    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    patch = CASES / f"survivor_{number}.patch"
+    with open(patch) as handle:
+        result = subprocess.run(["patch", "-p1", "-s"], stdin=handle, cwd=copy)
+    if result.returncode != 0:
+        sys.exit(f"survivor {number}: {patch.name} does not apply")
+    changed = sorted(set(re.findall(r"^\+\+\+ b/(\S+)", patch.read_text(), re.M)))
+    modules = []
+    for name in changed:
+        modules += re.findall(r"^module\s+(\w+)", (copy / name).read_text(), re.M)
+    pattern = re.compile(r"\b(" + "|".join(modules) + r")\b")
+    renamed = []
+    for name in changed:
+        target = work / "mutant_renamed" / Path(name).name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(pattern.sub(r"\1_mutant", (copy / name).read_text()))
+        renamed.append(target)
+    return changed, renamed
+
+
+def write_register_pairs(number, config, work):
+    """List the unit's registers and state that each matches its twin in the mutant."""
+    sources = [str(ROOT / name) for name in PACKAGES + [CELL_MODEL] + config["files"]]
+    listing = work / "registers.txt"
+    parameters = " ".join(f"-G {value}" for value in config.get("parameters", []))
+    script = (f"read_slang {parameters} {' '.join(sources)} --top {config['unit']}; proc; flatten; "
+              f"tee -q -o {listing} select -list t:$*dff* t:$*latch* t:$mem* %x:+[Q,RD_DATA] "
+              f"t:$*dff* t:$*latch* t:$mem* %d")
+    if run(["yosys", "-q", "-p", script], work / "registers.log") != 0:
+        sys.exit(f"survivor {number}: listing the registers failed, see {work / 'registers.log'}")
+    names = []
+    own = []
+    for line in listing.read_text().split():
+        wire = line.split("/", 1)[1]
+        if wire.startswith("$driver$"):
+            wire = wire[len("$driver$"):]
+        if wire.startswith("$") or "\\" in wire:
+            continue
+        # The clock gates' latches become enables, so they hold no state of their own
+        if wire.endswith("u_icg.enable_latched"):
+            continue
+        if any(re.search(pattern, wire) for pattern in config["own_invariants"]):
+            own.append(wire)
+            continue
+        names.append(wire)
+    if not names:
+        sys.exit(f"survivor {number}: no registers found in {config['unit']}")
+    lines = ["// Register pairs, written by prove_survivor.py from the unit's RTL", "always_comb begin"]
+    lines.append("  if (!started) begin")
+    lines += [f"    assume (gold.{name} == mutant.{name});" for name in sorted(set(names + own))]
+    lines.append("  end")
+    lines.append("`ifndef SEEN_TO_FAIL")
+    lines += [f"  assert (gold.{name} == mutant.{name});" for name in sorted(set(names))]
+    lines.append("`endif")
+    lines.append("end")
+    (work / "registers.svh").write_text("\n".join(lines) + "\n")
+    return len(set(names))
+
+
+def write_sby(number, config, work, renamed, defines, engine):
+    gold = [str(ROOT / name) for name in PACKAGES + [CELL_MODEL] + config["files"]]
+    miter = CASES / f"survivor_{number}_miter.sv"
+    defines_text = " ".join(f"-D {name}" for name in defines)
+    sby = work / f"survivor_{number}.sby"
+    sby.write_text("\n".join([
+        "[options]",
+        "mode prove",
+        f"depth {config['depth']}",
+        "",
+        "[engines]",
+        engine,
+        "",
+        "[script]",
+        f"read_slang {defines_text} -I {work} {' '.join(gold)} {' '.join(str(f) for f in renamed)} {miter} "
+        f"--top survivor_{number}_miter",
+        f"prep -top survivor_{number}_miter",
+        "setundef -zero",
+        "flatten",
+        "memory_map -rom-only",
+        "formalff -declockgate",
+        "opt_clean",
+        "select -assert-none t:$*latch*",
+        "select -assert-none t:$*dff* %x:+[CLK] t:$*dff* %d w:clk %d",
+        f"prep -top survivor_{number}_miter",
+        "",
+    ]))
+    return sby
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("number")
+    parser.add_argument("--build", default=str(ROOT / "build/mutant_proofs"))
+    parser.add_argument("--seen-to-fail", action="store_true")
+    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--engine", default="smtbmc z3")
+    arguments = parser.parse_args()
+
+    number = arguments.number
+    if number not in SURVIVORS:
+        print(f"survivor {int(number)}: UNDECIDED in 0 s, no miter written for it", flush=True)
+        sys.exit(1)
+    config = SURVIVORS[number]
+    name = f"survivor_{number}" + ("_seen_to_fail" if arguments.seen_to_fail else "")
+    work = Path(arguments.build).resolve() / name
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+
+    print(f"{name}: mutant copy from survivor_{number}.patch", flush=True)
+    changed, renamed = make_mutant(number, work)
+    print(f"{name}: changed {', '.join(changed)}", flush=True)
+    count = write_register_pairs(number, config, work)
+    print(f"{name}: {count} register pairs", flush=True)
+    defines = ["SEEN_TO_FAIL"] if arguments.seen_to_fail else []
+    sby = write_sby(number, config, work, renamed, defines, arguments.engine)
+
+    # Prove; only PASS is a proof, and a time-out or an error is undecided
+    print(f"{name}: proving with {arguments.engine}, log in {work / 'sby.log'}", flush=True)
+    start = time.time()
+    with open(work / "sby.log", "w") as handle:
+        process = subprocess.Popen(["sby", "-f", str(sby)], stdout=handle, stderr=subprocess.STDOUT, cwd=work,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=arguments.timeout)
+        except subprocess.TimeoutExpired:
+            # Stop the solvers too: they run in the session of sby, in groups of their own
+            stop_session(process.pid)
+            process.wait()
+            status = None
+    seconds = time.time() - start
+    log = (work / "sby.log").read_text(errors="replace")
+    if status == 0 and re.search(r"DONE \(PASS, rc=0\)", log):
+        verdict = "PROVED"
+    elif status is not None and re.search(r"DONE \(FAIL, rc=\d+\)", log):
+        verdict = "FAILED"
+    else:
+        verdict = "UNDECIDED"
+    print(f"survivor {int(number)}{' seen-to-fail' if arguments.seen_to_fail else ''}: {verdict} "
+          f"in {seconds:.0f} s ({arguments.engine})", flush=True)
+    sys.exit(0 if verdict == "PROVED" else 1)
+
+
+if __name__ == "__main__":
+    main()
