@@ -25,7 +25,7 @@ CELL_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPL
   $(firstword $(sort $(wildcard $(CHECK_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*)))))
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
 
-.PHONY: unit scan-shift four-state check-targets FORCE
+.PHONY: unit scan-shift four-state check-targets survivor-proofs FORCE
 FORCE:
 
 # Unit testbenches: tests/unit/NAME_tb.sv runs from the list tests/unit/NAME.f
@@ -145,5 +145,12 @@ check-targets:
 	    grep -q '^check targets: ' $(TARGETS_DIR)/check_targets.log || tail -5 $(TARGETS_DIR)/check_targets.log; \
 	    echo "check targets: failed, exit $$status"; exit 1; \
 	  fi
+
+# Proofs that the surviving mutants change no output the design reads
+SURVIVOR_DIR = build/mutant_proofs
+SURVIVOR_TIMEOUT ?= 600
+survivor-proofs:
+	@PLATFORM_DIR=$(CHECK_PLATFORM_DIR) NUM_CORES=$(CHECK_THREADS) \
+	  sh tools/eqcheck/survivors/run_all.sh $(SURVIVOR_DIR) $(SURVIVOR_TIMEOUT)
 
 endif

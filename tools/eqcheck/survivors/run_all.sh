@@ -1,0 +1,43 @@
+#!/bin/sh
+# Proofs of the five surviving mutants
+# usage: run_all.sh BUILD_DIR TIMEOUT_S
+set -u
+
+build="$1"
+limit="$2"
+cases=tests/cases/mutants
+mkdir -p "$build"
+failed=0
+
+# Run one proof, keep its log and report its last line
+prove() {
+  name="$1"
+  shift
+  log="$build/$name.out"
+  echo "survivor proofs: $name, log in $log"
+  timeout $((limit + 60)) "$@" > "$log" 2>&1
+  status=$?
+  verdict=$(grep -E '^survivor [0-9]+: (PROVED|FAILED|UNDECIDED)' "$log" | tail -1)
+  if [ -z "$verdict" ]; then
+    verdict="survivor ${name#survivor_}: UNDECIDED, no verdict line (exit $status)"
+  fi
+  echo "$verdict" >> "$build/summary.txt"
+  if [ $status -ne 0 ] || ! echo "$verdict" | grep -q ': PROVED'; then
+    failed=$((failed + 1))
+  fi
+}
+
+rm -f "$build/summary.txt"
+
+# Survivor 7: the reciprocal by eqcheck
+prove survivor_07 sh tools/eqcheck/survivors/prove_reciprocal.sh "$cases/survivor_07.patch" \
+  "$build/survivor_07" "survivor 7"
+
+# Survivors 12, 14, 22 and 30: miters under the interface's assumptions, by k-induction
+for number in 12 14 22 30; do
+  prove "survivor_$number" python3 "$cases/prove_survivor.py" "$number" --build "$build" --timeout "$limit"
+done
+
+cat "$build/summary.txt"
+echo "survivor proofs: $((5 - failed)) of 5 proved"
+[ $failed -eq 0 ]
