@@ -18,7 +18,7 @@ all: backend
 
 # Function groups on the sources: testbench, coverage and mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/bench
@@ -30,7 +30,8 @@ ci-early: $(LAYOUT_DIR)/8_repair.odb
 # Everything that a landing must pass
 ci: ci-function repair equivalence ci-early layout-checks
 
-# Run the function groups beside the flow, each at its pinned thread count
+# Run the function groups beside the flow, each at its pinned thread count:
+# eight sign-off jobs and four layout threads
 CI_JOBS = 3
 
 test:

@@ -234,15 +234,55 @@ been written. None of them changes the architecture.
        constraints. ``core_rst_n``, ``scan_in[1]`` and ``scan_in[2]`` met
        logic with no port buffer. Both were seen in run 03.
      - medium
-     - To be fixed in the flow, by hold repair under the shift-mode
-       constraints as well and a check that every input port has a buffer
-       of its own. No recorded run includes the fix yet.
-     - Sign-off's slack and electrical checks, whose next whole run has not
-       been made.
+     - Hold repair under the shift-mode constraints as well, and a check
+       that every input port has a buffer of its own (run 04). Shift-mode
+       hold from the scan inputs was then 3.9 ps at FF in run 05 and
+       -1.1 ps in a partial sign-off of run 06, because the re-routes after
+       the repair at global route took up to 9 ps from those paths, and the
+       flow's estimate of the clock skew between the input delay's
+       reference and a chain's first flop was about 10 ps short. Each scan
+       input now has four more buffers behind its port buffer, and the
+       shift-mode repair keeps 15 ps in hand.
+     - Sign-off's slack check (run 06).
    * - F5
      - Static IR drop at the covariance bank cluster was 2.59% on VDD and
        2.30% on VSS in run 03, against the limit of 2%, with the worst point
        at bank 2.
      - high
-     - Open. The grid over the bank cluster is to be strengthened.
-     - Sign-off's IR check.
+     - Wider M5 straps and M6 straps twice as dense (run 05, 1.83% on VDD),
+       then M8 straps twice as dense, because the banks' current climbs
+       through few M7-M8 crossings. The drop was 1.25% (8.7 mV) on VDD and
+       1.16% on VSS in a partial sign-off of run 06, which leaves 5 mV for
+       the ECO's cells and for the top.
+     - Sign-off's IR check (run 06).
+   * - F6
+     - A pose 128 ms late has a target 1,023 or 1,024 samples old, and a
+       target 1,024 samples old was dropped because its ring slot was gone,
+       so about half of the poses at a steady 128 ms lateness were lost.
+       The frozen RTL also advanced the checkpoint soon after each sample, so
+       between samples the checkpoint did not hold that target's state.
+     - high
+     - The checkpoint keeps its sample's timestamp, a target with no stored
+       sample is the checkpoint's sample when the checkpoint sits just before
+       the oldest stored sample and is not later than the pose, and the
+       advance waits for an offered sample (commits cfd4589, 1e9556c,
+       cda54ca). The sender must offer a sample without waiting for
+       ``imu_ready`` (Olney-PWG interface, section Inertial samples).
+     - ``+test=window`` (see R1), the ``filter_ctrl``, ``pose_in`` and
+       ``imu_in`` unit tests, and both protocol models, whose new findings
+       switches each end in an error trace.
+   * - F7
+     - The interface said that ``imu_ready`` stays low while a measurement's
+       search runs. The RTL has no such term, and samples are accepted
+       during a search whenever the slot is free.
+     - low
+     - The interface and the specification now say what the RTL does. A
+       target that leaves the ring during its search is dropped by rule 2.
+     - The ``filter_ctrl`` unit test, which accepts samples during searches.
+   * - F8
+     - Sized from 52% utilization, the netlist after the F6 change grew the
+       die to 48,163 um2, against the specification's outline of 47,733 um2.
+     - medium
+     - The core is given as the outline frozen with the RTL (262.332 x
+       174.69 um). This netlist starts at 52.5%.
+     - The floorplan check in CI and sign-off's goals (die area).

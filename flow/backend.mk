@@ -14,6 +14,12 @@ REPAIR_MAX_SLEW ?= 140
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 8
 
+# Shift-mode hold margin in ps. The re-routes after the repair at global
+# route and detailed routing took 9 ps from a scan input's path (run 06),
+# and shift setup has 600 ps to spare. 129 ends had less than 15 ps of shift
+# hold at FF there, so the wider margin costs few buffers.
+SHIFT_HOLD_MARGIN ?= 15
+
 # Routing: a fifth of M2 and M3, which carry the pin access, is held back in
 # global route, and none of M4 to M7: with a reserve there, single tracks
 # overflow at the snapshot channel mouths, which the detailed router closes.
@@ -22,7 +28,7 @@ ROUTE_LAYER_ADJUSTMENTS ?= M2-M3 0.2 M4-M7 0.0
 ROUTE_SLACK_LIMIT ?= 10
 
 BACKEND_ENV = $(FLOW_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC) CTS_ARGS="$(CTS_ARGS)" SHIFT_HOLD_ARGS="$(SHIFT_HOLD_ARGS)" \
-  REPAIR_MAX_SLEW=$(REPAIR_MAX_SLEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+  REPAIR_MAX_SLEW=$(REPAIR_MAX_SLEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
   ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
 BACKEND_COMMON = flow/backend_settings.tcl flow/save_stage.tcl flow/check_port_buffers.tcl $(FLOW_SDC) $(SHIFT_SDC)
 

@@ -170,7 +170,7 @@ proc repair_shift_hold {stage estimate} {
 
   set block [ord::get_db_block]
   set instances_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(SHIFT_HOLD_ARGS)
+  repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$::env(SHIFT_HOLD_ARGS)
   puts "repair: $stage shift hold repair added [expr {[llength [$block getInsts]] - $instances_before}] instances"
   dict for {key figures} [mode_slack shift] {
     puts "repair: $stage after shift hold repair, shift $key WNS TNS $figures ps"

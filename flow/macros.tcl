@@ -85,7 +85,15 @@ set snap_channel 14.04
 set east_band 45.0
 set snap_row_width [expr {4 * $snap_width + 2 * $snap_channel + $pair_gap}]
 set snap_x0 [expr {$core_x1 - $east_band - $snap_row_width}]
-set snap_y [expr {$core_y0 + floor(($core_y1 - $snap_height - $core_y0) / 2.16) * 2.16}]
+
+# Align the row's south edge to the rows (0.27 um) and to the global router's
+# gcells (0.57 um), both counted from the die's origin. A gcell cut by the
+# row's edge keeps two M2 tracks east of the row's west end, and the wires
+# that run west from the channel mouths along that edge overflowed there by
+# one track in three of four layouts of run 06.
+set snap_grid 5.13
+set snap_y [expr {floor(($core_y1 - $snap_height) / $snap_grid) * $snap_grid}]
+
 if {$snap_x0 - $ring_right < 10.0} {
   error "macros: the snapshot row's west channel is [expr {$snap_x0 - $ring_right}] um, under 10 um"
 }

@@ -24,16 +24,18 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "repair: buffered $hand_buffers ports under case analysis by hand"
 
-# Give each scan input two more buffers behind its port buffer. A scan-in
-# path starts at a 0 ps minimum input delay and often ends at a flop beside
-# the port, so its shift-mode hold rests on one buffer and a short wire, and
-# routing took most of the repair's margin there (run 05, 3.9 ps at FF).
+# Give each scan input four more buffers behind its port buffer. A scan-in
+# path starts at a 0 ps minimum input delay, and the first flop of a chain
+# may sit on a leaf of the tree that is 35 ps later than the mean that the
+# input delay counts from. The flow's estimate of that skew was about 10 ps
+# short of the extracted one, so the hold repair left such paths at 3.9 ps
+# (run 05) and 3.5 ps (run 06, two buffers) at FF in sign-off.
 set delay_buffers 0
 foreach port [get_ports {scan_in[*]}] {
   set port_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]]
   set out_net [get_nets -of_objects [get_pins -of_objects $port_cell -filter "direction == output"]]
   set loads [get_pins -of_objects $out_net -filter "direction == input"]
-  foreach step {1 2} {
+  foreach step {1 2 3 4} {
     set buffer [insert_buffer -load_pins $loads -buffer_cell $port_buffer \
       -buffer_name scan_in_delay -net_name scan_in_delay_net]
     set_dont_touch $buffer

@@ -13,25 +13,6 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# Give back M2's reserve in a strip along the snapshot row's south edge. The
-# gcells there are cut by the row's obstruction, and with the reserve their
-# few M2 tracks overflowed by one at the row's west end (run 06).
-set dbu [$block getDbUnitsPerMicron]
-set row_x0 1e9
-set row_x1 -1e9
-set row_y0 1e9
-foreach inst [$block getInsts] {
-  if {![string match u_snapshot_store.* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set row_x0 [expr {min($row_x0, [$box xMin] / double($dbu))}]
-  set row_x1 [expr {max($row_x1, [$box xMax] / double($dbu))}]
-  set row_y0 [expr {min($row_y0, [$box yMin] / double($dbu))}]
-}
-if {$row_x1 < $row_x0} {
-  error "route: no snapshot macros found"
-}
-set_global_routing_region_adjustment [list [expr {$row_x0 - 5.4}] [expr {$row_y0 - 1.08}] $row_x1 [expr {$row_y0 + 1.08}]] \
-  -layer M2 -adjustment 0.0
 global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/$stage.congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing ${stage}_global_first

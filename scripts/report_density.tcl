@@ -4,21 +4,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set density_report $::env(REPORTS_DIR)/density.rpt
-set bin [expr {20 * $dbu}]
-set columns [expr {int(ceil(double([$core dx]) / $bin))}]
-set rows [expr {int(ceil(double([$core dy]) / $bin))}]
+# Tile the core evenly with bins of about 20 um. A remainder column of 2 um
+# at the east edge, full of output port buffers, read 99% in run 06.
+set columns [expr {int(round(double([$core dx]) / (20 * $dbu)))}]
+set rows [expr {int(round(double([$core dy]) / (20 * $dbu)))}]
+set bin_x [expr {int(ceil(double([$core dx]) / $columns))}]
+set bin_y [expr {int(ceil(double([$core dy]) / $rows))}]
 
 # Spread an area over the 20 um bins that a box covers
 proc add_box {table x0 y0 x1 y1} {
   upvar $table bins
   set core [[ord::get_db_block] getCoreArea]
-  set bin $::bin
-  for {set column [expr {($x0 - [$core xMin]) / $bin}]} {$column * $bin + [$core xMin] < $x1} {incr column} {
-    for {set row [expr {($y0 - [$core yMin]) / $bin}]} {$row * $bin + [$core yMin] < $y1} {incr row} {
-      set bx0 [expr {[$core xMin] + $column * $bin}]
-      set by0 [expr {[$core yMin] + $row * $bin}]
-      set dx [expr {min($x1, $bx0 + $bin) - max($x0, $bx0)}]
-      set dy [expr {min($y1, $by0 + $bin) - max($y0, $by0)}]
+  set bin_x $::bin_x
+  set bin_y $::bin_y
+  for {set column [expr {($x0 - [$core xMin]) / $bin_x}]} {$column * $bin_x + [$core xMin] < $x1} {incr column} {
+    for {set row [expr {($y0 - [$core yMin]) / $bin_y}]} {$row * $bin_y + [$core yMin] < $y1} {incr row} {
+      set bx0 [expr {[$core xMin] + $column * $bin_x}]
+      set by0 [expr {[$core yMin] + $row * $bin_y}]
+      set dx [expr {min($x1, $bx0 + $bin_x) - max($x0, $bx0)}]
+      set dy [expr {min($y1, $by0 + $bin_y) - max($y0, $by0)}]
       if {$dx > 0 && $dy > 0} {
         dict incr bins "$column $row" [expr {wide($dx) * $dy}]
       }
@@ -48,14 +52,14 @@ foreach inst [$block getInsts] {
 
 # Print the bins, north at the top, as cell area over row area in percent
 set out [open $density_report w]
-puts $out "Placement density in 20 um bins (standard cells over row area, %; '--' has no rows), north at the top"
+puts $out "Placement density in bins of about 20 um (standard cells over row area, %; '--' has no rows), north at the top"
 set fullest 0
 for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
-  set line [format "%6.0f |" [expr {([$core yMin] + $row * $bin) / double($dbu)}]]
+  set line [format "%6.0f |" [expr {([$core yMin] + $row * $bin_y) / double($dbu)}]]
   for {set column 0} {$column < $columns} {incr column} {
     set free [expr {[dict exists $row_area "$column $row"] ? [dict get $row_area "$column $row"] : 0}]
     set used [expr {[dict exists $cell_area "$column $row"] ? [dict get $cell_area "$column $row"] : 0}]
-    if {$free < 0.05 * $bin * $bin} {
+    if {$free < 0.05 * $bin_x * $bin_y} {
       append line "  --"
     } else {
       set percent [expr {100.0 * $used / $free}]
@@ -131,4 +135,4 @@ foreach name {west ring centre snapshots east} {
 }
 puts $out "total overflow $total"
 close $out
-puts "density: fullest 20 um bin [format %.0f $fullest]%, total overflow $total, see $density_report"
+puts "density: fullest bin [format %.0f $fullest]%, total overflow $total, see $density_report"
