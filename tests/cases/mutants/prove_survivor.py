@@ -25,7 +25,7 @@ SURVIVORS = {
                   "rtl/nominal_prop.sv"],
         "own_invariants": [r"^stage_[1-4](\.|$)", r"^[ab]_operand$", r"^u_multiplier\.", r"^start_word$",
                            r"^u_accumulator\.accumulator$"],
-        "depth": 6,
+        "depth": 1,
     },
     "30": {
         "unit": "mac_engine",
@@ -147,7 +147,7 @@ def write_sby(number, config, work, renamed, defines, engine):
         f"prep -top survivor_{number}_miter",
         "setundef -zero",
         "flatten",
-        "memory_map -rom-only",
+        "memory_map",
         "formalff -declockgate",
         "opt_clean",
         "select -assert-none t:$*latch*",

@@ -27,8 +27,8 @@ module survivor_22_miter (
   logic         mutant_idle;
   logic [2:0]   open_edges = 3'd0;
   logic         sum_matches = 1'b0;
-  logic [4:1]   member = '0;
-  logic         open_after_1;
+  logic [3:1]   valid = '0;
+  logic [7:0]   index [1:3];
 
   nominal_prop gold (
     .clk           (clk),
@@ -120,16 +120,24 @@ module survivor_22_miter (
     sum_matches <= gold.clock_enable && open_edges >= 3'd3 && (gold.stage_3.first || sum_matches);
   end
 
-  // Mark the entries that continue a sum, as they move down the original's pipeline
-  assign open_after_1 = (gold.stage_1.first || member[1]) && !gold.stage_1.last;
-
+  // Follow each program step down the original's pipeline by its step number
   always_ff @(posedge clk) begin
     if (rst) begin
-      member <= '0;
+      valid <= '0;
     end else if (gold.clock_enable) begin
-      member <= {member[3:1], !gold.micro.first && open_after_1 && !(gold.micro == nominal_pkg::IDLE)};
+      valid <= {valid[2:1], gold.running};
+      index[1] <= gold.step - 8'd1;
+      index[2] <= index[1];
+      index[3] <= index[2];
     end
   end
+
+  // Tell a product that continues a sum
+  function automatic logic continues(input logic [7:0] step);
+    nominal_pkg::micro_t micro;
+    micro = nominal_pkg::program_step(step);
+    return !micro.first && micro != nominal_pkg::IDLE && !micro.finish;
+  endfunction
 
   always_comb begin
     if (started) begin
@@ -173,23 +181,65 @@ module survivor_22_miter (
       if (gold.stage_4.last || gold.stage_4.factor) begin
         assert (open_edges >= 3'd4 && sum_matches);
       end
-      if (gold.stage_3.last && !gold.stage_3.first) begin
-        assert (member[3]);
+      if (gold.running) begin
+        assert (gold.micro == nominal_pkg::program_step(gold.step - 8'd1));
       end
-      if (member[3]) begin
+      if (valid[1]) begin
+        assert (gold.stage_1.first == nominal_pkg::program_step(index[1]).first);
+        assert (gold.stage_1.last == nominal_pkg::program_step(index[1]).last);
+        assert (gold.stage_1.factor == nominal_pkg::program_step(index[1]).factor);
+        if (gold.stage_1.first || gold.stage_1.last || gold.stage_1.factor || continues(index[1])) begin
+          assert (open_edges >= 3'd1);
+        end
+      end else begin
+        assert (!gold.stage_1.first && !gold.stage_1.last && !gold.stage_1.factor);
+      end
+      if (valid[2]) begin
+        assert (gold.stage_2.first == nominal_pkg::program_step(index[2]).first);
+        assert (gold.stage_2.last == nominal_pkg::program_step(index[2]).last);
+        assert (gold.stage_2.factor == nominal_pkg::program_step(index[2]).factor);
+        if (gold.stage_2.first || gold.stage_2.last || gold.stage_2.factor || continues(index[2])) begin
+          assert (open_edges >= 3'd2);
+        end
+      end else begin
+        assert (!gold.stage_2.first && !gold.stage_2.last && !gold.stage_2.factor);
+      end
+      if (valid[3]) begin
+        assert (gold.stage_3.first == nominal_pkg::program_step(index[3]).first);
+        assert (gold.stage_3.last == nominal_pkg::program_step(index[3]).last);
+        assert (gold.stage_3.factor == nominal_pkg::program_step(index[3]).factor);
+        if (gold.stage_3.first || gold.stage_3.last || gold.stage_3.factor || continues(index[3])) begin
+          assert (open_edges >= 3'd3);
+        end
+      end else begin
+        assert (!gold.stage_3.first && !gold.stage_3.last && !gold.stage_3.factor);
+      end
+      if (gold.running && valid[1]) begin
+        assert (index[1] == gold.step - 8'd2);
+      end
+      if (valid[1] && valid[2]) begin
+        assert (index[2] == index[1] - 8'd1);
+      end
+      if (valid[2] && valid[3]) begin
+        assert (index[3] == index[2] - 8'd1);
+      end
+      if (valid[1] && !valid[2]) begin
+        assert (index[1] == 8'd0 || index[1] == 8'd128);
+      end
+      if (valid[2] && !valid[3]) begin
+        assert (index[2] == 8'd0 || index[2] == 8'd128);
+      end
+      if (gold.running && !valid[1]) begin
+        assert (gold.step == 8'd1 || gold.step == 8'd129);
+      end
+      if (valid[3] && continues(index[3])) begin
         assert (sum_matches);
       end
-      if (member[1] || gold.stage_1.first) begin
-        assert (open_edges >= 3'd1);
-      end
-      if (member[2] || gold.stage_2.first) begin
-        assert (open_edges >= 3'd2);
-      end
-      if (member[3] || gold.stage_3.first) begin
-        assert (open_edges >= 3'd3);
-      end
       if (!gold.running) begin
-        assert (member == '0);
+        assert (gold.micro == nominal_pkg::IDLE);
+        assert (!(valid[1] && continues(index[1])));
+        assert (!(valid[2] && continues(index[2])));
+        assert (!(valid[3] && continues(index[3])));
       end
     end
   end

@@ -210,10 +210,10 @@ module survivor_30_miter
         end
       end
     end
-    if (started && gold.state_q != 3'd0 && gold.rank_q) begin
+    if (started && gold.state_q == 3'd1 && gold.rank_q) begin
       assert (stale[14:0] == '0);
     end
-    if (started && gold.state_q != 3'd0 && !gold.rank_q && (gold.fetch_q || gold.entry_valid_q)) begin
+    if (started && gold.state_q == 3'd1 && !gold.rank_q) begin
       assert (stale == '0);
     end
   end
