@@ -108,3 +108,14 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`08_handoff`
+   * - 09 mutant survivors
+     - ff833da
+     - proofs of the five survivors
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - :doc:`09_mutant_survivors`
