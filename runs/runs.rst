@@ -109,8 +109,8 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - :doc:`08_handoff`
    * - 09 mutant survivors
-     - ff833da
-     - proofs of the five survivors
+     - 458250d
+     - survivor proofs, 3 of 5 proved
      - ``-``
      - ``-``
      - ``-``
