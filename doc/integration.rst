@@ -37,6 +37,33 @@ equivalent to the frozen RTL.
      - 150 ps
      - the block's own, patched by the ECO
 
+The ECO on the final base layout added one hold buffer and resized and moved
+no cell. The sign-off figures of both final layouts come from run 10. Until
+they are entered here, the table gives the partial sign-off of run 06 on the
+same base layout and the ECO flow's own timing.
+
+.. list-table:: Timing and drop of the final layouts
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - base
+     - ECO
+   * - setup slack, functional mode, SS
+     - +23.3 ps (run 06, partial sign-off)
+     - +15.5 ps (ECO flow)
+   * - hold slack at FF, both modes
+     - +6.6 ps (run 06, partial sign-off)
+     - +3.1 ps (ECO flow)
+   * - static drop, ``VDD`` and ``VSS``
+     - 8.7 mV (1.25%) and 8.1 mV (1.16%) (run 06, see `Power`_)
+     - the base's grid, not measured apart
+
+The ECO flow's own timing reads the base layout at 15.5 ps of setup slack at
+SS, 7.8 ps below the sign-off's figure for the same layout, so the ECO column
+is no sign-off result. Its hold figure includes the ECO's 10 ps hold
+uncertainty.
+
 Views
 =====
 
@@ -45,6 +72,8 @@ Views
 timing model against the flat block (see `Timing models`_).
 ``make handoff-base`` and ``make handoff-eco`` build one revision. The views
 are generated from the routed database and are not kept in the repository.
+Every figure below comes from run 08 on the final layouts of both revisions,
+unless it names another run.
 
 .. list-table:: Views of each revision
    :header-rows: 1
@@ -117,10 +146,10 @@ pin, for one corner:
 
 Early and late are the arrivals with the block's 5% derates. The insertion
 delay is measured from the clock pin with no driving cell, averaged over the
-rising-edge flops (14,199 on ``core_clk`` and 88 on ``cfg_clk``). It is the
-same in both modes, and the same in both revisions of run 08.
+rising-edge flops (14,361 on ``core_clk`` and 88 on ``cfg_clk``). It is the
+same in both modes and in both revisions.
 
-.. list-table:: Insertion delay at the flops, run 08 (ps)
+.. list-table:: Insertion delay at the flops, run 08 on the final layouts (ps)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -132,31 +161,31 @@ same in both modes, and the same in both revisions of run 08.
      - ``cfg_clk`` late
      - ``cfg_clk`` mean
    * - slow
-     - 220.7
-     - 261.9
-     - 241.3
-     - 54.1
-     - 63.9
-     - 59.0
+     - 209.1
+     - 248.3
+     - 228.7
+     - 42.4
+     - 50.4
+     - 46.4
    * - typical
-     - 168.6
-     - 198.8
-     - 183.7
-     - 42.1
-     - 49.5
-     - 45.8
+     - 159.4
+     - 187.9
+     - 173.6
+     - 32.6
+     - 38.5
+     - 35.6
    * - fast
-     - 139.4
-     - 163.7
-     - 151.6
-     - 35.4
-     - 41.5
-     - 38.4
+     - 131.6
+     - 154.4
+     - 143.0
+     - 27.2
+     - 31.9
+     - 29.5
 
 For example, at the slow corner the inertial inputs get
-``set_input_delay -clock core_clk -max 811.9`` (550 + 261.9) and ``-min 220.7``,
-and ``imu_ready`` gets ``set_output_delay -clock core_clk -max 329.3``
-(550 - 220.7) and ``-min -261.9``.
+``set_input_delay -clock core_clk -max 798.3`` (550 + 248.3) and ``-min 209.1``,
+and ``imu_ready`` gets ``set_output_delay -clock core_clk -max 340.9``
+(550 - 209.1) and ``-min -248.3``.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -214,7 +243,7 @@ and leave out the drivers, because your own cells drive the block.
 The registers at the ports are clocked close to the mean. The table gives the
 spread of their clock arrival around the mean, midway between early and late.
 
-.. list-table:: Clock arrival at the port registers against the mean, run 08 (ps)
+.. list-table:: Clock arrival at the port registers against the mean, run 08 on the final layouts (ps)
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -225,116 +254,169 @@ spread of their clock arrival around the mean, midway between early and late.
      - fast
    * - inertial samples
      - 130
-     - -6.4 to +10.2
-     - -4.5 to +10.0
-     - -3.0 to +11.5
+     - -11.1 to +7.0
+     - -6.3 to +6.8
+     - -3.5 to +7.3
    * - pose measurements
      - 246
-     - -9.6 to +1.8
-     - -7.4 to +4.3
-     - -6.3 to +5.9
+     - -11.9 to -8.0
+     - -6.9 to -2.5
+     - -4.2 to +0.7
    * - slice strobe
      - 8
-     - -13.6 to -13.3
-     - -9.0 to -8.7
-     - -6.3 to -6.0
+     - -5.0 to -3.8
+     - -3.2 to -2.1
+     - -2.3 to -1.1
    * - homographies
      - 439
-     - -13.5 to -4.1
-     - -8.8 to -0.7
-     - -6.1 to +1.4
+     - -6.0 to -1.4
+     - -4.3 to +0.2
+     - -3.3 to +0.8
    * - register port
      - 83
-     - -1.5 to +1.5
-     - -1.3 to +1.3
-     - -1.2 to +1.2
+     - -0.7 to +0.7
+     - -0.7 to +0.7
+     - -0.7 to +0.8
+
+The two revisions have the same clock tree, so the table holds for both.
 
 Slack and hold margin at the ports
 ==================================
 
-The table gives the worst slack of each port group in run 08, timed flat on
-the extracted wires with the functional constraints, from and to the budgets
-above. These are the margins that the block leaves you. Every hold figure is
-smallest at the fast corner. The ECO revision's hold uncertainty is 5 ps
-larger, so its hold margins are 5 ps smaller.
+The tables give the worst slack of each port group, timed flat on the
+extracted wires with the functional constraints, from and to the budgets
+above. These are the margins that the block leaves you. An input's hold
+figure is how much earlier than its budget's minimum of 0 your logic may
+change the input, and an output's is how much longer than that the block
+holds the output. Every hold figure is smallest at the fast corner. The two
+revisions have the same setup figures, and every hold figure of the ECO is
+exactly 5.0 ps smaller, which is its larger hold uncertainty.
 
-.. list-table:: Worst port slack, run 08 (ps)
+.. list-table:: Worst port setup slack, both revisions, run 08 on the final layouts (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port group
+     - slow
+     - typical
+     - fast
+   * - inertial inputs
+     - 209.0
+     - 298.7
+     - 341.6
+   * - ``imu_ready``
+     - 88.1
+     - 198.9
+     - 257.5
+   * - pose inputs
+     - 333.7
+     - 411.6
+     - 452.6
+   * - ``pose_ready``
+     - 264.9
+     - 365.4
+     - 420.1
+   * - strobe inputs
+     - 397.4
+     - 462.5
+     - 493.1
+   * - homography outputs
+     - 303.3
+     - 402.6
+     - 456.8
+   * - register port inputs
+     - 5,832.8
+     - 5,878.9
+     - 5,902.4
+   * - register port outputs
+     - 5,746.7
+     - 5,823.3
+     - 5,865.8
+
+.. list-table:: Worst port hold slack, run 08 on the final layouts (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
    * - Port group
-     - Setup, slow
-     - Setup, fast
-     - Hold, slow
-     - Hold, fast, base
-     - Hold, fast, ECO
-     - Hold, typical, base
+     - base, slow
+     - base, typical
+     - base, fast
+     - ECO, slow
+     - ECO, typical
+     - ECO, fast
    * - inertial inputs
-     - 178.0
-     - 331.7
-     - 73.3
-     - 17.8
-     - 12.8
-     - 38.3
-   * - ``imu_ready``
-     - 93.4
-     - 258.8
-     - 220.3
-     - 118.8
-     - 113.8
-     - 155.1
-   * - pose inputs
-     - 303.2
-     - 439.5
-     - 49.7
+     - 63.7
+     - 37.1
+     - 20.6
+     - 58.7
+     - 32.1
      - 15.6
-     - 10.6
-     - 28.0
+   * - ``imu_ready``
+     - 219.7
+     - 157.9
+     - 120.2
+     - 214.7
+     - 152.9
+     - 115.2
+   * - pose inputs
+     - 62.8
+     - 36.8
+     - 20.6
+     - 57.8
+     - 31.8
+     - 15.6
    * - ``pose_ready``
-     - 249.9
-     - 407.0
-     - 189.8
-     - 85.3
-     - 80.3
-     - 122.3
+     - 164.1
+     - 108.6
+     - 74.5
+     - 159.1
+     - 103.6
+     - 69.5
    * - strobe inputs
-     - 392.4
-     - 490.1
-     - 73.1
-     - 23.7
-     - 18.7
-     - 39.8
+     - 56.2
+     - 30.6
+     - 16.7
+     - 51.2
+     - 25.6
+     - 11.7
    * - homography outputs
-     - 335.8
-     - 468.4
-     - 77.0
-     - 30.1
-     - 25.1
-     - 46.6
+     - 98.5
+     - 64.1
+     - 42.2
+     - 93.5
+     - 59.1
+     - 37.2
    * - register port inputs
-     - 5,816.6
-     - 5,892.4
-     - 30.3
-     - 8.1
-     - 3.1
-     - 16.1
+     - 30.7
+     - 17.6
+     - 10.2
+     - 25.7
+     - 12.6
+     - 5.2
    * - register port outputs
-     - 5,611.7
-     - 5,802.6
-     - 124.0
-     - 54.8
-     - 49.8
-     - 80.0
+     - 124.8
+     - 80.9
+     - 56.0
+     - 119.8
+     - 75.9
+     - 51.0
+
+The smallest margin is at the register port's inputs at the fast corner:
+10.2 ps in the base and 5.2 ps in the ECO revision. Twelve ``pose_data``
+inputs reach no register and are not timed: bits 0 to 2 of each quaternion
+word (``pose_data[2:0]``, ``[34:32]``, ``[66:64]`` and ``[98:96]``).
 
 These figures count no clock reconvergence credit between the block's
 registers and the outside, as a timing model cannot. The block's own sign-off
 counts the outputs from one of its registers, which shares clock buffers with
-the launching register, so it reads the outputs up to 22 ps better (the
-homography outputs' hold at the slow corner, 98.9 ps against 77.0 ps).
+the launching register, so it reads the outputs up to 12.4 ps better (the
+homography outputs' setup at the fast corner, 469.2 ps against 456.8 ps, and
+``imu_ready``'s setup at the slow corner, 100.4 ps against 88.1 ps).
 
 The reset pins are asynchronous. Inside the block each is bounded to one core
-period from the pin to its synchronizer (624.4 ps of slack at the slow corner
-in run 08), and its hold check is cut, so they need no timing from you.
+period from the pin to its synchronizer (522.9 ps of slack at the slow corner
+in run 08 on the final layouts), and its hold check is cut, so they need no
+timing from you.
 
 Timing models
 =============
@@ -353,9 +435,10 @@ driving cells, as the models were written, and without clock reconvergence
 credit. The model is timed with the hand-off constraints of its corner. Every
 port's worst setup and hold slack must agree within 3 ps, and
 ``make check-models-fault`` shows the check failing on a model whose setup arc
-of ``imu_valid`` was moved by 20 ps.
+of ``imu_valid`` was moved by 20 ps. On the final base model that arc then
+differed by 14.8 ps and the check failed, as it must.
 
-.. list-table:: Model check, largest difference at any port, run 08 (ps)
+.. list-table:: Model check, largest difference at any port, model minus flat block, run 08 on the final layouts (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -364,17 +447,17 @@ of ``imu_valid`` was moved by 20 ps.
      - typical
      - fast
    * - base
-     - 1.3
-     - 0.5
-     - 0.8
+     - +1.7
+     - -1.1
+     - -0.6
    * - ECO
-     - 1.3
-     - 0.5
-     - 0.8
+     - +1.7
+     - -1.1
+     - -0.6
 
 The reset pins are left out of the comparison, because their bound ignores
-clock latency, which a model's arcs already hold. The model reads them about
-140 to 215 ps better than the flat block.
+clock latency, which a model's arcs already hold. The model reads them 204 to
+338 ps better than the flat block.
 
 Pins
 ====
@@ -383,11 +466,11 @@ The outline is 266.652 x 179.01 um. Signal pins are on M4 and M6 on the west
 and east edges and on M5 and M7 on the north edge, and the south edge has
 none. Inside the block signals route on M2 to M7, and M8 and M9 carry its
 power mesh. The abstract blocks every layer from M1 to M9 over the whole
-outline.
+outline. Both revisions have the same abstract.
 
-.. list-table:: Pins by edge and layer, run 08
+.. list-table:: Pins by edge and layer, run 08 on the final layouts
    :header-rows: 1
-   :widths: 12 12 40 36
+   :widths: 10 10 46 34
 
    * - Edge
      - Layer
@@ -396,29 +479,30 @@ outline.
    * - west
      - M4
      - ``imu_data`` (128), ``pose_data`` (256)
-     - y 95.7 to 107.9 and 111.9 to 136.4
+     - y 95.7 to 107.9 and 118.7 to 143.1
    * - west
      - M6
-     - ``imu_valid``, ``imu_ready``, ``pose_valid``, ``pose_ready``
-     - y 95.8 to 107.8
+     - ``imu_ready``, ``pose_valid``, ``pose_ready``, ``imu_valid``
+     - y 100.9, then 139.2 to 141.2
    * - east
      - M4
      - ``warp_homography`` (432)
-     - y 83.3 to 124.7
+     - y 79.7 to 121.1
    * - east
      - M6
-     - ``slice_strobe``, ``slice_index`` (7), ``warp_slice`` (7)
-     - y 56.5 to 59.0
+     - ``slice_index`` (7), ``slice_strobe``, ``warp_slice`` (7)
+     - y 111.6 to 113.4
    * - north
      - M5
-     - ``core_clk``, ``core_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_addr``,
-       ``cfg_wdata``, six ``scan_in`` and five ``scan_out`` bits
-     - x 4.0 to 122.4, ``core_clk`` at 104.9
+     - ``core_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_addr``
+       (16), ``cfg_wdata`` (32), ``scan_en``, ``scan_in[8,6,3,2]``,
+       ``scan_out[7,6,3,1,0]``
+     - x 111.9 to 122.4, with ``core_clk`` at 104.9 and ``scan_in[8]`` at 4.0
    * - north
      - M7
-     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_we``, ``cfg_rdata``, ``scan_en``,
-       ``scan_mode``, three ``scan_in`` and four ``scan_out`` bits
-     - x 115.6 to 122.4, ``cfg_clk`` at 122.3
+     - ``cfg_clk``, ``core_rst_n``, ``cfg_we``, ``cfg_rdata`` (32),
+       ``scan_mode``, ``scan_in[7,5,4,1,0]``, ``scan_out[8,5,4,2]``
+     - x 115.0 to 122.4, with ``cfg_clk`` at 122.0
 
 Power
 =====
@@ -430,13 +514,32 @@ every strap from above. The block's drop analysis feeds each strap over its
 whole length, so the drop from your bumps to the straps comes on top of the
 block's.
 
-The specification allows a static drop of 2% per rail, and that limit is
-shared between the levels, because their drops add. The block's measured drop
-with its current grid is 1.83% on ``VDD`` and 1.57% on ``VSS`` (run 05), which
-leaves 0.17% on ``VDD`` and 0.43% on ``VSS`` for the top, from the bumps to
-the straps. The earlier grid dropped 2.70% on ``VDD`` and 2.46% on ``VSS``
-(run 04). These figures rest on the specification's estimated macro powers
-(1.2 mW per 256x64, 2.0 mW per 256x128 and 0.4 mW per 64x28 macro).
+The specification allows a static drop of 2% per rail (14.0 mV), and that
+limit is shared between the levels, because their drops add. The partial
+sign-off of run 06 measured the block's drop on the layout of commit cccaa9c,
+whose power grid is the final one:
+
+.. list-table:: Static drop budget, run 06
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Limit
+     - Block
+     - Left for the top
+   * - ``VDD``
+     - 14.0 mV (2%)
+     - 8.7 mV (1.25%)
+     - 5.3 mV (0.75%)
+   * - ``VSS``
+     - 14.0 mV (2%)
+     - 8.1 mV (1.16%)
+     - 5.9 mV (0.84%)
+
+The top's share is the drop from your bumps to the block's straps. The drop
+of the final layouts themselves comes from run 10. These figures rest on the
+specification's estimated macro powers (1.2 mW per 256x64, 2.0 mW per 256x128
+and 0.4 mW per 64x28 macro).
 
 Scan
 ====
@@ -446,9 +549,11 @@ Both clocks run at 100 MHz in the shift mode, with ``scan_en`` and
 both reset pins must be held high while you shift. The scan flop has only an
 inverted output, so the bit that a chain carries inverts at each flop, and a
 test pattern must follow the polarity of the netlist. Each scan output is held
-low while ``scan_en`` is low.
+low while ``scan_en`` is low. The chain lengths were traced from each
+``scan_in`` pin through the hand-off netlist of each revision, and together
+they hold all 14,449 flops of the block.
 
-.. list-table:: Scan chains, run 04
+.. list-table:: Scan chains, run 08 on the final layouts
    :header-rows: 1
    :widths: 20 20 16 44
 
@@ -456,10 +561,14 @@ low while ``scan_en`` is low.
      - Output
      - Clock
      - Length
-   * - ``scan_in[7:0]``
-     - ``scan_out[7:0]``
+   * - ``scan_in[6:0]``
+     - ``scan_out[6:0]``
      - ``core_clk``
-     - 1,774 in one chain and 1,775 in each of the other seven
+     - 1,795 each
+   * - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``core_clk``
+     - 1,796
    * - ``scan_in[8]``
      - ``scan_out[8]``
      - ``cfg_clk``
@@ -480,6 +589,10 @@ of one domain alone does.
 What was not checked
 ====================
 
+* Neither revision is signed off on its final layout until run 10 ends. The
+  base's figures above are from the partial sign-off of run 06 (timing on the
+  final layout, drop on the layout of commit cccaa9c), and the ECO's timing is
+  its flow's own.
 * The SRAM macros have typical views only. The slow and fast models read them
   with a 10% derate, so paths through the macros are estimates at every
   corner. The ports reach no macro directly.
@@ -490,18 +603,17 @@ What was not checked
   tables.
 * The models carry no power and no noise data.
 * The reset pins' bound is not in the models (see `Timing models`_).
-* The views of run 08 were built from a copy of the routed base that predates
-  the grid change of run 05, so that layout carries run 04's drop.
-* The ECO revision of run 08 was built from the ECO's outputs as they stood
-  during the run, whose netlist and parasitics matched the base's. Its views
-  must be built again from the final ECO.
+* No top has read the abstract, the GDS or the models.
+* The scan chains were traced to their last flop, not through the output
+  gating to ``scan_out``.
 
 Known limits
 ============
 
-* Pose measurements are served up to 1,023 samples (127.875 ms) behind the
-  newest sample, not 128 ms, because the ring holds 1,024 samples. Older ones
-  are dropped and counted.
+* A pose measurement is served when its target is at most 1,024 samples
+  (128.0 ms) behind the newest sample at the start of its rewind. A target
+  exactly 1,024 samples old is served from the checkpoint, and older ones are
+  dropped and counted.
 * The extrapolation interval is clamped to 2\ :sup:`25` - 1 core cycles
   (about 35 ms), so ``PHOTON_OFFSET`` plus the age of the newest sample must
   stay below that.
