@@ -646,9 +646,12 @@ sites (0.054 um), with a margin of 2.16 um to the die edge.
 
 The measured column is from run 04 at LANES 4, the outline that the
 specification's die-area goal takes. Because the cells came out about 45% above
-the plan, the core is about 26% larger than the plan's. After the clock trees,
-repair and hold buffers, the placed cells took 14,257 um\ :sup:`2`, and
-sign-off reported a utilization of 57.6% in run 04.
+the plan, the core is about 26% larger than the plan's. The outline was frozen
+with the RTL, and the flow now takes the core's width and height as settings.
+The window change after the freeze (Olney-PWG design review, fault F6) added
+about 1,670 cells, so the netlist of run 06 starts at 52.5% in the same
+outline. After the clock trees, repair and hold buffers, the placed cells took
+14,569 um\ :sup:`2` in run 06.
 
 The regions follow the data flow. The macro placement below is written in the
 flow's macro stage, which finds each macro by its instance name.
@@ -669,8 +672,10 @@ flow's macro stage, which finds each macro by its instance name.
    * - centre, north edge
      - snapshot row, four 256x128 macros in two facing pairs with 14.04 um
        channels, about 95 um wide and 84 um tall, ending at the east band.
-       The channel left between the ring and the row, at least 10 um wide,
-       joins the west band to the centre band.
+       Its south edge lies on both the rows and the global router's 0.57 um
+       gcells (a multiple of 5.13 um), so that no gcell along it is cut by
+       the row's obstruction. The channel left between the ring and the row,
+       at least 10 um wide, joins the west band to the centre band.
    * - centre band below the snapshots
      - ``mac_engine``, with the eight banks in two columns of four whose pin
        edges face an 18 um crossbar channel, centred between the ring and the
@@ -685,21 +690,24 @@ Every macro has a 2 um halo free of cells. The channel mouths get soft
 blockages (8 um deep for the ring and snapshot channels, 5.4 um for the
 crossbar channel) to keep them free for their wires. Global placement fills
 the rows to at most 60% where cells gather. After the first global placement
-a project script reports the utilization in 20 um bins and the global-route
+a project script reports the utilization in bins of about 20 um and the global-route
 overflow by region, so that the total of 52% does not hide a crowded centre.
 
 Signals are routed on M2 to M7, within the M1 to M7 that the requirements
 allow, and M1 carries the cell pins and rails. Pins are on M4 and M6 on the
 west and east edges and on M5 and M7 on the north edge. The power grid has
 rails on M1 and M2 along the rows and a mesh from M5 to M9 that runs over the
-macros (M5 straps 0.216 um wide at a 5.4 um pitch, M6 at 2.7 um, M7 at
-10.8 um, M8 and M9 at 21.6 um), with the macros' M4 supply bars tied to M5. The
-block's power pins are on M9. Each covariance bank feeds its current from its
-M4 bars into the nearest M5 strap and from there through the M5 to M6 vias, so
-M5 is wide enough for four cuts a via and M6 runs twice as dense as M5. With
-the earlier grid (M5 0.12 um, M6 at 5.4 um) the static drop peaked at the bank
-cluster at 2.70% on VDD in run 04; with this grid it is 1.83% on VDD and 1.57%
-on VSS (run 05), within the limit of 2%. Tap cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
+macros (M5 straps 0.216 um wide at a 5.4 um pitch, M6 and M8 at 2.7 um and
+10.8 um, M7 at 10.8 um, M9 at 21.6 um), with the macros' M4 supply bars tied
+to M5. The block's power pins are on M9. Each covariance bank feeds its
+current from its M4 bars into the nearest M5 strap and from there through the
+M5 to M6 vias, so M5 is wide enough for four cuts a via and M6 runs twice as
+dense as M5. The banks' current then gathers on the M7 straps next to the
+cluster, so M8, which carries no signals, runs twice as dense as M9. With the
+earlier grids the static drop peaked at the bank cluster, at 2.70% on VDD in
+run 04 and 1.83% in run 05. With this grid it is 1.25% on VDD and 1.16% on VSS
+(run 06), which leaves the ECO and the top about 5 mV of the 2% limit. Tap
+cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
 on the north edge at the west end of the centre band, where the clock root
 sits. Each clock tree is built at SS with a skew bound of 30 ps, and the SRAM
 clock pins hang on copies of their nearest leaf buffers. In run 03 the
