@@ -26,6 +26,9 @@ SURVIVORS = {
         "own_invariants": [r"^stage_[1-4](\.|$)", r"^[ab]_operand$", r"^u_multiplier\.", r"^start_word$",
                            r"^u_accumulator\.accumulator$"],
         "depth": 1,
+        "seen_to_fail_depth": 6,
+        "seen_to_fail_patch": True,
+        "share_products": True,
     },
     "30": {
         "unit": "mac_engine",
@@ -34,6 +37,16 @@ SURVIVORS = {
                   "rtl/mac_schedule_rom.sv", "rtl/mac_lane.sv", "rtl/mac_network.sv", "rtl/mac_engine.sv"],
         "own_invariants": [r"^coefficients_q(\[|$)"],
         "depth": 1,
+    },
+    "14": {
+        "unit": "warp_mul4",
+        "files": ["rtl/clock_gate.sv", "rtl/warp_lane.sv", "rtl/warp_mul4.sv"],
+        "own_invariants": [r"\.u_lane\.(a_q|b_q|negate_q|first_q|round_q|low_q|high_q|part_negate_q|part_first_q|"
+                           r"part_round_q|acc)$"],
+        "depth": 1,
+        "seen_to_fail_depth": 10,
+        "share_products": True,
+        "open": "the readers' side, that live_att and warp_gen keep the issue and read timing, has no proof",
     },
     "12": {
         "unit": "warp_mul4",
@@ -64,13 +77,13 @@ def stop_session(session):
                 pass
 
 
-def make_mutant(number, work):
+def make_mutant(number, work, patch_name):
     """Copy the RTL, apply the mutation and give each changed module a _mutant suffix."""
     copy = work / "mutant"
     shutil.rmtree(copy, ignore_errors=True)
     copy.mkdir(parents=True)
     shutil.copytree(ROOT / "rtl", copy / "rtl")
-    patch = CASES / f"survivor_{number}.patch"
+    patch = CASES / patch_name
     with open(patch) as handle:
         result = subprocess.run(["patch", "-p1", "-s"], stdin=handle, cwd=copy)
     if result.returncode != 0:
@@ -132,16 +145,7 @@ def write_sby(number, config, work, renamed, defines, engine):
     gold = [str(ROOT / name) for name in PACKAGES + [CELL_MODEL] + config["files"]]
     miter = CASES / f"survivor_{number}_miter.sv"
     defines_text = " ".join(f"-D {name}" for name in defines)
-    sby = work / f"survivor_{number}.sby"
-    sby.write_text("\n".join([
-        "[options]",
-        "mode prove",
-        f"depth {config['depth']}",
-        "",
-        "[engines]",
-        engine,
-        "",
-        "[script]",
+    front = [
         f"read_slang {defines_text} -I {work} {' '.join(gold)} {' '.join(str(f) for f in renamed)} {miter} "
         f"--top survivor_{number}_miter",
         f"prep -top survivor_{number}_miter",
@@ -152,6 +156,30 @@ def write_sby(number, config, work, renamed, defines, engine):
         "opt_clean",
         "select -assert-none t:$*latch*",
         "select -assert-none t:$*dff* %x:+[CLK] t:$*dff* %d w:clk %d",
+    ]
+
+    # Feed the mutant's multipliers from their twins where the operands agree
+    if config.get("share_products"):
+        (work / "front.ys").write_text("\n".join(front) + "\n")
+        model = work / "shared.il"
+        os.environ["SHARE_SCRIPT"] = str(work / "front.ys")
+        os.environ["SHARE_OUTPUT"] = str(model)
+        if run(["yosys", "-q", "-y", str(CASES / "share_products.py")], work / "share_products.log") != 0:
+            sys.exit(f"survivor {number}: sharing the products failed, see {work / 'share_products.log'}")
+        print((work / "share_products.log").read_text().strip(), flush=True)
+        front = [f"read_rtlil {model}"]
+
+    sby = work / f"survivor_{number}.sby"
+    sby.write_text("\n".join([
+        "[options]",
+        "mode prove",
+        f"depth {config['depth']}",
+        "",
+        "[engines]",
+        engine,
+        "",
+        "[script]",
+    ] + front + [
         f"prep -top survivor_{number}_miter",
         "",
     ]))
@@ -177,12 +205,20 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
 
-    print(f"{name}: mutant copy from survivor_{number}.patch", flush=True)
-    changed, renamed = make_mutant(number, work)
+    print(f"{name}: mutant copy from {'the seen-to-fail patch' if arguments.seen_to_fail else 'its patch'}", flush=True)
+    # A seen-to-fail run takes an output-changing patch where one is written, else drops the invariants
+    patch_name = f"survivor_{number}.patch"
+    defines = ["SEEN_TO_FAIL"] if arguments.seen_to_fail else []
+    if arguments.seen_to_fail and config.get("seen_to_fail_patch"):
+        patch_name = f"survivor_{number}_seen_to_fail.patch"
+        defines = []
+    changed, renamed = make_mutant(number, work, patch_name)
     print(f"{name}: changed {', '.join(changed)}", flush=True)
     count = write_register_pairs(number, config, work)
     print(f"{name}: {count} register pairs", flush=True)
-    defines = ["SEEN_TO_FAIL"] if arguments.seen_to_fail else []
+    # Let the seen-to-fail run reach a failing trace in the base case
+    if arguments.seen_to_fail and "seen_to_fail_depth" in config:
+        config = dict(config, depth=config["seen_to_fail_depth"])
     sby = write_sby(number, config, work, renamed, defines, arguments.engine)
 
     # Prove; only PASS is a proof, and a time-out or an error is undecided
@@ -205,6 +241,10 @@ def main():
     elif status is not None and re.search(r"DONE \(FAIL, rc=\d+\)", log):
         verdict = "FAILED"
     else:
+        verdict = "UNDECIDED"
+    # A miter that assumes what another proof must show decides nothing alone
+    if verdict == "PROVED" and config.get("open") and not arguments.seen_to_fail:
+        print(f"survivor_{number}: miter PROVED in {seconds:.0f} s, but {config['open']}", flush=True)
         verdict = "UNDECIDED"
     print(f"survivor {int(number)}{' seen-to-fail' if arguments.seen_to_fail else ''}: {verdict} "
           f"in {seconds:.0f} s ({arguments.engine})", flush=True)
