@@ -97,6 +97,28 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`05_grid`
+   * - 06 base closure, partial sign-offs
+     - 816e6d1
+     - GDS, five to seven checks
+     - +23.3
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 77,697
+     - 14,569 (placed cells)
+     - :doc:`06_base_closure`
+   * - 07 first ECO
+     - 961b0c1
+     - ECO GDS, three checks
+     - +34.7 (flow)
+     - 0
+     - +3.4 (FF, ECO constraints)
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - :doc:`07_eco_first`
    * - 08 hand-off views, base and ECO
      - 28133f2
      - views and model check
