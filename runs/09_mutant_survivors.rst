@@ -24,7 +24,7 @@ checker compares the reciprocal's reference against the synthesized mutated
 copy. The job asks that every power-up of the copy acts as one of the
 reference, with an x of the reference free. No assumption is needed.
 
-Survivors 12, 22 and 30 need assumptions beyond held constants, which the
+Survivors 12, 14, 22 and 30 need assumptions beyond held constants, which the
 equivalence checker cannot express. They are proved by a miter in Yosys and SBY
 (k-induction on smtbmc with Z3). The miter holds both units side by side on
 shared inputs, starts them from one arbitrary power-up state, compares every
@@ -39,6 +39,13 @@ script reads these details the same way in each proof:
   are read as 0 in both units, as the simulator reads them.
 * Memories are mapped to registers, so the ROMs are constants and the banks are
   compared word by word.
+* For survivors 14 and 22, each multiplier of the mutated copy takes its twin's
+  product whenever both see the same operands, and its own product otherwise
+  (``share_products.py``, run on the flattened miter). The rewrite changes no
+  value, because equal operands give equal products, but Z3 no longer has to
+  show that two separate multiplier circuits agree. Without it, survivor 22's
+  induction step ran past 600 s, and survivor 14's was stopped unfinished
+  after 7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -52,41 +59,51 @@ script reads these details the same way in each proof:
      - ``reciprocal.sv:56``, ``product[14]`` held at 0 before the rounding add
      - ``reciprocal``: ``done``, ``exponent``, ``result``
      - none
-     - PROVED, 2 s (eqcheck)
+     - PROVED, 1 s (eqcheck)
    * - 12
      - ``warp_lane.sv:71``, lane 3's ``part_valid`` without its reset
      - ``warp_mul4``: ``gen_mul_grant``, ``mul_acc``
      - ``scan_en`` low; every core reset lasts at least four edges (interface,
        section Resets)
-     - PROVED, 21 s (depth 8)
+     - PROVED, 23 s (depth 8)
    * - 14
      - ``warp_mul4.sv:63``, the lane clock gate always open
-     - no miter written
-     - the readers take ``mul_acc`` exactly three edges after their last issue
-     - UNDECIDED
+     - ``warp_mul4``: ``gen_mul_grant``, and each lane's ``mul_acc`` in the
+       cycle three edges after an issue on that lane
+     - ``scan_en`` low; a reset at power-up; the readers' side below, which is
+       not yet proved
+     - UNDECIDED, the miter is proved in 106 s (depth 1) but the readers' side
+       has no proof
    * - 22
      - ``clock_gate.sv:10`` in ``nominal_prop``, its main gate always open
      - ``nominal_prop``: ``np_busy``, ``np_done``, ``np_state``, ``np_f``
      - ``scan_en`` low; a reset at power-up
-     - UNDECIDED, the induction step ran out of its 600 s
+     - PROVED, 136 s (depth 1)
    * - 30
      - ``mac_engine.sv:619``, the coefficient file loaded at every start
      - ``mac_engine`` with its eight banks: ``mc_busy``, ``mc_done``, the stream,
        the word read, ``mm_rank_done``
      - ``scan_en`` low; a reset at power-up; a rank-one start only when every
        coefficient 0 to 14 has had a gain write since the last engine start
-     - PROVED, 185 s (depth 1)
+     - PROVED, 190 s (depth 1)
 
-The last run of ``make survivor-proofs`` (13.5 minutes, two threads) printed:
+The last run of the five proofs, by the script that ``make survivor-proofs``
+calls, into a build folder of its own, printed:
 
 .. code-block:: text
 
-   survivor 7: PROVED in 2 s (eqcheck, exit 0)
-   survivor 12: PROVED in 21 s (smtbmc z3)
-   survivor 14: UNDECIDED in 0 s, no miter written for it
-   survivor 22: UNDECIDED in 600 s (smtbmc z3)
-   survivor 30: PROVED in 185 s (smtbmc z3)
-   survivor proofs: 3 of 5 proved
+   survivor 7: PROVED in 1 s (eqcheck, exit 0)
+   survivor 12: PROVED in 23 s (smtbmc z3)
+   survivor 14: UNDECIDED in 106 s (smtbmc z3)
+   survivor 22: PROVED in 136 s (smtbmc z3)
+   survivor 30: PROVED in 190 s (smtbmc z3)
+   survivor proofs: 4 of 5 proved
+
+The five proofs took 8 minutes on one thread. Survivor 14's line follows
+``survivor_14: miter PROVED in 106 s, but the readers' side, that live_att and
+warp_gen keep the issue and read timing, has no proof``. In that run survivor 7
+was first started without the make target's ``PLATFORM_DIR`` and reported no
+verdict, and the line above is from its rerun with the target's environment.
 
 For survivor 12 the miter lets lane 3's ``part_valid`` differ only in the cycle
 after the first reset edge, and asserts that the reset is then still high, so
@@ -109,12 +126,30 @@ step number, and states that the stages, operands and partial products match
 once enough edges have loaded them, that the accumulator matches once a sum has
 restarted on its first product, and that the pipeline holds no write while the
 unit is not running (each program ends with four idle steps before its finish
-step). The base case passes. With the induction at depth 1 or 2 Z3 no longer
-finds a counterexample, but it does not finish within 600 s either (also with
-``--unroll``), so the proof is undecided. The equivalence checker was also
-tried on this unit (mode reset, clock gates as enables, ``scan_en`` held at 0)
-and ended inconclusive after 463 s, with no relation found between the
-registers.
+step). With the shared products the induction at depth 1 passes in 136 s.
+Before that rewrite it did not finish within 600 s at depth 1 or 2 (also with
+``--unroll``), ABC's PDR on the same miter had not finished after 11 minutes,
+and the equivalence checker (mode reset, clock gates as enables, ``scan_en``
+held at 0) ended inconclusive after 463 s.
+
+For survivor 14 the original's lanes stop one edge after their pipeline
+empties, and the copy's lanes run on, so the copy's accumulator keeps adding
+the stale partial products. The miter tracks each lane's issues for three
+edges and compares that lane's ``mul_acc`` only in the cycle three edges after
+an issue, the one cycle in which ``live_att`` and ``warp_gen`` read a sum. It
+gives each unit its own operand inputs, equal only on issued lanes, and it
+assumes that a product which continues a sum (``first`` low) is issued on its
+lane in the cycle after the previous one. The invariants state that the
+operand and partial-product stages match while they hold an issued product,
+and that a stage whose ``first`` is low was preceded by an issue. The miter
+is proved, but the assumptions belong to the readers, and no proof yet shows
+that they hold. That second proof needs two copies of ``live_att`` and
+``warp_gen`` (with the grant of ``warp_mul4``) on shared inputs, each with a
+free ``mul_acc`` that agrees only in the read cycles above, and must assert
+that the copies keep equal registers and outputs, issue equal operands on
+every issued lane, and continue every sum on the next cycle. Until it passes,
+survivor 14 stays undecided and ``prove_survivor.py`` prints UNDECIDED for
+it.
 
 Seen to fail
 ------------
@@ -126,16 +161,22 @@ Each method was run once on a mutation that does change an output:
   trace holds the reset for one edge with an operand in lane 3, releases it with
   no request, and the mutated lane's ``part_valid`` opens the gate, so every
   lane's accumulator moves in the copy only.
+* Survivor 14's miter without the continuation assumption and its invariants
+  (``--seen-to-fail``, base case at depth 10) fails in 18 s on a lane's
+  ``mul_acc``, so the assumption is what the proof rests on.
+* Survivor 22's miter on an output-changing patch
+  (``survivor_22_seen_to_fail.patch``, the main gate closed while ``np_done``
+  is high) fails in 8 s on ``np_done``.
 * The reciprocal job on ``product[27]`` held at 0
   (``survivor_07_seen_to_fail.patch``) ends NOT-EQUIVALENT, exit 1, in 5 s.
 
 What is open
 ------------
 
-Survivors 14 and 22 are not proved, so ``make survivor-proofs`` exits non-zero
-and the mutant item stays open. Survivor 14's argument rests on the readers of
-``mul_acc``, so its proof must hold them too: either ``live_att``, ``warp_gen``
-and ``warp_mul4`` together, or ``warp_mul4`` with the read times as an
-assumption plus a proof on the readers that they keep it. Survivor 22 needs a
-proof that finishes: its miter's invariants may still be incomplete, or Z3 may
-be stalled on the products of the two units.
+Survivor 14 is not proved, so ``make survivor-proofs`` exits non-zero and the
+mutant item stays open. Its ``warp_mul4`` miter passes, but the readers' proof
+described above is not written. Note that the generator advances through its
+rotation and homography steps without waiting for the grant, so that proof
+also has to show that ``live_att`` never issues during them. The share of the
+products is a rewrite of the proof model, not of the RTL, and it is checked
+only by the argument above, not by a proof of its own.

@@ -131,8 +131,8 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - :doc:`08_handoff`
    * - 09 mutant survivors
-     - 458250d
-     - survivor proofs, 3 of 5 proved
+     - 9676d96
+     - survivor proofs, 4 of 5 proved
      - ``-``
      - ``-``
      - ``-``
