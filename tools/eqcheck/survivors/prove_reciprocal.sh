@@ -12,7 +12,7 @@ start=$(date +%s)
 
 # Report one line and leave with its status
 finish() {
-  echo "$name: $1 in $(( $(date +%s) - start )) s (eqcheck, $2)"
+  echo "$name: $1 in $(( $(date +%s) - start )) s (equivalence checker, $2)"
   [ "$1" = PROVED ]
   exit $?
 }
