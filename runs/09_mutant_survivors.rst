@@ -59,7 +59,7 @@ script reads these details the same way in each proof:
      - ``reciprocal.sv:56``, ``product[14]`` held at 0 before the rounding add
      - ``reciprocal``: ``done``, ``exponent``, ``result``
      - none
-     - PROVED, 1 s (eqcheck)
+     - PROVED, 1 s (equivalence checker)
    * - 12
      - ``warp_lane.sv:71``, lane 3's ``part_valid`` without its reset
      - ``warp_mul4``: ``gen_mul_grant``, ``mul_acc``
@@ -92,7 +92,7 @@ calls, into a build folder of its own, printed:
 
 .. code-block:: text
 
-   survivor 7: PROVED in 1 s (eqcheck, exit 0)
+   survivor 7: PROVED in 1 s (equivalence checker, exit 0)
    survivor 12: PROVED in 23 s (smtbmc z3)
    survivor 14: UNDECIDED in 106 s (smtbmc z3)
    survivor 22: PROVED in 136 s (smtbmc z3)

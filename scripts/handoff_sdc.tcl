@@ -135,7 +135,7 @@ foreach corner $corners {
       error "handoff sdc: continued line in $source_sdc: $line"
     }
 
-    # Drop the helper, the lines that use it and the driving cells
+    # Drop the sourced procedures, the lines that use them and the driving cells
     if {[regexp {^\s*(source|set_driving_cell)\s} $line]} {
       continue
     }
