@@ -38,9 +38,8 @@ equivalent to the frozen RTL.
      - the block's own, patched by the ECO
 
 The ECO on the final base layout added one hold buffer and resized and moved
-no cell. The sign-off figures of both final layouts come from run 10. Until
-they are entered here, the table gives the partial sign-off of run 06 on the
-same base layout and the ECO flow's own timing.
+no cell. The sign-off figures of both final layouts come from run 10, the
+release sign-off of commit 816e6d1.
 
 .. list-table:: Timing and drop of the final layouts
    :header-rows: 1
@@ -50,19 +49,17 @@ same base layout and the ECO flow's own timing.
      - base
      - ECO
    * - setup slack, functional mode, SS
-     - +23.3 ps (run 06, partial sign-off)
-     - +15.5 ps (ECO flow)
+     - +23.3 ps (run 10)
+     - +23.3 ps (run 10)
    * - hold slack at FF, both modes
-     - +6.6 ps (run 06, partial sign-off)
-     - +3.1 ps (ECO flow)
+     - +6.6 ps (run 10)
+     - +3.2 ps (run 10, with the ECO's 10 ps uncertainty)
    * - static drop, ``VDD`` and ``VSS``
-     - 8.7 mV (1.25%) and 8.1 mV (1.16%) (run 06, see `Power`_)
-     - the base's grid, not measured apart
+     - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 10, see `Power`_)
+     - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 10)
 
-The ECO flow's own timing reads the base layout at 15.5 ps of setup slack at
-SS, 7.8 ps below the sign-off's figure for the same layout, so the ECO column
-is no sign-off result. Its hold figure includes the ECO's 10 ps hold
-uncertainty.
+The ECO flow's own timing read the base layout at 15.5 ps of setup slack at
+SS, 7.8 ps below the sign-off's figure for the same layout.
 
 Views
 =====
@@ -515,11 +512,10 @@ whole length, so the drop from your bumps to the straps comes on top of the
 block's.
 
 The specification allows a static drop of 2% per rail (14.0 mV), and that
-limit is shared between the levels, because their drops add. The partial
-sign-off of run 06 measured the block's drop on the layout of commit cccaa9c,
-whose power grid is the final one:
+limit is shared between the levels, because their drops add. Run 10
+measured the block's drop on the final layouts of both revisions:
 
-.. list-table:: Static drop budget, run 06
+.. list-table:: Static drop budget, run 10
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -529,15 +525,14 @@ whose power grid is the final one:
      - Left for the top
    * - ``VDD``
      - 14.0 mV (2%)
-     - 8.7 mV (1.25%)
-     - 5.3 mV (0.75%)
+     - 8.7 mV (1.24%)
+     - 5.3 mV (0.76%)
    * - ``VSS``
      - 14.0 mV (2%)
      - 8.1 mV (1.16%)
      - 5.9 mV (0.84%)
 
-The top's share is the drop from your bumps to the block's straps. The drop
-of the final layouts themselves comes from run 10. These figures rest on the
+The top's share is the drop from your bumps to the block's straps. These figures rest on the
 specification's estimated macro powers (1.2 mW per 256x64, 2.0 mW per 256x128
 and 0.4 mW per 64x28 macro).
 
@@ -589,10 +584,9 @@ of one domain alone does.
 What was not checked
 ====================
 
-* Neither revision is signed off on its final layout until run 10 ends. The
-  base's figures above are from the partial sign-off of run 06 (timing on the
-  final layout, drop on the layout of commit cccaa9c), and the ECO's timing is
-  its flow's own.
+* Neither revision is signed off. Run 10 gave SIGNOFF OPEN for both, with
+  only the mutant check open (a ``tool:`` row), and the base missed the
+  project's own clock-skew target (37.1 ps at SS against 30 ps).
 * The SRAM macros have typical views only. The slow and fast models read them
   with a 10% derate, so paths through the macros are estimates at every
   corner. The ports reach no macro directly.

@@ -141,3 +141,25 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`09_mutant_survivors`
+   * - 10 release sign-off, base
+     - 816e6d1
+     - GDS, SIGNOFF OPEN (mutants, ``tool:`` row); target check misses the clock skew
+     - +23.3 (coefficient_q[19] to high_q[34])
+     - 0
+     - +6.6 (FF, reg_rdata[13] to reg_rdata[11] SI)
+     - 0
+     - 0 (98 of 486 windows)
+     - 77,677
+     - 14,569 (placed cells)
+     - :doc:`10_release_signoff`
+   * - 10 release sign-off, ECO
+     - 816e6d1
+     - ECO GDS, SIGNOFF OPEN (mutants, ``tool:`` row); own checks pass
+     - +23.3 (same path)
+     - 0
+     - +3.2 (FF, 10 ps uncertainty, ready_port to accumulator_q[11] SI)
+     - 0
+     - 0 (98 of 486 windows)
+     - 1 added
+     - 14,569 (placed cells)
+     - :doc:`10_release_signoff`
