@@ -170,6 +170,22 @@ Each method was run once on a mutation that does change an output:
 * The reciprocal job on ``product[27]`` held at 0
   (``survivor_07_seen_to_fail.patch``) ends NOT-EQUIVALENT, exit 1, in 5 s.
 
+Rerun through make
+------------------
+
+``make survivor-proofs`` on commit 346f24c, from make's own environment,
+printed the same verdicts and exited with status 2, since one survivor is
+not proved:
+
+.. code-block:: text
+
+   survivor 7: PROVED in 1 s (equivalence checker, exit 0)
+   survivor 12: PROVED in 30 s (smtbmc z3)
+   survivor 14: UNDECIDED in 132 s (smtbmc z3)
+   survivor 22: PROVED in 215 s (smtbmc z3)
+   survivor 30: PROVED in 238 s (smtbmc z3)
+   survivor proofs: 4 of 5 proved
+
 What is open
 ------------
 

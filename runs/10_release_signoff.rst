@@ -37,8 +37,8 @@ undecided by the check's own proof, and run 09 gives the project's proofs
 (four of five proved). The two missed targets are one item, the core_clk
 skew at SS, counted once for each mode. The flow's own figure for the
 register clock pins was 249.2 to 284.1 ps at SS (34.9 ps). The tree builder
-works to its 30 ps bound on placement estimates, and routing and the hold
-buffers at the tree's leaves widened the spread. Sign-off's clock check,
+works to its 30 ps bound on placement estimates. Which later step widened
+the spread was not traced in this run. Sign-off's clock check,
 which has no such bound, passed. The item stays open in ``tb/pending``.
 
 The DRC deck ran on a sample of 98 of 486 windows, as the command chooses
