@@ -1327,6 +1327,36 @@ module olney_pwg_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Measurement window at every snapshot phase (R1)
+
+  // Not in the sign-off's bench list: its 64 replays of the whole ring take far longer than that list's budget.
+  task automatic test_window_phases();
+    logic [31:0] timestamp;
+    int offsets [3];
+    int errors_before;
+    start_watchdog(30000000);
+    power_up();
+
+    // Place the timestamps so that the targets cross the 32-bit wrap about halfway through the sweep
+    timestamp = 32'd0 - 32'd100 - 32'(WINDOW_STEP_US * (WINDOW_FILL + 16 * 33 - 1024));
+
+    // fill the ring
+    stream_samples(WINDOW_FILL, timestamp, WINDOW_STEP_US, 1500);
+    settle("ring full");
+
+    // serve ages 1,024 and 1,023 at each phase, at both ends of the sample period and inside it
+    for (int phase = 0; phase < 32; phase++) begin
+      errors_before = error_count;
+      offsets = '{0, WINDOW_STEP_US - 1, int'($urandom_range(WINDOW_STEP_US - 2, 1))};
+      window_served(1024, phase, offsets[phase % 3], 1'b1, timestamp);
+      window_served(1023, phase, offsets[(phase + 1) % 3], 1'b0, timestamp);
+      note($sformatf("R1 phase %0d: age 1024 at +%0d us, age 1023 at +%0d us, %0d errors", phase,
+                     offsets[phase % 3], offsets[(phase + 1) % 3], error_count - errors_before));
+    end
+    note($sformatf("R1 ages 1024 and 1023 at all 32 phases, %0d errors", error_count));
+  endtask
+
+  // ------------------------------------------------------------------
   // Timestamp wrap (CASE3)
 
   task automatic test_wrap();
@@ -2203,6 +2233,7 @@ module olney_pwg_tb;
       "late_latch": test_late_latch();
       "replay_strobe": test_replay_strobe();
       "window": test_window();
+      "window_phases": test_window_phases();
       "wrap": test_wrap();
       "held": test_held();
       "pose_burst": test_pose_burst();
