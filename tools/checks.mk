@@ -146,6 +146,40 @@ check-targets:
 	    echo "check targets: failed, exit $$status"; exit 1; \
 	  fi
 
+# Measurement window at all 32 snapshot phases, a bench case too long for the
+# sign-off's bench list. Like the sign-off's bench run, it takes the files,
+# defines and top of design.json, the macro models of the configuration and the
+# first clock's period. The kit cells come from the project's own models.
+WINDOW_PHASES_DIR = $(CHECKS_DIR)/window_phases
+WINDOW_PHASES_TIMEOUT ?= 900
+.PHONY: window-phases
+window-phases: CHECK_TIMEOUT = $(WINDOW_PHASES_TIMEOUT)
+window-phases:
+	@rm -rf $(WINDOW_PHASES_DIR) && mkdir -p $(WINDOW_PHASES_DIR)
+	@python3 -c 'import glob, json, tomllib; \
+	  design = json.load(open("design.json")); bench = design["bench"]; \
+	  config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
+	  defines = lambda group: [f"-D{k}={v}" for k, v in group.items()] if isinstance(group, dict) else [f"-D{d}" for d in group or []]; \
+	  macros = [model for macro in config.get("macro", []) for model in macro.get("model", [])]; \
+	  words = defines(design.get("defines")) + defines(bench.get("defines")) \
+	    + ["--timescale " + (bench.get("timescale") or "1ns/1ps")] \
+	    + design["files"] + sorted(glob.glob("model/cells/*.sv")) + macros + bench["files"] \
+	    + ["--top " + bench["top"], "+period_ns=" + str(design["clocks"][0]["period_ns"])]; \
+	  print("\n".join(words))' > $(WINDOW_PHASES_DIR)/arguments.f
+	@echo "window phases: simulating, log in $(WINDOW_PHASES_DIR)/sim.log"
+	@log=$(WINDOW_PHASES_DIR)/sim.log; start=$$(date +%s); \
+	  { status=0; $(SIMULATE) -f $(WINDOW_PHASES_DIR)/arguments.f --seed 1 +test=window_phases 2>&1 || status=$$?; \
+	    echo $$status > $(WINDOW_PHASES_DIR)/status; } | tee $$log | grep --line-buffered -E 'R1 phase [0-9]+:'; \
+	  status=$$(cat $(WINDOW_PHASES_DIR)/status); seconds=$$(( $$(date +%s) - start )); \
+	  last=$$(grep -v '^[[:space:]]*$$' $$log | tail -1); \
+	  if [ $$status -eq 124 ]; then verdict="FAIL time-out after $(CHECK_TIMEOUT) s"; \
+	  elif [ $$status -ne 0 ]; then verdict="FAIL exit $$status, last line: $${last:-none}"; \
+	  elif grep -qE 'BENCH (ERROR|FAIL)' $$log; then verdict="FAIL $$(grep -m1 -E 'BENCH (ERROR|FAIL)' $$log)"; \
+	  elif [ "$$last" != "BENCH PASS" ]; then verdict="FAIL no pass line, last line: $${last:-none}"; \
+	  else verdict="PASS"; fi; \
+	  echo "window phases: $$verdict (run time $$seconds s)"; \
+	  test "$$verdict" = PASS
+
 # Proofs that the surviving mutants change no output the design reads
 SURVIVOR_DIR = build/mutant_proofs
 SURVIVOR_TIMEOUT ?= 600
