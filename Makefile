@@ -28,7 +28,7 @@ ci-early: $(LAYOUT_DIR)/8_repair.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_repair.def --out $(SIGNOFF_OUT)/early
 
 # Everything that a landing must pass
-ci: ci-function repair equivalence ci-early layout-checks
+ci: ci-function repair equivalence ci-early layout-checks window-phases
 
 # Run the function groups beside the flow, each at its pinned thread count:
 # eight sign-off jobs and four layout threads
