@@ -163,3 +163,14 @@ derates and uncertainties of the functional constraints.
      - 1 added
      - 14,569 (placed cells)
      - :doc:`10_release_signoff`
+   * - 12 window phases
+     - 310914d
+     - bench case ``window_phases``, PASS (ages 1,024 and 1,023 at all 32 phases)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - :doc:`12_window_phases`
