@@ -45,6 +45,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Price clock wires as M5, where the trunks run, not at the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
+# Estimates foretell extraction with its rules file, as in the stages before
+# the tree (open_stage.tcl); the tree is balanced on these values
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 # Bar the fractional-drive cells, and flops and gates that synthesis does not use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
 

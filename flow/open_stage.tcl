@@ -13,6 +13,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Estimate wires from the platform's extraction rules, which the finish and
+# sign-off extract with, so that placement, repair and the clock trees are
+# judged on the wire values of the routed layout (the layer values alone put
+# the clock tree's register pins 24.5 ps apart at SS, and 34.9 ps once
+# extracted, in run 10)
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 # Bar the fractional-drive cells as synthesis does, and flops without scan
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
 puts "flow: opened $previous_stage with [llength [[ord::get_db_block] getInsts]] instances"
