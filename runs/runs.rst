@@ -163,6 +163,17 @@ derates and uncertainties of the functional constraints.
      - 1 added
      - 14,569 (placed cells)
      - :doc:`10_release_signoff`
+   * - 11 clock tree estimates
+     - 526af78 (built as ``expB4``)
+     - GDS; sign-off groups slack, clocks, electrical, ir, placement, routing pass; target check passes (skew 22.9 ps at SS)
+     - +30.2 (read_register[96] to not_later)
+     - 0
+     - +13.0 (FF, photon_offset_shadow[7] to working_words[332] SI)
+     - 0
+     - ``-``
+     - ``-``
+     - 14,086 (placed cells)
+     - :doc:`11_clock_tree_estimates`
    * - 12 window phases
      - 310914d
      - bench case ``window_phases``, PASS (ages 1,024 and 1,023 at all 32 phases)
