@@ -31,7 +31,7 @@ ci-early: $(LAYOUT_DIR)/8_repair.odb
 ci: ci-function repair equivalence ci-early layout-checks window-phases
 
 # Run the function groups beside the flow, each at its pinned thread count:
-# eight sign-off jobs and four layout threads
+# eight sign-off jobs, four layout threads and two for the window-phase case
 CI_JOBS = 3
 
 test:
