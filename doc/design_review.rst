@@ -286,3 +286,15 @@ been written. None of them changes the architecture.
      - The core is given as the outline frozen with the RTL (262.332 x
        174.69 um). This netlist starts at 52.5%.
      - The floorplan check in CI and sign-off's goals (die area).
+   * - F9
+     - The ``core_clk`` tree met its 30 ps skew bound on the flow's wire
+       estimates and spread to 37.1 ps at SS once extracted (run 10). The
+       tree and the repairs were judged on the platform's layer values,
+       while the finish and sign-off extract with its rules file, so leaves
+       near the root came earlier and the deep leaves at the covariance
+       banks later than the tree had planned.
+     - medium
+     - Every layout stage estimates its wires from the extraction rules.
+       The extracted skew is 22.9 ps at SS and 23.0 ps at FF (run 11).
+     - The project's target check (skew at every corner and mode), run in
+       ``make signoff`` (run 14).

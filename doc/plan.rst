@@ -710,8 +710,11 @@ run 04 and 1.83% in run 05. With this grid it is 1.25% on VDD and 1.16% on VSS
 cells are placed at most 25 um apart in every row. The ``core_clk`` pin is
 on the north edge at the west end of the centre band, where the clock root
 sits. Each clock tree is built at SS with a skew bound of 30 ps, and the SRAM
-clock pins hang on copies of their nearest leaf buffers. In run 03 the
-``core_clk`` insertion delay was about 256 ps at SS with a skew of 24 ps.
+clock pins hang on copies of their nearest leaf buffers. The tree, like every
+layout stage, is judged on wire estimates from the extraction rules, because
+a tree balanced on plain layer values spread from 24.5 ps to 37.1 ps once
+extracted (run 10). On the extracted layout of run 11 the ``core_clk``
+insertion delay is about 258 ps at SS with a skew of 22.9 ps.
 
 Sizes and margins
 =================
