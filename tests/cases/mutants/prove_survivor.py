@@ -46,7 +46,19 @@ SURVIVORS = {
         "depth": 1,
         "seen_to_fail_depth": 10,
         "share_products": True,
-        "open": "the readers' side, that live_att and warp_gen keep the issue and read timing, has no proof",
+        # The miter assumes its readers' timing, so the readers' own proof must pass too
+        "readers": {
+            "unit": "survivor_14_readers",
+            "miter": "survivor_14_readers_miter",
+            "files": ["rtl/clock_gate.sv", "rtl/warp_lane.sv", "rtl/warp_mul4.sv", "rtl/live_att.sv", "rtl/warp_gen.sv",
+                      "tests/cases/mutants/survivor_14_readers.sv"],
+            "skip": [r"^u_warp_mul4\.g_lane\["],
+            "memories": True,
+            "own_invariants": [],
+            "depth": 1,
+            "seen_to_fail_depth": 14,
+            "seen_to_fail_patches": ["survivor_14_readers_early_read.patch", "survivor_14_readers_split_sum.patch"],
+        },
     },
     "12": {
         "unit": "warp_mul4",
@@ -77,8 +89,8 @@ def stop_session(session):
                 pass
 
 
-def make_mutant(number, work, patch_name):
-    """Copy the RTL, apply the mutation and give each changed module a _mutant suffix."""
+def patched_copy(number, work, patch_name):
+    """Copy the RTL into the work folder and apply one patch to the copy."""
     copy = work / "mutant"
     shutil.rmtree(copy, ignore_errors=True)
     copy.mkdir(parents=True)
@@ -89,6 +101,12 @@ def make_mutant(number, work, patch_name):
     if result.returncode != 0:
         sys.exit(f"survivor {number}: {patch.name} does not apply")
     changed = sorted(set(re.findall(r"^\+\+\+ b/(\S+)", patch.read_text(), re.M)))
+    return copy, changed
+
+
+def make_mutant(number, work, patch_name):
+    """Copy the RTL, apply the mutation and give each changed module a _mutant suffix."""
+    copy, changed = patched_copy(number, work, patch_name)
     modules = []
     for name in changed:
         modules += re.findall(r"^module\s+(\w+)", (copy / name).read_text(), re.M)
@@ -102,14 +120,25 @@ def make_mutant(number, work, patch_name):
     return changed, renamed
 
 
-def write_register_pairs(number, config, work):
+def unit_sources(config, rtl_root):
+    """Name the unit's sources, with the RTL taken from rtl_root."""
+    sources = []
+    for name in PACKAGES + [CELL_MODEL] + config["files"]:
+        sources.append(str((rtl_root if name.startswith("rtl/") else ROOT) / name))
+    return sources
+
+
+def write_register_pairs(number, config, work, rtl_root):
     """List the unit's registers and state that each matches its twin in the mutant."""
-    sources = [str(ROOT / name) for name in PACKAGES + [CELL_MODEL] + config["files"]]
+    sources = unit_sources(config, rtl_root)
     listing = work / "registers.txt"
     parameters = " ".join(f"-G {value}" for value in config.get("parameters", []))
     script = (f"read_slang {parameters} {' '.join(sources)} --top {config['unit']}; proc; flatten; "
               f"tee -q -o {listing} select -list t:$*dff* t:$*latch* t:$mem* %x:+[Q,RD_DATA] "
               f"t:$*dff* t:$*latch* t:$mem* %d")
+    # Arrays that the front end keeps as memories are listed from the design's text
+    if config.get("memories"):
+        script += f"; write_rtlil {work / 'unit.il'}"
     if run(["yosys", "-q", "-p", script], work / "registers.log") != 0:
         sys.exit(f"survivor {number}: listing the registers failed, see {work / 'registers.log'}")
     names = []
@@ -123,10 +152,20 @@ def write_register_pairs(number, config, work):
         # The clock gates' latches become enables, so they hold no state of their own
         if wire.endswith("u_icg.enable_latched"):
             continue
+        # Registers that drive nothing the miter reads drop out of its model
+        if any(re.search(pattern, wire) for pattern in config.get("skip", [])):
+            continue
         if any(re.search(pattern, wire) for pattern in config["own_invariants"]):
             own.append(wire)
             continue
         names.append(wire)
+    if config.get("memories"):
+        for _, size, offset, memory in re.findall(r"^\s*memory width (\d+) size (\d+)(?: offset (-?\d+))? \\(\S+)$",
+                                                      (work / "unit.il").read_text(), re.M):
+            if any(re.search(pattern, memory) for pattern in config.get("skip", [])):
+                continue
+            base = int(offset or 0)
+            names += [f"{memory}[{index}]" for index in range(base, base + int(size))]
     if not names:
         sys.exit(f"survivor {number}: no registers found in {config['unit']}")
     lines = ["// Register pairs, written by prove_survivor.py from the unit's RTL", "always_comb begin"]
@@ -141,14 +180,15 @@ def write_register_pairs(number, config, work):
     return len(set(names))
 
 
-def write_sby(number, config, work, renamed, defines, engine):
-    gold = [str(ROOT / name) for name in PACKAGES + [CELL_MODEL] + config["files"]]
-    miter = CASES / f"survivor_{number}_miter.sv"
+def write_sby(number, config, work, rtl_root, renamed, defines, engine, mode="prove"):
+    gold = unit_sources(config, rtl_root)
+    top = config.get("miter", f"survivor_{number}_miter")
+    miter = CASES / f"{top}.sv"
     defines_text = " ".join(f"-D {name}" for name in defines)
     front = [
         f"read_slang {defines_text} -I {work} {' '.join(gold)} {' '.join(str(f) for f in renamed)} {miter} "
-        f"--top survivor_{number}_miter",
-        f"prep -top survivor_{number}_miter",
+        f"--top {top}",
+        f"prep -top {top}",
         "setundef -zero",
         "flatten",
         "memory_map",
@@ -169,10 +209,10 @@ def write_sby(number, config, work, renamed, defines, engine):
         print((work / "share_products.log").read_text().strip(), flush=True)
         front = [f"read_rtlil {model}"]
 
-    sby = work / f"survivor_{number}.sby"
+    sby = work / f"{config.get('miter', f'survivor_{number}')}.sby"
     sby.write_text("\n".join([
         "[options]",
-        "mode prove",
+        f"mode {mode}",
         f"depth {config['depth']}",
         "",
         "[engines]",
@@ -180,26 +220,36 @@ def write_sby(number, config, work, renamed, defines, engine):
         "",
         "[script]",
     ] + front + [
-        f"prep -top survivor_{number}_miter",
+        f"prep -top {top}",
         "",
     ]))
     return sby
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("number")
-    parser.add_argument("--build", default=str(ROOT / "build/mutant_proofs"))
-    parser.add_argument("--seen-to-fail", action="store_true")
-    parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--engine", default="smtbmc z3")
-    arguments = parser.parse_args()
+def run_sby(sby, work, timeout):
+    """Run one proof; only PASS is a proof, and a time-out or an error is undecided."""
+    start = time.time()
+    with open(work / "sby.log", "w") as handle:
+        process = subprocess.Popen(["sby", "-f", str(sby)], stdout=handle, stderr=subprocess.STDOUT, cwd=work,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            # Stop the solvers too: they run in the session of sby, in groups of their own
+            stop_session(process.pid)
+            process.wait()
+            status = None
+    seconds = time.time() - start
+    log = (work / "sby.log").read_text(errors="replace")
+    if status == 0 and re.search(r"DONE \(PASS, rc=0\)", log):
+        return "PROVED", seconds
+    if status is not None and re.search(r"DONE \(FAIL, rc=\d+\)", log):
+        return "FAILED", seconds
+    return "UNDECIDED", seconds
 
-    number = arguments.number
-    if number not in SURVIVORS:
-        print(f"survivor {int(number)}: UNDECIDED in 0 s, no miter written for it", flush=True)
-        sys.exit(1)
-    config = SURVIVORS[number]
+
+def prove_miter(number, config, arguments):
+    """Prove the unit against its mutated copy."""
     name = f"survivor_{number}" + ("_seen_to_fail" if arguments.seen_to_fail else "")
     work = Path(arguments.build).resolve() / name
     shutil.rmtree(work, ignore_errors=True)
@@ -214,40 +264,107 @@ def main():
         defines = []
     changed, renamed = make_mutant(number, work, patch_name)
     print(f"{name}: changed {', '.join(changed)}", flush=True)
-    count = write_register_pairs(number, config, work)
+    count = write_register_pairs(number, config, work, ROOT)
     print(f"{name}: {count} register pairs", flush=True)
     # Let the seen-to-fail run reach a failing trace in the base case
     if arguments.seen_to_fail and "seen_to_fail_depth" in config:
         config = dict(config, depth=config["seen_to_fail_depth"])
-    sby = write_sby(number, config, work, renamed, defines, arguments.engine)
+    sby = write_sby(number, config, work, ROOT, renamed, defines, arguments.engine)
 
-    # Prove; only PASS is a proof, and a time-out or an error is undecided
     print(f"{name}: proving with {arguments.engine}, log in {work / 'sby.log'}", flush=True)
-    start = time.time()
-    with open(work / "sby.log", "w") as handle:
-        process = subprocess.Popen(["sby", "-f", str(sby)], stdout=handle, stderr=subprocess.STDOUT, cwd=work,
-                                   start_new_session=True)
-        try:
-            status = process.wait(timeout=arguments.timeout)
-        except subprocess.TimeoutExpired:
-            # Stop the solvers too: they run in the session of sby, in groups of their own
-            stop_session(process.pid)
-            process.wait()
-            status = None
-    seconds = time.time() - start
-    log = (work / "sby.log").read_text(errors="replace")
-    if status == 0 and re.search(r"DONE \(PASS, rc=0\)", log):
+    return run_sby(sby, work, arguments.timeout)
+
+
+def prove_readers(number, config, arguments):
+    """Prove that two copies of the readers agree where the miter lets the sums differ."""
+    if not arguments.seen_to_fail:
+        return prove_readers_once(number, config, arguments, f"survivor_{number}_readers", None)
+
+    # Run each seen-to-fail patch; the run fails only if every patch fails
+    verdicts = []
+    total = 0.0
+    for patch_name in config["seen_to_fail_patches"]:
+        name = Path(patch_name).stem + "_seen_to_fail"
+        verdict, seconds = prove_readers_once(number, config, arguments, name, patch_name)
+        print(f"{name}: {verdict} in {seconds:.0f} s", flush=True)
+        verdicts.append(verdict)
+        total += seconds
+    others = [verdict for verdict in verdicts if verdict != "FAILED"]
+    return (others[0] if others else "FAILED"), total
+
+
+def prove_readers_once(number, config, arguments, name, patch_name):
+    work = Path(arguments.build).resolve() / name
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+
+    # A seen-to-fail run gives both copies the patched readers, keeps only the properties that
+    # the warp_mul4 miter and the rest of the core rely on, and looks for a trace by BMC alone
+    rtl_root = ROOT
+    defines = []
+    mode = "prove"
+    if patch_name:
+        mode = "bmc"
+        rtl_root, changed = patched_copy(number, work, patch_name)
+        print(f"{name}: both copies from {patch_name}, changed {', '.join(changed)}", flush=True)
+        config = dict(config, depth=config["seen_to_fail_depth"])
+        defines = ["SEEN_TO_FAIL"]
+    count = write_register_pairs(number, config, work, rtl_root)
+    print(f"{name}: {count} register pairs", flush=True)
+    sby = write_sby(number, config, work, rtl_root, [], defines, arguments.engine, mode)
+
+    print(f"{name}: proving with {arguments.engine}, log in {work / 'sby.log'}", flush=True)
+    return run_sby(sby, work, arguments.timeout)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("number")
+    parser.add_argument("--build", default=str(ROOT / "build/mutant_proofs"))
+    parser.add_argument("--seen-to-fail", action="store_true")
+    parser.add_argument("--part", choices=["miter", "readers"], help="run one part of a survivor that has two")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each part")
+    parser.add_argument("--engine", default="smtbmc z3")
+    arguments = parser.parse_args()
+
+    number = arguments.number
+    if number not in SURVIVORS:
+        print(f"survivor {int(number)}: UNDECIDED in 0 s, no miter written for it", flush=True)
+        sys.exit(1)
+    config = SURVIVORS[number]
+    parts = ["miter"] + (["readers"] if "readers" in config else [])
+    if arguments.part:
+        if arguments.part not in parts:
+            sys.exit(f"survivor {int(number)}: no {arguments.part} proof")
+        parts = [arguments.part]
+
+    # Prove each part; the survivor is proved only when every part is
+    verdicts = []
+    total = 0.0
+    for part in parts:
+        if part == "miter":
+            verdict, seconds = prove_miter(number, config, arguments)
+        else:
+            verdict, seconds = prove_readers(number, config["readers"], arguments)
+        total += seconds
+        verdicts.append(verdict)
+        if len(parts) > 1:
+            print(f"survivor_{number} {part}{' seen-to-fail' if arguments.seen_to_fail else ''}: {verdict} "
+                  f"in {seconds:.0f} s", flush=True)
+
+    # A seen-to-fail run must fail in every part
+    if all(verdict == "PROVED" for verdict in verdicts):
         verdict = "PROVED"
-    elif status is not None and re.search(r"DONE \(FAIL, rc=\d+\)", log):
+    elif arguments.seen_to_fail:
+        verdict = next((verdict for verdict in verdicts if verdict != "FAILED"), "FAILED")
+    elif "FAILED" in verdicts:
         verdict = "FAILED"
     else:
         verdict = "UNDECIDED"
-    # A miter that assumes what another proof must show decides nothing alone
-    if verdict == "PROVED" and config.get("open") and not arguments.seen_to_fail:
-        print(f"survivor_{number}: miter PROVED in {seconds:.0f} s, but {config['open']}", flush=True)
-        verdict = "UNDECIDED"
-    print(f"survivor {int(number)}{' seen-to-fail' if arguments.seen_to_fail else ''}: {verdict} "
-          f"in {seconds:.0f} s ({arguments.engine})", flush=True)
+    # A single part's line names the part, so it never reads as the survivor's verdict
+    label = f"survivor {int(number)}" + (f" {arguments.part}" if arguments.part else "")
+    print(f"{label}{' seen-to-fail' if arguments.seen_to_fail else ''}: {verdict} "
+          f"in {total:.0f} s ({arguments.engine})", flush=True)
     sys.exit(0 if verdict == "PROVED" else 1)
 
 
