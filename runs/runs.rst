@@ -185,3 +185,14 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`12_window_phases`
+   * - 13 survivor 14
+     - 2ac3cc7
+     - survivor proofs, 5 of 5 proved (survivor 14's miter and readers' proof)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - :doc:`13_survivor_14`
