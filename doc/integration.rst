@@ -37,8 +37,11 @@ equivalent to the frozen RTL.
      - 150 ps
      - the block's own, patched by the ECO
 
-The ECO on the final base layout added one hold buffer and resized and moved
-no cell. The sign-off figures of both final layouts come from run 10, the
+The ECO found nothing to repair on the final base layout, so no cell was
+added, moved or resized (run 15). The ECO revision therefore has the base's
+layout, netlist and parasitics, timed with the ECO's constraints.
+
+The sign-off figures of both final layouts come from run 10, the
 release sign-off of commit 816e6d1.
 
 .. list-table:: Timing and drop of the final layouts
@@ -58,8 +61,10 @@ release sign-off of commit 816e6d1.
      - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 10, see `Power`_)
      - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 10)
 
-The ECO flow's own timing read the base layout at 15.5 ps of setup slack at
-SS, 7.8 ps below the sign-off's figure for the same layout.
+The ECO flow's own timing read the base layout at 25.2 ps of setup slack at
+SS, and at 8.9 ps of hold slack at FF with the ECO's 10 ps uncertainty
+(run 15). That is 5.0 ps below the setup slack that the sign-off's slack check
+gave for the same layout in run 11 (+30.2 ps).
 
 Views
 =====
@@ -69,7 +74,7 @@ Views
 timing model against the flat block (see `Timing models`_).
 ``make handoff-base`` and ``make handoff-eco`` build one revision. The views
 are generated from the routed database and are not kept in the repository.
-Every figure below comes from run 08 on the final layouts of both revisions,
+Every figure below comes from run 15 on the final layouts of both revisions,
 unless it names another run.
 
 .. list-table:: Views of each revision
@@ -146,7 +151,7 @@ delay is measured from the clock pin with no driving cell, averaged over the
 rising-edge flops (14,361 on ``core_clk`` and 88 on ``cfg_clk``). It is the
 same in both modes and in both revisions.
 
-.. list-table:: Insertion delay at the flops, run 08 on the final layouts (ps)
+.. list-table:: Insertion delay at the flops, run 15 on the final layouts (ps)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -158,31 +163,31 @@ same in both modes and in both revisions.
      - ``cfg_clk`` late
      - ``cfg_clk`` mean
    * - slow
-     - 209.1
-     - 248.3
-     - 228.7
-     - 42.4
-     - 50.4
-     - 46.4
+     - 224.2
+     - 264.6
+     - 244.4
+     - 44.6
+     - 53.1
+     - 48.8
    * - typical
-     - 159.4
-     - 187.9
-     - 173.6
-     - 32.6
-     - 38.5
-     - 35.6
+     - 169.9
+     - 199.5
+     - 184.7
+     - 34.4
+     - 40.8
+     - 37.6
    * - fast
-     - 131.6
-     - 154.4
-     - 143.0
-     - 27.2
-     - 31.9
-     - 29.5
+     - 139.8
+     - 163.5
+     - 151.6
+     - 28.8
+     - 34.0
+     - 31.4
 
 For example, at the slow corner the inertial inputs get
-``set_input_delay -clock core_clk -max 798.3`` (550 + 248.3) and ``-min 209.1``,
-and ``imu_ready`` gets ``set_output_delay -clock core_clk -max 340.9``
-(550 - 209.1) and ``-min -248.3``.
+``set_input_delay -clock core_clk -max 814.6`` (550 + 264.6) and ``-min 224.2``,
+and ``imu_ready`` gets ``set_output_delay -clock core_clk -max 325.8``
+(550 - 224.2) and ``-min -264.6``.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -240,7 +245,7 @@ and leave out the drivers, because your own cells drive the block.
 The registers at the ports are clocked close to the mean. The table gives the
 spread of their clock arrival around the mean, midway between early and late.
 
-.. list-table:: Clock arrival at the port registers against the mean, run 08 on the final layouts (ps)
+.. list-table:: Clock arrival at the port registers against the mean, run 15 on the final layouts (ps)
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -251,29 +256,29 @@ spread of their clock arrival around the mean, midway between early and late.
      - fast
    * - inertial samples
      - 130
-     - -11.1 to +7.0
-     - -6.3 to +6.8
-     - -3.5 to +7.3
+     - -2.7 to +6.0
+     - -0.7 to +6.0
+     - +0.4 to +5.8
    * - pose measurements
      - 246
-     - -11.9 to -8.0
-     - -6.9 to -2.5
-     - -4.2 to +0.7
+     - -0.9 to +5.0
+     - -0.8 to +3.7
+     - -1.2 to +3.8
    * - slice strobe
      - 8
-     - -5.0 to -3.8
-     - -3.2 to -2.1
-     - -2.3 to -1.1
+     - -1.1 to -0.4
+     - +1.8 to +2.6
+     - +3.5 to +4.3
    * - homographies
      - 439
-     - -6.0 to -1.4
-     - -4.3 to +0.2
-     - -3.3 to +0.8
+     - -4.3 to +0.6
+     - -1.4 to +3.2
+     - +0.3 to +4.9
    * - register port
      - 83
-     - -0.7 to +0.7
-     - -0.7 to +0.7
-     - -0.7 to +0.8
+     - -0.7 to +1.1
+     - -0.7 to +1.2
+     - -0.7 to +1.2
 
 The two revisions have the same clock tree, so the table holds for both.
 
@@ -289,7 +294,7 @@ holds the output. Every hold figure is smallest at the fast corner. The two
 revisions have the same setup figures, and every hold figure of the ECO is
 exactly 5.0 ps smaller, which is its larger hold uncertainty.
 
-.. list-table:: Worst port setup slack, both revisions, run 08 on the final layouts (ps)
+.. list-table:: Worst port setup slack, both revisions, run 15 on the final layouts (ps)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -298,39 +303,39 @@ exactly 5.0 ps smaller, which is its larger hold uncertainty.
      - typical
      - fast
    * - inertial inputs
-     - 209.0
-     - 298.7
-     - 341.6
+     - 213.9
+     - 299.3
+     - 339.9
    * - ``imu_ready``
-     - 88.1
-     - 198.9
-     - 257.5
+     - 73.8
+     - 194.7
+     - 264.7
    * - pose inputs
-     - 333.7
-     - 411.6
-     - 452.6
+     - 328.0
+     - 404.0
+     - 444.9
    * - ``pose_ready``
-     - 264.9
-     - 365.4
-     - 420.1
+     - 237.2
+     - 343.9
+     - 403.9
    * - strobe inputs
-     - 397.4
-     - 462.5
-     - 493.1
+     - 372.8
+     - 449.8
+     - 485.4
    * - homography outputs
-     - 303.3
-     - 402.6
-     - 456.8
+     - 314.7
+     - 406.4
+     - 457.5
    * - register port inputs
-     - 5,832.8
-     - 5,878.9
-     - 5,902.4
+     - 5,837.1
+     - 5,881.7
+     - 5,904.5
    * - register port outputs
-     - 5,746.7
-     - 5,823.3
-     - 5,865.8
+     - 5,753.4
+     - 5,829.3
+     - 5,871.6
 
-.. list-table:: Worst port hold slack, run 08 on the final layouts (ps)
+.. list-table:: Worst port hold slack, run 15 on the final layouts (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -342,77 +347,77 @@ exactly 5.0 ps smaller, which is its larger hold uncertainty.
      - ECO, typical
      - ECO, fast
    * - inertial inputs
-     - 63.7
-     - 37.1
-     - 20.6
-     - 58.7
-     - 32.1
-     - 15.6
+     - 61.8
+     - 34.8
+     - 20.1
+     - 56.8
+     - 29.8
+     - 15.1
    * - ``imu_ready``
-     - 219.7
-     - 157.9
-     - 120.2
-     - 214.7
-     - 152.9
-     - 115.2
+     - 227.8
+     - 154.6
+     - 112.0
+     - 222.8
+     - 149.6
+     - 107.0
    * - pose inputs
-     - 62.8
-     - 36.8
-     - 20.6
-     - 57.8
-     - 31.8
-     - 15.6
-   * - ``pose_ready``
-     - 164.1
-     - 108.6
-     - 74.5
-     - 159.1
-     - 103.6
-     - 69.5
-   * - strobe inputs
-     - 56.2
-     - 30.6
-     - 16.7
-     - 51.2
-     - 25.6
-     - 11.7
-   * - homography outputs
-     - 98.5
-     - 64.1
-     - 42.2
-     - 93.5
-     - 59.1
-     - 37.2
-   * - register port inputs
-     - 30.7
+     - 56.6
+     - 30.8
      - 17.6
-     - 10.2
-     - 25.7
+     - 51.6
+     - 25.8
      - 12.6
-     - 5.2
+   * - ``pose_ready``
+     - 198.4
+     - 129.1
+     - 89.7
+     - 193.4
+     - 124.1
+     - 84.7
+   * - strobe inputs
+     - 74.3
+     - 38.9
+     - 19.2
+     - 69.3
+     - 33.9
+     - 14.2
+   * - homography outputs
+     - 94.6
+     - 60.9
+     - 41.4
+     - 89.6
+     - 55.9
+     - 36.4
+   * - register port inputs
+     - 37.5
+     - 20.4
+     - 13.9
+     - 32.5
+     - 15.4
+     - 8.9
    * - register port outputs
-     - 124.8
-     - 80.9
-     - 56.0
-     - 119.8
-     - 75.9
-     - 51.0
+     - 123.9
+     - 80.2
+     - 55.4
+     - 118.9
+     - 75.2
+     - 50.4
 
 The smallest margin is at the register port's inputs at the fast corner:
-10.2 ps in the base and 5.2 ps in the ECO revision. Twelve ``pose_data``
+13.9 ps in the base and 8.9 ps in the ECO revision. Twelve ``pose_data``
 inputs reach no register and are not timed: bits 0 to 2 of each quaternion
 word (``pose_data[2:0]``, ``[34:32]``, ``[66:64]`` and ``[98:96]``).
 
 These figures count no clock reconvergence credit between the block's
 registers and the outside, as a timing model cannot. The block's own sign-off
 counts the outputs from one of its registers, which shares clock buffers with
-the launching register, so it reads the outputs up to 12.4 ps better (the
-homography outputs' setup at the fast corner, 469.2 ps against 456.8 ps, and
-``imu_ready``'s setup at the slow corner, 100.4 ps against 88.1 ps).
+the launching register, so it reads the outputs up to 8.2 ps better at the
+slow corner (``imu_ready``'s setup, 82.0 ps against 73.8 ps, and the
+homography outputs' setup, 322.9 ps against 314.7 ps).
 
 The reset pins are asynchronous. Inside the block each is bounded to one core
-period from the pin to its synchronizer (522.9 ps of slack at the slow corner
-in run 08 on the final layouts), and its hold check is cut, so they need no
+period from the pin to its synchronizer (491.9 ps of slack at the slow corner
+in run 15 on the final layouts), and its hold check is cut, so they need no
 timing from you.
 
 Timing models
@@ -432,10 +437,10 @@ driving cells, as the models were written, and without clock reconvergence
 credit. The model is timed with the hand-off constraints of its corner. Every
 port's worst setup and hold slack must agree within 3 ps, and
 ``make check-models-fault`` shows the check failing on a model whose setup arc
-of ``imu_valid`` was moved by 20 ps. On the final base model that arc then
-differed by 14.8 ps and the check failed, as it must.
+of ``imu_valid`` was moved by 20 ps. On the final base model of run 15 that
+arc then differed by 13.6 ps and the check failed, as it must.
 
-.. list-table:: Model check, largest difference at any port, model minus flat block, run 08 on the final layouts (ps)
+.. list-table:: Model check, largest difference at any port, model minus flat block, run 15 on the final layouts (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -444,17 +449,17 @@ differed by 14.8 ps and the check failed, as it must.
      - typical
      - fast
    * - base
-     - +1.7
-     - -1.1
      - -0.6
+     - -0.3
+     - -0.4
    * - ECO
-     - +1.7
-     - -1.1
      - -0.6
+     - -0.3
+     - -0.4
 
 The reset pins are left out of the comparison, because their bound ignores
-clock latency, which a model's arcs already hold. The model reads them 204 to
-338 ps better than the flat block.
+clock latency, which a model's arcs already hold. The model reads them 188 to
+315 ps better than the flat block.
 
 Pins
 ====
@@ -465,7 +470,7 @@ none. Inside the block signals route on M2 to M7, and M8 and M9 carry its
 power mesh. The abstract blocks every layer from M1 to M9 over the whole
 outline. Both revisions have the same abstract.
 
-.. list-table:: Pins by edge and layer, run 08 on the final layouts
+.. list-table:: Pins by edge and layer, run 15 on the final layouts
    :header-rows: 1
    :widths: 10 10 46 34
 
@@ -548,7 +553,7 @@ low while ``scan_en`` is low. The chain lengths were traced from each
 ``scan_in`` pin through the hand-off netlist of each revision, and together
 they hold all 14,449 flops of the block.
 
-.. list-table:: Scan chains, run 08 on the final layouts
+.. list-table:: Scan chains, run 15 on the final layouts
    :header-rows: 1
    :widths: 20 20 16 44
 

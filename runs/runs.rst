@@ -196,3 +196,14 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`13_survivor_14`
+   * - 15 hand-off views, rules-based layouts
+     - 09e8ba5
+     - views and model check of base and ECO, every model within 3 ps; the ECO adds no cell
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - :doc:`15_handoff_final`
