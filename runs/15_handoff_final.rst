@@ -32,12 +32,13 @@ The views were written from the base in ``final/`` and the ECO in
      - the same, byte for byte
    * - ECO, ``eco/final/olney_pwg.def``
      - fc4ec358132d
-     - not compared: the clean checkout had not built its ECO yet
+     - the same, byte for byte
 
 The base DEF is also byte for byte the ``expB4`` layout of run 11. The ECO
 DEF is the base DEF without its first line, a comment that names the program
 and version that wrote it. Every other byte is the same, because on this base
-the ECO stage finds nothing to repair:
+the ECO stage finds nothing to repair. The clean checkout's ECO stage logged
+the same base slacks and the same count of changes:
 
 .. code-block:: text
 
