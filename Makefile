@@ -12,13 +12,19 @@ include flow/eco.mk
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all test ci ci-function ci-early model signoff signoff-parts signoff-run bench doc-picture
+.PHONY: all test ci ci-function ci-bench ci-mutants ci-early model signoff signoff-parts signoff-run bench doc-picture
 
 all: backend
 
-# Function groups on the sources: testbench, coverage and mutants
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
+# Function groups on the sources: testbench and coverage, and beside them the
+# mutants, which take longest
+ci-function: ci-bench ci-mutants
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 2 --out $(SIGNOFF_OUT)/function
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only design,mutants -j 8 --out $(SIGNOFF_OUT)/mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/bench
@@ -31,8 +37,9 @@ ci-early: $(LAYOUT_DIR)/8_repair.odb
 ci: ci-function repair equivalence ci-early layout-checks window-phases
 
 # Run the function groups beside the flow, each at its pinned thread count:
-# eight sign-off jobs, four layout threads and two for the window-phase case
-CI_JOBS = 3
+# eight sign-off jobs for the mutants, two for the bench and coverage, four
+# layout threads and two for the window-phase case
+CI_JOBS = 4
 
 test:
 	$(MAKE) -j $(CI_JOBS) ci
