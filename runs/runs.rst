@@ -196,6 +196,28 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`13_survivor_14`
+   * - 14 release sign-off, base
+     - b16a5a2
+     - GDS, SIGNOFF OPEN (mutants, ``tool:`` row); scan shift, four-state and target checks pass
+     - +30.2 (read_register[96] to not_later)
+     - 0
+     - +13.0 (FF, photon_offset_shadow[7] to working_words[332] SI)
+     - 0
+     - 0 (98 of 486 windows)
+     - 77,677
+     - 14,086 (placed cells)
+     - :doc:`14_release_signoff`
+   * - 14 release sign-off, ECO
+     - b16a5a2
+     - ECO GDS, SIGNOFF OPEN (mutants, ``tool:`` row); own checks pass
+     - +30.2 (same path)
+     - 0
+     - +8.0 (FF, 10 ps uncertainty, same path)
+     - 0
+     - 0 (98 of 486 windows)
+     - 0 added
+     - 14,086 (placed cells)
+     - :doc:`14_release_signoff`
    * - 15 hand-off views, rules-based layouts
      - 09e8ba5
      - views and model check of base and ECO, every model within 3 ps; the ECO adds no cell
