@@ -41,8 +41,8 @@ The ECO found nothing to repair on the final base layout, so no cell was
 added, moved or resized (run 15). The ECO revision therefore has the base's
 layout, netlist and parasitics, timed with the ECO's constraints.
 
-The sign-off figures of both final layouts come from run 10, the
-release sign-off of commit 816e6d1.
+The sign-off figures of both final layouts come from run 14, the
+release sign-off of commit b16a5a2.
 
 .. list-table:: Timing and drop of the final layouts
    :header-rows: 1
@@ -52,14 +52,14 @@ release sign-off of commit 816e6d1.
      - base
      - ECO
    * - setup slack, functional mode, SS
-     - +23.3 ps (run 10)
-     - +23.3 ps (run 10)
+     - +30.2 ps (run 14)
+     - +30.2 ps (run 14)
    * - hold slack at FF, both modes
-     - +6.6 ps (run 10)
-     - +3.2 ps (run 10, with the ECO's 10 ps uncertainty)
+     - +13.0 ps (run 14)
+     - +8.0 ps (run 14, with the ECO's 10 ps uncertainty)
    * - static drop, ``VDD`` and ``VSS``
-     - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 10, see `Power`_)
-     - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 10)
+     - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 14, see `Power`_)
+     - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 14)
 
 The ECO flow's own timing read the base layout at 25.2 ps of setup slack at
 SS, and at 8.9 ps of hold slack at FF with the ECO's 10 ps uncertainty
@@ -517,10 +517,10 @@ whole length, so the drop from your bumps to the straps comes on top of the
 block's.
 
 The specification allows a static drop of 2% per rail (14.0 mV), and that
-limit is shared between the levels, because their drops add. Run 10
+limit is shared between the levels, because their drops add. Run 14
 measured the block's drop on the final layouts of both revisions:
 
-.. list-table:: Static drop budget, run 10
+.. list-table:: Static drop budget, run 14
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -589,9 +589,9 @@ of one domain alone does.
 What was not checked
 ====================
 
-* Neither revision is signed off. Run 10 gave SIGNOFF OPEN for both, with
-  only the mutant check open (a ``tool:`` row), and the base missed the
-  project's own clock-skew target (37.1 ps at SS against 30 ps).
+* Neither revision is signed off. Run 14 gave SIGNOFF OPEN for both, with
+  only the mutant check open (a ``tool:`` row), and the project's scan-shift,
+  four-state and target checks passed.
 * The SRAM macros have typical views only. The slow and fast models read them
   with a 10% derate, so paths through the macros are estimates at every
   corner. The ports reach no macro directly.
