@@ -102,7 +102,8 @@ is over 150 ps, so the ECO revision adds, moves and resizes no cell, and its
 own checks passed.
 
 The flow's results repeat at three and four threads: both builds gave the same
-figures at every stage.
+timing and clock figures behind the tree and at the finish, and run 14's
+clean build at four threads gave the same final DEF, byte for byte.
 
 Mutant check on version 1.6d
 ----------------------------
