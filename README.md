@@ -139,9 +139,10 @@ by `make handoff` and are not committed.
 - The sender of inertial samples must raise `imu_valid` without waiting for
   `imu_ready`. Once the ring is full the block makes room for a sample only
   when one is offered (Olney-PWG interface, section Inertial samples).
-- The sign-off's bench list serves ages 1,023 and 1,024 at seven phase and
-  offset cases. All 32 phases are served by `make window-phases` (run 12),
-  which CI runs with one seed, outside the sign-off's verdict.
+- The sign-off's bench list serves ages 1,023 and 1,024 at three snapshot
+  phases and at four phases of a steady 128 ms lateness. All 32 phases are
+  served by `make window-phases` (run 12), which CI runs with one seed,
+  outside the sign-off's verdict.
 - Survivor 14's proof has two parts, the `warp_mul4` miter and its readers'
   proof (run 13). That the two together cover the unit is argued cycle by
   cycle in run 13, not proved by a tool, and the miter rests on run 09's
