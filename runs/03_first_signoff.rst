@@ -2,9 +2,9 @@ Run 03: first whole sign-off on a routed GDS
 ============================================
 
 The RTL and flow of commit 2206315 were built from synthesis to GDS in one clean folder
-(``make gds OLNEY_BUILD=build/lead/full``, about five minutes on four threads)
+(``make gds OLNEY_BUILD=build/full``, about five minutes on four threads)
 and judged by the whole sign-off (``signoff run signoff/olney_pwg.toml -D
-build=build/lead/full -j 6``, 54 minutes). The verdict was SIGNOFF FAIL, with
+build=build/full -j 6``, 54 minutes). The verdict was SIGNOFF FAIL, with
 22 checks passed.
 
 .. code-block:: text
