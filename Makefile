@@ -51,10 +51,13 @@ model:
 # Whole sign-off of both revisions: rebuild to GDS, run the command and the
 # project's own checks. Every part runs even after one fails, and the exit
 # status says whether any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The job count is pinned, because the gate-level runs' time depends on the
+# machine's load (run 16).
+SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS ?=
 
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg
 
 signoff-parts: signoff-run scan-shift four-state check-targets signoff-eco eco-checks
 

@@ -298,3 +298,11 @@ been written. None of them changes the architecture.
        The extracted skew is 22.9 ps at SS and 23.0 ps at FF (run 11).
      - The project's target check (skew at every corner and mode), run in
        ``make signoff`` (run 14).
+   * - F10
+     - The gate-level window run of the routed base took 1,159 to 1,185 s
+       against the sign-off command's 1,200 s time-out, and one timed out, so
+       the release sign-off passed or failed with the machine's load (run 16).
+     - medium
+     - Both configurations set a patience of 3 (3,600 s), and the Makefile
+       pins the command's job count.
+     - The release sign-off, ``make signoff`` from a clean checkout.

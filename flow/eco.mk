@@ -153,7 +153,7 @@ eco-faults: $(ECO_FINAL_DIR)/olney_pwg.odb $(ECO_DIR)/checks/base_layout.txt $(E
 
 # Sign-off of the ECO revision
 signoff-eco: eco
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(OLNEY_BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(OLNEY_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg_eco
 
 # Judge the base first, then the ECO: each whole sign-off needs about 30 GB
 .NOTPARALLEL: signoff signoff-parts

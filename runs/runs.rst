@@ -229,3 +229,14 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`15_handoff_final`
+   * - 16 gate-level time-outs
+     - 74cca79
+     - record of a sign-off that failed on a time-out; patience 3 and a pinned job count
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - :doc:`16_gatesim_patience`

@@ -2,6 +2,11 @@
 include = "signoff/olney_pwg.limits.toml"
 design = "design.json"
 
+# The gate-level window runs of the routed netlist took 993 to 1,176 s in run 14
+# and up to 1,185 s in a later run, where one timed out at the command's 1,200 s.
+# Every time-out is tripled (3,600 s), three times the slowest run seen (run 16).
+patience = 3
+
 # build folder of the layout under judgement
 [vars]
 build = "build/olney_pwg"
