@@ -47,6 +47,14 @@ link_design olney_pwg
 # Constrain for the functional mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Count port budgets from the registers' clock edge, as the constraints do
+# once the tree is built, where a grade asks for it. Without a latency,
+# gatesyn takes the tree's whole depth off every output budget, which put
+# imu_ready 400 ps out of reach at 947 ps and relaxed every path (FLOW-042).
+if {[info exists ::env(SYNTH_PORT_LATENCY)] && $::env(SYNTH_PORT_LATENCY) ne ""} {
+  set_clock_latency $::env(SYNTH_PORT_LATENCY) [all_clocks]
+}
+
 # Synthesize
 puts "synth: synthesizing"
 synthesize -stages $out/stages
