@@ -8,6 +8,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include tools/checks.mk
 include flow/eco.mk
+include flow/grade.mk
 
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
 SIGNOFF_OUT = build/signoff

@@ -43,14 +43,14 @@ endef
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 $(STAMP_DIR)/synth.inputs: FORCE
-	$(call record_inputs,LANES=$(LANES) VT=$(SYNTH_VT),$(SYNTH_INPUTS))
+	$(call record_inputs,LANES=$(LANES) VT=$(SYNTH_VT)$(if $(SYNTH_PORT_LATENCY), PORT_LATENCY=$(SYNTH_PORT_LATENCY)),$(SYNTH_INPUTS))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	@echo "flow: synthesis, LANES=$(LANES)"
 	@start=$$(date +%s); \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) LANES=$(LANES) SYNTH_THREADS=$(NUM_CORES) SYNTH_VT="$(SYNTH_VT)" \
-	  SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL_FILES)" $(SYNTH) > $(LOG_DIR)/synth.log 2>&1 \
+	  SYNTH_PORT_LATENCY=$(SYNTH_PORT_LATENCY) SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL_FILES)" $(SYNTH) > $(LOG_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/synth.log; exit 1; }; \
 	  echo "flow: synthesis took $$(( $$(date +%s) - start )) s"
 	@grep -E "FLOW-040|Warning" $(LOG_DIR)/synth.log || true
@@ -113,5 +113,6 @@ equivalence: $(EQ_DIR)/pass
 
 # Floorplan and scan targets on the repaired placement
 layout-checks: $(LAYOUT_DIR)/8_repair.odb scripts/check_floorplan.tcl
+	@mkdir -p $(LOG_DIR)
 	@$(FLOW_ENV) CHECK_STAGE=8_repair $(ROUTER) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep "floorplan check" $(LOG_DIR)/check_floorplan.log || tail -20 $(LOG_DIR)/check_floorplan.log; exit $$status

@@ -1,0 +1,32 @@
+# Olney-PWG 1,056 MHz grade
+
+# The grade runs the base's flow and floorplan scripts on the same RTL, with
+# its own constraints, build folder and repair settings
+FAST_BUILD = build/olney_pwg_fast
+FAST_SETTINGS = OLNEY_BUILD=$(FAST_BUILD) \
+  FLOW_SDC=constraints/olney_pwg_fast_func.sdc SHIFT_SDC=constraints/olney_pwg_fast_shift.sdc \
+  SYNTH_PORT_LATENCY=0 REPAIR_MAX_SLEW=130
+
+# Stages of the base's flow, run for the grade as fast-synth, fast-gds, ...
+FAST_STAGES = synth floorplan place repair groute cts cts_repair route gds picture final_picture
+FAST_TARGETS = $(addprefix fast-,$(FAST_STAGES))
+.PHONY: $(FAST_TARGETS)
+
+$(FAST_TARGETS): fast-%:
+	$(MAKE) $* $(FAST_SETTINGS)
+
+# Design description of the grade: the base's, with core_clk at 947 ps, whose
+# first clock gives the testbench its period
+$(FAST_BUILD)/design.json: design.json flow/grade.mk
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["clocks"][0].update(period_ns=0.947, target_ns=0.947); \
+	  json.dump(design, sys.stdout, indent=2)' > $@
+
+# Sign-off of the grade, and the project's own checks on its layout
+FAST_SIGNOFF_CONFIG = signoff/olney_pwg_fast.toml
+
+.PHONY: fast-signoff-run fast-checks fast-signoff-parts
+fast-signoff-run: $(FAST_BUILD)/design.json
+	$(MAKE) gds $(FAST_SETTINGS)
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg_fast
