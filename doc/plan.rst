@@ -775,6 +775,146 @@ Strobe spacing
   generator its 96-cycle latch and the reload window. Real strobes come 102,400
   cycles apart.
 
+1,056 MHz grade
+===============
+
+The grade is the same block for a faster part of the display processor: the
+same RTL, outline, pins, macro placement and power grid as the base, so that
+the top can take either grade without a floorplan change. It runs
+``core_clk`` 10% faster than the base and is held from the start to the
+reliability review's figures, so it has no ECO of its own. Its limits are the
+specification's for the grade, and its configuration is
+``signoff/olney_pwg_fast.toml``.
+
+.. list-table:: Grade targets
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Grade
+     - Base
+   * - ``core_clk``
+     - 1,056 MHz (947 ps), setup at SS (0.63 V, 100 C), 5% OCV, 30 ps
+       uncertainty; hold at SS and FF with 10 ps
+     - 960 MHz (1,041.6 ps), the same, hold with 5 ps
+   * - ``cfg_clk``
+     - 100 MHz, asynchronous, in the functional and shift modes
+     - same
+   * - shift mode
+     - both clocks at 100 MHz
+     - same
+   * - crossings and reset pins
+     - at most one core period, 947 ps
+     - 1,000 ps
+   * - signal transition
+     - 150 ps
+     - 200 ps
+   * - SLVT share
+     - at most 32% of cells, LVT unrestricted
+     - same
+   * - hold buffers
+     - under 10% of cell area
+     - same
+   * - static drop
+     - 2% per rail, SRAMs at 1.32, 2.2 and 0.44 mW (estimates)
+     - 2%, SRAMs at 1.2, 2.0 and 0.4 mW
+   * - outline, pins, macros, grid
+     - the base's (die 266.652 x 179.01 um), signals on M1 to M7
+     - same
+   * - ``core_clk`` skew
+     - within the tree's bound of 30 ps at SS
+     - same
+
+Cycle budget
+  At SS the period of 947 ps less 30 ps of setup uncertainty leaves 917 ps,
+  and the 5% late derate leaves about 873 ps before derating. Less about
+  95 ps of clock-to-output and 20 ps of setup, about 758 ps of logic remain
+  per cycle, against 850 ps in the base. The pipeline is the base's, so every
+  stage must lose about 11% of its delay. Run 17 timed the base's routed
+  layout at 947 ps: WNS -69.4 ps over 1,444 endpoints, in every class a path
+  of 13 to 31 cells whose wires take at most 28 ps. The cells set these
+  paths, not the wires, so the grade keeps the floorplan and wins the time
+  with its cells.
+
+Port budgets
+  The neighbours' delays stay as in the base in absolute time, so the share
+  left inside the block shrinks by 94.6 ps at each ``core_clk`` port. Every
+  share counts from the mean clock arrival at the port registers and still
+  loses the 30 ps of setup uncertainty.
+
+  .. list-table:: Share inside the block at each interface (ps)
+     :header-rows: 1
+
+     * - Interface
+       - Outside
+       - Grade
+       - Base
+     * - inertial samples in, ``imu_ready`` out
+       - 550
+       - 397
+       - 491.6
+     * - pose measurements in, ``pose_ready`` out
+       - 450
+       - 497
+       - 591.6
+     * - slice strobe in
+       - 420
+       - 527
+       - 621.6
+     * - homographies out
+       - 420
+       - 527
+       - 621.6
+     * - register port in and out (``cfg_clk``)
+       - 4,000
+       - 6,000
+       - 6,000
+
+  The 397 ps at the inertial port hold the port buffer, the wire to the port
+  register and its setup on the way in, and the clock-to-output, the port
+  buffer and the wire to the pin on the way out. In run 17 the base's
+  ``imu_ready`` path, seven cells from the port register to the pin, missed
+  this share by 10.3 ps.
+
+Synthesis and threshold voltages
+  Synthesis builds the grade at its own clock, mixing LVT and RVT cells as it
+  does for the base. Its estimate counts port budgets from the registers'
+  clock edge (a clock latency of zero), as the constraints do once the tree is
+  built. Without that, it took the whole tree's depth off every output budget,
+  found ``imu_ready`` out of reach and stopped aiming at the clock for every
+  other path (run 17). Layout repair sizes cells and swaps between LVT and
+  RVT. SLVT is kept for cones that miss the clock with LVT and sizing, and
+  every run counts its share of SLVT cells against the 32% limit.
+
+Placement and clock tree
+  Placement density (60%), halos and channel blockages are the base's. The
+  grade has about 3.6% more cells after synthesis than the base, all in the
+  same regions. The tree is built as the base's, with the same 30 ps skew
+  bound and the SRAM clock pins on copies of their nearest leaf buffers. No
+  useful skew is planned.
+
+Hold and slew
+  Hold is repaired at both corners in both modes with 8 ps in hand over the
+  10 ps uncertainty, and the shift mode with 15 ps. Slew is repaired to
+  130 ps at SS, 20 ps under the limit, because the grade has no ECO behind
+  it and the scan inputs' delay buffers, which repair leaves alone, reached
+  144.7 ps in the base.
+
+Power and drop
+  Dynamic power grows with the clock, so the grade's drop on the base's grid
+  is expected at about 1.1 times the base's 8.7 mV (1.24%), near 9.6 mV
+  (1.37%), under the 14 mV of the 2% limit. The SRAM figures are the
+  specification's estimates, scaled by 1.1.
+
+Cycles and time
+  The RTL is the base's, so the throughput (848 lane-cycles per propagation
+  at four lanes), the late latch (96 cycles from the strobe) and every other
+  figure in cycles are unchanged. In time the late latch shrinks from
+  100.0 ns to 90.9 ns, and a replay of the whole window from about 226 us to
+  about 205 us (217,000 cycles). A display slice is 106.7 us at either
+  grade, 112,640 cycles at 1,056 MHz, so a full-window replay takes 1.9
+  slice times in the grade against 2.1 in the base.
+
 RTL freeze
 ==========
 
