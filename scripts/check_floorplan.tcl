@@ -1,6 +1,13 @@
 # Olney-PWG floorplan and scan check
 
 set previous_stage $::env(CHECK_STAGE)
+
+# Stop without the stage's database
+set database $::env(RESULTS_DIR)/$previous_stage.odb
+if {![file exists $database]} {
+  puts "floorplan check: FAIL, no database at $database"
+  exit 1
+}
 source $::env(FLOW_DIR)/open_stage.tcl
 
 set block [ord::get_db_block]

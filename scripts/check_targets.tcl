@@ -109,6 +109,8 @@ if {$start eq ""} {
     $start_utilization [dict get $start cell] [dict get $start macro] [dict get $start core]]
   if {abs([dict get $start core] - [dict get $final core]) >= 1.0} {
     target olney_pwg_start_utilization FAIL "$text, but the final core is [format %.0f [dict get $final core]] um2"
+  } elseif {$::env(CHECK_START_TARGET) eq "base outline"} {
+    target olney_pwg_start_utilization REPORT "[string map {", target 52%" ""} $text] in the base's outline, which the same-floorplan check holds"
   } elseif {abs($start_utilization - 52.0) < 0.5} {
     target olney_pwg_start_utilization PASS $text
   } else {
