@@ -3,16 +3,27 @@
 ifndef OLNEY_CHECKS_MK
 OLNEY_CHECKS_MK := 1
 
-CHECKS_DIR = build/checks
+# Results of the base's build go to build/checks, those of any other build
+# (OLNEY_BUILD, such as a speed grade's) into that build's folder
+CHECKS_DIR = $(if $(filter build/olney_pwg,$(OLNEY_BUILD)),build/checks,$(OLNEY_BUILD)/checks)
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
 CHECK_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Netlists and databases under test
-CHECK_SYNTH_NETLIST ?= build/olney_pwg/synth/olney_pwg.v
-CHECK_FINAL_NETLIST ?= build/olney_pwg/final/olney_pwg.v
-CHECK_FINAL_DB ?= build/olney_pwg/final/olney_pwg.odb
-CHECK_START_DB ?= build/olney_pwg/layout/5_scan_swap.odb
+# Netlists, databases and constraints under test, from the build in use
+CHECK_SYNTH_NETLIST ?= $(OLNEY_BUILD)/synth/olney_pwg.v
+CHECK_FINAL_NETLIST ?= $(OLNEY_BUILD)/final/olney_pwg.v
+CHECK_FINAL_DB ?= $(OLNEY_BUILD)/final/olney_pwg.odb
+CHECK_FINAL_DEF ?= $(OLNEY_BUILD)/final/olney_pwg.def
+CHECK_START_DB ?= $(OLNEY_BUILD)/layout/5_scan_swap.odb
+CHECK_MODES = func=$(FLOW_SDC) shift=$(SHIFT_SDC)
+
+# Starting utilization: 52% for the base, whose outline it sizes; a grade
+# takes the base's outline instead
+CHECK_START_TARGET ?= 52
+
+# Base layout whose pins, macros and power grid every other build keeps
+BASE_FINAL_DEF ?= build/olney_pwg/final/olney_pwg.def
 
 # Simulation: Poppy, four-state
 SIMULATE = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS)
@@ -25,7 +36,7 @@ CELL_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPL
   $(firstword $(sort $(wildcard $(CHECK_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*)))))
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
 
-.PHONY: unit scan-shift four-state check-targets survivor-proofs FORCE
+.PHONY: unit scan-shift four-state check-targets same-floorplan check-faults survivor-proofs FORCE
 FORCE:
 
 # Unit testbenches: tests/unit/NAME_tb.sv runs from the list tests/unit/NAME.f
@@ -137,14 +148,63 @@ check-targets:
 	@echo "check targets: $(CHECK_FINAL_DB), log in $(TARGETS_DIR)/check_targets.log"
 	@status=0; \
 	  PLATFORM_DIR=$(CHECK_PLATFORM_DIR) CHECK_DB=$(CHECK_FINAL_DB) CHECK_START_DB=$(CHECK_START_DB) \
-	  CHECK_MODES="func=constraints/olney_pwg_func.sdc shift=constraints/olney_pwg_shift.sdc" \
-	  CHECK_HOLD_PATTERN='hold*' CHECK_SKEW_BOUND="$(CTS_MAX_SKEW)" \
+	  CHECK_MODES="$(CHECK_MODES)" \
+	  CHECK_HOLD_PATTERN='hold*' CHECK_SKEW_BOUND="$(CTS_MAX_SKEW)" CHECK_START_TARGET="$(CHECK_START_TARGET)" \
 	  $(CHECK_ROUTER) scripts/check_targets.tcl > $(TARGETS_DIR)/check_targets.log 2>&1 || status=$$?; \
 	  grep -E '^(olney_pwg_|check targets: )' $(TARGETS_DIR)/check_targets.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^check targets: PASS$$' $(TARGETS_DIR)/check_targets.log; then \
 	    grep -q '^check targets: ' $(TARGETS_DIR)/check_targets.log || tail -5 $(TARGETS_DIR)/check_targets.log; \
 	    echo "check targets: failed, exit $$status"; exit 1; \
 	  fi
+
+# Pins, macros and power grid of the final layout against the base's
+SAME_FLOORPLAN_DIR = $(CHECKS_DIR)/same_floorplan
+MACRO_LEFS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(CHECK_PLATFORM_DIR)/lef/$(macro).lef)
+same-floorplan:
+	@mkdir -p $(SAME_FLOORPLAN_DIR)
+	@python3 scripts/check_same_floorplan.py --base $(BASE_FINAL_DEF) --def $(CHECK_FINAL_DEF) --lef $(MACRO_LEFS) \
+	  --report $(SAME_FLOORPLAN_DIR)/differences.txt
+
+# Each of these checks on a damaged copy of the build's own layout, or
+# without an input, must fail on the named target. Each fault runs in an
+# inner make call with the check's inputs named on its command line.
+CHECK_FAULT_DIR = $(CHECKS_DIR)/faults
+CHECK_FAULT_MAKE = $(MAKE) --no-print-directory
+check-faults:
+	@rm -rf $(CHECK_FAULT_DIR) && mkdir -p $(CHECK_FAULT_DIR)
+	@echo "check faults: writing damaged copies to $(CHECK_FAULT_DIR)"
+	@python3 scripts/same_floorplan_faults.py --def $(CHECK_FINAL_DEF) --lef $(MACRO_LEFS) --out $(CHECK_FAULT_DIR)
+	@PLATFORM_DIR=$(CHECK_PLATFORM_DIR) FAULT_DB=$(CHECK_FINAL_DB) FAULT_FILE=$(CHECK_FAULT_DIR)/slvt_heavy.odb \
+	  $(CHECK_ROUTER) scripts/slvt_fault.tcl > $(CHECK_FAULT_DIR)/slvt_fault.log 2>&1 \
+	  || { tail -20 $(CHECK_FAULT_DIR)/slvt_fault.log; exit 1; }
+	@grep "^check faults: " $(CHECK_FAULT_DIR)/slvt_fault.log
+	@failed=0; \
+	  expect() { \
+	    fault=$$1; key=$$2; target=$$3; shift 3; log=$(CHECK_FAULT_DIR)/$$fault.log; \
+	    echo "check faults: $$target on $$fault"; \
+	    if $(CHECK_FAULT_MAKE) $$target "$$@" > $$log 2>&1; then \
+	      echo "check faults: $$target passed on $$fault"; failed=$$((failed + 1)); \
+	    elif ! grep -q "^$$key FAIL" $$log; then \
+	      echo "check faults: $$target failed on $$fault without $$key FAIL, log in $$log"; failed=$$((failed + 1)); \
+	    else \
+	      grep -A 1 "^$$key FAIL" $$log | grep -E "^($$key FAIL|  )"; \
+	      echo "check faults: $$target failed on $$fault, as it must"; \
+	    fi; \
+	  }; \
+	  for fault in moved_pin:pins moved_macro:macros cut_strap:power_grid; do \
+	    expect $${fault%%:*} olney_pwg_same_$${fault#*:} same-floorplan BASE_FINAL_DEF=$(CHECK_FINAL_DEF) \
+	      CHECK_FINAL_DEF=$(CHECK_FAULT_DIR)/$${fault%%:*}.def SAME_FLOORPLAN_DIR=$(CHECK_FAULT_DIR)/$${fault%%:*}; \
+	  done; \
+	  expect missing_def olney_pwg_same_floorplan same-floorplan \
+	    CHECK_FINAL_DEF=$(CHECK_FAULT_DIR)/missing.def SAME_FLOORPLAN_DIR=$(CHECK_FAULT_DIR)/missing_def; \
+	  expect missing_base olney_pwg_same_floorplan same-floorplan BASE_FINAL_DEF=$(CHECK_FAULT_DIR)/missing.def \
+	    SAME_FLOORPLAN_DIR=$(CHECK_FAULT_DIR)/missing_base; \
+	  expect slvt_heavy olney_pwg_slvt_share check-targets \
+	    CHECK_FINAL_DB=$(CHECK_FAULT_DIR)/slvt_heavy.odb TARGETS_DIR=$(CHECK_FAULT_DIR)/slvt_heavy; \
+	  expect missing_db olney_pwg_check_targets check-targets \
+	    CHECK_FINAL_DB=$(CHECK_FAULT_DIR)/missing.odb TARGETS_DIR=$(CHECK_FAULT_DIR)/missing_db; \
+	  echo "check faults: $$failed of 7 faults passed their check"; \
+	  test $$failed -eq 0
 
 # Measurement window at all 32 snapshot phases, a bench case too long for the
 # sign-off's bench list. Like the sign-off's bench run, it takes the files,
