@@ -28,7 +28,7 @@ FLOW_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCR
   RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORTS_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) \
   ASAP7_USE_VT="$(ASAP7_USE_VT)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
   CORE_ASPECT=1.5 PLACE_DENSITY=$(PLACE_DENSITY) \
-  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7$(if $(PINS_FROM_DEF), PINS_FROM_DEF=$(PINS_FROM_DEF))
 
 .PHONY: equivalence synth floorplan macros pins grid scan_swap place stitch repair groute picture layout-checks FORCE
 FORCE:
@@ -75,7 +75,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST),floorplan,))
 $(eval $(call layout_stage,2_macros,$(LAYOUT_DIR)/1_floorplan.odb,macros,))
-$(eval $(call layout_stage,3_pins,$(LAYOUT_DIR)/2_macros.odb,pins,))
+$(eval $(call layout_stage,3_pins,$(LAYOUT_DIR)/2_macros.odb,pins,$(PINS_FROM_DEF)))
 $(eval $(call layout_stage,4_grid,$(LAYOUT_DIR)/3_pins.odb,grid,flow/check_supply.tcl))
 $(eval $(call layout_stage,5_scan_swap,$(LAYOUT_DIR)/4_grid.odb,scan_swap,))
 $(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_scan_swap.odb,place,flow/check_constraints.tcl))
