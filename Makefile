@@ -35,7 +35,7 @@ ci-early: $(LAYOUT_DIR)/8_repair.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_repair.def --out $(SIGNOFF_OUT)/early
 
 # Everything that a landing must pass
-ci: ci-function repair equivalence ci-early layout-checks window-phases
+ci: ci-function repair equivalence ci-early layout-checks window-phases ci-fast
 
 # Run the function groups beside the flow, each at its pinned thread count:
 # eight sign-off jobs for the mutants, two for the bench and coverage, four
@@ -49,8 +49,8 @@ test:
 model:
 	$(MAKE) -C model/murphi model
 
-# Whole sign-off of both revisions: rebuild to GDS, run the command and the
-# project's own checks. Every part runs even after one fails, and the exit
+# Whole sign-off of the base, its ECO and the 1,056 MHz grade: rebuild to GDS,
+# run the command and the project's own checks. Every part runs even after one fails, and the exit
 # status says whether any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The job count is pinned, because the gate-level runs' time depends on the
 # machine's load (run 16).
@@ -62,8 +62,9 @@ signoff-run: gds
 
 signoff-parts: signoff-run scan-shift four-state check-targets signoff-eco eco-checks
 
+# The grade's chain runs beside the base's, each at its pinned thread counts
 signoff:
-	$(MAKE) -k signoff-parts
+	$(MAKE) -k -j 2 signoff-parts fast-signoff-parts
 
 # Small floorplan picture of the routed layout for the README (committed; made here)
 doc/layout.png: $(FINAL_DIR)/olney_pwg.def flow/final_picture.tcl

@@ -895,10 +895,12 @@ Placement and clock tree
 
 Hold and slew
   Hold is repaired at both corners in both modes with 8 ps in hand over the
-  10 ps uncertainty, and the shift mode with 15 ps. Slew is repaired to
-  130 ps at SS, 20 ps under the limit, because the grade has no ECO behind
-  it and the scan inputs' delay buffers, which repair leaves alone, reached
-  144.7 ps in the base.
+  10 ps uncertainty, and the shift mode with 15 ps. Slew is repaired to the
+  base's 140 ps at SS, 10 ps under the limit, with which the ECO revision's
+  sign-off read 144.7 ps at worst (a scan input's delay buffer, which repair
+  leaves alone). A target of 130 ps put slew buffers at the north mouth of a
+  ring channel, and their wires overflowed the gcell that the ring's north
+  edge cuts at its north-east corner (run 20).
 
 Power and drop
   Dynamic power grows with the clock, so the grade's drop on the base's grid

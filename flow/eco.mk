@@ -156,4 +156,4 @@ signoff-eco: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(OLNEY_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg_eco
 
 # Judge the base first, then the ECO: each whole sign-off needs about 30 GB
-.NOTPARALLEL: signoff signoff-parts
+.NOTPARALLEL: signoff signoff-parts fast-signoff-parts

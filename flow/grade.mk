@@ -2,17 +2,19 @@
 
 # The grade runs the base's flow and floorplan scripts on the same RTL, with
 # its own constraints, build folder and repair settings
-FAST_BUILD = build/olney_pwg_fast
-FAST_SETTINGS = OLNEY_BUILD=$(FAST_BUILD) \
+FAST_BUILD ?= build/olney_pwg_fast
+BASE_PINS = $(LAYOUT_DIR)/3_pins.def
+FAST_SETTINGS = OLNEY_BUILD=$(FAST_BUILD) PINS_FROM_DEF=$(BASE_PINS) \
   FLOW_SDC=constraints/olney_pwg_fast_func.sdc SHIFT_SDC=constraints/olney_pwg_fast_shift.sdc \
-  SYNTH_PORT_LATENCY=0 REPAIR_MAX_SLEW=130
+  SYNTH_PORT_LATENCY=0 REPAIR_MAX_SLEW=140 CHECK_START_TARGET="base outline"
 
 # Stages of the base's flow, run for the grade as fast-synth, fast-gds, ...
 FAST_STAGES = synth floorplan place repair groute cts cts_repair route gds picture final_picture
 FAST_TARGETS = $(addprefix fast-,$(FAST_STAGES))
 .PHONY: $(FAST_TARGETS)
 
-$(FAST_TARGETS): fast-%:
+# The grade copies the base's pins, so the base's pin stage comes first
+$(FAST_TARGETS): fast-%: $(LAYOUT_DIR)/3_pins.odb
 	$(MAKE) $* $(FAST_SETTINGS)
 
 # Design description of the grade: the base's, with core_clk at 947 ps, whose
@@ -26,7 +28,28 @@ $(FAST_BUILD)/design.json: design.json flow/grade.mk
 # Sign-off of the grade, and the project's own checks on its layout
 FAST_SIGNOFF_CONFIG = signoff/olney_pwg_fast.toml
 
-.PHONY: fast-signoff-run fast-checks fast-signoff-parts
-fast-signoff-run: $(FAST_BUILD)/design.json
+.PHONY: fast-signoff-run fast-checks fast-signoff-parts fast-early fast-layout-checks ci-fast fast-handoff
+fast-signoff-run: $(FAST_BUILD)/design.json $(LAYOUT_DIR)/3_pins.odb
 	$(MAKE) gds $(FAST_SETTINGS)
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg_fast
+
+# Scan shift, four-state, targets, and the base's pins, macros and grid
+fast-checks: $(FAST_BUILD)/design.json
+	$(MAKE) -k scan-shift four-state check-targets same-floorplan $(FAST_SETTINGS)
+
+fast-signoff-parts: fast-signoff-run fast-checks
+
+# Constraints and taps on the grade's placement, and its floorplan check
+fast-early: $(FAST_BUILD)/design.json $(LAYOUT_DIR)/3_pins.odb
+	$(MAKE) repair $(FAST_SETTINGS)
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_BUILD)/layout/8_repair.def --out $(SIGNOFF_OUT)/fast_early
+
+fast-layout-checks: fast-early
+	$(MAKE) layout-checks $(FAST_SETTINGS)
+
+ci-fast: fast-layout-checks
+
+# Hand-off views of the grade, after its layout
+fast-handoff: $(LAYOUT_DIR)/3_pins.odb
+	$(MAKE) gds $(FAST_SETTINGS)
+	$(MAKE) handoff-fast
