@@ -74,8 +74,8 @@ Views
 timing model against the flat block (see `Timing models`_).
 ``make handoff-base`` and ``make handoff-eco`` build one revision. The views
 are generated from the routed database and are not kept in the repository.
-Every figure below comes from run 15 on the final layouts of both revisions,
-unless it names another run.
+Every figure below comes from the run that it names, on the final layouts of
+both revisions.
 
 .. list-table:: Views of each revision
    :header-rows: 1
@@ -110,7 +110,8 @@ unless it names another run.
    * - ``olney_pwg_MODE_CORNER.sdc``
      - one each
      - constraints of the functional (``func``) and scan shift (``shift``)
-       modes at that corner, with plain port delays
+       modes at that corner, with plain port delays and the clock driver's
+       edge at the clock pins
 
 .. list-table:: Corners
    :header-rows: 1
@@ -147,11 +148,13 @@ pin, for one corner:
   and late for ``-min``
 
 Early and late are the arrivals with the block's 5% derates. The insertion
-delay is measured from the clock pin with no driving cell, averaged over the
-rising-edge flops (14,361 on ``core_clk`` and 88 on ``cfg_clk``). It is the
-same in both modes and in both revisions.
+delay is averaged over the rising-edge flops (14,361 on ``core_clk`` and 88 on
+``cfg_clk``) and measured from the clock pin, with the edge that the
+specification's clock driver (``BUFx4_ASAP7_75t_R``) gives at that pin's load.
+The driver's own delay is left out, because your clock tree takes its place.
+The insertion delay is the same in both modes and in both revisions.
 
-.. list-table:: Insertion delay at the flops, run 15 on the final layouts (ps)
+.. list-table:: Insertion delay at the flops, run 19 on the final layouts (ps)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -163,31 +166,58 @@ same in both modes and in both revisions.
      - ``cfg_clk`` late
      - ``cfg_clk`` mean
    * - slow
-     - 224.2
-     - 264.6
-     - 244.4
-     - 44.6
-     - 53.1
-     - 48.8
+     - 230.1
+     - 271.8
+     - 251.0
+     - 52.2
+     - 62.0
+     - 57.1
    * - typical
-     - 169.9
-     - 199.5
-     - 184.7
-     - 34.4
-     - 40.8
-     - 37.6
+     - 173.5
+     - 204.0
+     - 188.7
+     - 39.0
+     - 46.1
+     - 42.5
    * - fast
-     - 139.8
-     - 163.5
-     - 151.6
-     - 28.8
-     - 34.0
-     - 31.4
+     - 142.3
+     - 166.4
+     - 154.3
+     - 31.8
+     - 37.5
+     - 34.7
 
 For example, at the slow corner the inertial inputs get
-``set_input_delay -clock core_clk -max 814.6`` (550 + 264.6) and ``-min 224.2``,
-and ``imu_ready`` gets ``set_output_delay -clock core_clk -max 325.8``
-(550 - 224.2) and ``-min -264.6``.
+``set_input_delay -clock core_clk -max 821.8`` (550 + 271.8) and ``-min 230.1``,
+and ``imu_ready`` gets ``set_output_delay -clock core_clk -max 319.9``
+(550 - 230.1) and ``-min -271.8``.
+
+The hand-off constraints set the clock driver's edge on the clock pins with
+``set_input_transition``, late and early:
+
+.. list-table:: Clock edges in the hand-off constraints, run 19 (ps)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``core_clk`` rise / fall, late (early)
+     - ``cfg_clk`` rise / fall, late (early)
+   * - slow
+     - 23.9 / 22.9 (21.6 / 20.9)
+     - 30.9 / 28.2 (28.9 / 26.8)
+   * - typical
+     - 16.1 / 15.3 (14.5 / 13.9)
+     - 20.6 / 18.9 (19.2 / 18.0)
+   * - fast
+     - 12.1 / 11.5 (11.0 / 10.4)
+     - 15.2 / 14.2 (14.2 / 13.4)
+
+The edge at a clock pin moves the arrival at every flop behind it. The
+models follow it, but the plain port delays hold only for the edges above.
+At the slow corner an ideal edge puts the flops of ``core_clk`` 6.6 ps earlier
+and those of ``cfg_clk`` 8.3 ps earlier on average (run 19),
+and the port delays then no longer count from the mean. See `Timing models`_
+for how far the port figures move with other edges.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -240,12 +270,13 @@ In the functional mode the scan ports are not timed, since ``scan_in`` is not
 sampled there and ``scan_out`` is held low while ``scan_en`` is low. The block
 was closed with a ``BUFx2_ASAP7_75t_R`` on each input, a ``BUFx4_ASAP7_75t_R``
 on each clock and 5 fF on each output. The hand-off constraints keep the loads
-and leave out the drivers, because your own cells drive the block.
+and the clock driver's edge, and leave out the drivers themselves, because
+your own cells drive the block.
 
 The registers at the ports are clocked close to the mean. The table gives the
 spread of their clock arrival around the mean, midway between early and late.
 
-.. list-table:: Clock arrival at the port registers against the mean, run 15 on the final layouts (ps)
+.. list-table:: Clock arrival at the port registers against the mean, run 19 on the final layouts (ps)
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -294,7 +325,7 @@ holds the output. Every hold figure is smallest at the fast corner. The two
 revisions have the same setup figures, and every hold figure of the ECO is
 exactly 5.0 ps smaller, which is its larger hold uncertainty.
 
-.. list-table:: Worst port setup slack, both revisions, run 15 on the final layouts (ps)
+.. list-table:: Worst port setup slack, both revisions, run 19 on the final layouts (ps)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -303,39 +334,39 @@ exactly 5.0 ps smaller, which is its larger hold uncertainty.
      - typical
      - fast
    * - inertial inputs
-     - 213.9
-     - 299.3
-     - 339.9
+     - 212.6
+     - 298.5
+     - 339.4
    * - ``imu_ready``
-     - 73.8
-     - 194.7
-     - 264.7
+     - 72.6
+     - 193.9
+     - 264.2
    * - pose inputs
-     - 328.0
-     - 404.0
-     - 444.9
+     - 326.8
+     - 403.2
+     - 444.4
    * - ``pose_ready``
-     - 237.2
-     - 343.9
-     - 403.9
+     - 236.0
+     - 343.2
+     - 403.4
    * - strobe inputs
-     - 372.8
-     - 449.8
-     - 485.4
+     - 371.5
+     - 449.0
+     - 484.9
    * - homography outputs
-     - 314.7
-     - 406.4
-     - 457.5
+     - 313.5
+     - 405.6
+     - 457.0
    * - register port inputs
-     - 5,837.1
-     - 5,881.7
-     - 5,904.5
+     - 5,835.9
+     - 5,881.0
+     - 5,904.1
    * - register port outputs
-     - 5,753.4
-     - 5,829.3
-     - 5,871.6
+     - 5,752.1
+     - 5,828.6
+     - 5,871.1
 
-.. list-table:: Worst port hold slack, run 15 on the final layouts (ps)
+.. list-table:: Worst port hold slack, run 19 on the final layouts (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -347,78 +378,171 @@ exactly 5.0 ps smaller, which is its larger hold uncertainty.
      - ECO, typical
      - ECO, fast
    * - inertial inputs
-     - 61.8
-     - 34.8
-     - 20.1
-     - 56.8
-     - 29.8
-     - 15.1
+     - 60.5
+     - 34.0
+     - 19.6
+     - 55.5
+     - 29.0
+     - 14.6
    * - ``imu_ready``
-     - 227.8
-     - 154.6
-     - 112.0
-     - 222.8
-     - 149.6
-     - 107.0
+     - 226.5
+     - 153.8
+     - 111.6
+     - 221.5
+     - 148.8
+     - 106.6
    * - pose inputs
-     - 56.6
-     - 30.8
-     - 17.6
-     - 51.6
-     - 25.8
-     - 12.6
+     - 55.3
+     - 30.0
+     - 17.1
+     - 50.3
+     - 25.0
+     - 12.1
    * - ``pose_ready``
-     - 198.4
-     - 129.1
-     - 89.7
-     - 193.4
-     - 124.1
-     - 84.7
+     - 197.1
+     - 128.3
+     - 89.3
+     - 192.1
+     - 123.3
+     - 84.3
    * - strobe inputs
-     - 74.3
-     - 38.9
-     - 19.2
-     - 69.3
-     - 33.9
-     - 14.2
+     - 73.1
+     - 38.1
+     - 18.7
+     - 68.1
+     - 33.1
+     - 13.7
    * - homography outputs
-     - 94.6
-     - 60.9
-     - 41.4
-     - 89.6
-     - 55.9
-     - 36.4
+     - 93.4
+     - 60.1
+     - 40.9
+     - 88.4
+     - 55.1
+     - 35.9
    * - register port inputs
-     - 37.5
-     - 20.4
-     - 13.9
-     - 32.5
-     - 15.4
-     - 8.9
+     - 36.2
+     - 19.7
+     - 13.4
+     - 31.2
+     - 14.7
+     - 8.4
    * - register port outputs
-     - 123.9
-     - 80.2
-     - 55.4
-     - 118.9
-     - 75.2
-     - 50.4
+     - 122.7
+     - 79.5
+     - 54.9
+     - 117.7
+     - 74.5
+     - 49.9
 
 The smallest margin is at the register port's inputs at the fast corner:
-13.9 ps in the base and 8.9 ps in the ECO revision. Twelve ``pose_data``
+13.4 ps in the base and 8.4 ps in the ECO revision. Twelve ``pose_data``
 inputs reach no register and are not timed: bits 0 to 2 of each quaternion
 word (``pose_data[2:0]``, ``[34:32]``, ``[66:64]`` and ``[98:96]``).
 
-These figures count no clock reconvergence credit between the block's
-registers and the outside, as a timing model cannot. The block's own sign-off
-counts the outputs from one of its registers, which shares clock buffers with
-the launching register, so it reads the outputs up to 8.2 ps better at the
-slow corner (``imu_ready``'s setup, 82.0 ps against 73.8 ps, and the
-homography outputs' setup, 322.9 ps against 314.7 ps).
+These figures are timed with the clock edges of the hand-off constraints and
+count no clock reconvergence credit between the block's registers and the
+outside, as a timing model cannot. With an ideal clock edge every figure is
+up to 1.3 ps better (run 15), because the 5% derates then apply to a shorter
+clock path. The block's own sign-off counts the outputs from one of its
+registers, which shares clock buffers with the launching register, so it
+reads the outputs up to 9.4 ps better at the slow corner (``imu_ready``'s
+setup, 82.0 ps against 72.6 ps, and the homography outputs' setup, 322.9 ps
+against 313.5 ps).
 
 The reset pins are asynchronous. Inside the block each is bounded to one core
-period from the pin to its synchronizer (491.9 ps of slack at the slow corner
-in run 15 on the final layouts), and its hold check is cut, so they need no
+period from the pin to its synchronizer (484.7 ps of slack at the slow corner
+in run 19 on the final layouts), and its hold check is cut, so they need no
 timing from you.
+
+Margins from one layout to the next
+-----------------------------------
+
+The margins above are what the block's layout leaves beyond the
+specification's budgets. The flow holds every port path to its budget and
+to nothing more, so the margins move whenever the block is laid out again.
+Between the layouts of release 1.0 (run 08) and release 1.1 (run 15), which
+differ only in the wire estimates of the layout stages, the setup margins at
+the slow corner moved by up to 28 ps at equal budgets:
+
+.. list-table:: Worst port setup slack at the slow corner, ideal clock edges, and what moved it (ps)
+   :header-rows: 1
+   :widths: 20 10 10 10 12 12 12 14
+
+   * - Port group
+     - Run 08
+     - Run 15
+     - Change
+     - Clock at the port register
+     - Port buffer
+     - Hold buffers
+     - Register, other cells and wires
+   * - ``imu_ready``
+     - 88.1
+     - 73.8
+     - -14.3
+     - -7.3
+     - -27.3
+     - 0
+     - +20.3
+   * - ``pose_ready``
+     - 264.9
+     - 237.2
+     - -27.7
+     - -13.7
+     - +2.7
+     - 0
+     - -16.7
+   * - homography outputs
+     - 303.3
+     - 314.7
+     - +11.4
+     - -2.4
+     - -6.4
+     - 0
+     - +20.2
+   * - inertial inputs
+     - 209.0
+     - 213.9
+     - +4.9
+     - -0.2
+     - -5.5
+     - +18.2
+     - -7.7
+   * - pose inputs
+     - 333.7
+     - 328.0
+     - -5.7
+     - +9.2
+     - -21.5
+     - +6.6
+     - -0.1
+   * - strobe inputs
+     - 397.4
+     - 372.8
+     - -24.6
+     - +3.6
+     - -9.4
+     - -12.2
+     - -6.6
+
+Two causes make up the changes, and neither is in the views. The clock tree
+of release 1.1 clocks the two ready registers within 3.2 ps of the mean,
+where release 1.0 clocked them 10.6 and 14.1 ps early, and an output launched
+later has less of its budget left. The cells on the port paths (the port
+buffer's size and threshold voltage, the repeaters and the hold buffers) were
+chosen anew by the layout's repair steps, which leave a path with 70 to
+400 ps of slack as it comes. The models and the hand-off constraints were not
+the cause: in both releases the models agree with the flat block within
+1.7 ps, and the insertion delay, which grew by 15.7 ps, moves the budgets'
+reference and the port registers together. The port registers stayed where
+they were within 7.1 um. Run 19 gives the paths.
+
+You do not need to budget for these changes as long as your paths keep to
+the specification's budgets, which both layouts meet. A margin above the
+budget is not part of the interface. If you use one, take it from the models
+of the release that you integrate, and expect it to move by some tens of
+picoseconds when the block is laid out again. The ``imu_ready`` output,
+whose register sits about 100 um from its pin, has the smallest margin.
 
 Timing models
 =============
@@ -435,12 +559,38 @@ warning, and with the netlist they apply.
 timed on its extracted wires with the functional constraints, without their
 driving cells, as the models were written, and without clock reconvergence
 credit. The model is timed with the hand-off constraints of its corner. Every
-port's worst setup and hold slack must agree within 3 ps, and
-``make check-models-fault`` shows the check failing on a model whose setup arc
-of ``imu_valid`` was moved by 20 ps. On the final base model of run 15 that
-arc then differed by 13.6 ps and the check failed, as it must.
+port's worst setup and hold slack must agree within 3 ps in each of three
+conditions at the ports:
 
-.. list-table:: Model check, largest difference at any port, model minus flat block, run 15 on the final layouts (ps)
+.. list-table:: Conditions of the model check
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Condition
+     - Output load
+     - Data inputs
+     - Clock pins
+   * - hand-off
+     - 5 fF
+     - ideal edges
+     - the clock driver's edges
+   * - driven
+     - 5 fF
+     - the data driver's edges
+     - the clock driver's edges
+   * - loaded
+     - 20 fF
+     - the data driver's edges
+     - the clock driver's edges
+
+The drivers' edges are the transitions that the specification's drivers give
+at each port's own load (pin and wire), at each corner: ``BUFx2_ASAP7_75t_R``
+on the data inputs and ``BUFx4_ASAP7_75t_R`` on the clock pins. They range
+over 7.2 to 16.6 ps on the data inputs at the slow corner, 4.8 to 10.8 ps at
+the typical corner and 3.6 to 7.8 ps at the fast corner. The 20 fF load stands
+for about 110 um of your wire and a receiver pin.
+
+.. list-table:: Model check, largest difference at any port, model minus flat block, run 19 on the final layouts (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -449,17 +599,75 @@ arc then differed by 13.6 ps and the check failed, as it must.
      - typical
      - fast
    * - base
-     - -0.6
+     - -0.5
      - -0.3
-     - -0.4
+     - -0.3
    * - ECO
-     - -0.6
+     - -0.5
      - -0.3
-     - -0.4
+     - -0.3
+
+Each figure is the largest in any of the three conditions.
+``make check-models-fault`` shows the check failing on three damaged copies
+of the slow base model: one with both setup tables of ``imu_valid`` moved by 20 ps,
+which fails every condition, one with the same move only at data edges of
+5 ps and more, which fails the driven and loaded conditions alone, and one
+with the delay of ``imu_ready`` moved by 20 ps only at loads of 40 fF and
+more, which fails the loaded condition alone. In run 19 they differed by
+19.7 ps, 19.7 ps and 7.7 ps.
+
+The models hold over a wider range than the check covers. With the clock
+edges of the hand-off constraints, every model agreed with the flat block
+within 0.5 ps at every corner for edges of up to 150 ps on every data input
+and for loads of up to 90 fF on every output (run 19). The output transition
+limits bind before that: at the slow corner the outputs reach 150 ps at about
+18 fF (``cfg_rdata[31]``) and 200 ps at about 25 fF, and each model gives the
+same output transitions as the flat block within 0.1 ps, so your transition
+check on the model finds a load that is too large.
+
+The clock edge is the one condition that the hand-off constraints fix. The
+models follow any clock edge: timed with the same plain port delays, model
+and flat block agreed within 0.9 ps for clock edges of 0 to 60 ps at every
+corner. The plain port delays, however, count from the mean only at the
+edges in the constraints, so with another edge at both clock pins the port
+figures of a model timed with the hand-off constraints move away from the
+block's own:
+
+.. list-table:: Largest port difference with another edge at both clock pins, run 19 (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - ideal edge
+     - 10 ps
+     - 40 ps
+     - 60 ps
+   * - slow
+     - 8.9
+     - 5.9
+     - 5.0
+     - 8.2
+   * - typical
+     - 5.3
+     - 2.5
+     - 5.0
+     - 7.3
+   * - fast
+     - 3.5
+     - 1.1
+     - 4.4
+     - 6.1
+
+Within about 10 ps of the edges in the constraints, the difference stays
+under the check's 3 ps. A slower edge than the constraints' makes them
+optimistic for the inputs' setup and the outputs' hold by the amounts above,
+and pessimistic for the others. In your own timing the block's ports meet
+your paths and the models' arcs, which follow the edge that your tree gives,
+so this matters only where you budget with the plain port delays.
 
 The reset pins are left out of the comparison, because their bound ignores
-clock latency, which a model's arcs already hold. The model reads them 188 to
-315 ps better than the flat block.
+clock latency, which a model's arcs already hold. The model reads them 191 to
+321 ps better than the flat block.
 
 Pins
 ====
@@ -585,37 +793,3 @@ port accepts a transfer while the logic behind it is in reset, and the ready
 and acknowledge outputs are low from the second edge after the pin is sampled
 low. The Olney-PWG interface, section Resets, gives every edge and what a reset
 of one domain alone does.
-
-What was not checked
-====================
-
-* Neither revision is signed off. Run 14 gave SIGNOFF OPEN for both, with
-  only the mutant check open (a ``tool:`` row), and the project's scan-shift,
-  four-state and target checks passed.
-* The SRAM macros have typical views only. The slow and fast models read them
-  with a 10% derate, so paths through the macros are estimates at every
-  corner. The ports reach no macro directly.
-* The SRAM macros have no layout in the kit. DRC and LVS take them as black
-  boxes at their LEF pins, and the GDS holds them as empty cells.
-* The models are checked at the loads and slews of the hand-off constraints
-  (5 fF on the outputs, ideal input edges), not over the whole range of their
-  tables.
-* The models carry no power and no noise data.
-* The reset pins' bound is not in the models (see `Timing models`_).
-* No top has read the abstract, the GDS or the models.
-* The scan chains were traced to their last flop, not through the output
-  gating to ``scan_out``.
-
-Known limits
-============
-
-* A pose measurement is served when its target is at most 1,024 samples
-  (128.0 ms) behind the newest sample at the start of its rewind. A target
-  exactly 1,024 samples old is served from the checkpoint, and older ones are
-  dropped and counted.
-* The extrapolation interval is clamped to 2\ :sup:`25` - 1 core cycles
-  (about 35 ms), so ``PHOTON_OFFSET`` plus the age of the newest sample must
-  stay below that.
-* A strobe less than 128 cycles after the last accepted one is ignored and
-  counted.
-* A register-port access takes eight to ten ``cfg_clk`` cycles.

@@ -29,6 +29,29 @@ if {$::env(HANDOFF_STEP) eq "measure"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(HANDOFF_SPEF)
 
+  # Give each clock pin the edge of the block's own clock driver, the edge
+  # that its sign-off timed. The driver's delay stays out, since the top's
+  # tree takes its place, but its edge moves the arrival at every flop by
+  # some picoseconds.
+  set file [open $::env(HANDOFF_EDGES)]
+  set edges [read $file]
+  close $file
+  set data_ports [all_inputs -no_clocks]
+  set clock_edges {}
+  foreach port [all_inputs] {
+    if {$port in $data_ports} continue
+    set name [get_full_name $port]
+    if {![dict exists $edges $name]} {
+      error "handoff sdc: no driver edge for $name in $::env(HANDOFF_EDGES)"
+    }
+    foreach side {-max -min} pair [dict get $edges $name] {
+      lassign $pair rise fall
+      set_input_transition -rise $side $rise $port
+      set_input_transition -fall $side $fall $port
+    }
+    dict set clock_edges $name [dict get $edges $name]
+  }
+
   # Measure each clock's early and late arrival at its rising-edge flops,
   # with the block's derates; macros and clock gates are no sinks of the tree
   set insertion {}
@@ -60,6 +83,7 @@ if {$::env(HANDOFF_STEP) eq "measure"} {
     puts [format "handoff sdc: %s %s %s %d flops, insertion %.1f ps early, %.1f ps late, %.1f ps mean" \
       $mode $corner $name $flops $early $late [expr {($early + $late) / 2}]]
   }
+  dict set insertion edges $clock_edges
   set out [open $work_dir/insertion_${mode}_$corner.txt w]
   puts $out $insertion
   close $out
@@ -104,6 +128,8 @@ proc port_delay {command options budget clock figures} {
 # Write one file for each corner
 foreach corner $corners {
   set figures [dict get $insertion $corner]
+  set clock_edges [dict get $figures edges]
+  set figures [dict remove $figures edges]
   set clock_of {}
   set text {}
   lappend text "[lindex $lines 0], $corner corner, hand-off"
@@ -116,7 +142,10 @@ foreach corner $corners {
   lappend text "# budget minus it, early for -max and late for -min. Early and late carry the"
   lappend text "# block's derates. The timing models leave out their own insertion delay when the"
   lappend text "# clocks are ideal, so time them with these numbers only with propagated clocks."
-  lappend text "# No port has a driving cell: the models were written without one."
+  lappend text "# No port has a driving cell: the models were written without one. The clock"
+  lappend text "# pins get the edge that the block's own clock driver gives there, with which"
+  lappend text "# the insertion delay was measured. The models follow the clock edge, so with"
+  lappend text "# another edge at a clock pin these port delays no longer count from the mean."
   lappend text "#"
   lappend text "# Insertion delay at the rising-edge flops, averaged over them (ps):"
   lappend text "#"
@@ -135,8 +164,21 @@ foreach corner $corners {
       error "handoff sdc: continued line in $source_sdc: $line"
     }
 
-    # Drop the sourced procedures, the lines that use them and the driving cells
-    if {[regexp {^\s*(source|set_driving_cell)\s} $line]} {
+    # Put the clock edges where the driving cells stood, and drop the sourced
+    # procedures and the lines that use them
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      dict for {port pair} $clock_edges {
+        foreach side {-max -min} side_pair $pair {
+          lassign $side_pair rise fall
+          lappend text [format "set_input_transition -rise %s %.1f \[get_ports %s\]" $side $rise $port]
+          lappend text [format "set_input_transition -fall %s %.1f \[get_ports %s\]" $side $fall $port]
+        }
+      }
+      set clock_edges {}
+      set previous $line
+      continue
+    }
+    if {[regexp {^\s*source\s} $line]} {
       continue
     }
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
@@ -169,6 +211,9 @@ foreach corner $corners {
     }
     lappend text $line
     set previous $line
+  }
+  if {[dict size $clock_edges]} {
+    error "handoff sdc: no driving cell line in $source_sdc to put the clock edges at"
   }
   set out [open $::env(HANDOFF_SDC_PREFIX)_$corner.sdc w]
   puts $out [join $text "\n"]
