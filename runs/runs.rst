@@ -240,3 +240,36 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`16_gatesim_patience`
+   * - 17 the base at 947 ps
+     - a967676
+     - timing of run 14's netlist, placement and routed layout at the grade's clock; synthesis trials at 947 ps
+     - -69.4 (routed, 947 ps)
+     - -31.9
+     - ``-``
+     - ``-``
+     - ``-``
+     - 80,506 (grade's synthesis)
+     - ``-``
+     - :doc:`17_grade_measure`
+   * - 18 DRC coverage, base and ECO
+     - 4af903e
+     - drc check alone on run 14's GDS, seeds default and 2 to 3 (base), to 2 (ECO), every run passes
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 (199 of 486 windows base, 157 ECO)
+     - ``-``
+     - ``-``
+     - :doc:`18_drc_coverage`
+   * - 19 timing models at loads and edges
+     - 4af903e
+     - views of run 14's layouts, model check in three conditions, trace of run 15's port margins
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - :doc:`19_model_range`
