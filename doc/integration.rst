@@ -793,3 +793,40 @@ port accepts a transfer while the logic behind it is in reset, and the ready
 and acknowledge outputs are low from the second edge after the pin is sampled
 low. The Olney-PWG interface, section Resets, gives every edge and what a reset
 of one domain alone does.
+
+What was not checked
+====================
+
+* Neither revision is signed off. Run 14 gave SIGNOFF OPEN for both, with
+  only the mutant check open (a ``tool:`` row), and the project's scan-shift,
+  four-state and target checks passed.
+* The SRAM macros have typical views only. The slow and fast models read them
+  with a 10% derate, so paths through the macros are estimates at every
+  corner. The ports reach no macro directly.
+* The SRAM macros have no layout in the kit. DRC and LVS take them as black
+  boxes at their LEF pins, and the GDS holds them as empty cells.
+* ``make handoff`` checks the models at two loads (5 and 20 fF) and at the
+  drivers' edges. Loads of up to 90 fF, data edges of up to 150 ps and clock
+  edges of 0 to 60 ps were compared once, in run 19, and not across the rest
+  of the models' tables.
+* The port delays of the hand-off constraints hold for the clock edges that
+  they set (see `Timing models`_).
+* The models carry no power and no noise data.
+* The reset pins' bound is not in the models (see `Timing models`_).
+* No top has read the abstract, the GDS or the models.
+* The scan chains were traced to their last flop, not through the output
+  gating to ``scan_out``.
+
+Known limits
+============
+
+* A pose measurement is served when its target is at most 1,024 samples
+  (128.0 ms) behind the newest sample at the start of its rewind. A target
+  exactly 1,024 samples old is served from the checkpoint, and older ones are
+  dropped and counted.
+* The extrapolation interval is clamped to 2\ :sup:`25` - 1 core cycles
+  (about 35 ms), so ``PHOTON_OFFSET`` plus the age of the newest sample must
+  stay below that.
+* A strobe less than 128 cycles after the last accepted one is ignored and
+  counted.
+* A register-port access takes eight to ten ``cfg_clk`` cycles.
