@@ -306,3 +306,53 @@ been written. None of them changes the architecture.
      - Both configurations set a patience of 3 (3,600 s), and the Makefile
        pins the command's job count.
      - The release sign-off, ``make signoff`` from a clean checkout.
+   * - F11
+     - Synthesis of the grade at 947 ps counted every output budget from the
+       clock source and took the whole tree's depth off it, so
+       ``imu_ready`` was due 63 ps after the edge, out of reach, and
+       synthesis stopped aiming at the clock for every path. The lanes'
+       accumulate came out 583 ps over the clock (run 17).
+     - high
+     - The grade's synthesis takes the clock latency as zero, so that port
+       budgets count from the registers' edge as the constraints do behind
+       the tree. The base's netlist is unchanged.
+     - Run 17 (synthesis at 947 ps meets the clock by the estimate) and
+       run 20 (the grade's layout meets it).
+   * - F12
+     - The pin placer's result follows the netlist, so the grade's pins left
+       the base's positions (762 of 944 pins moved), and the top could not
+       take either grade without a floorplan change.
+     - high
+     - The grade copies every pin from the base's pin stage.
+     - The same-floorplan check (pins, macros, power grid) in
+       ``make fast-checks``, seen to fail on a moved pin, macro and strap
+       (run 20).
+   * - F13
+     - The shift-hold repair's guard stopped the grade's tree stage because
+       functional setup at FF moved from 204.5 to 204.3 ps.
+     - low
+     - A worst slack may move where it stays above the repair's own margin.
+       Totals may not get worse.
+     - Run 20, and the base's layout, which the change leaves as it was.
+   * - F14
+     - With a slew target of 130 ps, slew buffers at the north mouth of a
+       ring channel sent wires along the ring's north edge, and the gcell that
+       the edge cuts at its north-east corner overflowed by one track. The
+       macros are frozen, so the gcell cannot be aligned.
+     - medium
+     - The grade repairs slew to the base's 140 ps, which the ECO revision's
+       sign-off read as 144.7 ps at worst under 150 ps.
+     - Run 20 (global route without overflow, no pin over 150 ps).
+   * - F15
+     - The hand-off constraints' plain port delays counted from an insertion
+       delay measured at an ideal clock edge, while the block's budgets
+       follow the edge that the clock driver gives, so a model read up to
+       8.9 ps away from the flat block at the drivers' edges. The model
+       check's damaged copy moved only a rise arc, so it failed by 13.6 ps
+       instead of 20 ps.
+     - medium
+     - The insertion delay is measured behind the clock driver's edge, which
+       the hand-off constraints set. The check compares every port at the
+       hand-off condition, at the drivers' edges and at 20 fF, and three
+       damaged copies fail each in its own condition.
+     - ``make handoff`` (run 19).
