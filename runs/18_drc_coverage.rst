@@ -25,10 +25,10 @@ change during this run. Each run checked the drc group alone, at four jobs:
 The runs went one after another, alternating base and ECO, with seeds 2,
 3, 4 and so on. The command offers no way to list a seed's windows without
 running the deck, so no seed was chosen by its sample. Seed 2 of the base
-and seed 2 of the ECO ran side by side, and each later run was the only DRC
-run on the machine. A run of 98 windows took 17 to 20 minutes at four
-jobs, against 84 and 94 minutes for the drc check in run 14, where it shared
-six jobs with the other checks.
+and seed 2 of the ECO ran side by side. Each later run was the only one of
+the series at a time, beside other work on the machine. A run of 98 windows
+took 16 to 20 minutes at four jobs, against 84 and 94 minutes for the
+drc check in run 14, where it shared six jobs with the other checks.
 
 Results
 -------
@@ -43,7 +43,7 @@ layouts have the same coverage after the same seeds. Seed 2 gave these lines:
            note: the deck ran on 98 of the die's 486 windows; --seed draws others
            note: 98081 markers lie in 14 rules that stock blocks break too, and are not judged
 
-The stock markers fall in 13 or 14 rules, depending on the sample. Seed
+The stock markers fall in 12 to 14 rules, depending on the sample. Seed
 2's sample breaks V4.M5.AUX.2 (6 markers), which run 14's did not. The
 command counts that rule among the stock ones, so it is not judged.
 
@@ -102,40 +102,162 @@ the union before the run.
      - 66
      - 199
      - 93,861 in 13
+   * - ECO
+     - 3
+     - 16.8 min
+     - 98
+     - 42
+     - 66
+     - 199
+     - 93,861 in 13
+   * - base
+     - 4
+     - 16.1 min
+     - 98
+     - 39
+     - 58
+     - 238
+     - 94,730 in 13
+   * - ECO
+     - 4
+     - 16.6 min
+     - 98
+     - 39
+     - 58
+     - 238
+     - 94,730 in 13
+   * - base
+     - 5
+     - 17.4 min
+     - 98
+     - 21
+     - 50
+     - 259
+     - 96,787 in 13
+   * - ECO
+     - 5
+     - 17.9 min
+     - 98
+     - 21
+     - 50
+     - 259
+     - 96,787 in 13
+   * - base
+     - 6
+     - 16.6 min
+     - 98
+     - 16
+     - 46
+     - 275
+     - 96,629 in 13
+   * - ECO
+     - 6
+     - 17.3 min
+     - 98
+     - 16
+     - 46
+     - 275
+     - 96,629 in 13
+   * - base
+     - 7
+     - 16.1 min
+     - 98
+     - 20
+     - 43
+     - 295
+     - 92,933 in 13
+   * - ECO
+     - 7
+     - 16.3 min
+     - 98
+     - 20
+     - 43
+     - 295
+     - 92,933 in 13
+   * - base
+     - 8
+     - 17.6 min
+     - 98
+     - 12
+     - 39
+     - 307
+     - 94,651 in 12
+   * - ECO
+     - 8
+     - 19.0 min
+     - 98
+     - 12
+     - 39
+     - 307
+     - 94,651 in 12
 
-Not every window was reached. After seeds default, 2 and 3, 199 of the 486
-windows of the base have been checked (40.9%) and 287 have not. After seeds
-default and 2, 157 of the ECO's have been checked (32.3%) and 329 have not.
-The map below shows the base, north up, with the first run that checked each
-window (``0`` for the default seed, ``1`` for seed 2, ``2`` for seed 3) and
-a dot for a window that no run checked. The ECO's map is the same without
-seed 3.
+Not every window was reached. After seeds default, 2, 3, 4, 5, 6, 7 and 8,
+307 of the 486 windows of each layout have been checked (63.2%) and 179 have
+not. The map below shows the base, north up, with the first run that checked
+each window (``0`` for the default seed, ``1`` for seed 2, ``2`` for seed 3,
+``3`` for seed 4, ``4`` for seed 5, ``5`` for seed 6, ``6`` for seed 7,
+``7`` for seed 8) and a dot for a window that no run checked. The ECO's map
+is the same.
 
 .. code-block:: text
 
-   ........12.....0...........
-   .....1.10.01.......1.......
-   .....22001.0...2...........
-   ....00.0.212..11...2..001..
-   01......001...21..00...2.1.
-   ..000.022.10...0......2100.
-   .12.00.20100..2....0..100..
-   .2.1200121.11....0.10.1011.
-   .1.220...22....0...2...000.
-   .......1..021011100..20.1.1
-   ......22..00010000.2.002111
-   ..0...10..101...21.10.0000.
-   ..00..10.101...01..000..1.0
-   ...2..202010.0.00.11.1010..
-   ......02..000...0..010122..
-   ....2..0......0...1200022..
-   .......0..220..10....0.....
-   ..........0................
+   ........124.5..07.....7....
+   .....1.10501..57...1.......
+   .....22001306..2.......3...
+   5...00303212.611...27.00166
+   013.537400137.21..003.3241.
+   3.00030223104..0...55621006
+   312400320100.62..3.05710055
+   .241200121411..6.0.10.10113
+   .1.2204372235330...2.460006
+   3.4...31..02101110074204131
+   ..36..225.00010000324002111
+   ..06.610..10134321310500006
+   ..00..1061013..01..0003.130
+   ..626.20201040.00.11310104.
+   ..5...02..000..30.40101224.
+   ....2..06.44670.5.1200022..
+   ...6..70..22043103...03..3.
+   ......5...03....37.........
 
-The draws are not uniform. The base's seeds after the default added 101 new
-windows where uniform draws would add about 144, so a seed tends to repeat
-windows that earlier seeds checked. Of the 86 windows on the die's edge, 8
-have been checked (9%), against 191 of the 400 inside (48%).
+The draws are not uniform. The base's seeds after the default added 209 new
+windows where uniform draws would add about 380, so a seed tends to repeat
+windows that earlier seeds checked. Of the 86 windows on the die's edge, 26
+have been checked (30%), against 281 of the 400 inside (70%).
+
+The draws follow the layout. A window inside the die with no SRAM under it
+is drawn far more often than one on the die's edge or one that lies mostly
+over an SRAM macro, whose black box has no shapes of its own. The table
+counts the base's 8 runs. "Chance" is the share of runs that drew a window
+of the class, on average.
+
+.. list-table:: Windows of the base by class
+   :header-rows: 1
+
+   * - Class
+     - Windows
+     - Checked
+     - Chance
+   * - inside, no macro
+     - 225
+     - 194
+     - 0.319
+   * - inside, macro under half
+     - 80
+     - 62
+     - 0.211
+   * - inside, macro over half
+     - 95
+     - 25
+     - 0.037
+   * - edge, no macro
+     - 58
+     - 20
+     - 0.078
+   * - edge, macro
+     - 28
+     - 6
+     - 0.045
 
 Counting the windows
 --------------------
@@ -179,15 +301,37 @@ The script was seen to fail on five damaged copies of run 14's base folder
 
 It also failed when run 14's base folder was given with the ECO's GDS.
 
+The 1,056 MHz grade
+-------------------
+
+The grade's final GDS of run 21 (sha256 ``b448c2d555e5...``, in the release
+run's build folder) was checked the same way, from its default sample in
+run 21's sign-off and seeds 2 onwards at four jobs:
+
+.. code-block:: text
+
+   drc windows: grade, die 266.652 x 179.01 um, 27 x 18 = 486 windows, GDS sha256 b448c2d555e5
+     seed     windows   new  union
+     default       98    98     98
+     2             98    61    159
+     3             98    46    205
+     4             98    42    247
+     5             98    19    266
+   drc windows: grade, 266 of 486 windows checked (54.7%) by seeds default, 2, 3, 4, 5; 220 never checked
+
+Every run passed with no marker beyond the stock rules. The grade's samples
+differ a little from the base's for the same seed, since its GDS differs.
+
 What is left
 ------------
 
-287 windows of the base and 329 of the ECO were never checked by the kit's
-deck, so neither revision is shown DRC-clean on the whole die. A run takes
-about 19 minutes at four jobs. Even if the draws were uniform, about 29 more
-seeds would be needed before fewer than one of the base's 287 unchecked
-windows is expected to remain, which is about 9 hours for each layout. The
-draws repeat windows more often than that, so it would take longer, and the
-command has no option to choose windows or to check the whole die. By its
-own description it checks a die of over 36 windows on 36 of them or a fifth,
-whichever is more.
+179 windows of the base and of the ECO, and 220 of the grade, were never
+checked by the kit's deck, so none of the three is shown DRC-clean on the
+whole die. A run takes about 17 minutes
+at four jobs. If the draws were uniform, about 27 more seeds would leave
+less than one of the base's 179 unchecked windows expected. At the chances
+above, the windows over the SRAMs and on the edge need about 132 more seeds,
+some 38 hours of runs for each layout, and the chances rest on few draws.
+The command has no option to choose windows or to check the whole die. By
+its own description it checks a die of over 36 windows on 36 of them or a
+fifth, whichever is more.

@@ -251,14 +251,14 @@ derates and uncertainties of the functional constraints.
      - 80,506 (grade's synthesis)
      - ``-``
      - :doc:`17_grade_measure`
-   * - 18 DRC coverage, base and ECO
+   * - 18 DRC coverage, base, ECO and grade
      - 4af903e
-     - drc check alone on run 14's GDS, seeds default and 2 to 3 (base), to 2 (ECO), every run passes
+     - drc check alone on run 14's GDS (seeds default and 2 to 8) and run 21's grade GDS (default and 2 to 5), every run passes
      - ``-``
      - ``-``
      - ``-``
      - ``-``
-     - 0 (199 of 486 windows base, 157 ECO)
+     - 0 (307 of 486 windows base and ECO, 266 grade)
      - ``-``
      - ``-``
      - :doc:`18_drc_coverage`
@@ -273,3 +273,25 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`19_model_range`
+   * - 20 the 1,056 MHz grade
+     - 9dea2c1
+     - grade GDS (G2e); own checks and model check pass; sign-off stopped at 41 minutes with timing read
+     - +12.7 (sign-off), +6.4 (flow)
+     - 0
+     - +11.5 (FF, 10 ps uncertainty)
+     - 0
+     - 0 router violations
+     - 80,506
+     - 14,640 (placed cells)
+     - :doc:`20_grade_layout`
+   * - 21 release sign-off, base, ECO and grade
+     - 79254c9
+     - GDS of all three; SIGNOFF OPEN for each (mutants, ``tool:`` row); project checks pass; 3 h 3 min
+     - +30.2 base and ECO, +12.7 grade
+     - 0
+     - +13.0 base, +8.0 ECO, +11.5 grade (FF)
+     - 0
+     - 0 (98 windows each)
+     - 77,677 base, 80,486 grade
+     - 14,086 base, 14,640 grade (placed cells)
+     - :doc:`21_release_signoff`

@@ -33,3 +33,19 @@ olney_pwg_eco,setup_slack_ns,0.030189
 olney_pwg_eco,synth_cells,77677
 olney_pwg_eco,timed_endpoints,61758
 olney_pwg_eco,wire_length_um,844085
+olney_pwg_fast,bench_lanes,4
+olney_pwg_fast,bench_propagate_cycles,212
+olney_pwg_fast,cell_area_um2,14640
+olney_pwg_fast,core_area_um2,45826.8
+olney_pwg_fast,die_area_um2,47733.4
+olney_pwg_fast,excepted_endpoints,348
+olney_pwg_fast,exceptions,24
+olney_pwg_fast,hold_slack_ns,0.011521
+olney_pwg_fast,lane_cycles,848
+olney_pwg_fast,max_delays_ns,0.947
+olney_pwg_fast,period_ns,0.947
+olney_pwg_fast,power_mw,105.882
+olney_pwg_fast,setup_slack_ns,0.012685
+olney_pwg_fast,synth_cells,80486
+olney_pwg_fast,timed_endpoints,61758
+olney_pwg_fast,wire_length_um,858408
