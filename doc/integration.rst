@@ -42,7 +42,8 @@ added, moved or resized (run 15). The ECO revision therefore has the base's
 layout, netlist and parasitics, timed with the ECO's constraints.
 
 The sign-off figures of both final layouts come from run 14, the
-release sign-off of commit b16a5a2.
+release sign-off of commit b16a5a2. Run 21, the release sign-off of commit
+79254c9, built the same layouts byte for byte and repeated them.
 
 .. list-table:: Timing and drop of the final layouts
    :header-rows: 1
@@ -794,12 +795,131 @@ and acknowledge outputs are low from the second edge after the pin is sampled
 low. The Olney-PWG interface, section Resets, gives every edge and what a reset
 of one domain alone does.
 
+1,056 MHz grade
+===============
+
+The block is also laid out as a speed grade with ``core_clk`` at 1,056 MHz
+(947.0 ps), whose targets the Olney-PWG specification gives in its section
+1,056 MHz grade. The grade has the same RTL, and so the same function,
+interface, registers, scan chains and reset behaviour. It is laid out by the
+same flow and scripts with its own constraints (``olney_pwg_fast_func.sdc``
+and ``olney_pwg_fast_shift.sdc``), so its outline (266.652 x 179.01 um),
+pins, macro placement and power grid are those of the base. Its constraints
+hold it to the ECO revision's figures: 30 ps setup uncertainty, 10 ps hold
+uncertainty and a 150 ps transition limit. ``make handoff`` lays the grade out and writes its views into
+``handoff/fast``. ``make handoff-fast`` alone writes them from the grade's
+layout in ``build/olney_pwg_fast/final`` and stops with a message while that
+layout is missing. The figures below are from the views of run 20's layout, which run 21 built
+again byte for byte, and from run 21's sign-off.
+
+.. list-table:: What differs for the top
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision, release 1.1
+     - 1,056 MHz grade
+   * - ``core_clk`` period
+     - 1,041.6 ps
+     - 947.0 ps
+   * - ``cfg_clk`` period
+     - 10.0 ns
+     - 10.0 ns
+   * - Reset and crossing bounds
+     - 1,000 ps
+     - 947 ps
+   * - ``core_clk`` insertion at the slow corner, early / late / mean
+     - 230.1 / 271.8 / 251.0 ps (run 19)
+     - 224.5 / 266.7 / 245.6 ps
+   * - Port registers against the mean, slow corner
+     - -4.3 to +6.0 ps (run 19)
+     - -12.3 to +0.0 ps
+   * - Smallest port setup margin, slow corner
+     - 72.6 ps, ``imu_ready`` (run 19)
+     - 29.1 ps, ``imu_ready``
+   * - Smallest port hold margin, fast corner
+     - 13.4 ps, register port inputs (run 19)
+     - 12.3 ps, pose inputs
+   * - Power at TT on the workload (estimate)
+     - 96.8 mW (run 21)
+     - 105.9 mW (run 21)
+   * - Static drop, ``VDD`` and ``VSS``
+     - 8.7 mV (1.24%) and 8.1 mV (1.16%) (run 21)
+     - 9.55 mV (1.36%) and 8.9 mV (1.27%) (run 21)
+   * - Drop left for the top, ``VDD`` and ``VSS``
+     - 5.3 mV (0.76%) and 5.9 mV (0.84%) (run 21)
+     - 4.4 mV (0.64%) and 5.1 mV (0.73%)
+   * - Model check, largest difference
+     - 0.5 ps (run 19)
+     - 0.3 ps
+
+The port budgets stay in absolute time: 550 ps for the inertial samples,
+450 ps for the pose measurements, 420 ps for the strobe and the homographies
+and 4.0 ns for the register port. Your side of each interface therefore keeps
+the same time, and the block's own side of every ``core_clk`` port loses
+94.6 ps, the difference between the two periods. On the base layout of
+release 1.1 the ``imu_ready`` output has 72.6 ps of setup margin at the slow
+corner, so at 947 ps it would miss by 22.0 ps. The grade's layout has
+29.1 ps there. The block's own timing gives the outputs up to 9.4 ps of
+clock reconvergence credit that the models and your timing do not, so an
+output that the grade's sign-off passes by less than that can show a margin
+under zero in your timing. The grade's smallest output margin in its model,
+29.1 ps at ``imu_ready``, is above that. The register port keeps its
+margins, since ``cfg_clk`` does not change.
+
+.. list-table:: Port setup margins at the slow corner, grade against base (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Port group
+     - Base, run 19
+     - Base layout at 947.0 ps
+     - Grade
+   * - inertial inputs
+     - 212.6
+     - 118.0
+     - 95.0
+   * - ``imu_ready``
+     - 72.6
+     - -22.0
+     - 29.1
+   * - pose inputs
+     - 326.8
+     - 232.2
+     - 209.9
+   * - ``pose_ready``
+     - 236.0
+     - 141.4
+     - 178.6
+   * - strobe inputs
+     - 371.5
+     - 276.9
+     - 276.4
+   * - homography outputs
+     - 313.5
+     - 218.9
+     - 218.3
+
+Every latency that the Olney-PWG interface gives in cycles keeps its count
+and takes less time. The warp engine loads a slice's homographies 96 cycles
+after the strobe, which is 90.9 ns in the grade against 100.0 ns in the base,
+and ``core_rst_n`` must stay low for four ``core_clk`` edges, about 3.8 ns.
+The grade's clock tree is built anew, so its insertion delay and the edges
+in its hand-off constraints come from its own views (224.5 to 266.7 ps at
+the slow corner behind the clock driver's edge). The
+switching part of the block's power grows with the clock, by 1.10 times at
+the same activity per cycle, and with it the block's share of the 2% drop
+limit. The specification expected about 9.6 mV (1.37%) on ``VDD``, and
+sign-off read 9.55 mV (1.36%) at the covariance banks, which leaves 4.4 mV
+(0.64%) to your grid (run 21).
+
 What was not checked
 ====================
 
-* Neither revision is signed off. Run 14 gave SIGNOFF OPEN for both, with
-  only the mutant check open (a ``tool:`` row), and the project's scan-shift,
-  four-state and target checks passed.
+* Nothing is signed off. Run 21 gave SIGNOFF OPEN for the base, the ECO and
+  the 1,056 MHz grade, with only the mutant check open (a ``tool:`` row), and
+  the project's scan-shift, four-state, target and same-floorplan checks
+  passed.
 * The SRAM macros have typical views only. The slow and fast models read them
   with a 10% derate, so paths through the macros are estimates at every
   corner. The ports reach no macro directly.
