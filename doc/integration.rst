@@ -851,7 +851,7 @@ again byte for byte, and from run 21's sign-off.
      - 4.4 mV (0.64%) and 5.1 mV (0.73%)
    * - Model check, largest difference
      - 0.5 ps (run 19)
-     - 0.3 ps
+     - 0.7 ps, at the typical corner
 
 The port budgets stay in absolute time: 550 ps for the inertial samples,
 450 ps for the pose measurements, 420 ps for the strobe and the homographies

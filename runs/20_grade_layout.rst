@@ -110,8 +110,8 @@ the grade's 947 ps. Its timing reports read:
    shift FF hold   +11.5 ps
 
 The hand-off views of G2e (``make handoff-fast``) passed the model check in
-all three conditions at every corner, every model within 0.3 ps of the flat
-block. ``imu_ready`` keeps 29.1 ps of setup margin at SS, the smallest of the
+all three conditions at every corner, every model within 0.7 ps of the flat
+block (0.7 ps at the typical corner, 0.3 ps at the slow and fast ones). ``imu_ready`` keeps 29.1 ps of setup margin at SS, the smallest of the
 ``core_clk`` ports.
 
 Weaknesses

@@ -104,6 +104,9 @@ ECO's 5,291 s after them, so the base's chain bounded the run. Every
 gate-level window run ended well inside the tripled time-out of 3,600 s: the
 longest took 1,053 s (the base's final netlist, ``test=window``, seed 2).
 
-Not run here: the hand-off views (``make handoff``), which run 19 built for
-the base and ECO on the same layouts and run 20 for the grade's; the DRC of
-the windows outside each run's sample (run 18).
+After the sign-off, ``make handoff`` in the same clone built the views of all
+three in 445 s, exit 0. Every model passed the check in all three conditions
+at every corner (432 comparisons). The grade's models, constraints and
+abstract are byte for byte those of run 20's views.
+
+Not run here: the DRC of the windows outside each run's sample (run 18).

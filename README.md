@@ -80,7 +80,7 @@ Closed: the specification and interface, the protocol models, the reference
 model, the RTL (frozen at commit eb8e5ba and changed since only for the
 measurement window, fault F6 of the design review), the testbench, the base
 layout and its ECO, the 1,056 MHz grade, the hand-off views of all three
-(`make handoff`, runs 19 and 20, every timing model within 0.5 ps of the flat
+(`make handoff`, runs 19 and 20, every timing model within 0.7 ps of the flat
 block at the hand-off condition, at the drivers' edges and at 20 fF), and the
 project's own checks.
 
