@@ -80,9 +80,14 @@ Closed: the specification and interface, the protocol models, the reference
 model, the RTL (frozen at commit eb8e5ba and changed since only for the
 measurement window, fault F6 of the design review), the testbench, the base
 layout and its ECO, the 1,056 MHz grade, the hand-off views of all three
-(`make handoff`, runs 19 and 20, every timing model within 0.7 ps of the flat
+(`make handoff`, runs 19 to 21, every timing model within 0.7 ps of the flat
 block at the hand-off condition, at the drivers' edges and at 20 fF), and the
 project's own checks.
+
+A dry run of CI (`.ci/run`, which calls `make test`) from a clean clone of
+commit 9dea2c1 with an empty HOME passed in 1,127 s, with the grade's
+placement, early sign-off and floorplan check among its parts. Later commits
+add the grade's pending row and documents.
 
 Open:
 
