@@ -116,8 +116,8 @@ Open items
   all five equivalent under the interface's legal inputs. Survivor 14's two
   proofs are joined by argument, not by a tool.
 * The DRC deck of the sign-off command checks 98 of the die's 486 windows in
-  a run. Further seeds have checked 307 windows of the base and of the ECO and
-  266 of the grade (run 18), not all.
+  a run. Further seeds have checked 321 windows of the base and of the ECO and
+  331 of the grade (run 18), not all.
 * The grade's ``core_clk`` tree leaves 0.8 ps of its 30 ps bound in the
   project's check, and the sign-off command's own skew figure, which no limit
   judges, reads 31.1 ps.

@@ -301,12 +301,24 @@ The script was seen to fail on five damaged copies of run 14's base folder
 
 It also failed when run 14's base folder was given with the ECO's GDS.
 
+Later seeds
+-----------
+
+Seeds 9 and 10 ran afterwards on both layouts, each beside other DRC runs at
+four jobs, and passed with no marker beyond the stock rules:
+
+.. code-block:: text
+
+   drc windows: base, 321 of 486 windows checked (66.0%) by seeds default, 2, 3, 4, 5, 6, 7, 8, 9, 10; 165 never checked
+   drc windows: eco, 321 of 486 windows checked (66.0%) by seeds default, 2, 3, 4, 5, 6, 7, 8, 9, 10; 165 never checked
+
 The 1,056 MHz grade
 -------------------
 
 The grade's final GDS of run 21 (sha256 ``b448c2d555e5...``, in the release
 run's build folder) was checked the same way, from its default sample in
-run 21's sign-off and seeds 2 onwards at four jobs:
+run 21's sign-off and seeds 2 to 8, 11 and 12 at four jobs, up to four
+DRC runs side by side:
 
 .. code-block:: text
 
@@ -317,7 +329,12 @@ run 21's sign-off and seeds 2 onwards at four jobs:
      3             98    46    205
      4             98    42    247
      5             98    19    266
-   drc windows: grade, 266 of 486 windows checked (54.7%) by seeds default, 2, 3, 4, 5; 220 never checked
+     6             98    14    280
+     7             98    21    301
+     8             98    12    313
+     11            98    12    325
+     12            98     6    331
+   drc windows: grade, 331 of 486 windows checked (68.1%) by seeds default, 2, 3, 4, 5, 6, 7, 8, 11, 12; 155 never checked
 
 Every run passed with no marker beyond the stock rules. The grade's samples
 differ a little from the base's for the same seed, since its GDS differs.
@@ -325,11 +342,11 @@ differ a little from the base's for the same seed, since its GDS differs.
 What is left
 ------------
 
-179 windows of the base and of the ECO, and 220 of the grade, were never
+165 windows of the base and of the ECO, and 155 of the grade, were never
 checked by the kit's deck, so none of the three is shown DRC-clean on the
 whole die. A run takes about 17 minutes
 at four jobs. If the draws were uniform, about 27 more seeds would leave
-less than one of the base's 179 unchecked windows expected. At the chances
+less than one of the base's 179 unchecked windows (after seed 8) expected. At the chances
 above, the windows over the SRAMs and on the edge need about 132 more seeds,
 some 38 hours of runs for each layout, and the chances rest on few draws.
 The command has no option to choose windows or to check the whole die. By

@@ -253,12 +253,12 @@ derates and uncertainties of the functional constraints.
      - :doc:`17_grade_measure`
    * - 18 DRC coverage, base, ECO and grade
      - 4af903e
-     - drc check alone on run 14's GDS (seeds default and 2 to 8) and run 21's grade GDS (default and 2 to 5), every run passes
+     - drc check alone on run 14's GDS (seeds default and 2 to 10) and run 21's grade GDS (default, 2 to 8, 11 and 12), every run passes
      - ``-``
      - ``-``
      - ``-``
      - ``-``
-     - 0 (307 of 486 windows base and ECO, 266 grade)
+     - 0 (321 of 486 windows base and ECO, 331 grade)
      - ``-``
      - ``-``
      - :doc:`18_drc_coverage`

@@ -94,10 +94,10 @@ Open:
 - The mutant bar of the sign-off command (a `tool:` row for each of the
   three).
 - DRC coverage: each sign-off run checks 98 of the die's 486 windows of
-  10 um. With further seeds (run 18), 307 windows of the base and of the ECO
-  (seeds default and 2 to 8) and 266 of the grade (default and 2 to 5) have
-  been checked, every one without a marker beyond stock blocks'. 179 and 220
-  windows have never been checked. The command draws windows mostly over the
+  10 um. With further seeds (run 18), 321 windows of the base and of the ECO
+  (seeds default and 2 to 10) and 331 of the grade (default, 2 to 8, 11 and
+  12) have been checked, every one without a marker beyond stock blocks'. 165
+  and 155 windows have never been checked. The command draws windows mostly over the
   SRAM macros or on the die's edge seldom, so more seeds reach them slowly.
 - The grade's `core_clk` tree leaves 0.8 ps of the 30 ps bound in the
   project's check, and sign-off's own skew figure reads 31.1 ps, which no
