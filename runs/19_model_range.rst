@@ -312,8 +312,9 @@ was missing, the target stopped at once:
    handoff: no layout of the 1,056 MHz grade, build/olney_pwg_fast/final/olney_pwg.gds is missing; lay the grade out in build/olney_pwg_fast first
    make: *** [flow/handoff.mk:131: build/olney_pwg_fast/final/olney_pwg.gds] Error 1
 
-The integration notes have a draft section on the grade, with the figures
-that its runs must give marked TO BE FILLED.
+A section on the grade was drafted for the integration notes here, and its
+figures were filled in from runs 20 and 21 before it was committed.
+``make handoff`` now also lays the grade out first (``fast-handoff``).
 
 Not checked
 -----------
