@@ -98,9 +98,10 @@ shapes unchanged).
 Timing of the run
 -----------------
 
-The two layouts took about 5 minutes side by side. The base's sign-off
-took 5,148 s and the grade's 5,106 s, side by side with six jobs each, and the
-ECO's 5,291 s after them, so the base's chain bounded the run. Every
+The two layouts took about 5 minutes side by side. The last check of the
+base's sign-off ended 5,148 s after that run started and the grade's 5,106 s,
+side by side with six jobs each, and the ECO's 5,291 s after its own start,
+so the base's chain bounded the run. Every
 gate-level window run ended well inside the tripled time-out of 3,600 s: the
 longest took 1,053 s (the base's final netlist, ``test=window``, seed 2).
 
