@@ -181,6 +181,98 @@ Findings on the revised architecture
        change it.
      - ``+test=held`` and the unit test of ``imu_in`` (offset tracker)
 
+Findings on the spare cells and the metal ECO revision
+======================================================
+
+The plan's sections on spare cells and on the metal ECO revision, with the
+interface's ``CONTROL`` register, were reviewed against the requirements in the
+same way before the spare stage and the patch were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``ID`` changes from 0x4F504731 to 0x4F504732, which clears bit 0. An
+       OR into the read-data register's D input, as the plan's gate table
+       gave, cannot clear it, so ``ID`` would read 0x4F504733.
+     - medium
+     - Bit 0 takes an AO22 that masks the old value during a read of
+       0x0000 and adds ``HOLD_OUTPUT`` during a read of 0x0009. Bit 1 takes
+       an OR2 of the read of 0x0000.
+     - The equivalence of the metal ECO's netlist with the patched RTL, and
+       the patched bench's ``ID`` check.
+   * - S2
+     - A term of the address decode and the bit alone would put a 1 into
+       the read data of a write to 0x0009 or 0x0000, which must read 0.
+     - medium
+     - Every read-back term is a product with the request and the inverted
+       write strobe.
+     - As S1, and the patched bench's writes to 0x0009.
+   * - S3
+     - A gate on the root of the load enable would also block the reset of
+       the output registers and the slice counter if the root carried them.
+     - medium
+     - The patch gates only the load decode, at the net where it enters the
+       select gates of the 439 output registers, and leaves its other loads
+       (the state and the slice counter) on the old net. The script finds
+       that net and checks, by evaluating the registers' D functions, at
+       which value it keeps them.
+     - As S1, and the patched bench's hold, release and reset cases.
+   * - S4
+     - The patch's new gates sit on existing paths into the read-data
+       registers, and the plan budgeted only the new paths.
+     - medium
+     - See fault F19. The flow keeps a setup margin on every path into the
+       read data.
+     - Run 22 (slack before and after on the paths through the patch).
+   * - S5
+     - One TIELO cell ties 41 inputs in each cluster.
+     - low
+     - The tie net is a constant, so no slew or timing applies. Sign-off's
+       electrical check judges its load like any other net's.
+     - The sign-off runs of run 22.
+   * - S6
+     - The plan's grid of 40 x 35 um gives about 35 points over the whole
+       core, many of them on macros or in macro channels, and the claim that
+       every point is within about 25 um of a cluster did not hold.
+     - medium
+     - The stage places clusters on a 32 x 30 um grid, moves a point that
+       falls on a macro, in a channel under 20 um wide or near the banks to
+       the nearest free place within half a pitch, and drops points within
+       half a pitch of another cluster. The plan gives the measured count.
+     - The spare stage's report in every layout.
+   * - S7
+     - The plan's gate, depth and net counts were too low for a patch built
+       only from two-input gates.
+     - low
+     - The patch reuses products of the address bits that the read-data
+       decode already has, so it needs 20 spares. The plan gives the measured
+       counts and the bound on rerouted nets.
+     - Run 22 (patch report).
+   * - S8
+     - The ``CONTROL`` flip-flop is a spare without scan, so scan cannot set
+       it, and its unknown value reaches the output registers' load and the
+       read data during capture. The spare flip-flops also break the rule that
+       every flip-flop but the synchronizers is on a chain.
+     - low
+     - Listed as a known limit of the metal ECO revision, and the spares as
+       an exception of the scan section. Test generation must treat
+       ``HOLD_OUTPUT`` as unknown.
+     - Not covered: no test generation is run on the block.
+   * - S9
+     - The grade gets no metal ECO, so it keeps the old ``ID`` and has no
+       ``CONTROL``, and "the ECO revision" became ambiguous.
+     - low
+     - The specification says that the grade keeps ``ID`` 0x4F504731 without
+       ``CONTROL``, and names the timing ECO revision where it means it.
+     - Document only.
+
 Faults found later
 ==================
 

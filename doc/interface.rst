@@ -365,7 +365,7 @@ value.
      - ``ID``
      - RO
      - 0x4F504731
-     -
+     - 0x4F504732 in the metal ECO revision
    * - 0x0001
      - ``STATUS``
      - RO
@@ -413,6 +413,12 @@ value.
      - LANES
      - [3:0] the number of MAC lanes that the block was built with (4), the
        other bits 0
+   * - 0x0009
+     - ``CONTROL`` (metal ECO revision only)
+     - RW
+     - 0
+     - [0] ``HOLD_OUTPUT``, the other bits 0. In the other revisions 0x0009
+       is unmapped
    * - 0x0010 to 0x0012
      - ``GYRO_SCALE`` x, y, z
      - RW, filter set
@@ -590,6 +596,32 @@ While the port is in reset, ``cfg_req`` is ignored. A request held high across
 the end of the reset is taken at the first functional edge. The core, the
 filter and the register contents are not affected.
 
+Metal ECO revision
+==================
+
+The metal ECO revision differs from the timing ECO revision only in the
+``CONTROL`` register and the ``ID`` value in the register map above.
+Everything else on this page holds for it unchanged.
+
+While ``CONTROL[0]`` (``HOLD_OUTPUT``) is 1, the block accepts strobes and
+generates every slice as before and counts it in ``STROBE_IGNORED[31:16]``,
+but the load at edge 95 leaves ``warp_homography`` and ``warp_slice``
+unchanged, so the warp engine latches the last pair again. Once the bit is 0,
+the next load at edge 95 drives the newest slice's homographies and index as
+usual. Strobe acceptance, warp commits and the filter are not affected by the
+bit.
+
+A write to ``CONTROL`` acts in the core domain at the edge at which the
+register file acts on the access (edge W), a few core cycles after the
+register port's edge C0 (see Protocol) and before ``cfg_ack`` rises. The new value governs
+every load at edge W+1 or later. A load at edge W or earlier uses the old
+value. A read of ``CONTROL`` after ``cfg_ack`` has risen for the write
+returns the new value.
+
+A core reset clears ``HOLD_OUTPUT`` with every other register, so the first
+load after the reset drives the outputs. A register-port reset alone leaves
+it as it was.
+
 Simultaneous requests
 =====================
 
@@ -616,6 +648,12 @@ Simultaneous requests
        -1 or earlier. Otherwise it waits for the next accepted strobe. The
        core edge at which a write acts depends on the crossing, so the order of
        a commit and a strobe that fall within one core cycle is free
+   * - a ``CONTROL`` write and a load at edge 95 (metal ECO revision)
+     - a write that acts at edge 94 or earlier governs the load at edge 95.
+       A write that acts at edge 95 does not, and the load uses the old
+       value of ``HOLD_OUTPUT``. The edge at which a write acts depends on
+       the crossing, so the order of a write and a load that fall within one
+       core cycle is free
    * - a register write and a commit in one core cycle
      - cannot occur, because the port carries one access at a time
    * - ring overwrite against a replay

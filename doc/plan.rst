@@ -716,6 +716,113 @@ a tree balanced on plain layer values spread from 24.5 ps to 37.1 ps once
 extracted (run 10). On the extracted layout of run 11 the ``core_clk``
 insertion delay is about 258 ps at SS with a skew of 22.9 ps.
 
+Spare cells
+===========
+
+Every layout carries spare cells, so that a functional fix found after the
+base layers are fixed can be made in metal only. Their kinds and numbers are
+sized from the fixes that this block is likely to need.
+
+.. list-table:: Gates of typical metal fixes
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Fix
+     - Gates
+   * - control bit at a new address, with write decode and reset
+     - one flip-flop, about 12 NAND2 and NOR2 gates and 3 inverters for a
+       16-bit address compare, an AO22 as the write mux and an AND2 for the
+       reset
+   * - read-back into the register port's read data
+     - an AND2 of the decode and the bit, and an OR2 into the read-data
+       register's D input, for each bit
+   * - gate on the load enable of a wide register
+     - one AND2 or NOR2 on each root of the enable's buffer tree, with an
+       inverter where the tree carries both polarities
+   * - small compare (4 bits)
+     - four XOR2, two NOR2 and an AND2
+   * - a few flip-flops
+     - flip-flops with an AO22 each as a hold mux
+
+A control bit with its read-back and a load gate takes about 30 gates and one
+flip-flop, and most of them sit near the register port. ASAP7 has no MUX2 and
+no scan flop with an asynchronous reset, so an AO22 with an inverter on its
+select stands in for the mux, and a reset is a gate in front of D.
+
+.. list-table:: One spare cluster (all RVT)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 3
+     - polarity, mux select
+   * - ``BUFx2``
+     - 2
+     - long patch wires
+   * - ``NAND2x1``
+     - 3
+     - decode
+   * - ``NOR2x1``
+     - 3
+     - decode
+   * - ``AND2x2``
+     - 2
+     - enables, reset
+   * - ``OR2x2``
+     - 2
+     - read-data merge
+   * - ``AOI21x1``
+     - 1
+     - set and clear terms
+   * - ``OAI21x1``
+     - 1
+     - set and clear terms
+   * - ``AO22x1``
+     - 1
+     - two-input mux
+   * - ``XOR2x1``
+     - 2
+     - compare
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants, and the ties of the cluster's inputs
+   * - ``DFFHQNx1``
+     - 2
+     - new state
+
+A cluster is 24 cells, about 5.9 um\ :sup:`2`. Its TIELO cell ties every
+input of the cluster's gates and the D inputs of its flip-flops. The gates'
+outputs are left open, and the gates carry ``dont_touch`` so that no repair
+sizes or removes them. The flip-flops are left free of ``dont_touch``, since
+the tree builder skips a sink that carries it. Their clock pins are on
+``core_clk``, so they are sinks of the tree from the start and a fix can use
+them without a tree change. They are not scan flops and are never stitched
+into a chain, so a register made from them is not covered by scan.
+
+Clusters stand on a grid of 40 um by 35 um over the standard-cell area, 35
+points of which fall on free rows. Four areas get more clusters, at about half
+that pitch, because a register-port fix needs about 30 gates in one place:
+
+* the register port and register file under the north pins, 6 clusters,
+* the register file's matrix shadow near the south-east, 2 clusters,
+* the west port registers of ``imu_in`` and ``pose_in``, 3 clusters,
+* the east homography registers, 3 clusters.
+
+No cluster stands in the channels around the covariance banks or within 10 um
+of a bank, because those channels carry the operand network's wiring. A
+point that falls inside a macro's halo moves to the nearest free row. The
+stage places about 45 clusters (about 1,080 cells, 1.1% of the base's placed
+cells), which keeps every point of the standard-cell area within about 25 um
+of a cluster.
+
+The spares are inserted by a stage of their own after global placement and
+scan stitching, and the repair stage legalizes them with the other cells.
+The grade runs the same stage. Each layout's figures give the spares'
+count, area, kinds and leakage.
+
 Sizes and margins
 =================
 
@@ -916,6 +1023,74 @@ Cycles and time
   about 205 us (217,000 cycles). A display slice is 106.7 us at either
   grade, 112,640 cycles at 1,056 MHz, so a full-window replay takes 1.9
   slice times in the grade against 2.1 in the base.
+
+Metal ECO revision
+==================
+
+The metal ECO revision is the timing ECO revision with one functional change,
+made in metal only from the spare cells. It is the revision that goes to
+silicon. It adds a register that lets software hold the warp outputs, and
+its ``ID`` tells it from the other revisions.
+
+.. list-table:: Functional change
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Metal ECO revision
+   * - ``CONTROL`` (0x0009)
+     - read and write, reset to 0 by a core reset. Bit [0] ``HOLD_OUTPUT``
+       holds ``warp_homography`` and ``warp_slice`` at the load of edge 95,
+       while every slice is still generated and counted. The other bits read
+       0
+   * - ``ID`` (0x0000)
+     - 0x4F504732 (0x4F504731 in the base, the timing ECO and the grade)
+
+The Olney-PWG interface gives the edges at which a write takes effect and the
+outcome when a write meets a load. The RTL and testbench changes are patches
+that make applies to a copy of the frozen sources.
+
+Registers touched
+  The change touches the new ``CONTROL`` bit, the 432 bits of
+  ``warp_homography`` and the 7 of ``warp_slice`` (their load enable), and
+  bits 0 and 1 of the register port's read data (``CONTROL`` read-back and
+  the two ``ID`` bits that change). No other register's next state changes.
+  The equivalence of the unpatched layout with the patched RTL fails on
+  exactly these registers.
+
+Patch
+  The new bit is a spare flip-flop near the register port, with a 16-bit
+  compare of the access address against 0x0009 and 0x0000, its write mux and
+  reset in front of D, and the read-back merged into the two read-data
+  registers' D inputs. The load enable of the output registers is gated
+  where its buffer trees start, one gate for each tree root, in the east
+  band. About 30 gates and one flip-flop, all from clusters near their loads.
+
+Frozen
+  Base layers (every cell, filler and tap in its place with its master),
+  pins and their order, the outline and the clock tree stay as in the timing
+  ECO's final database, and the power grid's layers (M8, M9, V7, V8) carry no
+  change. Only nets whose pins change are rerouted. Every other signal wire is
+  held as it was.
+
+Nets rerouted
+  The patch's gates drive about 30 new nets. About 25 existing nets gain or
+  lose a pin: the 16 address bits, the write strobe, write data bit 0, the
+  core reset, the enable roots, the two read-data D nets and the ties of the
+  clusters used. That makes about 55 nets, and the goal bounds the count at
+  100 to leave room for a patch that needs a buffer on a long wire.
+
+Timing
+  The revision is judged at the timing ECO's limits (10 ps hold uncertainty,
+  150 ps transition). No path that met setup in the timing ECO may fail
+  after it. The patch's own paths run from the address and control registers
+  through at most eight gates, and from the new flip-flop across the east
+  band to the enable roots, about 150 um of wire.
+
+Masks
+  The base layers are unchanged, so only metal and via masks may differ. A
+  per-layer comparison of the two GDS files lists the layers that differ,
+  for the mask order.
 
 RTL freeze
 ==========
