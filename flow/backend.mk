@@ -30,7 +30,7 @@ ROUTE_SLACK_LIMIT ?= 10
 BACKEND_ENV = $(FLOW_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC) CTS_ARGS="$(CTS_ARGS)" SHIFT_HOLD_ARGS="$(SHIFT_HOLD_ARGS)" \
   REPAIR_MAX_SLEW=$(REPAIR_MAX_SLEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
   ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)
-BACKEND_COMMON = flow/backend_settings.tcl flow/save_stage.tcl flow/check_port_buffers.tcl $(FLOW_SDC) $(SHIFT_SDC)
+BACKEND_COMMON = flow/backend_settings.tcl flow/save_stage.tcl flow/check_port_buffers.tcl $(FLOW_SDC) $(MARGIN_SDC) $(SHIFT_SDC)
 
 .PHONY: cts cts_repair route finish gds final_picture backend
 

@@ -33,6 +33,11 @@ read_db $::env(RESULTS_DIR)/$previous_stage.odb
 # shift mode; behind a built tree the port budgets follow its mean arrival
 set_mode func
 read_sdc $::env(SDC_FILE)
+
+# Keep the flow's setup margins, which sign-off does not read
+if {[info exists ::env(MARGIN_SDC_FILE)] && $::env(MARGIN_SDC_FILE) ne ""} {
+  read_sdc $::env(MARGIN_SDC_FILE)
+}
 if {[info exists clock_tree_built] && $clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -96,6 +96,10 @@ estimate_parasitics -placement
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# Keep the flow's setup margins, which sign-off does not read
+if {[info exists ::env(MARGIN_SDC_FILE)] && $::env(MARGIN_SDC_FILE) ne ""} {
+  read_sdc $::env(MARGIN_SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/check_port_buffers.tcl

@@ -15,6 +15,10 @@ set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 # tree would otherwise go unrepaired as a constant
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set instances_before [llength [$block getInsts]]
+
+# Bound the fanout to the 64 pins that the check below allows. Without the
+# bound, one net of the scan_en tree drove 66 pins (run 22).
+set_max_fanout 64 [current_design]
 repair_design
 puts "repair: repair_design added [expr {[llength [$block getInsts]] - $instances_before}] instances"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

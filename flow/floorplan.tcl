@@ -16,6 +16,11 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design olney_pwg
 read_sdc $::env(SDC_FILE)
 
+# Keep the flow's setup margins, which sign-off does not read
+if {[info exists ::env(MARGIN_SDC_FILE)] && $::env(MARGIN_SDC_FILE) ne ""} {
+  read_sdc $::env(MARGIN_SDC_FILE)
+}
+
 # Count cell area as it will stand after the scan swap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -22,15 +22,16 @@ LOG_DIR = $(OLNEY_BUILD)/logs
 STAMP_DIR = $(OLNEY_BUILD)/stamps
 FLOW_SDC = constraints/olney_pwg_func.sdc
 SHIFT_SDC = constraints/olney_pwg_shift.sdc
+MARGIN_SDC ?= constraints/olney_pwg_func_margin.sdc
 
 # Settings of the layout stages, passed to every stage
 FLOW_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCRIPTS_DIR=scripts \
-  RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORTS_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(REPORTS_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) MARGIN_SDC_FILE=$(MARGIN_SDC) \
   ASAP7_USE_VT="$(ASAP7_USE_VT)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
   CORE_ASPECT=1.5 PLACE_DENSITY=$(PLACE_DENSITY) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7$(if $(PINS_FROM_DEF), PINS_FROM_DEF=$(PINS_FROM_DEF))
 
-.PHONY: equivalence synth floorplan macros pins grid scan_swap place stitch repair groute picture layout-checks FORCE
+.PHONY: equivalence synth floorplan macros pins grid scan_swap place stitch spares repair groute picture layout-checks FORCE
 FORCE:
 
 # Record the sum of a step's inputs; the file changes only when they do
@@ -41,7 +42,7 @@ define record_inputs
 endef
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(MARGIN_SDC) tools/synth.tcl
 $(STAMP_DIR)/synth.inputs: FORCE
 	$(call record_inputs,LANES=$(LANES) VT=$(SYNTH_VT)$(if $(SYNTH_PORT_LATENCY), PORT_LATENCY=$(SYNTH_PORT_LATENCY)),$(SYNTH_INPUTS))
 
@@ -50,7 +51,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.inputs
 	@echo "flow: synthesis, LANES=$(LANES)"
 	@start=$$(date +%s); \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) LANES=$(LANES) SYNTH_THREADS=$(NUM_CORES) SYNTH_VT="$(SYNTH_VT)" \
-	  SYNTH_PORT_LATENCY=$(SYNTH_PORT_LATENCY) SYNTH_SDC=$(FLOW_SDC) SYNTH_RTL="$(RTL_FILES)" $(SYNTH) > $(LOG_DIR)/synth.log 2>&1 \
+	  SYNTH_PORT_LATENCY=$(SYNTH_PORT_LATENCY) SYNTH_SDC=$(FLOW_SDC) SYNTH_MARGIN_SDC=$(MARGIN_SDC) SYNTH_RTL="$(RTL_FILES)" $(SYNTH) > $(LOG_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/synth.log; exit 1; }; \
 	  echo "flow: synthesis took $$(( $$(date +%s) - start )) s"
 	@grep -E "FLOW-040|Warning" $(LOG_DIR)/synth.log || true
@@ -58,7 +59,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.inputs
 synth: $(SYNTH_NETLIST)
 
 # Layout stages: name, script, inputs besides the previous database
-STAGE_COMMON = flow/read_libs.tcl flow/open_stage.tcl flow/save_stage.tcl $(FLOW_SDC)
+STAGE_COMMON = flow/read_libs.tcl flow/open_stage.tcl flow/save_stage.tcl $(FLOW_SDC) $(MARGIN_SDC)
 define layout_stage
 $(STAMP_DIR)/$(1).inputs: $(2) FORCE
 	$$(call record_inputs,$$(FLOW_ENV),$(2) flow/$(3).tcl $(4) $$(STAGE_COMMON))
@@ -80,7 +81,8 @@ $(eval $(call layout_stage,4_grid,$(LAYOUT_DIR)/3_pins.odb,grid,flow/check_suppl
 $(eval $(call layout_stage,5_scan_swap,$(LAYOUT_DIR)/4_grid.odb,scan_swap,))
 $(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_scan_swap.odb,place,flow/check_constraints.tcl))
 $(eval $(call layout_stage,7_stitch,$(LAYOUT_DIR)/6_place.odb,scan_stitch,flow/check_constraints.tcl))
-$(eval $(call layout_stage,8_repair,$(LAYOUT_DIR)/7_stitch.odb,repair,flow/check_constraints.tcl flow/check_port_buffers.tcl flow/report_timing.tcl))
+$(eval $(call layout_stage,7_spares,$(LAYOUT_DIR)/7_stitch.odb,spares,flow/check_constraints.tcl))
+$(eval $(call layout_stage,8_repair,$(LAYOUT_DIR)/7_spares.odb,repair,flow/check_constraints.tcl flow/check_port_buffers.tcl flow/report_timing.tcl))
 $(eval $(call layout_stage,9_groute,$(LAYOUT_DIR)/8_repair.odb,groute,flow/check_port_buffers.tcl flow/report_timing.tcl scripts/report_density.tcl))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -90,6 +92,7 @@ grid: $(LAYOUT_DIR)/4_grid.odb
 scan_swap: $(LAYOUT_DIR)/5_scan_swap.odb
 place: $(LAYOUT_DIR)/6_place.odb
 stitch: $(LAYOUT_DIR)/7_stitch.odb
+spares: $(LAYOUT_DIR)/7_spares.odb
 repair: $(LAYOUT_DIR)/8_repair.odb
 groute: $(LAYOUT_DIR)/9_groute.odb
 

@@ -6,7 +6,8 @@ FAST_BUILD ?= build/olney_pwg_fast
 BASE_PINS = $(LAYOUT_DIR)/3_pins.def
 FAST_SETTINGS = OLNEY_BUILD=$(FAST_BUILD) PINS_FROM_DEF=$(BASE_PINS) \
   FLOW_SDC=constraints/olney_pwg_fast_func.sdc SHIFT_SDC=constraints/olney_pwg_fast_shift.sdc \
-  SYNTH_PORT_LATENCY=0 REPAIR_MAX_SLEW=140 CHECK_START_TARGET="base outline"
+  MARGIN_SDC=constraints/olney_pwg_fast_func_margin.sdc \
+  SYNTH_PORT_LATENCY=0 REPAIR_MAX_SLEW=140 CTS_MAX_SKEW=25 CHECK_START_TARGET="base outline"
 
 # Stages of the base's flow, run for the grade as fast-synth, fast-gds, ...
 FAST_STAGES = synth floorplan place repair groute cts cts_repair route gds picture final_picture

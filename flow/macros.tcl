@@ -76,6 +76,11 @@ foreach x [lsort -unique -real $ring_channels] {
   soft_blockage $x $ring_top [expr {$x + $ring_channel}] [expr {$ring_top + 8.0}]
 }
 
+# Keep cells off the ring's north-east corner. The ring's top edge cuts the
+# global router's gcells there, and that corner gcell overflowed by one track
+# in two grade layouts (runs 20 and 22).
+soft_blockage [expr {$ring_right - 2.0}] $ring_top [expr {$ring_right + 5.4}] [expr {$ring_top + 5.4}]
+
 # Place the snapshots in a row of four along the north edge of the centre
 # band, in facing pairs, ending at the east band. The channel left to the west of the row
 # joins the west band to the centre band past the ring's north-east corner.
@@ -113,6 +118,14 @@ foreach {first second} {0 1 2 3} {
 foreach x $snap_channels {
   soft_blockage $x [expr {$snap_y - 8.0}] [expr {$x + $snap_channel}] $snap_y
 }
+
+# Keep the rows under the row's south edge free of cells for 5.4 um. The
+# placement above snaps the row to the 2.16 um grid, which moves its south
+# edge off the gcells, and the wires that run along that edge overflowed
+# the cut gcells by one track in base layouts with spare cells (run 22).
+set snap_bottom [expr {[[[find_macro *u_snap_mem_0*] getBBox] yMin] / double($dbu)}]
+set snap_x1 [expr {$snap_x0 + $snap_row_width}]
+soft_blockage [expr {$snap_x0 - 5.4}] [expr {$snap_bottom - 5.4}] [expr {$snap_x1 + 5.4}] $snap_bottom
 
 # Place the covariance banks in two columns of four in the middle of the
 # centre band, pin edges facing the crossbar channel between them

@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/read_libs.tcl
 read_db $::env(RESULTS_DIR)/$previous_stage.odb
 if {![info exists skip_constraints]} {
   read_sdc $::env(SDC_FILE)
+
+  # Keep the flow's setup margins, which sign-off does not read
+  if {[info exists ::env(MARGIN_SDC_FILE)] && $::env(MARGIN_SDC_FILE) ne ""} {
+    read_sdc $::env(MARGIN_SDC_FILE)
+  }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 

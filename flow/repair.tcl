@@ -1,6 +1,6 @@
 # Olney-PWG design repair and legal placement
 
-set previous_stage 7_stitch
+set previous_stage 7_spares
 set stage 8_repair
 source $::env(FLOW_DIR)/open_stage.tcl
 estimate_parasitics -placement
