@@ -46,6 +46,9 @@ link_design olney_pwg
 
 # Constrain for the functional mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+if {[info exists ::env(SYNTH_MARGIN_SDC)] && $::env(SYNTH_MARGIN_SDC) ne ""} {
+  read_sdc $::env(SYNTH_MARGIN_SDC)
+}
 
 # Count port budgets from the registers' clock edge, as the constraints do
 # once the tree is built, where a grade asks for it. Without a latency,
