@@ -9,11 +9,14 @@ include flow/handoff.mk
 include tools/checks.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/metal.mk
+include flow/metal_sources.mk
+include tools/metal_bench.mk
 
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all test ci ci-function ci-bench ci-mutants ci-early model signoff signoff-parts signoff-run bench doc-picture
+.PHONY: all test ci ci-metal ci-function ci-bench ci-mutants ci-early model signoff signoff-parts signoff-run bench doc-picture
 
 all: backend
 
@@ -35,7 +38,11 @@ ci-early: $(LAYOUT_DIR)/8_repair.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_repair.def --out $(SIGNOFF_OUT)/early
 
 # Everything that a landing must pass
-ci: ci-function repair equivalence ci-early layout-checks window-phases ci-fast
+ci: ci-function repair equivalence ci-early layout-checks window-phases ci-fast ci-metal
+
+# The metal ECO revision's patches and its bench case on the patched and the
+# frozen RTL
+ci-metal: metal-bench metal-bench-unpatched
 
 # Run the function groups beside the flow, each at its pinned thread count:
 # eight sign-off jobs for the mutants, two for the bench and coverage, four
@@ -49,9 +56,9 @@ test:
 model:
 	$(MAKE) -C model/murphi model
 
-# Whole sign-off of the base, its ECO and the 1,056 MHz grade: rebuild to GDS,
-# run the command and the project's own checks. Every part runs even after one fails, and the exit
-# status says whether any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off of the base, its timing ECO, its metal ECO and the 1,056 MHz
+# grade: rebuild to GDS, run the command and the project's own checks. Every
+# part runs even after one fails, and the exit status says whether any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The job count is pinned, because the gate-level runs' time depends on the
 # machine's load (run 16).
 SIGNOFF_JOBS = 6
@@ -60,7 +67,7 @@ SIGNOFF_FLAGS ?=
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg
 
-signoff-parts: signoff-run scan-shift four-state check-targets signoff-eco eco-checks
+signoff-parts: signoff-run scan-shift four-state check-targets signoff-eco eco-checks signoff-metal metal-checks
 
 # The grade's chain runs beside the base's, each at its pinned thread counts
 signoff:

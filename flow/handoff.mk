@@ -23,7 +23,8 @@ HANDOFF_FILES = olney_pwg.gds olney_pwg.def olney_pwg.v olney_pwg.spef olney_pwg
   $(foreach corner,$(HANDOFF_CORNERS),olney_pwg_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),olney_pwg_$(mode)_$(corner).sdc))
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast check-models-base check-models-eco check-models-fast check-models-fault
+.PHONY: handoff handoff-base handoff-eco handoff-metal handoff-fast check-models-base check-models-eco check-models-metal \
+  check-models-fast check-models-fault
 
 # Views of one revision: name, folder of its final layout, folder of its
 # constraints, and the stem of their names
@@ -121,6 +122,9 @@ endef
 $(eval $(call handoff_revision,base,$(FINAL_DIR),constraints,olney_pwg))
 $(eval $(call handoff_revision,eco,$(OLNEY_BUILD)/eco/final,$(OLNEY_BUILD)/eco/constraints,olney_pwg))
 
+# The metal ECO revision: the timing ECO's constraints on its own layout
+$(eval $(call handoff_revision,metal,$(OLNEY_BUILD)/metal/final,$(OLNEY_BUILD)/eco/constraints,olney_pwg))
+
 # The 1,056 MHz grade, laid out by the same flow in a build folder of its own
 # with the grade's constraints
 FAST_BUILD ?= build/olney_pwg_fast
@@ -135,7 +139,7 @@ $(FAST_FINAL_DIR)/olney_pwg.def $(FAST_FINAL_DIR)/olney_pwg.odb $(FAST_FINAL_DIR
 	@exit 1
 endif
 
-handoff: handoff-base handoff-eco fast-handoff
+handoff: handoff-base handoff-eco handoff-metal fast-handoff
 
 # The model check must fail on three damaged copies of the slow model, each
 # with 20 ps added to one arc: every setup entry of an input, the setup

@@ -12,6 +12,7 @@ parser.add_argument("--eco", required=True)
 parser.add_argument("--added-percent", type=float, required=True)
 parser.add_argument("--moved-percent", type=float, required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--none", action="store_true", help="no cell may be added, removed, resized or moved")
 arguments = parser.parse_args()
 
 print(f"{NAME}: comparing {arguments.eco} with {arguments.base}")
@@ -43,4 +44,6 @@ figures = (f"{len(added)} added (at most {added_limit:.0f}), {len(moved)} moved 
            f"{len(resized)} resized, {len(removed)} removed, of {base_count} base cells")
 if len(added) > added_limit or len(moved) > moved_limit:
     fail(NAME, f"{figures}; list in {arguments.report}")
+if arguments.none and (added or removed or resized or moved):
+    fail(NAME, f"{figures}, where none may change; list in {arguments.report}")
 print(f"{NAME}: PASS {figures}")

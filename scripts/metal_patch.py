@@ -1,0 +1,700 @@
+#!/usr/bin/env python3
+"""Gate-level patch of the metal ECO, built from spare cells"""
+
+import argparse
+import gzip
+import itertools
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+NAME = "metal patch"
+
+# Spare kinds and their pins, inputs first
+SPARE_PINS = {
+    "INVx1": (["A"], "Y"),
+    "BUFx2": (["A"], "Y"),
+    "NAND2x1": (["A", "B"], "Y"),
+    "NOR2x1": (["A", "B"], "Y"),
+    "AND2x2": (["A", "B"], "Y"),
+    "OR2x2": (["A", "B"], "Y"),
+    "AO22x1": (["A1", "A2", "B1", "B2"], "Y"),
+    "DFFHQNx1": (["D"], "QN"),
+}
+
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L"}
+
+
+class PatchError(Exception):
+    pass
+
+
+def fail(message):
+    print(f"{NAME}: FAIL {message}")
+    sys.exit(1)
+
+
+def read_netlist(path):
+    """Return instances (master, pins), net drivers and net loads."""
+    text = Path(path).read_text()
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    for master, name, body in pattern.findall(text):
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        instances[name.lstrip("\\")] = (master, pins)
+    drivers = {}
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if not net:
+                continue
+            net = net.lstrip("\\")
+            if pin in OUTPUT_PINS:
+                drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    return instances, drivers, loads
+
+
+def read_positions(path):
+    """Return the placed location of every component of a DEF, in um."""
+    units = 1000
+    positions = {}
+    inside = False
+    pattern = re.compile(r"^\s*- (\S+) (\S+).*?\( (-?\d+) (-?\d+) \)")
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = pattern.match(line)
+                if match:
+                    name, master, x, y = match.groups()
+                    name = name.replace("\\", "")
+                    positions[name] = (master, int(x) / units, int(y) / units)
+    if not positions:
+        raise PatchError(f"{path}: no placed components")
+    return positions
+
+
+def read_functions(liberty_files):
+    """Return the output pin and function of every cell in the views."""
+    functions = {}
+    for path in liberty_files:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        cells = list(re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text))
+        for index, match in enumerate(cells):
+            end = cells[index + 1].start() if index + 1 < len(cells) else len(text)
+            body = text[match.end():end]
+            pin = None
+            for token in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)|\bfunction\s*:\s*\"([^\"]+)\"", body):
+                if token.group(1):
+                    pin = token.group(1)
+                elif pin:
+                    functions[match.group(1)] = (pin, token.group(2))
+    return functions
+
+
+def evaluator(function):
+    """Turn a Liberty function into a Python expression over pin names."""
+    expression = function.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")
+    return compile(expression.strip(), "<liberty>", "eval")
+
+
+class Netlist:
+    def __init__(self, instances, drivers, loads, functions):
+        self.instances = instances
+        self.drivers = drivers
+        self.loads = loads
+        self.functions = functions
+        self.compiled = {}
+
+    def master(self, name):
+        return self.instances[name][0]
+
+    def kind(self, name):
+        master = self.master(name)
+        if master.startswith(("BUF", "HB")):
+            return "buffer"
+        if master.startswith(("INV", "CKINV")):
+            return "inverter"
+        return "logic"
+
+    def root(self, net):
+        """Follow a net back through buffers and inverters: root net, parity, chain."""
+        parity = 0
+        chain = [net]
+        while net in self.drivers:
+            name, pin = self.drivers[net]
+            kind = self.kind(name)
+            if kind == "logic":
+                break
+            if kind == "inverter":
+                parity ^= 1
+            net = self.instances[name][1]["A"].lstrip("\\")
+            chain.append(net)
+        return net, parity, chain
+
+    def value(self, net, assignment, depth=0):
+        """Evaluate a net from the values of the nets in the assignment."""
+        if net in assignment:
+            return assignment[net]
+        if depth > 60 or net not in self.drivers:
+            raise PatchError(f"net {net} is not determined by the assigned nets")
+        name, pin = self.drivers[net]
+        master, pins = self.instances[name]
+        if master not in self.functions:
+            raise PatchError(f"no function for {master} ({name})")
+        if master not in self.compiled:
+            self.compiled[master] = evaluator(self.functions[master][1])
+        inputs = {p: self.value(n.lstrip("\\"), assignment, depth + 1) for p, n in pins.items() if p not in OUTPUT_PINS}
+        return bool(eval(self.compiled[master], {}, inputs))
+
+
+def find_register(netlist, pattern):
+    matches = [name for name in netlist.instances if re.fullmatch(pattern, name)]
+    if len(matches) != 1:
+        raise PatchError(f"{len(matches)} registers match {pattern}, expected one")
+    return matches[0]
+
+
+def register_output(netlist, pattern):
+    """Return the QN net of a register: it carries the register's complement."""
+    name = find_register(netlist, pattern)
+    pins = netlist.instances[name][1]
+    if "QN" not in pins:
+        raise PatchError(f"{name} has no QN output")
+    return pins["QN"].lstrip("\\")
+
+
+class Signatures:
+    """Truth tables of the nets that depend on the register port's address,
+    request and write registers alone, over all values of those 18 bits."""
+
+    def __init__(self, netlist, sources):
+        self.variables = len(sources)
+        self.size = 1 << self.variables
+        self.mask = (1 << self.size) - 1
+        self.columns = [self.column(index) for index in range(self.variables)]
+        self.tables = {}
+        for index, net in enumerate(sources):
+            self.tables[net] = self.mask ^ self.columns[index]
+        compiled = {}
+        frontier = list(self.tables)
+        while frontier:
+            net = frontier.pop()
+            for name, pin in netlist.loads.get(net, []):
+                master, pins = netlist.instances[name]
+                if master not in netlist.functions:
+                    continue
+                output_pin = netlist.functions[master][0]
+                if output_pin not in pins:
+                    continue
+                output = pins[output_pin].lstrip("\\")
+                if not output or output in self.tables:
+                    continue
+                inputs = {p: n.lstrip("\\") for p, n in pins.items() if p not in OUTPUT_PINS}
+                if not all(n in self.tables for n in inputs.values()):
+                    continue
+                if master not in compiled:
+                    expression = netlist.functions[master][1].replace("!", " ~ ").replace("*", " & ").replace("+", " | ")
+                    compiled[master] = compile(expression.strip(), "<liberty>", "eval")
+                values = {p: self.tables[n] for p, n in inputs.items()}
+                self.tables[output] = eval(compiled[master], {}, values) & self.mask
+                frontier.append(output)
+
+    def column(self, index):
+        """Table of variable index: bit k of the integer is its value for input k."""
+        half = 1 << index
+        period = "1" * half + "0" * half
+        return int(period * (self.size // (2 * half)), 2)
+
+    def literals(self, table):
+        """Return the literals of a table that is a product of them, or None."""
+        if table == 0:
+            return None
+        found = {}
+        for index, column in enumerate(self.columns):
+            if table & column == 0:
+                found[index] = False
+            elif table & (self.mask ^ column) == 0:
+                found[index] = True
+        if bin(table).count("1") != 1 << (self.variables - len(found)):
+            return None
+        return found
+
+    def products(self, netlist):
+        """Every net, in either polarity, that is a product of two or more literals."""
+        found = []
+        for net, table in self.tables.items():
+            for true, value in ((True, table), (False, self.mask ^ table)):
+                literals = self.literals(value)
+                if literals and len(literals) >= 2:
+                    found.append((net, true, literals, len(netlist.loads.get(net, []))))
+        return found
+
+
+class Builder:
+    """Maps AND, OR and mux terms onto the spare kinds, tracking polarity."""
+
+    def __init__(self):
+        self.gates = []
+        self.signals = {}
+        self.count = 0
+        self.reused = {}
+
+    def new_net(self, label):
+        self.count += 1
+        return f"metal_eco_{label}_{self.count}"
+
+    def gate(self, kind, inputs, label, region):
+        output = self.new_net(label)
+        self.gates.append({"kind": kind, "inputs": list(inputs), "output": output, "label": label, "region": region})
+        return output
+
+    def signal(self, name, net, true):
+        """Record that net carries the signal (true) or its complement (false)."""
+        self.signals.setdefault(name, {})[true] = net
+
+    def net(self, name, true, region):
+        forms = self.signals[name]
+        if true in forms:
+            return forms[true]
+        inverted = self.gate("INVx1", [forms[not true]], f"{name}_{'p' if true else 'n'}", region)
+        forms[true] = inverted
+        return inverted
+
+    def cover(self, name, wanted, products, variables, region, distance):
+        """AND of literals over the variables, reusing nets that already form
+        products of some of them, and the variables' own nets for the rest.
+        Of equal products (buffered copies), the one whose driver stands
+        nearest to the patch's load is taken."""
+        uncovered = set(wanted)
+        chosen = []
+        while uncovered:
+            best = None
+            for net, true, literals, loads in products:
+                if any(wanted.get(index) != value for index, value in literals.items()):
+                    continue
+                gain = len(uncovered & set(literals))
+                if gain < 2:
+                    continue
+                key = (gain, -distance(net))
+                if best is None or key > best[0]:
+                    best = (key, net, true, literals)
+            if best is None:
+                break
+            key, net, true, literals = best
+            signal = f"product_{net}"
+            self.signal(signal, net, true)
+            chosen.append((signal, True))
+            uncovered -= set(literals)
+        for index in sorted(uncovered):
+            chosen.append((variables[index], wanted[index]))
+        self.reused[name] = [signal for signal, wanted_value in chosen if signal.startswith("product_")]
+        if len(chosen) == 1:
+            signal, value = chosen[0]
+            self.signal(name, self.net(signal, value, region), True)
+            return name
+        return self.conjunction(name, chosen, region)
+
+    def conjunction(self, name, literals, region):
+        """AND of (signal, wanted) literals, alternating NAND2 and NOR2 levels."""
+        terms = []
+        for signal, wanted in literals:
+            forms = self.signals[signal]
+            if wanted in forms:
+                terms.append((forms[wanted], True))
+            else:
+                terms.append((forms[not wanted], False))
+        while len(terms) > 1:
+            positive = [net for net, true in terms if true]
+            negative = [net for net, true in terms if not true]
+            if len(positive) % 2 and len(negative) % 2:
+                single = positive.pop()
+                negative.append(self.gate("INVx1", [single], f"{name}_level", region))
+            next_terms = []
+            for first, second in zip(positive[0::2], positive[1::2]):
+                next_terms.append((self.gate("NAND2x1", [first, second], name, region), False))
+            for first, second in zip(negative[0::2], negative[1::2]):
+                next_terms.append((self.gate("NOR2x1", [first, second], name, region), True))
+            if len(positive) % 2:
+                next_terms.append((positive[-1], True))
+            if len(negative) % 2:
+                next_terms.append((negative[-1], False))
+            terms = next_terms
+        net, true = terms[0]
+        self.signal(name, net, true)
+        return name
+
+
+def load_gate_point(netlist, registers):
+    """Find the net that carries the load decode into the registers' selects alone."""
+    roots = {}
+    for register in registers:
+        d_net = netlist.instances[register][1]["D"].lstrip("\\")
+        net, parity, chain = netlist.root(d_net)
+        if net not in netlist.drivers:
+            raise PatchError(f"{register}: D is not driven by logic")
+        gate = netlist.drivers[net][0]
+        for pin, input_net in netlist.instances[gate][1].items():
+            if pin in OUTPUT_PINS:
+                continue
+            root_net, root_parity, root_chain = netlist.root(input_net.lstrip("\\"))
+            roots.setdefault(root_net, set()).add(register)
+    selects = [net for net, users in roots.items() if len(users) >= 0.9 * len(registers)]
+    if len(selects) < 1:
+        raise PatchError("no select net reaches nine tenths of the output registers")
+    select_gates = sorted({netlist.drivers[net][0] for net in selects if net in netlist.drivers})
+
+    # Each select gate's inputs, followed back through buffers and inverters
+    chains = {}
+    for gate in select_gates:
+        chains[gate] = []
+        for pin, input_net in netlist.instances[gate][1].items():
+            if pin not in OUTPUT_PINS:
+                chains[gate].append((pin, netlist.root(input_net.lstrip("\\"))[2]))
+    common = None
+    for gate in select_gates:
+        nets = {net for pin, chain in chains[gate] for net in chain}
+        common = nets if common is None else common & nets
+
+    # Gate at the common net nearest to the select gates, whose load decode
+    # comes from the generator's state and gap registers alone
+    first = chains[select_gates[0]]
+    ordered = [net for pin, chain in first for net in chain if net in (common or set())]
+    ordered.sort(key=lambda net: min(chain.index(net) for pin, chain in first if net in chain))
+    if not ordered:
+        raise PatchError(f"the select gates {select_gates} share no input net")
+    gate_net = ordered[0]
+
+    # Move the pin of each select gate, or of the buffer or inverter between it
+    # and the gate net, that sits on the gate net; it may drive select gates only
+    rewires = []
+    for gate in select_gates:
+        for pin, chain in chains[gate]:
+            if gate_net not in chain:
+                continue
+            index = chain.index(gate_net)
+            if index == 0:
+                rewires.append((gate, pin))
+                continue
+            cell = netlist.drivers[chain[index - 1]][0]
+            reached = {name for name, load_pin in netlist.loads.get(chain[index - 1], [])}
+            if not reached <= set(select_gates):
+                raise PatchError(f"{cell} between {gate_net} and {gate} also drives {sorted(reached - set(select_gates))}")
+            rewires.append((cell, "A"))
+    rewires = sorted(set(rewires))
+    return gate_net, select_gates, selects, rewires
+
+
+def keep_polarity(netlist, register, gate_net, reset_net):
+    """Return the gate net's value that keeps the register, from its D function."""
+    d_net = netlist.instances[register][1]["D"].lstrip("\\")
+    q_complement = netlist.instances[register][1]["QN"].lstrip("\\")
+    free = set()
+
+    def collect(net, depth=0):
+        if net in (gate_net, reset_net) or depth > 40:
+            return
+        if net not in netlist.drivers:
+            free.add(net)
+            return
+        name, pin = netlist.drivers[net]
+        master = netlist.master(name)
+        if master.startswith(("SDF", "DFF")) or name.startswith("u_") and "$" in name:
+            free.add(net)
+            return
+        for input_pin, input_net in netlist.instances[name][1].items():
+            if input_pin not in OUTPUT_PINS:
+                collect(input_net.lstrip("\\"), depth + 1)
+
+    collect(d_net)
+    free = sorted(free)
+    if len(free) > 12:
+        raise PatchError(f"{register}: D depends on {len(free)} free nets")
+    keeps = []
+    for value in (False, True):
+        keeps_all = True
+        for bits in itertools.product((False, True), repeat=len(free)):
+            assignment = dict(zip(free, bits))
+            assignment[gate_net] = value
+            assignment[reset_net] = False
+            if q_complement not in assignment:
+                raise PatchError(f"{register}: its own output is not in the D cone")
+            if netlist.value(d_net, assignment) != (not assignment[q_complement]):
+                keeps_all = False
+                break
+        keeps.append(keeps_all)
+    if keeps == [False, True]:
+        return True
+    if keeps == [True, False]:
+        return False
+    raise PatchError(f"{register}: the gate net does not decide between keeping and loading ({keeps})")
+
+
+def build(args):
+    instances, drivers, loads = read_netlist(args.netlist)
+    functions = read_functions(args.liberty)
+    netlist = Netlist(instances, drivers, loads, functions)
+    positions = read_positions(args.def_file)
+    builder = Builder()
+
+    # Register-port sources, each as its register's complement
+    sources = []
+    variables = []
+    for bit in range(16):
+        net = register_output(netlist, rf"u_cfg_port\.reg_addr\[{bit}\]\$\S*")
+        builder.signal(f"address{bit}", net, False)
+        sources.append(net)
+        variables.append(f"address{bit}")
+    for name, pattern in (("write", r"u_cfg_port\.reg_we\$\S*"), ("request", r"u_cfg_port\.issue_q\$\S*")):
+        net = register_output(netlist, pattern)
+        builder.signal(name, net, False)
+        sources.append(net)
+        variables.append(name)
+    builder.signal("data0", register_output(netlist, r"u_cfg_port\.reg_wdata\[0\]\$\S*"), False)
+    reset_net = netlist.instances["u_core_reset.u_bypass"][1]["Y"].lstrip("\\")
+    builder.signal("reset", reset_net, True)
+
+    # Nets of the read-data decode that already form products of these bits
+    signatures = Signatures(netlist, sources)
+    products = signatures.products(netlist)
+    print(f"{NAME}: {len(signatures.tables)} nets depend on the register port's registers alone, "
+          f"{len(products)} of them (in either polarity) are products of their bits")
+
+    # Spare flip-flop for HOLD_OUTPUT: its QN is the complement
+    hold_flop_output = builder.new_net("hold_n")
+    builder.signal("hold", hold_flop_output, False)
+
+    # Decode of 0x0009 and 0x0000, qualified by the request and the access
+    # kind. The decode takes the copy of each product nearest to read-data
+    # bit 0, where the late path ends, and the strobes, which come early from
+    # their registers, are combined apart.
+    region = "register_port"
+    sink = positions.get(find_register(netlist, r"u_reg_file\.reg_rdata\[0\]\$\S*"))
+    if sink is None:
+        raise PatchError("read-data bit 0 has no placed register")
+
+    def distance(net):
+        if net not in netlist.drivers or netlist.drivers[net][0] not in positions:
+            return 1e9
+        master, x, y = positions[netlist.drivers[net][0]]
+        return abs(x - sink[1]) + abs(y - sink[2])
+
+    address9 = {bit: bool((9 >> bit) & 1) for bit in range(16)}
+    address0 = {bit: False for bit in range(16)}
+    builder.cover("select9", address9, products, variables, region, distance)
+    builder.cover("select0", address0, products, variables, region, distance)
+    builder.conjunction("write_strobe", [("write", True), ("request", True)], region)
+    builder.conjunction("read_strobe", [("write", False), ("request", True)], region)
+    builder.conjunction("write9", [("select9", True), ("write_strobe", True)], region)
+    builder.conjunction("read9", [("select9", True), ("read_strobe", True)], region)
+    builder.conjunction("read0", [("select0", True), ("read_strobe", True)], region)
+
+    # HOLD_OUTPUT next state: reset, else the written bit, else kept
+    mux = builder.gate("AO22x1", [builder.net("write9", True, region), builder.net("data0", True, region),
+                                  builder.net("write9", False, region), builder.net("hold", True, region)],
+                       "hold_mux", region)
+    hold_next = builder.gate("AND2x2", [mux, builder.net("reset", False, region)], "hold_next", region)
+    builder.gates.append({"kind": "DFFHQNx1", "inputs": [hold_next], "output": hold_flop_output,
+                          "label": "hold_output_q", "region": region})
+
+    # Read data: ID bit 0 falls and CONTROL[0] is merged into bit 0, ID bit 1 rises
+    rewires = []
+    for bit in (0, 1):
+        register = find_register(netlist, rf"u_reg_file\.reg_rdata\[{bit}\]\$\S*")
+        old = netlist.instances[register][1]["D"].lstrip("\\")
+        if bit == 0:
+            new = builder.gate("AO22x1", [old, builder.net("read0", False, "read_data"),
+                                          builder.net("read9", True, "read_data"), builder.net("hold", True, "read_data")],
+                               "read_data0", "read_data")
+        else:
+            new = builder.gate("OR2x2", [old, builder.net("read0", True, "read_data")], "read_data1", "read_data")
+        rewires.append({"instance": register, "pin": "D", "old": old, "new": new})
+
+    # Load enable of the homography and slice registers, gated where its select trees start
+    outputs = [name for name in instances if re.fullmatch(r"u_warp_gen\.(warp_homography|warp_slice)\[\d+\]\$\S*", name)]
+    if len(outputs) != 439:
+        raise PatchError(f"{len(outputs)} output registers found, expected 439")
+    gate_net, select_gates, selects, gate_pins = load_gate_point(netlist, outputs)
+    keep_value = keep_polarity(netlist, outputs[0], gate_net, reset_net)
+    for register in outputs[1:: 37]:
+        if keep_polarity(netlist, register, gate_net, reset_net) != keep_value:
+            raise PatchError(f"{register} keeps at another polarity of {gate_net}")
+    if keep_value:
+        gated = builder.gate("OR2x2", [gate_net, builder.net("hold", True, "east_outputs")], "load_gate", "east_outputs")
+    else:
+        gated = builder.gate("AND2x2", [gate_net, builder.net("hold", False, "east_outputs")], "load_gate", "east_outputs")
+    for name, pin in gate_pins:
+        rewires.append({"instance": name, "pin": pin, "old": gate_net, "new": gated})
+
+    return netlist, positions, builder, rewires, {
+        "gate_net": gate_net, "keep_value": int(keep_value), "select_gates": select_gates, "selects": selects,
+        "reset_net": reset_net,
+    }
+
+
+def assign(netlist, positions, builder, rewires, excluded, anchor_gate="load_gate"):
+    """Give every patch gate a spare of its kind, from the loads back: a gate
+    that drives existing pins takes the free spare nearest to them, and every
+    other gate the one nearest to its loads among the patch's gates. The
+    state flip-flop goes next to the load gate, whose path is the longest."""
+    spares = {}
+    for name, (master, x, y) in positions.items():
+        match = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_(\d+)", name)
+        if not match or name in excluded:
+            continue
+        kind = master.split("_ASAP7")[0]
+        spares.setdefault(kind, []).append((name, x, y))
+    used = set()
+    gates = builder.gates
+    by_output = {gate["output"]: gate for gate in gates}
+
+    def take(gate, x, y):
+        candidates = [s for s in spares.get(gate["kind"], []) if s[0] not in used]
+        if not candidates:
+            raise PatchError(f"no free spare {gate['kind']} left for {gate['label']}")
+        best = min(candidates, key=lambda s: abs(s[1] - x) + abs(s[2] - y))
+        gate["spare"] = best[0]
+        gate["target"] = (round(x, 2), round(y, 2))
+        gate["distance"] = round(abs(best[1] - x) + abs(best[2] - y), 2)
+        used.add(best[0])
+
+    def load_points(gate):
+        points = [positions[r["instance"]][1:] for r in rewires if r["new"] == gate["output"] and r["instance"] in positions]
+        for other in gates:
+            if gate["output"] in other["inputs"] and other.get("spare"):
+                points.append(positions[other["spare"]][1:])
+        return points
+
+    # The gates that drive existing pins first, then back towards the sources
+    pending = [gate for gate in gates]
+    anchor = next(gate for gate in gates if gate["label"] == anchor_gate)
+    flop = next(gate for gate in gates if gate["kind"].startswith("DFF"))
+    for sweep in range(len(gates) + 2):
+        progress = False
+        for gate in list(pending):
+            if gate is flop:
+                if not anchor.get("spare"):
+                    continue
+                x, y = positions[anchor["spare"]][1:]
+            else:
+                waiting = [other for other in gates if gate["output"] in other["inputs"]
+                           and not other.get("spare") and other is not gate]
+                if waiting:
+                    continue
+                points = load_points(gate)
+                if not points:
+                    raise PatchError(f"{gate['label']} drives nothing")
+                x = sum(p[0] for p in points) / len(points)
+                y = sum(p[1] for p in points) / len(points)
+            take(gate, x, y)
+            pending.remove(gate)
+            progress = True
+        if not pending:
+            break
+        if not progress:
+            raise PatchError(f"no order to place {[gate['label'] for gate in pending]}")
+
+    # Report the wire that each gate's nets span
+    for gate in gates:
+        total = 0.0
+        for net in set(gate["inputs"] + [gate["output"]]):
+            points = []
+            if net in netlist.drivers and netlist.drivers[net][0] in positions:
+                points.append(positions[netlist.drivers[net][0]][1:])
+            points.extend(positions[r["instance"]][1:] for r in rewires if r["new"] == net and r["instance"] in positions)
+            points.extend(positions[other["spare"]][1:] for other in gates if net in other["inputs"] or net == other["output"])
+            xs = [p[0] for p in points]
+            ys = [p[1] for p in points]
+            total += max(xs) - min(xs) + max(ys) - min(ys)
+        gate["wire_um"] = round(total, 1)
+
+
+def write_tcl(path, netlist, builder, rewires):
+    lines = ["# Metal ECO patch, written by scripts/metal_patch.py", "set block [ord::get_db_block]",
+             "proc patch_net {name} {",
+             "  set net [[ord::get_db_block] findNet $name]",
+             "  if {$net eq \"NULL\"} {",
+             "    set net [odb::dbNet_create [ord::get_db_block] $name]",
+             "  }",
+             "  return $net",
+             "}",
+             "proc patch_connect {instance pin net} {",
+             "  set inst [[ord::get_db_block] findInst $instance]",
+             "  if {$inst eq \"NULL\"} {",
+             "    error \"metal patch: no instance $instance\"",
+             "  }",
+             "  set iterm [$inst findITerm $pin]",
+             "  if {$iterm eq \"NULL\"} {",
+             "    error \"metal patch: no pin $instance/$pin\"",
+             "  }",
+             "  set kept [$inst isDoNotTouch]",
+             "  $inst setDoNotTouch 0",
+             "  if {[$iterm getNet] ne \"NULL\"} {",
+             "    lappend ::patch_nets_touched [[$iterm getNet] getName]",
+             "    $iterm disconnect",
+             "  }",
+             "  $iterm connect [patch_net $net]",
+             "  $inst setDoNotTouch $kept",
+             "  lappend ::patch_nets_touched $net",
+             "}",
+             "set patch_nets_touched {}"]
+    for gate in builder.gates:
+        inputs, output = SPARE_PINS[gate["kind"]]
+        if len(inputs) != len(gate["inputs"]):
+            raise PatchError(f"{gate['label']}: {len(gate['inputs'])} inputs for {gate['kind']}")
+        for pin, net in zip(inputs, gate["inputs"]):
+            lines.append(f"patch_connect {{{gate['spare']}}} {pin} {{{net}}}")
+        lines.append(f"patch_connect {{{gate['spare']}}} {output} {{{gate['output']}}}")
+    for rewire in rewires:
+        lines.append(f"patch_connect {{{rewire['instance']}}} {rewire['pin']} {{{rewire['new']}}}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="netlist of the timing ECO's final layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the timing ECO's final layout")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell views with functions")
+    parser.add_argument("--tcl", required=True, help="patch script to write")
+    parser.add_argument("--report", required=True, help="patch description to write (JSON)")
+    parser.add_argument("--exclude", help="spares whose pins the held wires shut in, one a line")
+    args = parser.parse_args()
+    try:
+        print(f"{NAME}: reading {args.netlist}")
+        netlist, positions, builder, rewires, found = build(args)
+        print(f"{NAME}: load gate on net {found['gate_net']}, which keeps the outputs at {found['keep_value']}, "
+              f"feeding {' '.join(found['select_gates'])}")
+        excluded = set()
+        if args.exclude and Path(args.exclude).exists():
+            excluded = set(Path(args.exclude).read_text().split())
+            print(f"{NAME}: {len(excluded)} spares left out, their pins shut in: {' '.join(sorted(excluded))}")
+        assign(netlist, positions, builder, rewires, excluded)
+        write_tcl(args.tcl, netlist, builder, rewires)
+    except PatchError as error:
+        fail(str(error))
+    kinds = {}
+    for gate in builder.gates:
+        kinds[gate["kind"]] = kinds.get(gate["kind"], 0) + 1
+    for gate in builder.gates:
+        print(f"{NAME}: {gate['label']:14s} {gate['kind']:9s} {gate['spare']:28s} {gate['wire_um']:6.1f} um of wire on its nets")
+    report = {"gates": builder.gates, "rewires": rewires, "found": found, "kinds": kinds}
+    Path(args.report).write_text(json.dumps(report, indent=1) + "\n")
+    print(f"{NAME}: {len(builder.gates)} spares ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))}), "
+          f"{len(rewires)} existing pins moved")
+
+
+if __name__ == "__main__":
+    main()
