@@ -536,8 +536,91 @@ def build(args):
         gated = builder.gate("OR2x2", [gate_net, builder.net("hold", True, "east_outputs")], "load_gate", "east_outputs")
     else:
         gated = builder.gate("AND2x2", [gate_net, builder.net("hold", False, "east_outputs")], "load_gate", "east_outputs")
-    for name, pin in gate_pins:
-        rewires.append({"instance": name, "pin": pin, "old": gate_net, "new": gated})
+
+    # The select gates' trees also reach the slice counter, which must go on
+    # counting. Each select gate gets a spare copy fed by the gated decode, and
+    # the copy takes over every branch of the tree that reaches the output
+    # registers alone; a branch that reaches both is split further down.
+    touched = set(outputs)
+    reached = {}
+
+    def registers_of(net, depth=0):
+        """Registers whose D inputs a net reaches through logic and buffers."""
+        if (net, depth) in reached:
+            return reached[(net, depth)]
+        found = set()
+        for name, pin in netlist.loads.get(net, []):
+            master = netlist.master(name)
+            if master.startswith(("SDF", "DFF")):
+                if pin in ("D",):
+                    found.add(name)
+                continue
+            # Buffers and inverters do not count towards the depth, since
+            # the select trees are many levels deep
+            step = 0 if netlist.kind(name) in ("buffer", "inverter") else 1
+            if depth + step > 6:
+                found.add("?")
+                continue
+            for output_pin, output in netlist.instances[name][1].items():
+                if output_pin in OUTPUT_PINS and output:
+                    found |= registers_of(output.lstrip("\\"), depth + step)
+        reached[(net, depth)] = found
+        return found
+
+    spare_functions = {kind: netlist.functions.get(f"{kind}_ASAP7_75t_R", ("", ""))[1].replace(" ", "")
+                       for kind in SPARE_PINS}
+    copies = {}
+    split_branches = 0
+    for index, select in enumerate(select_gates):
+        master, pins = netlist.instances[select]
+        function = netlist.functions.get(master, ("", ""))[1].replace(" ", "")
+        kinds = [kind for kind, spare_function in spare_functions.items() if spare_function == function and kind != "DFFHQNx1"]
+        if not kinds:
+            raise PatchError(f"no spare kind has the function of {select} ({master})")
+        kind = kinds[0]
+        inputs = []
+        for pin in SPARE_PINS[kind][0]:
+            net = pins[pin].lstrip("\\")
+            inputs.append(gated if (select, pin) in gate_pins else net)
+        if inputs == [pins[pin].lstrip("\\") for pin in SPARE_PINS[kind][0]]:
+            raise PatchError(f"{select} does not take the gate net on its own pins")
+        copy = builder.gate(kind, inputs, f"select_copy{index}", "east_outputs")
+        copies[index] = {0: copy}
+
+        def equivalent(parity, index=index):
+            if parity not in copies[index]:
+                copies[index][parity] = builder.gate("INVx1", [copies[index][0]], f"select_copy{index}_n", "east_outputs")
+            return copies[index][parity]
+
+        def split(net, parity):
+            nonlocal split_branches
+            for name, pin in list(netlist.loads.get(net, [])):
+                kind_of = netlist.kind(name)
+                if kind_of in ("buffer", "inverter"):
+                    output = netlist.instances[name][1]["Y"].lstrip("\\")
+                    regs = registers_of(output)
+                    if not regs & touched:
+                        continue
+                    if regs <= touched:
+                        rewires.append({"instance": name, "pin": "A", "old": net, "new": equivalent(parity)})
+                        split_branches += 1
+                    else:
+                        split(output, parity ^ (kind_of == "inverter"))
+                else:
+                    regs = registers_of(net) if False else set()
+                    for output_pin, output in netlist.instances[name][1].items():
+                        if output_pin in OUTPUT_PINS and output:
+                            regs |= registers_of(output.lstrip("\\"))
+                    if name.startswith(("u_", "\\u_")) and netlist.master(name).startswith(("SDF", "DFF")):
+                        regs = {name}
+                    if regs and regs <= touched:
+                        rewires.append({"instance": name, "pin": pin, "old": net, "new": equivalent(parity)})
+                        split_branches += 1
+                    elif regs & touched:
+                        raise PatchError(f"{name} on the select tree feeds output registers and others alike")
+
+        split(pins[netlist.functions[master][0]].lstrip("\\"), 0)
+    print(f"{NAME}: {len(select_gates)} select gates copied, {split_branches} branches moved to the copies")
 
     return netlist, positions, builder, rewires, {
         "gate_net": gate_net, "keep_value": int(keep_value), "select_gates": select_gates, "selects": selects,
