@@ -129,7 +129,7 @@ metal-check-setup: $(METAL_CHECK_DIR)/eco_endpoints.tsv $(METAL_CHECK_OUT)/metal
 metal-check-masks: $(ECO_FINAL_DIR)/olney_pwg.gds $(METAL_CHECK_GDS) scripts/gds_layer_diff.py
 	@mkdir -p $(METAL_CHECK_OUT)
 	@$(PYTHON_EXE) scripts/gds_layer_diff.py --before $< --after $(METAL_CHECK_GDS) \
-	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(METAL_CHECK_OUT)/masks.rpt
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(METAL_CHECK_OUT)/masks.rpt --tiles $(METAL_CHECK_OUT)/changed_windows.txt
 
 metal-checks: metal-check-cells metal-check-setup metal-check-masks metal-equivalence metal-bench
 

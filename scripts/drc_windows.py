@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--layer-map", default=os.path.expandvars(
         "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"))
     parser.add_argument("--map", action="store_true", help="print the die's tiles")
+    parser.add_argument("--changed", help="windows that hold a changed shape, 'COLUMN ROW' a line; "
+                        "each must have been checked")
     parser.add_argument("runs", nargs="+", metavar="SEED=DRC_FOLDER")
     arguments = parser.parse_args()
     if len(arguments.runs) > len(RUN_MARKS):
@@ -215,6 +217,24 @@ def main():
     seeds = ", ".join(run["label"] for run in runs)
     print(f"{NAME}: {arguments.layout}, {len(union)} of {total} windows checked "
           f"({100 * len(union) / total:.1f}%) by seeds {seeds}; {total - len(union)} never checked")
+
+    # Windows that hold a changed shape must all have been checked
+    if arguments.changed:
+        try:
+            lines = Path(arguments.changed).read_text().split("\n")
+            tiles = {tuple(int(value) for value in line.split()) for line in lines if line.strip()}
+        except (OSError, ValueError) as error:
+            fail(f"cannot read the changed windows {arguments.changed}: {error}")
+        if not tiles or any(len(tile) != 2 for tile in tiles):
+            fail(f"{arguments.changed}: no windows, or a line without a column and a row")
+        for tile in sorted(tiles):
+            marks = [run["label"] for run in runs if tile in run["tiles"]]
+            print(f"  changed window {tile}: checked by seeds {' '.join(marks) or 'none'}")
+        unchecked = sorted(tile for tile in tiles if tile not in union)
+        if unchecked:
+            fail(f"{len(unchecked)} of {len(tiles)} windows with changed shapes never checked: "
+                 f"{' '.join(f'{c},{r}' for c, r in unchecked)}")
+        print(f"{NAME}: all {len(tiles)} windows with changed shapes were checked")
 
 
 if __name__ == "__main__":

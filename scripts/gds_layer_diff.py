@@ -35,9 +35,12 @@ def metal_layer(name):
 
 def shape_keys(cell, layer):
     keys = collections.Counter()
+    boxes = {}
     for shape in cell.shapes(layer).each():
-        keys[str(shape)] += 1
-    return keys
+        key = str(shape)
+        keys[key] += 1
+        boxes[key] = shape.dbbox()
+    return keys, boxes
 
 
 def cell_layers(layout, cell, cache):
@@ -60,6 +63,7 @@ def main():
     parser.add_argument("--after", required=True, help="GDS of the changed revision")
     parser.add_argument("--lyt", required=True, help="the platform's layer map")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--tiles", help="file to list the windows that hold a changed shape")
     args = parser.parse_args()
 
     names = read_layer_names(args.lyt)
@@ -99,8 +103,8 @@ def main():
                 changed[layer_index[index]] += 1
             continue
         for number in numbers:
-            a = shape_keys(before_cells[name], before_layers[number]) if number in before_layers else collections.Counter()
-            b = shape_keys(after_cells[name], after_layers[number]) if number in after_layers else collections.Counter()
+            a = shape_keys(before_cells[name], before_layers[number])[0] if number in before_layers else collections.Counter()
+            b = shape_keys(after_cells[name], after_layers[number])[0] if number in after_layers else collections.Counter()
             difference = sum(((a - b) + (b - a)).values())
             if difference:
                 changed[number] += difference
@@ -109,17 +113,24 @@ def main():
     # cells' layers all count as changed where an instance was added or removed
     top_before = before.top_cell()
     top_after = after.top_cell()
+    changed_boxes = []
     for number in numbers:
-        a = shape_keys(top_before, before_layers[number]) if number in before_layers else collections.Counter()
-        b = shape_keys(top_after, after_layers[number]) if number in after_layers else collections.Counter()
+        a, a_boxes = shape_keys(top_before, before_layers[number]) if number in before_layers else (collections.Counter(), {})
+        b, b_boxes = shape_keys(top_after, after_layers[number]) if number in after_layers else (collections.Counter(), {})
         difference = sum(((a - b) + (b - a)).values())
         if difference:
             changed[number] += difference
+            changed_boxes.extend(a_boxes[key] for key in (a - b))
+            changed_boxes.extend(b_boxes[key] for key in (b - a))
+
+    instance_boxes = {}
 
     def instances(top):
         found = collections.Counter()
         for inst in top.each_inst():
-            found[(inst.cell.name, str(inst.trans), inst.size())] += 1
+            key = (inst.cell.name, str(inst.trans), inst.size())
+            found[key] += 1
+            instance_boxes[key] = inst.dbbox()
         return found
     instances_before = instances(top_before)
     instances_after = instances(top_after)
@@ -134,6 +145,28 @@ def main():
             for index in cell_layers(layout, cell, cache):
                 changed[layer_index[index]] += times
     print(f"{NAME}: {sum(moved.values())} top-level instances differ")
+    changed_boxes.extend(instance_boxes[key] for key in moved)
+
+    # Windows of about 10 um, counted over the die as the drc check cuts it
+    if args.tiles:
+        die = None
+        for index in after.layer_indexes():
+            info = after.get_info(index)
+            if names.get(f"{info.layer}/{info.datatype}") == "DIEAREA":
+                die = top_after.dbbox_per_layer(index)
+        if die is None or die.empty():
+            fail("no die area in the changed GDS")
+        columns = int(-(-die.width() // 10.0))
+        rows = int(-(-die.height() // 10.0))
+        width = die.width() / columns
+        height = die.height() / rows
+        tiles = set()
+        for box in changed_boxes:
+            for column in range(int(box.left // width), int(box.right // width) + 1):
+                for row in range(int(box.bottom // height), int(box.top // height) + 1):
+                    tiles.add((min(column, columns - 1), min(row, rows - 1)))
+        Path(args.tiles).write_text("".join(f"{column} {row}\n" for column, row in sorted(tiles)))
+        print(f"{NAME}: {len(tiles)} of {columns * rows} windows hold a changed shape, listed in {args.tiles}")
 
     lines = [f"{'layer':>9s} {'name':14s} {'kind':6s} {'shapes or instances differing':>30s}"]
     base_changed = []
