@@ -448,3 +448,69 @@ been written. None of them changes the architecture.
        hand-off condition, at the drivers' edges and at 20 fF, and three
        damaged copies fail each in its own condition.
      - ``make handoff`` (run 19).
+   * - F16
+     - With the spare cells, the gcell that the sample ring's north edge cuts
+       at its north-east corner overflowed by one track in the grade, as in
+       fault F14.
+     - medium
+     - A soft blockage of 7.4 x 5.4 um keeps cells off that corner in every
+       layout.
+     - Run 22 (global route of every layout without overflow).
+   * - F17
+     - The snapshot row is meant to sit on the gcell grid, but the macro
+       stage snaps it to the 2.16 um track grid afterwards (south edge at
+       90.72 um, not 92.34 um), so the gcells along its south edge are cut.
+       With the spare cells and the read-data margin they overflowed by one
+       track at two places.
+     - medium
+     - A soft blockage keeps the 5.4 um under the row's south edge free of
+       cells. The row stays where it was, since a place on both grids would
+       move it by 8.64 um.
+     - Run 22.
+   * - F18
+     - The register port's core-side registers and the read-data registers
+       stand in several groups between the north pins and the banks, not
+       under the north pins as the spare plan assumed, so the first patch's
+       gates stood 25 to 50 um from their loads.
+     - medium
+     - Register-port clusters go to every 25 um bin that holds three such
+       registers, and each read-data register gets an AO22, an OR2 and an
+       inverter beside it.
+     - Run 22 (patch report).
+   * - F19
+     - The first patch built its address decode from the address bits in
+       ten levels of two-input spares and missed setup into the read data
+       by 1,172 ps. With the existing products reused it still missed by
+       74.5 ps, since the read-data paths had about 10 ps of slack and the
+       patch's AO22 stands at the D input.
+     - high
+     - The patch reuses every net of the read-data decode that is already a
+       product of the address bits (found by their truth tables), and the
+       flow keeps 120 ps free on every path into the read-data registers.
+     - Run 22 (slack before and after on the paths through the patch).
+   * - F20
+     - Spare cells whose pins the held wires cover cannot be reached
+       (DRT-0073 on a NOR2).
+     - low
+     - The ECO stage leaves such a spare out and builds the patch again
+       (at most eight attempts), and records each attempt.
+     - Run 22 (the first attempt left one NOR2 out).
+   * - F21
+     - A net of the scan enable tree drove 66 pins after the read-data
+       margin changed the netlist, against the flow's bound of 64.
+     - low
+     - The repair behind the tree bounds every net's fanout at 64.
+     - The check in the repair stage behind the tree, in every layout.
+   * - F22
+     - The first patch that met timing gated the load decode ahead of the two
+       select gates, whose buffer trees also reach the slice counter, so
+       ``STROBE_IGNORED[31:16]`` stopped counting under ``HOLD_OUTPUT``
+       (review finding S3 in the layout). The register-map case on the
+       patched netlist failed four times, and the equivalence check left the
+       patch undecided.
+     - high
+     - Each select gate gets a spare copy fed by the gated decode. The copy
+       takes over only the tree branches that reach the output registers
+       alone, and a branch that reaches both is split further down.
+     - The patched register-map case on the metal ECO's netlist, and the
+       equivalence of that netlist with the patched RTL (run 22, run 23).

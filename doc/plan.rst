@@ -608,6 +608,11 @@ output is gated with ``scan_en``, so it stays low in the functional mode as the
 RTL ties it. In run 02 the eight ``core_clk`` chains held 1,773 or 1,774
 flops each (a spread of 0.06%) and the ``cfg_clk`` chain 88.
 
+The spare flip-flops (see Spare cells) are plain ``DFFHQNx1`` cells outside
+every chain. In the metal ECO revision one of them holds ``HOLD_OUTPUT``,
+which scan can neither set nor observe, so test generation must take its
+value as unknown during capture.
+
 Floorplan
 =========
 
@@ -734,8 +739,10 @@ sized from the fixes that this block is likely to need.
        16-bit address compare, an AO22 as the write mux and an AND2 for the
        reset
    * - read-back into the register port's read data
-     - an AND2 of the decode and the bit, and an OR2 into the read-data
-       register's D input, for each bit
+     - an AO22 or OR2 at the read-data register's D input for each bit, fed
+       by the decode qualified with the request and the read strobe. A bit
+       that must fall (a constant of the map that changes) needs the AO22,
+       which masks the old value
    * - gate on the load enable of a wide register
      - one AND2 or NOR2 on each root of the enable's buffer tree, with an
        inverter where the tree carries both polarities
@@ -744,8 +751,10 @@ sized from the fixes that this block is likely to need.
    * - a few flip-flops
      - flip-flops with an AO22 each as a hold mux
 
-A control bit with its read-back and a load gate takes about 30 gates and one
-flip-flop, and most of them sit near the register port. ASAP7 has no MUX2 and
+A control bit with its read-back and a load gate takes about 20 gates and one
+flip-flop where the fix reuses the address decode that the read data already
+has, and about 40 where it builds the decode from the address bits. Most of
+them sit near the register port. ASAP7 has no MUX2 and
 no scan flop with an asynchronous reset, so an AO22 with an inverter on its
 select stands in for the mux, and a reset is a gate in front of D.
 
@@ -802,26 +811,43 @@ the tree builder skips a sink that carries it. Their clock pins are on
 them without a tree change. They are not scan flops and are never stitched
 into a chain, so a register made from them is not covered by scan.
 
-Clusters stand on a grid of 40 um by 35 um over the standard-cell area, 35
-points of which fall on free rows. Four areas get more clusters, at about half
-that pitch, because a register-port fix needs about 30 gates in one place:
+The denser areas come first, at about half the grid's pitch, because a fix
+of the register map needs about 20 gates in one place:
 
-* the register port and register file under the north pins, 6 clusters,
+* the register port's core-side registers and the read-data registers, one
+  cluster at each 25 um bin that holds three of them or more, since these
+  registers stand in several groups between the north pins and the banks,
 * the register file's matrix shadow near the south-east, 2 clusters,
-* the west port registers of ``imu_in`` and ``pose_in``, 3 clusters,
-* the east homography registers, 3 clusters.
+* the west port registers of ``imu_in`` and ``pose_in``, 3 clusters along
+  them,
+* the east homography registers, 3 clusters along them.
 
-No cluster stands in the channels around the covariance banks or within 10 um
-of a bank, because those channels carry the operand network's wiring. A
-point that falls inside a macro's halo moves to the nearest free row. The
-stage places about 45 clusters (about 1,080 cells, 1.1% of the base's placed
-cells), which keeps every point of the standard-cell area within about 25 um
-of a cluster.
+The rest of the standard-cell area gets a cluster on a grid of 32 um by
+30 um. A point keeps 6 to 10 um from every macro with its halo and from
+every macro channel narrower than 20 um, and 16 um beyond the covariance
+banks, since those channels and their mouths carry the operand network's
+wiring. A point that falls there moves to the nearest free place within half
+a pitch, and a point within half a pitch of another cluster is dropped.
+Clusters that stood 3 um from the snapshot row and 16.5 um north of the banks
+overflowed one gcell each (run 22), which set these clearances.
+
+Beside each of the 32 read-data registers stand an AO22, an OR2 and an
+inverter with their own tie, because a fix of the register map puts a gate at
+those D inputs and the registers stand all over the centre.
 
 The spares are inserted by a stage of their own after global placement and
 scan stitching, and the repair stage legalizes them with the other cells.
-The grade runs the same stage. Each layout's figures give the spares'
-count, area, kinds and leakage.
+The grade runs the same stage. In run 22 the base got 27 clusters and 32
+trios (776 cells, 78.3 um\ :sup:`2`, 0.23% of the standard cells' leakage at
+TT) and the grade 28 clusters and 32 trios (800 cells). The README gives
+each release layout's figures.
+
+A gate at a read-data register's D input lies on one of the block's longest
+paths, so the flow keeps 120 ps of each cycle free on every path into the
+read-data registers (a maximum delay of the period less 120 ps, which
+synthesis and the layout stages read and sign-off does not). The first metal
+patch, built without that margin, missed setup into ``reg_rdata[0]`` by
+74.5 ps (run 22).
 
 Sizes and margins
 =================
@@ -996,9 +1022,21 @@ Synthesis and threshold voltages
 Placement and clock tree
   Placement density (60%), halos and channel blockages are the base's. The
   grade has about 3.6% more cells after synthesis than the base, all in the
-  same regions. The tree is built as the base's, with the same 30 ps skew
-  bound and the SRAM clock pins on copies of their nearest leaf buffers. No
-  useful skew is planned.
+  same regions. The tree is built as the base's, with the SRAM clock pins on
+  copies of their nearest leaf buffers, but to a skew target of 25 ps, 5 ps
+  under the bound of 30 ps that the project's check holds it to. Release 1.2
+  built it to 30 ps and left 0.8 ps (29.2 ps at SS). No useful skew is
+  planned.
+
+  Two skew figures are reported. The project's check takes each register
+  clock pin's arrival as the midpoint of its early and late arrival, which
+  removes the 5% derates, and reports the spread over all ``core_clk``
+  register pins in each mode and corner. The sign-off command reports
+  ``clock_skew_ns`` without defining it in its help. In release 1.2 it read
+  31.1 ps where the project's check read 29.2 ps, which is what arrivals
+  with the derates left in would give (5% of about 260 ps of insertion at SS
+  is 13 ps, and leaves near the mean differ by less). No limit judges the
+  command's figure.
 
 Hold and slew
   Hold is repaired at both corners in both modes with 8 ps in hand over the
@@ -1047,7 +1085,9 @@ its ``ID`` tells it from the other revisions.
      - 0x4F504732 (0x4F504731 in the base, the timing ECO and the grade)
 
 The Olney-PWG interface gives the edges at which a write takes effect and the
-outcome when a write meets a load. The RTL and testbench changes are patches
+outcome when a write meets a load. The 1,056 MHz grade gets no metal ECO: it
+keeps ``ID`` 0x4F504731 and has no ``CONTROL``, like the base and the timing
+ECO revision. The RTL and testbench changes are patches
 that make applies to a copy of the frozen sources.
 
 Registers touched
@@ -1059,12 +1099,16 @@ Registers touched
   exactly these registers.
 
 Patch
-  The new bit is a spare flip-flop near the register port, with a 16-bit
-  compare of the access address against 0x0009 and 0x0000, its write mux and
-  reset in front of D, and the read-back merged into the two read-data
-  registers' D inputs. The load enable of the output registers is gated
-  where its buffer trees start, one gate for each tree root, in the east
-  band. About 30 gates and one flip-flop, all from clusters near their loads.
+  The new bit is a spare flip-flop beside the load gate in the east band. Its
+  write mux and reset stand in front of D, and its read-back is merged into
+  the two read-data registers' D inputs by the AO22 and OR2 beside them. The
+  address compare reuses the nets of the read-data decode that are already
+  products of the address bits, so it needs a few two-input gates where a
+  compare built from the 16 bits needed ten levels and missed setup by
+  1,172 ps. The load decode is gated once, and each of the two select gates
+  that combine it with the reset gets a spare copy, which takes over the
+  branches of its tree that reach the output registers alone, so that the
+  slice counter goes on counting. Run 22's patch takes 24 spares.
 
 Frozen
   Base layers (every cell, filler and tap in its place with its master),
@@ -1074,18 +1118,21 @@ Frozen
   held as it was.
 
 Nets rerouted
-  The patch's gates drive about 30 new nets. About 25 existing nets gain or
-  lose a pin: the 16 address bits, the write strobe, write data bit 0, the
-  core reset, the enable roots, the two read-data D nets and the ties of the
-  clusters used. That makes about 55 nets, and the goal bounds the count at
-  100 to leave room for a patch that needs a buffer on a long wire.
+  The patch's gates drive 24 new nets, and 24 existing nets gain or lose a
+  pin (the reused decode nets, the strobes, write data bit 0, the core reset,
+  the load decode, the select trees' moved branches, the two read-data D
+  nets and the ties of the spares used), 48 in run 22. The goal bounds the
+  count at 100, about twice that, to leave room for a buffer on a long wire
+  and for a spare that must be given up because the held wires shut its
+  pins in.
 
 Timing
   The revision is judged at the timing ECO's limits (10 ps hold uncertainty,
   150 ps transition). No path that met setup in the timing ECO may fail
-  after it. The patch's own paths run from the address and control registers
-  through at most eight gates, and from the new flip-flop across the east
-  band to the enable roots, about 150 um of wire.
+  after it. The gates at the read-data D inputs add to paths that had about
+  10 ps of slack, which is why the flow keeps 120 ps free on every path into
+  the read data (see Spare cells). In run 22 the worst path through the patch
+  had +59.8 ps at SS, from the new flip-flop to the output registers.
 
 Masks
   The base layers are unchanged, so only metal and via masks may differ. A
@@ -1097,5 +1144,7 @@ RTL freeze
 
 The RTL is frozen from commit eb8e5ba on. A later change to the RTL must
 give its reason in its commit message, naming the run report, review finding
-or failing test that asks for it. The ECO revision's netlist is proven equal
-to the RTL of the freeze.
+or failing test that asks for it. The timing ECO revision's netlist is proven
+equal to the RTL of the freeze. The metal ECO revision changes the RTL by a
+patch that make applies to a copy, and its netlist is proven equal to that
+copy.

@@ -145,3 +145,18 @@ metal-equivalence: $(METAL_EQ_DIR)/pass
 # Sign-off of the metal ECO revision
 signoff-metal: metal $(METAL_SYNTH_NETLIST) $(METAL_DESIGN)
 	signoff run $(METAL_SIGNOFF_CONFIG) -D build=$(OLNEY_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg_metal_eco
+
+# The mask check must fail on a copy of the metal ECO's GDS with a shape added
+# on a base layer (poly gate, 7/0) in the top cell
+METAL_FAULT_DIR = $(METAL_DIR)/faults
+.PHONY: metal-faults
+metal-faults: $(METAL_FINAL_DIR)/olney_pwg.gds $(ECO_FINAL_DIR)/olney_pwg.gds
+	@mkdir -p $(METAL_FAULT_DIR)
+	@echo "metal faults: writing a copy with a gate shape added"
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layer = layout.layer(7, 0); layout.top_cell().shapes(layer).insert(db.DBox(100.0, 100.0, 100.2, 100.2)); \
+	  layout.write(sys.argv[2])' $< $(METAL_FAULT_DIR)/base_layer.gds
+	@if $(MAKE) --no-print-directory metal-check-masks METAL_CHECK_GDS=$(METAL_FAULT_DIR)/base_layer.gds \
+	    METAL_CHECK_OUT=$(METAL_FAULT_DIR)/base_layer; then \
+	  echo "metal faults: the mask check passed on a changed base layer"; exit 1; \
+	else echo "metal faults: the mask check failed on a changed base layer, as it must"; fi
