@@ -913,6 +913,61 @@ limit. The specification expected about 9.6 mV (1.37%) on ``VDD``, and
 sign-off read 9.55 mV (1.36%) at the covariance banks, which leaves 4.4 mV
 (0.64%) to your grid (run 21).
 
+Metal ECO revision
+==================
+
+The metal ECO revision is the one that goes to silicon. It is the timing ECO
+revision with one functional change made in metal only: the register
+``CONTROL`` at 0x0009, whose bit ``HOLD_OUTPUT`` holds ``warp_homography`` and
+``warp_slice`` at the load, and ``ID`` 0x4F504732 (0x4F504731 in the other
+revisions and the grade). The Olney-PWG interface describes both in its
+section Metal ECO revision. ``make handoff`` writes its views into
+``handoff/metal``, from the layout in ``build/olney_pwg/metal/final``, with the
+timing ECO's constraints.
+
+What is the same as in the timing ECO revision:
+
+* every cell, filler and tap, each with its master and in its place, so the
+  base layers and every mask up to V0 are unchanged,
+* the pins, their order and the outline, so the LEF abstract keeps its pins,
+* the clock tree (the new register is a spare flip-flop that was already a
+  ``core_clk`` sink),
+* the power grid on M8, M9, V7 and V8, and every signal wire that the patch
+  does not touch,
+* the port budgets, constraints, scan chains and resets.
+
+What differs:
+
+.. list-table:: Metal ECO revision against the timing ECO revision (run 22)
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Metal ECO revision
+   * - Masks that differ
+     - M1 to M7 and V1 to V6. M8, M9, V7, V8 and every base layer are
+       unchanged (per-layer comparison of the two GDS files, ``make
+       metal-check-masks``)
+   * - Windows of about 10 um that hold a changed shape
+     - 71 of 486
+   * - Spares used
+     - 24 of 776 (2 AND2, 2 AO22, 1 flip-flop, 9 inverters, 4 NAND2,
+       3 NOR2, 3 OR2)
+   * - Nets routed again
+     - 48, every other wire held
+   * - Setup at SS, worst path through the patch
+     - +59.8 ps (``HOLD_OUTPUT`` to the output registers), block WNS
+       +8.8 ps as in the timing ECO (flow extraction)
+   * - Scan
+     - ``HOLD_OUTPUT`` is not on a chain. Test generation must take it as
+       unknown during capture, which leaves the output registers' load and
+       read-data bit 0 untested by scan
+
+No port register, port buffer or clock net changed, so the metal ECO
+revision's timing models can differ from the timing ECO's only through the
+patch's wires beside the port nets. ``make handoff`` checks them against the
+flat block like the other revisions' models.
+
 What was not checked
 ====================
 

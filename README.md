@@ -57,6 +57,18 @@ The grade's targets are the base's except where its column says otherwise.
 
 ## Status
 
+Work since release 1.2 (commits after 79254c9): every layout now carries
+spare cells (`flow/spares.tcl`), and the metal ECO revision, a metal-only
+functional change of the timing ECO revision that adds the register
+`CONTROL` and changes `ID`, is built by `make metal` from those spares
+(Olney-PWG specification, sections Spare cells and Metal ECO revision; run
+22). The table above still gives release 1.2's figures, from layouts without
+spares. The whole sign-off of the four levels is run 23; until its figures
+are entered here, the new layouts are judged only by run 22's flow figures
+and checks.
+
+Release 1.2:
+
 Nothing is signed off, because only SIGNOFF PASS is. Run 21, `make signoff`
 from a clean checkout of commit 79254c9, exited 0 after 3 h 3 min and gave:
 
