@@ -313,14 +313,24 @@ for {set chain 0} {$chain < 9} {incr chain} {
   lappend lengths $length
 }
 set unchained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
     incr unchained
   }
+  # Spare flip-flops stand outside the chains by plan (specification, Scan):
+  # each is a DFFHQNx1 of the spare stage whose D is tied low
   if {[string match DFF* [[$inst getMaster] getName]]} {
-    fail "[$inst getName] is a flop without scan"
+    set data [[$inst findITerm D] getNet]
+    if {[string match spare_* [$inst getName]] && [string match DFFHQNx1_* [[$inst getMaster] getName]] \
+        && $data ne "NULL" && [string match spare_*_low [$data getName]]} {
+      incr spare_flops
+    } else {
+      fail "[$inst getName] is a flop without scan"
+    }
   }
 }
+puts "floorplan check: $spare_flops spare flip-flops outside the chains"
 if {$unchained} {
   fail "$unchained scan flops are on no chain"
 }
