@@ -295,3 +295,14 @@ derates and uncertainties of the functional constraints.
      - 77,677 base, 80,486 grade
      - 14,086 base, 14,640 grade (placed cells)
      - :doc:`21_release_signoff`
+   * - 22 spare cells and the metal ECO
+     - 086da14 to 6120aed
+     - GDS of the base, timing ECO, grade and metal ECO with spares; metal patch P5 meets timing on the flow's extraction
+     - +8.8 base, ECO and metal, +6.5 grade (flow, with the read-data margin)
+     - 0
+     - +13.5 base, +8.5 metal (FF, 10 ps uncertainty), +13.1 grade
+     - 0
+     - 0 router violations
+     - 77,623 base (synthesis)
+     - 14,244 base, 14,710 grade (placed cells)
+     - :doc:`22_spares_metal_eco`
