@@ -514,3 +514,25 @@ been written. None of them changes the architecture.
        alone, and a branch that reaches both is split further down.
      - The patched register-map case on the metal ECO's netlist, and the
        equivalence of that netlist with the patched RTL (run 22, run 23).
+   * - F23
+     - A scan input's port buffer (BUFx2) drives the wire from the pin to the
+       delay buffers beside its chain's first flop. In the base with spares
+       sign-off read 134.7 ps of slew at SS there, and after the timing ECO
+       had buffered that wire 153.0 ps against the ECO's 150 ps limit, while
+       the flow's own estimate read 144.5 ps (run 23).
+     - medium
+     - The scan inputs' port buffers are BUFx4. With them the timing ECO finds
+       no pin over its 140 ps target and adds no cell (run 24).
+     - Sign-off's electrical check of the timing ECO (run 24); the whole
+       sign-off of the fixed layouts is not yet run.
+   * - F24
+     - Sign-off's rtl check of the base failed in run 23 with 2,777 registers
+       of each side left without a partner and 1,224 next states "differing"
+       through them, while the machine also ran other checks beside the
+       sign-off. The same check alone on the same layout passed (7 of 7
+       items, 1,416 s), as did the grade's in the same run.
+     - medium
+     - The release sign-off runs with nothing else on the machine. The
+       result of a check that depends on the machine's load is recorded as
+       a weakness of the command's rtl check.
+     - Run 23 (the check again alone).

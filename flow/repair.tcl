@@ -13,12 +13,17 @@ buffer_ports -buffer_cell $port_buffer
 # constraints hold them constant: scan_en, scan_mode and the scan inputs.
 # Later repairs take out a buffer put in by hand on a net that they see as
 # constant, so each is kept with set_dont_touch.
+# A scan input's buffer drives the wire from the pin to the delay buffers
+# beside its chain's first flop, which reached 153 ps of slew at SS behind a
+# BUFx2 once the timing ECO had buffered it (run 23), so it is a BUFx4.
+set scan_port_buffer BUFx4_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 set hand_buffers 0
 foreach port [all_inputs -no_clocks] {
   set loads [get_pins -quiet -of_objects [get_nets -of_objects $port]]
   if {![llength $loads]} continue
   if {[llength $loads] == 1 && [get_property [get_property [get_cells -of_objects $loads] liberty_cell] is_buffer]} continue
-  set buffer [insert_buffer -net [get_name $port] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
+  set cell [expr {[string match {scan_in*} [get_name $port]] ? $scan_port_buffer : $port_buffer}]
+  set buffer [insert_buffer -net [get_name $port] -buffer_cell $cell -buffer_name port_buffer -net_name port_net]
   set_dont_touch $buffer
   incr hand_buffers
 }
