@@ -31,9 +31,10 @@ Results
        The rtl check alone on the same layout afterwards: PASS, 7 of 7
        items, 1,416 s
    * - timing ECO
-     - see below
+     - SIGNOFF FAIL, 27 passed (frozen and goals among them)
      - electrical: one pin over 150 ps at SS, ``scan_in_delay17343/A``,
-       153.0 ps (F23)
+       153.0 ps (F23); mutants (``tool:`` row). The ECO added one slew
+       buffer; its own checks pass; hold at FF +5.7 ps at 10 ps
    * - metal ECO
      - see below
      -
@@ -45,6 +46,7 @@ Results
 
    SIGNOFF OPEN olney_pwg_fast (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL olney_pwg (not signed off): 26 passed; failed: rtl; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL olney_pwg_eco (not signed off): 27 passed; failed: electrical; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
    FAIL  electrical   11 of 13 items passed, 3295 s
            fail slew/func/SS: 1 pins over; worst scan_in_delay17343/A 0.153 ns (at most 0.15)
 
