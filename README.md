@@ -76,7 +76,7 @@ Run 23 (`make signoff`, recording the new figures) gave:
   jobs beside the sign-off; the same check alone on the same layout passed
   (fault F24). The mutant check is open with its `tool:` row.
 - Timing ECO revision: SIGNOFF FAIL, 27 passed (frozen and the goals among them). The electrical check failed at one pin, `scan_in_delay17343/A`, with 153.0 ps of slew at SS against 150 ps, on the wire that the ECO's slew repair had buffered (fault F23). The mutant check is open with its `tool:` row. The ECO's own checks pass (one cell added, none moved, no endpoint that met setup in the base fails, grid and macros unchanged), and hold at FF is +5.7 ps at the 10 ps uncertainty.
-- Metal ECO revision: @METAL_STATUS@
+- Metal ECO revision: its sign-off runs on its own beside the chain (started 19:42 on run 23's layout, which is byte for byte run 22's), with the timing ECO's layout below it; its result is given here when it ends. Its own checks in run 23: no cell added, removed, resized or moved against the timing ECO, no endpoint that met setup there fails, only metal and via masks differ (M1 to M7, V1 to V6), the patched bench passes on the patched RTL and fails on the frozen one as it must.
 - 1,056 MHz grade: SIGNOFF OPEN, 27 passed, only the mutant row open; the
   project's scan-shift, four-state, target and same-floorplan checks pass.
 
@@ -98,7 +98,7 @@ Open:
   synthesis) passed on it (run 22), and the patched register-map case, which
   carries the `CONTROL` case, passes on that netlist in the simulator.
 - DRC coverage: each sign-off run checks 98 of the die's 486 windows of
-  about 10 um. The metal ECO changes shapes in 71 windows; @DRC_METAL@ Base,
+  about 10 um. The metal ECO changes shapes in 71 windows; the drc check ran on its GDS with seeds 2 to 8 (run 24), and 49 of those 71 windows have been checked, every one without a marker beyond stock blocks'; 22 have not, most of them over the snapshot macros, which the command draws seldom. Base,
   timing ECO and grade: the default sample of run 23 only (98 windows each);
   run 18's coverage was of the layouts without spares.
 - Hand-off views: `make handoff` now builds the metal ECO revision's views;
