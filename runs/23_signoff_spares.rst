@@ -11,6 +11,11 @@ ECO. Nothing else that the run reads changed between those commits.
 figure, so the record check printed N/A and ``runs/signoff.csv`` was
 rewritten.
 
+The chain ended with exit status 2 after 15,063 s (4 h 11 min). Its own
+sign-off of the metal ECO was stopped at its start and run on its own beside
+the chain's last checks, from 19:42, into a folder of its own, so that the
+two would not run twice over the same layout.
+
 During the run the machine also ran the metal ECO's DRC seeds, its
 equivalence jobs, a mutant run and view generation, up to about 19 threads
 on 15 cores. A release run has the machine to itself.
@@ -36,8 +41,12 @@ Results
        153.0 ps (F23); mutants (``tool:`` row). The ECO added one slew
        buffer; its own checks pass; hold at FF +5.7 ps at 10 ps
    * - metal ECO
-     - see below
-     -
+     - @METAL@
+     - the project's metal checks in the chain: no cell added, removed,
+       resized or moved, no endpoint that met setup in the timing ECO fails
+       (largest loss 195.5 ps at a scan input), only M1 to M7 and V1 to V6
+       differ, the patched bench passes (2 of 2 runs); the own equivalence
+       job ended undecided (INCONCLUSIVE, exit 2), which fails
    * - 1,056 MHz grade
      - SIGNOFF OPEN, 27 passed
      - mutants (``tool:`` row)

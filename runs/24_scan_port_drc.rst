@@ -41,5 +41,60 @@ passed with no marker beyond the rules that stock blocks break.
 ``scripts/drc_windows.py --changed`` reports, for each changed window, the
 seeds that checked it, and fails while any was never checked.
 
-The counts are in the README's status; windows over the snapshot macros
-are drawn seldom, as run 18 found, and were the last unchecked.
+.. list-table:: Seeds on the metal ECO's GDS
+   :header-rows: 1
+
+   * - Seed
+     - Windows
+     - New
+     - Union of the die
+     - Wall time
+   * - 2
+     - 98
+     - 98
+     - 98
+     - 1,647 s
+   * - 3
+     - 98
+     - 64
+     - 162
+     - 1,926 s
+   * - 4
+     - 98
+     - 46
+     - 208
+     - 1,790 s
+   * - 5
+     - 98
+     - 28
+     - 236
+     - 1,635 s
+   * - 6
+     - 98
+     - 24
+     - 260
+     - 1,636 s
+   * - 7
+     - 98
+     - 25
+     - 285
+     - 1,664 s
+   * - 8
+     - 98
+     - 11
+     - 296
+     - 1,664 s
+
+.. code-block:: text
+
+   drc windows: metal, 296 of 486 windows checked (60.9%) by seeds 2, 3, 4, 5, 6, 7, 8; 190 never checked
+   drc windows: FAIL 22 of 71 windows with changed shapes never checked: 12,16 13,10 13,12 13,13 13,15 13,16 14,10 16,9 16,10 17,10 18,10 20,6 20,9 20,10 20,15 21,10 21,14 21,16 22,9 22,14 22,15 22,16
+
+49 of the 71 changed windows have been checked, all clean; 22 have not.
+Columns 12 to 14 lie over the snapshot macros' west pair, which the command
+draws seldom, as run 18 found for the macro windows. The default sample of
+run 23's metal sign-off ran on a GDS of the same layout (the mask comparison
+of the two files finds no difference) whose bytes differ, so the script,
+which holds every run to one file, does not join it. The base's, the timing
+ECO's and the grade's new layouts had only run 23's default sample (98
+windows each).
