@@ -306,3 +306,25 @@ derates and uncertainties of the functional constraints.
      - 77,623 base (synthesis)
      - 14,244 base, 14,710 grade (placed cells)
      - :doc:`22_spares_metal_eco`
+   * - 23 whole sign-off with spares, recorded
+     - 0c0ecfd (metal patch script 6120aed)
+     - GDS of all four; base FAIL (rtl under load, passes alone), timing ECO FAIL (one pin 153 ps), grade OPEN, metal ECO see record; 4 h 11 min
+     - +15.3 base and ECO, +15.7 grade
+     - 0
+     - +10.7 base, +5.7 ECO (10 ps), +11.6 grade (FF)
+     - 0
+     - 0 (98 windows each)
+     - 77,603 base, 81,059 grade
+     - 14,248 base, 14,714 grade (placed cells)
+     - :doc:`23_signoff_spares`
+   * - 24 scan-input port buffers, DRC of the metal ECO
+     - eb8aa6f
+     - base and timing ECO to GDS with BUFx4 scan port buffers; ECO electrical passes (121.3 ps); DRC seeds 2 to 8 on the metal ECO
+     - +13.0 (flow)
+     - 0
+     - +25.8 (flow, SS)
+     - 0
+     - 0 (seeds 2 to 8: 296 windows)
+     - ``-``
+     - ``-``
+     - :doc:`24_scan_port_drc`
