@@ -971,6 +971,10 @@ flat block like the other revisions' models.
 What was not checked
 ====================
 
+* The views of the base, the timing ECO and the grade were last built and
+  checked on release 1.2's layouts, which had no spare cells. The figures of
+  those sections that name runs 15 to 21 are from those layouts. Only the
+  metal ECO revision's views were built on a layout with spares (run 22).
 * Nothing is signed off. Run 21 gave SIGNOFF OPEN for the base, the ECO and
   the 1,056 MHz grade, with only the mutant check open (a ``tool:`` row), and
   the project's scan-shift, four-state, target and same-floorplan checks
