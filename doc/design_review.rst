@@ -536,3 +536,17 @@ been written. None of them changes the architecture.
        result of a check that depends on the machine's load is recorded as
        a weakness of the command's rtl check.
      - Run 23 (the check again alone).
+   * - F25
+     - The metal patch joins weak drivers to long new wires: the write data
+       and write strobe registers' QN outputs, the core reset, the decode
+       products and x1 spares each drive a wire across the centre to the
+       load gate in the east band. Sign-off read 35 pins over the 150 ps
+       limit at SS (worst 388.5 ps at a spare inverter's input) on run 23's
+       metal ECO, and the flow did not measure slew after the patch.
+     - high
+     - Not fixed. The metal stage now counts the pins over the limit (39 at
+       SS on the layout with BUFx4 scan port buffers). The patch must tap
+       each existing net with a spare buffer beside its driver and repeat
+       every patch wire longer than a cluster pitch with spare buffers, and
+       the stage must fail on a pin over the limit.
+     - Run 23 (sign-off's electrical check of the metal ECO).

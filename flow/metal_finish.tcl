@@ -53,6 +53,16 @@ foreach mode {func shift} {
 }
 set_mode func
 
+# Count the pins over the timing ECO's 150 ps slew limit, the scan ports free
+# so that their trees are measured too. The patch's long wires behind weak
+# drivers broke it at 35 pins in run 23's sign-off.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+foreach scene [get_scenes *] {
+  with_output_to_variable slew_text {report_check_types -max_slew -violators -scenes $scene}
+  puts [format "metal: %s %d pins over the slew limit" [get_name $scene] [regexp -all -line {\(VIOLATED\)} $slew_text]]
+}
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # Report the paths through the patch's nets and into the patched pins
 set patch_nets [get_nets -quiet metal_eco_*]
 puts "metal: [llength $patch_nets] patch nets"
