@@ -76,12 +76,27 @@ Run 23 (`make signoff`, recording the new figures) gave:
   jobs beside the sign-off; the same check alone on the same layout passed
   (fault F24). The mutant check is open with its `tool:` row.
 - Timing ECO revision: SIGNOFF FAIL, 27 passed (frozen and the goals among them). The electrical check failed at one pin, `scan_in_delay17343/A`, with 153.0 ps of slew at SS against 150 ps, on the wire that the ECO's slew repair had buffered (fault F23). The mutant check is open with its `tool:` row. The ECO's own checks pass (one cell added, none moved, no endpoint that met setup in the base fails, grid and macros unchanged), and hold at FF is +5.7 ps at the 10 ps uncertainty.
-- Metal ECO revision: its sign-off runs on its own beside the chain (started 19:42 on run 23's layout, which is byte for byte run 22's), with the timing ECO's layout below it; its result is given here when it ends. Its own checks in run 23: no cell added, removed, resized or moved against the timing ECO, no endpoint that met setup there fails, only metal and via masks differ (M1 to M7, V1 to V6), the patched bench passes on the patched RTL and fails on the frozen one as it must.
+- Metal ECO revision: its sign-off ran on its own beside the chain's last
+  checks (run 23's layout, byte for byte run 22's). @METAL_VERDICT@ The
+  electrical check failed at 35 pins at SS, worst 388.5 ps against 150 ps:
+  the patch joins weak drivers to wires across the centre (fault F25, not yet
+  fixed), besides the timing ECO's pin of F23. Its frozen check (base layers,
+  pins, pin order, outline, clock tree, M8, M9, V7, V8) and its equivalence
+  with the patched RTL's synthesis passed. Its own checks in run 23: no cell
+  added, removed, resized or moved against the timing ECO, no endpoint that
+  met setup there fails, only metal and via masks differ (M1 to M7, V1 to
+  V6), the patched bench passes on the patched RTL and fails on the frozen
+  one as it must; the own equivalence job ended undecided.
 - 1,056 MHz grade: SIGNOFF OPEN, 27 passed, only the mutant row open; the
   project's scan-shift, four-state, target and same-floorplan checks pass.
 
 Open:
 
+- The metal patch's slew (fault F25): its long wires behind weak drivers
+  broke the 150 ps limit at 35 pins. The patch must tap existing nets with
+  spare buffers beside their drivers and repeat long patch wires; the metal
+  stage now counts the pins over the limit (39 on the layout with BUFx4 scan
+  port buffers) but does not yet fail on them.
 - Scan-input port buffers (fault F23): the timing ECO on run 23's layout
   failed the 150 ps transition limit by 3 ps at one pin. The flow now uses
   BUFx4 port buffers on the scan inputs; with them the timing ECO adds no cell
@@ -110,9 +125,10 @@ Open:
 CI (`.ci/run`, which calls `make test`) now also applies the metal ECO's
 patches and runs its bench case on the patched and on the frozen RTL
 (`make ci-metal`, a few seconds). The parts that the spares and the port
-buffers change were run by hand on this commit's flow (equivalence, early
-sign-off and floorplan checks of the base and the grade); no dry run of the
-whole of CI was made after them.
+buffers change were run by hand: the equivalence, early sign-off and
+floorplan checks of the base on the flow with BUFx4 scan port buffers, and
+the grade's early sign-off and floorplan check on the flow before that change.
+No dry run of the whole of CI was made after them.
 
 ## Using the repository
 
