@@ -963,6 +963,10 @@ What differs:
        unknown during capture, which leaves the output registers' load and
        read-data bit 0 untested by scan
 
+The metal ECO revision is not ready for hand-off: its patch's long wires
+behind weak drivers break the 150 ps transition limit at 35 pins at SS (run
+23, fault F25 of the Olney-PWG design review).
+
 No port register, port buffer or clock net changed, so the metal ECO
 revision's timing models can differ from the timing ECO's only through the
 patch's wires beside the port nets. ``make handoff`` checks them against the
