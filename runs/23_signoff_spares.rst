@@ -41,7 +41,7 @@ Results
        153.0 ps (F23); mutants (``tool:`` row). The ECO added one slew
        buffer; its own checks pass; hold at FF +5.7 ps at 10 ps
    * - metal ECO
-     - not ended when this record was written; every check that had ended passed but electrical (35 pins over 150 ps at SS, F25)
+     - not ended when this record was written (gatesim, drc, mutants, goals still running); lock, size, structure, design, crossings, frozen, lvs, placement, parasitics, slack, corners, equiv, rtl, coverage, grid, power, ir, bench, clocks, exceptions, constrained and sdc passed, electrical failed (35 pins over 150 ps at SS, F25)
      - the project's metal checks in the chain: no cell added, removed,
        resized or moved, no endpoint that met setup in the timing ECO fails
        (largest loss 195.5 ps at a scan input), only M1 to M7 and V1 to V6

@@ -77,7 +77,7 @@ Run 23 (`make signoff`, recording the new figures) gave:
   (fault F24). The mutant check is open with its `tool:` row.
 - Timing ECO revision: SIGNOFF FAIL, 27 passed (frozen and the goals among them). The electrical check failed at one pin, `scan_in_delay17343/A`, with 153.0 ps of slew at SS against 150 ps, on the wire that the ECO's slew repair had buffered (fault F23). The mutant check is open with its `tool:` row. The ECO's own checks pass (one cell added, none moved, no endpoint that met setup in the base fails, grid and macros unchanged), and hold at FF is +5.7 ps at the 10 ps uncertainty.
 - Metal ECO revision: its sign-off ran on its own beside the chain's last
-  checks (run 23's layout, byte for byte run 22's). When this was written its last checks (rtl, gatesim, mutants, drc) were still running, and every check that had ended passed but electrical. The
+  checks (run 23's layout, byte for byte run 22's). When this was written its gate-level, DRC and mutant checks were still running; every other check had passed (rtl and equiv among them, against the patched RTL and its synthesis) but electrical. The
   electrical check failed at 35 pins at SS, worst 388.5 ps against 150 ps:
   the patch joins weak drivers to wires across the centre (fault F25, not yet
   fixed), besides the timing ECO's pin of F23. Its frozen check (base layers,
