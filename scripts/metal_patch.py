@@ -251,7 +251,6 @@ class Builder:
         self.gates = []
         self.signals = {}
         self.count = 0
-        self.reused = {}
 
     def new_net(self, label):
         self.count += 1
@@ -301,7 +300,6 @@ class Builder:
             uncovered -= set(literals)
         for index in sorted(uncovered):
             chosen.append((variables[index], wanted[index]))
-        self.reused[name] = [signal for signal, wanted_value in chosen if signal.startswith("product_")]
         if len(chosen) == 1:
             signal, value = chosen[0]
             self.signal(name, self.net(signal, value, region), True)
@@ -607,7 +605,7 @@ def build(args):
                     else:
                         split(output, parity ^ (kind_of == "inverter"))
                 else:
-                    regs = registers_of(net) if False else set()
+                    regs = set()
                     for output_pin, output in netlist.instances[name][1].items():
                         if output_pin in OUTPUT_PINS and output:
                             regs |= registers_of(output.lstrip("\\"))
