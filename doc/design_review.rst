@@ -544,9 +544,16 @@ been written. None of them changes the architecture.
        limit at SS (worst 388.5 ps at a spare inverter's input) on run 23's
        metal ECO, and the flow did not measure slew after the patch.
      - high
-     - Not fixed. The metal stage now counts the pins over the limit (39 at
-       SS on the layout with BUFx4 scan port buffers). The patch must tap
-       each existing net with a spare buffer beside its driver and repeat
-       every patch wire longer than a cluster pitch with spare buffers, and
-       the stage must fail on a pin over the limit.
-     - Run 23 (sign-off's electrical check of the metal ECO).
+     - Fixed in run 25. The patch script keeps every wire within its
+       driver's reach (18 um from an x1 spare, 48 um from an x2 one, 15 um a
+       unit of strength from an existing net's pins) and serves a further
+       sink by a chain of spare repeaters; the register port's logic and the
+       new flip-flop stand beside the decode, and single bits come from the
+       copies of their registers nearest to it. The stage fails on any pin
+       over the limit in any scene (make metal; make metal-faults builds the
+       patch at five times the reaches and sees the stage fail on 20 pins).
+       Run 25's patch: no pin over the limit in the flow's extraction, worst
+       patch pin 121.9 ps at SS.
+     - Run 23 (sign-off's electrical check of the metal ECO, which found
+       it); run 25 and make metal-faults (the fix and the stage's fault
+       run).

@@ -1099,16 +1099,42 @@ Registers touched
   exactly these registers.
 
 Patch
-  The new bit is a spare flip-flop beside the load gate in the east band. Its
+  The new bit is a spare flip-flop beside the register port's decode. Its
   write mux and reset stand in front of D, and its read-back is merged into
   the two read-data registers' D inputs by the AO22 and OR2 beside them. The
-  address compare reuses the nets of the read-data decode that are already
-  products of the address bits, so it needs a few two-input gates where a
-  compare built from the 16 bits needed ten levels and missed setup by
-  1,172 ps. The load decode is gated once, and each of the two select gates
+  address compare and the strobes reuse the nets of the read-data decode
+  that are already products of the address, write and request bits, and
+  each single bit comes from the copy of its register nearest to the
+  decode, so the compare needs a few two-input gates where one built from
+  the 16 bits needed ten levels and missed setup by 1,172 ps. The load
+  decode is gated once in the east band, and each of the two select gates
   that combine it with the reset gets a spare copy, which takes over the
   branches of its tree that reach the output registers alone, so that the
-  slice counter goes on counting. Run 22's patch takes 24 spares.
+  slice counter goes on counting.
+
+Wire reach
+  Every patch wire stays within its driver's reach: 18 um from an x1 spare,
+  48 um from an x2 spare (BUFx2, AND2x2, OR2x2), and on an existing net
+  15 um from one of its pins for each unit of its driver's strength (its
+  driver's margin is not the patch's to spend). A sink further away is
+  served by a chain of spare repeaters (BUFx2, or an OR2 or AND2 with its
+  inputs joined), the cheapest path over the free ones where every hop is
+  within reach; a hop costs its length and its square over 48 um, so chains
+  take even hops. The reaches come from run 23's sign-off and the stage's own
+  extraction (x1 spares 3 to 5 ps, x2 cells about 2 ps of slew per routed
+  um at SS, routes 1.0 to 1.3 times the distance) and aim at 110 ps under
+  the 150 ps limit (fault F25). Where a gate's kind has no free spare near,
+  an AOI21, OAI21 or AO22 with its other pins on their tie to 0 stands in
+  (AOI21(a, b, 0) = NAND2, OAI21(a, a, b) = NAND2, AOI21(a, a, b) = NOR2),
+  and an inverting gate with its inputs joined serves as an inverter. The
+  stage fails on any pin over the slew limit in any scene.
+
+  Between the register port and the east band the banks leave no spares,
+  so the held value reaches the load gate by four BUFx2 hops round their
+  south side. Run 25's patch takes 30 spares, 8 of them repeaters. One hop,
+  from the load decode's OR3x2 to the load gate 39 um away, lies beyond the
+  15 um a unit of an x2 existing driver (no spare stands nearer); the patch
+  script reports it.
 
 Frozen
   Base layers (every cell, filler and tap in its place with its master),
@@ -1118,21 +1144,25 @@ Frozen
   held as it was.
 
 Nets rerouted
-  The patch's gates drive 24 new nets, and 24 existing nets gain or lose a
-  pin (the reused decode nets, the strobes, write data bit 0, the core reset,
-  the load decode, the select trees' moved branches, the two read-data D
-  nets and the ties of the spares used), 48 in run 22. The goal bounds the
-  count at 100, about twice that, to leave room for a buffer on a long wire
-  and for a spare that must be given up because the held wires shut its
-  pins in.
+  The patch's gates drive 30 new nets, and about 30 existing nets gain or
+  lose a pin (the reused decode nets, the strobes, the copy of write data
+  bit 0, the core reset, the load decode, the select trees' moved branches,
+  the two read-data D nets and the ties of the spares used), 60 in run 25
+  (48 in run 22, before the repeaters). The goal bounds the count at 100, to
+  leave room for repeaters on long wires and for a spare that must be given
+  up because the held wires shut its pins in.
 
 Timing
   The revision is judged at the timing ECO's limits (10 ps hold uncertainty,
   150 ps transition). No path that met setup in the timing ECO may fail
   after it. The gates at the read-data D inputs add to paths that had about
   10 ps of slack, which is why the flow keeps 120 ps free on every path into
-  the read data (see Spare cells). In run 22 the worst path through the patch
-  had +59.8 ps at SS, from the new flip-flop to the output registers.
+  the read data (see Spare cells). In run 25 the worst path through the patch
+  had +39.6 ps at SS in the flow's extraction, from the new flip-flop through
+  the four repeaters, the load gate and a select copy to the output
+  registers; with OR2 repeaters in place of the buffers it had +5.9 ps,
+  which is why a chain takes a buffer where one stands within 25 um more.
+  The worst slew on a patch pin was 121.9 ps at SS.
 
 Masks
   The base layers are unchanged, so only metal and via masks may differ. A

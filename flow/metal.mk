@@ -52,6 +52,9 @@ endef
 # it (DRT-0073), and the patch is built again without it
 METAL_ATTEMPTS = 8
 
+# Scale of the patch's wire reaches: 1 but in the fault run below
+METAL_REACH_SCALE ?= 1
+
 $(METAL_FINAL_DIR)/olney_pwg.def: $(METAL_STAMP_DIR)/metal.inputs
 	@rm -rf $(METAL_LAYOUT_DIR) $(METAL_PATCH_DIR) $(METAL_FINAL_DIR)
 	@mkdir -p $(METAL_LAYOUT_DIR) $(METAL_PATCH_DIR) $(METAL_REPORTS_DIR) $(METAL_LOG_DIR) $(METAL_FINAL_DIR)
@@ -60,7 +63,7 @@ $(METAL_FINAL_DIR)/olney_pwg.def: $(METAL_STAMP_DIR)/metal.inputs
 	  echo "flow: metal patch from spares, attempt $$attempt"; \
 	  python3 scripts/metal_patch.py --netlist $(ECO_FINAL_DIR)/olney_pwg.v --def $(ECO_FINAL_DIR)/olney_pwg.def \
 	    --liberty $(METAL_LIBERTY) --tcl $(METAL_PATCH_DIR)/patch.tcl --report $(METAL_PATCH_DIR)/patch.json \
-	    --exclude $(METAL_PATCH_DIR)/shut_in.txt > $(METAL_LOG_DIR)/patch_script.log 2>&1 \
+	    --exclude $(METAL_PATCH_DIR)/shut_in.txt --reach-scale $(METAL_REACH_SCALE) > $(METAL_LOG_DIR)/patch_script.log 2>&1 \
 	    || { tail -20 $(METAL_LOG_DIR)/patch_script.log; exit 1; }; \
 	  tail -1 $(METAL_LOG_DIR)/patch_script.log; \
 	  $(METAL_ENV) $(ROUTER) flow/metal_patch.tcl > $(METAL_LOG_DIR)/patch.log 2>&1 \
@@ -160,3 +163,9 @@ metal-faults: $(METAL_FINAL_DIR)/olney_pwg.gds $(ECO_FINAL_DIR)/olney_pwg.gds
 	    METAL_CHECK_OUT=$(METAL_FAULT_DIR)/base_layer; then \
 	  echo "metal faults: the mask check passed on a changed base layer"; exit 1; \
 	else echo "metal faults: the mask check failed on a changed base layer, as it must"; fi
+	@echo "metal faults: building the patch with five times the wire reaches (no repeaters)"
+	@if $(MAKE) --no-print-directory metal METAL_DIR=$(METAL_FAULT_DIR)/reach METAL_REACH_SCALE=5 \
+	    > $(METAL_FAULT_DIR)/reach.log 2>&1; then \
+	  echo "metal faults: the stage passed with wires beyond their drivers' reach"; exit 1; \
+	else grep "pins over the slew limit" $(METAL_FAULT_DIR)/reach.log; \
+	  echo "metal faults: the stage failed on the slew limit, as it must"; fi

@@ -55,11 +55,19 @@ set_mode func
 
 # Count the pins over the timing ECO's 150 ps slew limit, the scan ports free
 # so that their trees are measured too. The patch's long wires behind weak
-# drivers broke it at 35 pins in run 23's sign-off.
+# drivers broke it at 35 pins in run 23's sign-off, before the patch
+# script kept each wire within its driver's reach.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+file delete -force $::env(REPORTS_DIR)/metal.slew.rpt
+set slew_misses 0
 foreach scene [get_scenes *] {
   with_output_to_variable slew_text {report_check_types -max_slew -violators -scenes $scene}
-  puts [format "metal: %s %d pins over the slew limit" [get_name $scene] [regexp -all -line {\(VIOLATED\)} $slew_text]]
+  set count [regexp -all -line {\(VIOLATED\)} $slew_text]
+  puts [format "metal: %s %d pins over the slew limit" [get_name $scene] $count]
+  set slew_report [open $::env(REPORTS_DIR)/metal.slew.rpt a]
+  puts $slew_report "scene [get_name $scene]\n$slew_text"
+  close $slew_report
+  incr slew_misses $count
 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
@@ -74,5 +82,10 @@ foreach mode {func shift} {
   }
 }
 set_mode func
+
+# The stage fails on any pin over the limit (fault F25), after the reports
+if {$slew_misses} {
+  error "metal: $slew_misses pins over the slew limit over all scenes, listed in metal.slew.rpt"
+}
 file rename -force $final_dir/olney_pwg.def.new $final_dir/olney_pwg.def
 puts "metal: done"

@@ -21,10 +21,54 @@ SPARE_PINS = {
     "AND2x2": (["A", "B"], "Y"),
     "OR2x2": (["A", "B"], "Y"),
     "AO22x1": (["A1", "A2", "B1", "B2"], "Y"),
+    "AOI21x1": (["A1", "A2", "B"], "Y"),
+    "OAI21x1": (["A1", "A2", "B"], "Y"),
     "DFFHQNx1": (["D"], "QN"),
 }
 
+# The spares that can stand for each gate of the patch: the cell, the pins
+# that take each of the gate's inputs (a spare's other pins stay on its tie
+# to 0), and a cost in um of distance that makes a gate take its own kind
+# unless that stands much further away. With the 0 on the unused pins:
+# AOI21(a, b, 0) = NAND2, OAI21(a, a, b) = NAND2, AOI21(a, a, b) = NOR2,
+# AO22(a, b, 0, 0) = AND2, AO22(a, a, b, b) = OR2, and any inverting gate
+# with all its inputs on one net is an inverter.
+SUBSTITUTES = {
+    "INVx1": [("INVx1", [["A"]], 0.0), ("NAND2x1", [["A", "B"]], 6.0), ("NOR2x1", [["A", "B"]], 6.0),
+              ("AOI21x1", [["B"]], 8.0), ("OAI21x1", [["A1", "A2", "B"]], 8.0)],
+    "NAND2x1": [("NAND2x1", [["A"], ["B"]], 0.0), ("AOI21x1", [["A1"], ["A2"]], 6.0),
+                ("OAI21x1", [["A1", "A2"], ["B"]], 6.0)],
+    "NOR2x1": [("NOR2x1", [["A"], ["B"]], 0.0), ("AOI21x1", [["A1", "A2"], ["B"]], 6.0)],
+    "AND2x2": [("AND2x2", [["A"], ["B"]], 0.0), ("AO22x1", [["A1"], ["A2"]], 15.0)],
+    "OR2x2": [("OR2x2", [["A"], ["B"]], 0.0), ("AO22x1", [["A1", "A2"], ["B1", "B2"]], 15.0)],
+    "AO22x1": [("AO22x1", [["A1"], ["A2"], ["B1"], ["B2"]], 0.0)],
+    "BUFx2": [("BUFx2", [["A"]], 0.0)],
+    "DFFHQNx1": [("DFFHQNx1", [["D"]], 0.0)],
+}
+
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L"}
+
+# Spares that serve as repeaters (inputs tied together), in order of
+# preference; all have an x2 output stage
+REPEATER_KINDS = ("BUFx2", "OR2x2", "AND2x2")
+STRONG_KINDS = set(REPEATER_KINDS)
+
+# Longest reach, in um between cell origins, that a driver may span to a
+# sink. Run 23's sign-off and the stage's own extraction put x1 spares at
+# 3 to 5 ps and x2 cells at about 2 ps of slew per routed um at SS, with
+# routes 1.0 to 1.3 times the distance: these reaches aim at 110 ps, under
+# the 150 ps limit. An existing net gets only short branches, since its
+# driver's margin is not the patch's to spend: 15 um for each unit of the
+# driver's drive strength, at most the x2 reach. A chain's cost grows with
+# the square of each hop, so that it prefers even hops.
+REACH_WEAK = 18.0
+REACH_STRONG = 48.0
+REACH_TAP = 15.0
+REPEATER_COST = 10.0
+# An OR2 or AND2 as a repeater takes about 80 ps at SS, a BUFx2 about 60:
+# a chain takes them only where no buffer stands within 25 um more
+GATE_REPEATER_COST = 25.0
+REGION_REACH = 60.0
 
 
 class PatchError(Exception):
@@ -234,12 +278,13 @@ class Signatures:
         return found
 
     def products(self, netlist):
-        """Every net, in either polarity, that is a product of two or more literals."""
+        """Every net, in either polarity, that is a product of literals: the
+        single literals are the sources' buffered copies."""
         found = []
         for net, table in self.tables.items():
             for true, value in ((True, table), (False, self.mask ^ table)):
                 literals = self.literals(value)
-                if literals and len(literals) >= 2:
+                if literals:
                     found.append((net, true, literals, len(netlist.loads.get(net, []))))
         return found
 
@@ -299,7 +344,15 @@ class Builder:
             chosen.append((signal, True))
             uncovered -= set(literals)
         for index in sorted(uncovered):
-            chosen.append((variables[index], wanted[index]))
+            copies = [(distance(net), net, true, literals) for net, true, literals, loads in products
+                      if len(literals) == 1 and index in literals]
+            if not copies:
+                chosen.append((variables[index], wanted[index]))
+                continue
+            near, net, true, literals = min(copies, key=lambda copy: (copy[0], copy[1]))
+            signal = f"copy_{net}"
+            self.signal(signal, net, true if literals[index] else not true)
+            chosen.append((signal, wanted[index]))
         if len(chosen) == 1:
             signal, value = chosen[0]
             self.signal(name, self.net(signal, value, region), True)
@@ -334,6 +387,24 @@ class Builder:
         net, true = terms[0]
         self.signal(name, net, true)
         return name
+
+
+def buffered_copies(netlist, net):
+    """Nets that carry a net's value through buffers and inverters alone, with
+    their parity (1 where inverted)."""
+    found = [(net, 0)]
+    index = 0
+    while index < len(found):
+        current, parity = found[index]
+        index += 1
+        for name, pin in netlist.loads.get(current, []):
+            kind = netlist.kind(name)
+            if kind == "logic":
+                continue
+            output = netlist.instances[name][1].get("Y", "").lstrip("\\")
+            if output and all(output != seen for seen, p in found):
+                found.append((output, parity ^ (kind == "inverter")))
+    return found
 
 
 def load_gate_point(netlist, registers):
@@ -461,7 +532,7 @@ def build(args):
         builder.signal(name, net, False)
         sources.append(net)
         variables.append(name)
-    builder.signal("data0", register_output(netlist, r"u_cfg_port\.reg_wdata\[0\]\$\S*"), False)
+    data0_register = register_output(netlist, r"u_cfg_port\.reg_wdata\[0\]\$\S*")
     reset_net = netlist.instances["u_core_reset.u_bypass"][1]["Y"].lstrip("\\")
     builder.signal("reset", reset_net, True)
 
@@ -494,8 +565,14 @@ def build(args):
     address0 = {bit: False for bit in range(16)}
     builder.cover("select9", address9, products, variables, region, distance)
     builder.cover("select0", address0, products, variables, region, distance)
-    builder.conjunction("write_strobe", [("write", True), ("request", True)], region)
-    builder.conjunction("read_strobe", [("write", False), ("request", True)], region)
+    builder.cover("write_strobe", {16: True, 17: True}, products, variables, region, distance)
+    builder.cover("read_strobe", {16: False, 17: True}, products, variables, region, distance)
+
+    # The written bit from the copy of its register nearest to the decode
+    # (the register itself may stand far from the register port)
+    copies = buffered_copies(netlist, data0_register)
+    data0_net, data0_parity = min(copies, key=lambda copy: (distance(copy[0]), copy[0]))
+    builder.signal("data0", data0_net, bool(data0_parity))
     builder.conjunction("write9", [("select9", True), ("write_strobe", True)], region)
     builder.conjunction("read9", [("select9", True), ("read_strobe", True)], region)
     builder.conjunction("read0", [("select0", True), ("read_strobe", True)], region)
@@ -622,15 +699,17 @@ def build(args):
 
     return netlist, positions, builder, rewires, {
         "gate_net": gate_net, "keep_value": int(keep_value), "select_gates": select_gates, "selects": selects,
-        "reset_net": reset_net,
+        "reset_net": reset_net, "anchors": {"register_port": [sink[1], sink[2]]},
     }
 
 
-def assign(netlist, positions, builder, rewires, excluded, anchor_gate="load_gate"):
+def assign(netlist, positions, builder, rewires, excluded, anchors, anchor_gate="read_data0"):
     """Give every patch gate a spare of its kind, from the loads back: a gate
     that drives existing pins takes the free spare nearest to them, and every
-    other gate the one nearest to its loads among the patch's gates. The
-    state flip-flop goes next to the load gate, whose path is the longest."""
+    other gate the one nearest to its loads among the patch's gates. A gate
+    of a region with an anchor counts only the loads near the anchor (the far
+    ones are reached by repeaters). The state flip-flop goes next to the
+    read-data gate, beside the register port's decode that feeds it."""
     spares = {}
     for name, (master, x, y) in positions.items():
         match = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_(\d+)", name)
@@ -643,10 +722,19 @@ def assign(netlist, positions, builder, rewires, excluded, anchor_gate="load_gat
     by_output = {gate["output"]: gate for gate in gates}
 
     def take(gate, x, y):
-        candidates = [s for s in spares.get(gate["kind"], []) if s[0] not in used]
-        if not candidates:
-            raise PatchError(f"no free spare {gate['kind']} left for {gate['label']}")
-        best = min(candidates, key=lambda s: abs(s[1] - x) + abs(s[2] - y))
+        choice = None
+        for cell, groups, penalty in SUBSTITUTES[gate["kind"]]:
+            for spare in spares.get(cell, []):
+                if spare[0] in used:
+                    continue
+                cost = (abs(spare[1] - x) + abs(spare[2] - y) + penalty, spare[0])
+                if choice is None or cost < choice[0]:
+                    choice = (cost, spare, cell, groups)
+        if choice is None:
+            raise PatchError(f"no free spare for {gate['label']} ({gate['kind']})")
+        cost, best, cell, groups = choice
+        gate["cell"] = cell
+        gate["pins"] = groups
         gate["spare"] = best[0]
         gate["target"] = (round(x, 2), round(y, 2))
         gate["distance"] = round(abs(best[1] - x) + abs(best[2] - y), 2)
@@ -657,6 +745,11 @@ def assign(netlist, positions, builder, rewires, excluded, anchor_gate="load_gat
         for other in gates:
             if gate["output"] in other["inputs"] and other.get("spare"):
                 points.append(positions[other["spare"]][1:])
+        anchor_point = anchors.get(gate["region"])
+        if anchor_point:
+            near = [p for p in points if manhattan(p, anchor_point) <= REGION_REACH]
+            if near:
+                return near
         return points
 
     # The gates that drive existing pins first, then back towards the sources
@@ -688,6 +781,8 @@ def assign(netlist, positions, builder, rewires, excluded, anchor_gate="load_gat
         if not progress:
             raise PatchError(f"no order to place {[gate['label'] for gate in pending]}")
 
+    repeat(netlist, positions, builder, rewires, spares, used)
+
     # Report the wire that each gate's nets span
     for gate in gates:
         total = 0.0
@@ -701,6 +796,148 @@ def assign(netlist, positions, builder, rewires, excluded, anchor_gate="load_gat
             ys = [p[1] for p in points]
             total += max(xs) - min(xs) + max(ys) - min(ys)
         gate["wire_um"] = round(total, 1)
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def repeat(netlist, positions, builder, rewires, spares, used):
+    """Keep every patch wire within its driver's reach: a sink beyond it is
+    served by a chain of spare repeaters, found as the cheapest path over the
+    free ones where each hop is within its driver's reach. Where no chain
+    fits, the reaches grow by steps and the hop is reported."""
+    gates = builder.gates
+    free = sorted((s for kind in REPEATER_KINDS for s in spares.get(kind, []) if s[0] not in used),
+                  key=lambda s: (REPEATER_KINDS.index(positions[s[0]][0].split("_ASAP7")[0]), s[0]))
+    kind_of = {s[0]: positions[s[0]][0].split("_ASAP7")[0] for s in free}
+    outputs = {gate["output"]: gate for gate in gates}
+    nets = []
+    for gate in gates:
+        for net in gate["inputs"]:
+            if net not in nets:
+                nets.append(net)
+    for rewire in rewires:
+        if rewire["new"] not in nets:
+            nets.append(rewire["new"])
+    moved = {(r["instance"], r["pin"]) for r in rewires}
+    builder.repeaters = []
+    builder.stretched = []
+    for net in nets:
+        # Sources: the driver, and for an existing net each pin that keeps it
+        if net in outputs:
+            driver = outputs[net]
+            sources = [(positions[driver["spare"]][1:], REACH_STRONG if driver["cell"] in STRONG_KINDS else REACH_WEAK, net)]
+        else:
+            sources = []
+            reach = REACH_TAP
+            if net in netlist.drivers and netlist.drivers[net][0] in positions:
+                drive = re.search(r"x(\d+)", netlist.master(netlist.drivers[net][0]))
+                reach = min(REACH_TAP * int(drive.group(1)), REACH_STRONG) if drive else REACH_TAP
+                sources.append((positions[netlist.drivers[net][0]][1:], reach, net))
+            for name, pin in netlist.loads.get(net, []):
+                if name in positions and (name, pin) not in moved:
+                    sources.append((positions[name][1:], reach, net))
+            if not sources:
+                raise PatchError(f"net {net} has no placed pin")
+        sinks = []
+        for gate in gates:
+            for index, input_net in enumerate(gate["inputs"]):
+                if input_net == net:
+                    sinks.append((positions[gate["spare"]][1:], ("gate", gate, index)))
+        for rewire in rewires:
+            if rewire["new"] == net:
+                sinks.append((positions[rewire["instance"]][1:], ("rewire", rewire, None)))
+        sinks.sort(key=lambda sink: min(manhattan(sink[0], source[0]) for source in sources))
+        for point, (what, item, index) in sinks:
+            if any(manhattan(point, source[0]) <= source[1] for source in sources):
+                target = min((manhattan(point, source[0]) - source[1], source[2]) for source in sources
+                             if manhattan(point, source[0]) <= source[1])[1]
+            else:
+                target = chain(net, point, sources, free, used, kind_of, positions, builder)
+            if what == "gate":
+                item["inputs"][index] = target
+            else:
+                item["new"] = target
+
+
+def hop_cost(step):
+    """Cost of one hop: its length, and its square over the x2 reach."""
+    return step + step * step / REACH_STRONG
+
+
+def chain(net, point, sources, free, used, kind_of, positions, builder):
+    """Repeaters from the nearest source to a far sink; returns the net that
+    reaches the sink. New repeaters join the sources."""
+    scale = 1.0
+    while True:
+        nodes = [s for s in free if s[0] not in used]
+        best = {}
+        previous = {}
+        frontier = []
+        for index, (source_point, reach, source_net) in enumerate(sources):
+            key = ("source", index)
+            best[key] = 0.0
+            frontier.append((0.0, key))
+        done = set()
+        found = None
+        while frontier:
+            frontier.sort()
+            cost, key = frontier.pop(0)
+            if key in done:
+                continue
+            done.add(key)
+            if key == ("sink",):
+                found = previous[key]
+                break
+            if key[0] == "source":
+                here, reach = sources[key[1]][0], sources[key[1]][1] * scale
+            else:
+                here, reach = positions[key[1]][1:], REACH_STRONG * scale
+            step = manhattan(here, point)
+            if step <= reach:
+                total = cost + hop_cost(step)
+                if total < best.get(("sink",), 1e18):
+                    best[("sink",)] = total
+                    previous[("sink",)] = key
+                    frontier.append((total, ("sink",)))
+            for name, x, y in nodes:
+                step = manhattan(here, (x, y))
+                if step > reach or ("spare", name) in done:
+                    continue
+                total = cost + hop_cost(step) + REPEATER_COST + (GATE_REPEATER_COST if kind_of[name] != "BUFx2" else 0.0)
+                if total < best.get(("spare", name), 1e18):
+                    best[("spare", name)] = total
+                    previous[("spare", name)] = key
+                    frontier.append((total, ("spare", name)))
+        if found is not None:
+            break
+        scale *= 1.15
+        if scale > 2.0:
+            raise PatchError(f"no repeater chain reaches a sink of {net} at {point}")
+    path = []
+    key = found
+    while key[0] == "spare":
+        path.append(key[1])
+        key = previous[key]
+    path.reverse()
+    current = sources[key[1]][2]
+    here = sources[key[1]][0]
+    for name in path:
+        kind = kind_of[name]
+        output = builder.new_net("repeat")
+        there = positions[name][1:]
+        gate = {"kind": "BUFx2", "cell": kind, "pins": [SPARE_PINS[kind][0]], "inputs": [current], "output": output,
+                "label": "repeater", "region": "repeater", "spare": name, "target": there, "distance": 0.0,
+                "hop_um": round(manhattan(here, there), 1)}
+        builder.gates.append(gate)
+        builder.repeaters.append(gate)
+        used.add(name)
+        sources.append((there, REACH_STRONG, output))
+        current, here = output, there
+    if scale > 1.0:
+        builder.stretched.append({"net": net, "sink": [round(v, 2) for v in point], "scale": round(scale, 2)})
+    return current
 
 
 def write_tcl(path, netlist, builder, rewires):
@@ -733,11 +970,12 @@ def write_tcl(path, netlist, builder, rewires):
              "}",
              "set patch_nets_touched {}"]
     for gate in builder.gates:
-        inputs, output = SPARE_PINS[gate["kind"]]
-        if len(inputs) != len(gate["inputs"]):
-            raise PatchError(f"{gate['label']}: {len(gate['inputs'])} inputs for {gate['kind']}")
-        for pin, net in zip(inputs, gate["inputs"]):
-            lines.append(f"patch_connect {{{gate['spare']}}} {pin} {{{net}}}")
+        output = SPARE_PINS[gate["cell"]][1]
+        if len(gate["pins"]) != len(gate["inputs"]):
+            raise PatchError(f"{gate['label']}: {len(gate['inputs'])} inputs for {len(gate['pins'])} pin groups")
+        for pins, net in zip(gate["pins"], gate["inputs"]):
+            for pin in pins:
+                lines.append(f"patch_connect {{{gate['spare']}}} {pin} {{{net}}}")
         lines.append(f"patch_connect {{{gate['spare']}}} {output} {{{gate['output']}}}")
     for rewire in rewires:
         lines.append(f"patch_connect {{{rewire['instance']}}} {rewire['pin']} {{{rewire['new']}}}")
@@ -752,7 +990,13 @@ def main():
     parser.add_argument("--tcl", required=True, help="patch script to write")
     parser.add_argument("--report", required=True, help="patch description to write (JSON)")
     parser.add_argument("--exclude", help="spares whose pins the held wires shut in, one a line")
+    parser.add_argument("--reach-scale", type=float, default=1.0,
+                        help="scale of every reach; only the stage's fault run sets it, to see the slew check fail")
     args = parser.parse_args()
+    global REACH_WEAK, REACH_STRONG, REACH_TAP
+    REACH_WEAK *= args.reach_scale
+    REACH_STRONG *= args.reach_scale
+    REACH_TAP *= args.reach_scale
     try:
         print(f"{NAME}: reading {args.netlist}")
         netlist, positions, builder, rewires, found = build(args)
@@ -762,16 +1006,25 @@ def main():
         if args.exclude and Path(args.exclude).exists():
             excluded = set(Path(args.exclude).read_text().split())
             print(f"{NAME}: {len(excluded)} spares left out, their pins shut in: {' '.join(sorted(excluded))}")
-        assign(netlist, positions, builder, rewires, excluded)
+        assign(netlist, positions, builder, rewires, excluded, found["anchors"])
         write_tcl(args.tcl, netlist, builder, rewires)
     except PatchError as error:
         fail(str(error))
     kinds = {}
     for gate in builder.gates:
-        kinds[gate["kind"]] = kinds.get(gate["kind"], 0) + 1
+        kinds[gate["cell"]] = kinds.get(gate["cell"], 0) + 1
     for gate in builder.gates:
         print(f"{NAME}: {gate['label']:14s} {gate['kind']:9s} {gate['spare']:28s} {gate['wire_um']:6.1f} um of wire on its nets")
-    report = {"gates": builder.gates, "rewires": rewires, "found": found, "kinds": kinds}
+    for gate in builder.gates:
+        if gate["cell"] != gate["kind"]:
+            print(f"{NAME}: {gate['label']} ({gate['kind']}) on {gate['spare']}, pins {gate['pins']}")
+    hops = [gate["hop_um"] for gate in builder.repeaters]
+    print(f"{NAME}: {len(builder.repeaters)} repeaters, longest hop {max(hops, default=0):.1f} um; "
+          f"{len(builder.stretched)} sinks needed a reach beyond the plan's")
+    for item in builder.stretched:
+        print(f"{NAME}: sink of {item['net']} at {item['sink']} reached at {item['scale']} times the reach")
+    report = {"gates": builder.gates, "rewires": rewires, "found": found, "kinds": kinds,
+              "reach_um": {"x1": REACH_WEAK, "x2": REACH_STRONG, "tap": REACH_TAP}, "stretched": builder.stretched}
     Path(args.report).write_text(json.dumps(report, indent=1) + "\n")
     print(f"{NAME}: {len(builder.gates)} spares ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))}), "
           f"{len(rewires)} existing pins moved")
