@@ -25,5 +25,7 @@ FLOORPLAN_PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(
 
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist
 EQ_RUN = tools/eqcheck/run_eqcheck.sh
+# and a layout netlist against a synthesized one of the same RTL
+EQ_RUN_NETLISTS = tools/eqcheck/run_eqcheck_netlists.sh
 
 endif
