@@ -136,11 +136,21 @@ metal-check-masks: $(ECO_FINAL_DIR)/olney_pwg.gds $(METAL_CHECK_GDS) scripts/gds
 
 metal-checks: metal-check-cells metal-check-setup metal-check-masks metal-equivalence metal-bench
 
-# Equivalence of the metal ECO's netlist with the patched RTL, scan held off
+# Equivalence of the metal ECO's netlist with the patched RTL, scan held off,
+# in two steps: the patched synthesis against the patched RTL with that
+# synthesis's stage hints, then the metal ECO's netlist against the patched
+# synthesis. The metal netlist keeps the base synthesis's register names but
+# not its net names, so the hints of the patched synthesis don't fit it and
+# the one-step job found no relation between the registers (runs 22, 23)
 METAL_EQ_DIR = $(METAL_DIR)/equivalence
-$(METAL_EQ_DIR)/pass: $(METAL_FINAL_DIR)/olney_pwg.v $(METAL_SYNTH_NETLIST)
+$(METAL_EQ_DIR)/synth_pass: $(METAL_SYNTH_NETLIST)
 	@rm -f $@
-	@$(FLOW_ENV) $(EQ_RUN) $(METAL_FINAL_DIR)/olney_pwg.v $(METAL_DIR)/synth/stages $(METAL_EQ_DIR) $(LANES) $(METAL_RTL)
+	@$(FLOW_ENV) $(EQ_RUN) $(METAL_SYNTH_NETLIST) $(METAL_DIR)/synth/stages $(METAL_EQ_DIR)/synth $(LANES) $(METAL_RTL)
+	@touch $@
+
+$(METAL_EQ_DIR)/pass: $(METAL_FINAL_DIR)/olney_pwg.v $(METAL_SYNTH_NETLIST) $(METAL_EQ_DIR)/synth_pass
+	@rm -f $@
+	@$(FLOW_ENV) $(EQ_RUN_NETLISTS) $(METAL_SYNTH_NETLIST) $(METAL_FINAL_DIR)/olney_pwg.v $(METAL_EQ_DIR)/netlists
 	@touch $@
 
 metal-equivalence: $(METAL_EQ_DIR)/pass
@@ -153,7 +163,7 @@ signoff-metal: metal $(METAL_SYNTH_NETLIST) $(METAL_DESIGN)
 # on a base layer (poly gate, 7/0) in the top cell
 METAL_FAULT_DIR = $(METAL_DIR)/faults
 .PHONY: metal-faults
-metal-faults: $(METAL_FINAL_DIR)/olney_pwg.gds $(ECO_FINAL_DIR)/olney_pwg.gds
+metal-faults: $(METAL_FINAL_DIR)/olney_pwg.gds $(ECO_FINAL_DIR)/olney_pwg.gds $(METAL_SYNTH_NETLIST)
 	@mkdir -p $(METAL_FAULT_DIR)
 	@echo "metal faults: writing a copy with a gate shape added"
 	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -163,6 +173,15 @@ metal-faults: $(METAL_FINAL_DIR)/olney_pwg.gds $(ECO_FINAL_DIR)/olney_pwg.gds
 	    METAL_CHECK_OUT=$(METAL_FAULT_DIR)/base_layer; then \
 	  echo "metal faults: the mask check passed on a changed base layer"; exit 1; \
 	else echo "metal faults: the mask check failed on a changed base layer, as it must"; fi
+	@echo "metal faults: a copy of the metal netlist whose read-data bit 1 gate is an AND2 for its OR2"
+	@python3 -c 'import json, re, sys; gate = [g for g in json.load(open(sys.argv[1]))["gates"] if g["label"] == "read_data1"][0]; \
+	  text = open(sys.argv[2]).read(); pattern = r"\b%s_ASAP7_75t_R(\s+%s\b)" % (gate["cell"], re.escape(gate["spare"])); \
+	  text, count = re.subn(pattern, r"AND2x2_ASAP7_75t_R\1", text); assert count == 1 and gate["cell"] == "OR2x2", count; \
+	  open(sys.argv[3], "w").write(text)' $(METAL_PATCH_DIR)/patch.json $(METAL_FINAL_DIR)/olney_pwg.v $(METAL_FAULT_DIR)/and_for_or.v
+	@if $(FLOW_ENV) $(EQ_RUN_NETLISTS) $(METAL_SYNTH_NETLIST) $(METAL_FAULT_DIR)/and_for_or.v $(METAL_FAULT_DIR)/equivalence \
+	    > $(METAL_FAULT_DIR)/equivalence.log 2>&1; then \
+	  echo "metal faults: the netlist equivalence passed on a changed gate"; exit 1; \
+	else tail -n 1 $(METAL_FAULT_DIR)/equivalence.log; echo "metal faults: the netlist equivalence failed on a changed gate, as it must"; fi
 	@echo "metal faults: building the patch with five times the wire reaches (no repeaters)"
 	@if $(MAKE) --no-print-directory metal METAL_DIR=$(METAL_FAULT_DIR)/reach METAL_REACH_SCALE=5 \
 	    > $(METAL_FAULT_DIR)/reach.log 2>&1; then \
