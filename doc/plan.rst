@@ -1129,9 +1129,10 @@ Wire reach
   and an inverting gate with its inputs joined serves as an inverter. The
   stage fails on any pin over the slew limit in any scene.
 
-  Between the register port and the east band the banks leave no spares,
-  so the held value reaches the load gate by four BUFx2 hops round their
-  south side. Run 25's patch takes 30 spares, 8 of them repeaters. One hop,
+  No spare cluster stands between the register port's cluster (208, 64 um)
+  and the east band's (255, 88 to 127 um), so the held value reaches the
+  load gate by four BUFx2 hops by way of the clusters at 214, 36 and 246,
+  47 um. Run 25's patch takes 30 spares, 8 of them repeaters. One hop,
   from the load decode's OR3x2 to the load gate 39 um away, lies beyond the
   15 um a unit of an x2 existing driver (no spare stands nearer); the patch
   script reports it.

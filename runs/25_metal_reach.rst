@@ -211,7 +211,9 @@ the spare's origin in um):
    * - repeaters of the held value
      - BUFx2
      - spare_1_bufx2_4, spare_4_bufx2_3, spare_15_bufx2_4, spare_8_bufx2_3
-     - hops of 10.7, 33.2, 43.0 and 47.9 um, round the banks' south side
+     - hops of 10.7, 33.2, 43.0 and 47.9 um, by way of the clusters at
+       214, 36 and 246, 47 um (none stands between the register port's and
+       the east band's)
      - hold_p
    * - repeaters of read0 to bit 1
      - OR2 with joined inputs
