@@ -328,3 +328,14 @@ derates and uncertainties of the functional constraints.
      - ``-``
      - ``-``
      - :doc:`24_scan_port_drc`
+   * - 25 metal patch within its drivers' reach, equivalence in two steps
+     - 1163f57, f4a4a4e
+     - metal ECO to GDS (P6 to P8); no pin over 150 ps in the stage's extraction (was 39); own equivalence of the metal netlist proved in two steps; DRC seeds 2 and 8 on its GDS
+     - +13.0 block, +39.6 through the patch (flow, SS)
+     - 0
+     - +6.4 (flow, FF, 10 ps)
+     - 0
+     - 0 (seeds 2 and 8: 196 windows)
+     - 77,603 base (synthesis)
+     - 30 spares used
+     - :doc:`25_metal_reach`
