@@ -65,70 +65,58 @@ with only the mutant check's `tool:` row open, on layouts without spare
 cells. Since then every layout carries spare cells, and the metal ECO
 revision has been added (Olney-PWG specification, sections Spare cells and
 Metal ECO revision): the timing ECO revision with the register `CONTROL` at
-0x0009 and `ID` 0x4F504732, built in metal only from 24 spares (`make
-metal`, run 22). Release 1.3 is not made: run 23 below is the recording run,
-and the fixed layouts have not had a whole sign-off.
+0x0009 and `ID` 0x4F504732, built in metal only from spare cells (`make
+metal`). Release 1.3 is not made yet: the table above is run 23's, on the
+layouts before the two fixes below, and the release run on the fixed
+layouts follows.
 
-Run 23 (`make signoff`, recording the new figures) gave:
+Run 23 (`make signoff`, recording the new figures) gave the base SIGNOFF FAIL
+(its rtl check failed while the machine ran other jobs beside it and passed
+alone, fault F24), the timing ECO SIGNOFF FAIL (one pin at 153.0 ps against
+150 ps, fault F23), the grade SIGNOFF OPEN (only the mutant row), and the
+metal ECO an electrical failure at 35 pins (fault F25).
 
-- Base revision: SIGNOFF FAIL, 26 passed. The rtl check failed with 2,777
-  registers of each side left without a partner while the machine ran other
-  jobs beside the sign-off; the same check alone on the same layout passed
-  (fault F24). The mutant check is open with its `tool:` row.
-- Timing ECO revision: SIGNOFF FAIL, 27 passed (frozen and the goals among them). The electrical check failed at one pin, `scan_in_delay17343/A`, with 153.0 ps of slew at SS against 150 ps, on the wire that the ECO's slew repair had buffered (fault F23). The mutant check is open with its `tool:` row. The ECO's own checks pass (one cell added, none moved, no endpoint that met setup in the base fails, grid and macros unchanged), and hold at FF is +5.7 ps at the 10 ps uncertainty.
-- Metal ECO revision: its sign-off ran on its own beside the chain's last
-  checks (run 23's layout, byte for byte run 22's). When this was written its gate-level, DRC and mutant checks were still running; every other check had passed (rtl and equiv among them, against the patched RTL and its synthesis) but electrical. The
-  electrical check failed at 35 pins at SS, worst 388.5 ps against 150 ps:
-  the patch joins weak drivers to wires across the centre (fault F25, not yet
-  fixed), besides the timing ECO's pin of F23. Its frozen check (base layers,
-  pins, pin order, outline, clock tree, M8, M9, V7, V8) and its equivalence
-  with the patched RTL's synthesis passed. Its own checks in run 23: no cell
-  added, removed, resized or moved against the timing ECO, no endpoint that
-  met setup there fails, only metal and via masks differ (M1 to M7, V1 to
-  V6), the patched bench passes on the patched RTL and fails on the frozen
-  one as it must; the own equivalence job ended undecided.
-- 1,056 MHz grade: SIGNOFF OPEN, 27 passed, only the mutant row open; the
-  project's scan-shift, four-state, target and same-floorplan checks pass.
+Fixed since run 23:
+
+- Fault F23: the scan inputs' port buffers are BUFx4. The timing ECO then
+  adds no cell, and sign-off's electrical check passes on it (121.3 ps at SS,
+  run 24; run 25 built the same DEF byte for byte).
+- Fault F25: the metal patch keeps every wire within its driver's reach and
+  serves far sinks by chains of spare repeaters; the stage fails on any pin
+  over the limit (run 25). The patch takes 30 spares (8 of them repeaters)
+  and reroutes 60 nets; in the stage's extraction no pin is over 150 ps
+  (worst patch pin 121.9 ps) and the worst path through the patch has
+  +39.6 ps at SS. Sign-off's electrical check passed on this metal ECO (worst
+  pin 121.3 ps at SS, a scan enable, in a recording run of the metal ECO's
+  sign-off, run 25).
+- The project's own equivalence of the metal ECO's netlist with the patched
+  RTL now goes in two steps (the patched synthesis against the patched RTL,
+  the metal netlist against the patched synthesis) and both pass (run 25);
+  in one step eqcheck had stayed undecided.
 
 Open:
 
-- The metal patch's slew (fault F25): its long wires behind weak drivers
-  broke the 150 ps limit at 35 pins. The patch must tap existing nets with
-  spare buffers beside their drivers and repeat long patch wires; the metal
-  stage now counts the pins over the limit (39 on the layout with BUFx4 scan
-  port buffers) but does not yet fail on them.
-- Scan-input port buffers (fault F23): the timing ECO on run 23's layout
-  failed the 150 ps transition limit by 3 ps at one pin. The flow now uses
-  BUFx4 port buffers on the scan inputs; with them the timing ECO adds no cell
-  and sign-off's electrical check passes (worst 121.3 ps, run 24). Every layout
-  changes with that fix, and none of the fixed layouts has had a whole
-  sign-off yet. That run, without `--record` so that the record check
-  compares, is the release run of 1.3.
+- The release run: one `make signoff` from a clean checkout of the four
+  levels on the fixed layouts, without `--record` so that the record check
+  compares. `runs/signoff.csv` holds run 23's base and grade rows, the timing
+  ECO's rows renewed by a run of its design, frozen, placement, bench and
+  goals checks on the fixed layout (run 25: 0 cells added), and the metal
+  ECO's rows from its recording run.
 - The mutant bar of the sign-off command (a `tool:` row for each of the
   four levels; the metal ECO revision's patched RTL gives the same draw and
   the same five survivors, which the project's own proofs cover).
-- The project's own equivalence job (`make metal-equivalence`) leaves the
-  metal ECO's netlist undecided against the patched RTL, which counts as a
-  failure; sign-off's equiv check (the netlist against the patched RTL's
-  synthesis) passed on it (run 22), and the patched register-map case, which
-  carries the `CONTROL` case, passes on that netlist in the simulator.
 - DRC coverage: each sign-off run checks 98 of the die's 486 windows of
-  about 10 um. The metal ECO changes shapes in 71 windows; the drc check ran on its GDS with seeds 2 to 8 (run 24), and 49 of those 71 windows have been checked, every one without a marker beyond stock blocks'; 22 have not, most of them over the snapshot macros, which the command draws seldom. Base,
-  timing ECO and grade: the default sample of run 23 only (98 windows each);
-  run 18's coverage was of the layouts without spares.
-- Hand-off views: `make handoff` now builds the metal ECO revision's views;
-  they were built and checked on run 22's layout (every timing model within
-  the 3 ps tolerance). The other revisions' views were not built again for
-  the layouts with spares.
+  about 10 um. The metal ECO of run 25 changes shapes in 58 windows; the
+  default sample and seeds 2 to 9 are known to reach 52 of them, and seeds
+  2 and 8 have run on its GDS so far (both clean). Base, timing ECO and
+  grade: the default sample only.
+- Hand-off views of the layouts with spares are being built (run 25).
 - The items under Known limits.
 
-CI (`.ci/run`, which calls `make test`) now also applies the metal ECO's
-patches and runs its bench case on the patched and on the frozen RTL
-(`make ci-metal`, a few seconds). The parts that the spares and the port
-buffers change were run by hand: the equivalence, early sign-off and
-floorplan checks of the base on the flow with BUFx4 scan port buffers, and
-the grade's early sign-off and floorplan check on the flow before that change.
-No dry run of the whole of CI was made after them.
+CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
+runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
+A dry run of `.ci/run` from a clean clone of commit c4c4942 with an empty
+HOME passed in 1,242 s (run 25).
 
 ## Using the repository
 
