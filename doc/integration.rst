@@ -938,7 +938,7 @@ What is the same as in the timing ECO revision:
 
 What differs:
 
-.. list-table:: Metal ECO revision against the timing ECO revision (run 22)
+.. list-table:: Metal ECO revision against the timing ECO revision (run 25)
    :header-rows: 1
    :widths: 34 66
 
@@ -949,39 +949,48 @@ What differs:
        unchanged (per-layer comparison of the two GDS files, ``make
        metal-check-masks``)
    * - Windows of about 10 um that hold a changed shape
-     - 71 of 486
+     - 58 of 486
    * - Spares used
-     - 24 of 776 (2 AND2, 2 AO22, 1 flip-flop, 9 inverters, 4 NAND2,
-       3 NOR2, 3 OR2)
+     - 30 of 776: 22 for the logic (7 INV, 3 NAND2, 3 NOR2 of which one
+       serves as an inverter, 1 OAI21 serving as a NAND2, 2 AND2, 3 OR2,
+       2 AO22, 1 flip-flop) and 8 repeaters (5 BUFx2, 3 OR2 with joined
+       inputs)
    * - Nets routed again
-     - 48, every other wire held
+     - 60, every other wire held
    * - Setup at SS, worst path through the patch
-     - +59.8 ps (``HOLD_OUTPUT`` to the output registers), block WNS
-       +8.8 ps as in the timing ECO (flow extraction)
+     - +39.6 ps (``HOLD_OUTPUT`` through four repeaters and the load gate to
+       the output registers), block WNS +13.0 ps as in the timing ECO (flow
+       extraction)
+   * - Signal transition
+     - no pin over 150 ps; worst patch pin 121.9 ps at SS in the flow's
+       extraction, and sign-off's electrical check passes (worst pin of the
+       block 121.3 ps, a scan enable)
    * - Scan
      - ``HOLD_OUTPUT`` is not on a chain. Test generation must take it as
        unknown during capture, which leaves the output registers' load and
        read-data bit 0 untested by scan
 
-The metal ECO revision is not ready for hand-off: its patch's long wires
-behind weak drivers break the 150 ps transition limit at 35 pins at SS (run
-23, fault F25 of the Olney-PWG design review).
-
 No port register, port buffer or clock net changed, so the metal ECO
 revision's timing models can differ from the timing ECO's only through the
 patch's wires beside the port nets. ``make handoff`` checks them against the
-flat block like the other revisions' models. On run 22's layout every port
-of the metal ECO revision's models at the slow, typical and fast corners
-stood within 1.9 ps of the flat block (largest at the fast corner, ``cfg_wdata[16]`` at the drivers' edges; the reset pins, which the models leave out, not compared), at the hand-off condition, at the
-drivers' edges and at 20 fF.
+flat block like the other revisions' models. On run 25's layouts every port
+of every revision's models at the slow, typical and fast corners stood
+within 2.1 ps of the flat block, at the hand-off condition, at the drivers'
+edges and at 20 fF (144 comparisons a revision, 576 in all; the reset pins,
+which the models leave out, not compared). The metal ECO revision's largest
+difference was 1.7 ps (``cfg_wdata[20]``, setup at the slow corner at the
+drivers' edges), the base's and the timing ECO's 2.1 ps (``imu_data[99]``,
+setup at the typical corner), the grade's 1.4 ps.
 
 What was not checked
 ====================
 
-* The views of the base, the timing ECO and the grade were last built and
-  checked on release 1.2's layouts, which had no spare cells. The figures of
-  those sections that name runs 15 to 21 are from those layouts. Only the
-  metal ECO revision's views were built on a layout with spares (run 22).
+* The figures of the sections that name runs 15 to 21 (port margins,
+  insertion delays, power and drop) are from release 1.2's layouts, which
+  had no spare cells. Run 25's ``make handoff`` built and checked all four
+  revisions' views on the layouts with spares (every model within 2.1 ps of
+  the flat block), but those sections' tables were not written again from
+  them.
 * Nothing is signed off. Run 21 gave SIGNOFF OPEN for the base, the ECO and
   the 1,056 MHz grade, with only the mutant check open (a ``tool:`` row), and
   the project's scan-shift, four-state, target and same-floorplan checks
