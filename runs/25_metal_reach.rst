@@ -267,3 +267,79 @@ answer) rather than 1, naming the changed register; only exit 0 passes:
 
    Verdict: INCONCLUSIVE (exit 2): unmatched-registers u_reg_file.reg_rdata[1]$_DFFE_PP_@1 differs under a relation that names alone do not give
    metal faults: the netlist equivalence failed on a changed gate, as it must
+
+Sign-off of the metal ECO, recording its figures
+------------------------------------------------
+
+``make signoff-metal SIGNOFF_FLAGS=--record`` ran on this metal ECO in the
+working build folder (six jobs), beside the DRC seeds below, the CI dry run
+and ``make handoff``, from 22:17 to 00:27, and wrote the metal ECO revision's
+16 rows into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 422 s
+   PASS  equiv        6 of 6 items passed, 2634 s
+   FAIL  electrical   13 of 14 items passed, 3034 s
+           fail pending/*: nothing fails under the pending row olney_pwg_metal_eco:electrical: remove the row
+   FAIL  rtl          5 of 6 items passed, 7797 s
+           fail registers: 1663 of 11672 registers' next states differ from the RTL: ...
+           note: 2778 registers of the RTL have no partner: u_reg_file.gyro_scale_shadow[52], ...
+   figures: ... setup_slack_ns=0.022207 hold_slack_ns=0.006667 ... power_mw=96.718 synth_cells=76803 ...
+   SIGNOFF FAIL olney_pwg_metal_eco (not signed off): 26 passed; failed: rtl, electrical; open: mutants; ...
+
+The electrical check passed on every pin (worst 121.3 ps at SS, a scan
+enable of a warp register, no patch pin near it) and failed only the pending
+list's row for fault F25, which it found stale; the row is gone. The rtl
+check failed as the base's did in run 23 (fault F24): 2,778 registers of
+each side without a partner, while the machine ran other jobs beside the
+sign-off. Its folder shows a further read of the RTL that the passing runs of
+that check lack. The check was not run alone on this layout. Every other
+check passed but the mutant check (open, ``tool:`` row): goals (nets
+rerouted 60 against 100, no met endpoint failing), frozen, equiv, slack
+(+22.2 ps setup at SS, +6.7 ps hold at FF), drc on the default sample,
+gatesim, bench and the rest.
+
+The timing ECO's rows were renewed by a run of its design, frozen,
+placement, bench and goals checks with ``--record`` on the same layout: no
+cell added, so ``added_percent`` is now 0 (run 23's ECO had added one).
+
+DRC of the changed windows
+--------------------------
+
+The mask check lists 58 windows with a changed shape (GDS sha256
+84006b874f49). The drc check ran on that GDS with seeds 2, 3, 4, 5, 8 and 9
+(three jobs each, two at a time, beside the work above), and the recording
+run checked the default sample. Every run passed, with no marker beyond the
+rules that stock blocks break. The seeds were chosen from run 24's runs on
+the earlier metal GDS, since a seed draws the same windows on any layout of
+this die.
+
+.. code-block:: text
+
+     seed     windows   new  union
+     default       98    98     98
+     2             98    61    159
+     3             98    43    202
+     4             98    42    244
+     5             98    19    263
+     8             98    19    282
+     9             98    13    295
+   drc windows: metal, 295 of 486 windows checked (60.7%) by seeds default, 2, 3, 4, 5, 8, 9; 191 never checked
+   drc windows: FAIL 5 of 58 windows with changed shapes never checked: 21,14 21,16 22,9 22,15 22,16
+
+53 of the 58 changed windows have been checked, all clean; 5 have not (no
+seed run so far draws them).
+
+Hand-off views and CI
+---------------------
+
+``make handoff`` in the working build folder built the views of all four
+revisions on these layouts (the grade's layout was built again for the BUFx4
+port buffers on the way) in 17 min: 144 model comparisons a revision, every
+one within the 3 ps tolerance, largest 2.1 ps (base and timing ECO,
+``imu_data[99]``, setup at the typical corner at the drivers' edges), 1.7 ps
+for the metal ECO, 1.4 ps for the grade.
+
+A dry run of ``.ci/run`` from a clean clone of commit c4c4942 with an empty
+HOME passed in 1,242 s (20 min 42 s wall).
