@@ -534,8 +534,12 @@ been written. None of them changes the architecture.
      - medium
      - The release sign-off runs with nothing else on the machine. The
        result of a check that depends on the machine's load is recorded as
-       a weakness of the command's rtl check.
-     - Run 23 (the check again alone).
+       a weakness of the command's rtl check. It recurred in run 25's
+       recording run of the metal ECO (2,778 registers of each side
+       without a partner, beside DRC seeds, a CI dry run and the hand-off
+       build); the folders of the failing runs hold a further read of the
+       RTL that the passing runs lack.
+     - Run 23 (the check again alone); run 25.
    * - F25
      - The metal patch joins weak drivers to long new wires: the write data
        and write strobe registers' QN outputs, the core reset, the decode
@@ -557,3 +561,28 @@ been written. None of them changes the architecture.
      - Run 23 (sign-off's electrical check of the metal ECO, which found
        it); run 25 and make metal-faults (the fix and the stage's fault
        run).
+   * - F26
+     - The project's own equivalence job of the metal ECO gave eqcheck the
+       patched synthesis's stage hints for a netlist that comes from the
+       base's synthesis. The register names agree (all 14,524 but the new
+       bit), the net names do not, and eqcheck found no relation between the
+       registers and ended undecided (runs 22 and 23).
+     - medium
+     - The job takes two steps: the patched synthesis against the patched
+       RTL with its own hints, then the metal ECO's netlist against the
+       patched synthesis without hints. Both pass.
+     - Run 25 (both steps); make metal-faults (the second step fails on a
+       copy with an AND2 for the OR2 of read-data bit 1).
+   * - F27
+     - No spare cluster stands between the register port's cluster (208,
+       64 um) and the east band's clusters (255, 88 to 127 um): the grid
+       point near 230, 75 um is left out beside the snapshot row. The held
+       value reaches the load gate by four BUFx2 hops, 134 um round the
+       south, and the worst path through the patch keeps +39.6 ps at SS
+       (with OR2 repeaters it kept +5.9 ps).
+     - low
+     - Not changed: the patch is built from spares near its loads and
+       meets setup and slew. A chain takes a buffer where one stands within
+       25 um more than an OR2 or AND2. A later spare plan should put a
+       cluster between the two.
+     - Run 25 (attempts P7 and P8).
