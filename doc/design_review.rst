@@ -574,9 +574,11 @@ been written. None of them changes the architecture.
      - Run 25 (both steps); make metal-faults (the second step fails on a
        copy with an AND2 for the OR2 of read-data bit 1).
    * - F27
-     - No spare cluster stands between the register port's cluster (208,
-       64 um) and the east band's clusters (255, 88 to 127 um): the grid
-       point near 230, 75 um is left out beside the snapshot row. The held
+     - No spare cluster stands between the register port's cluster and the
+       east band's clusters: the grid points near 210, 77 and 242, 77 um are
+       dropped because those denser clusters (at 204.5, 63.8 and 251.4,
+       87.5 um, cell origins a few um off) stand within half a pitch of them,
+       the grid's rule against doubled clusters. The held
        value reaches the load gate by four BUFx2 hops, 134 um round the
        south, and the worst path through the patch keeps +39.6 ps at SS
        (with OR2 repeaters it kept +5.9 ps).
