@@ -125,7 +125,7 @@ HOME passed in 1,242 s (run 25).
 | `make test` | what CI runs: the testbench, coverage and mutants, the window-phase case, the flow through detailed placement, the equivalence proof of that netlist, the early sign-off on the placed DEF and the floorplan and scan check, and the same placement, early sign-off and floorplan check of the 1,056 MHz grade |
 | `make gds` | synthesis, floorplan, placement, clock trees, routing and the GDS of the base revision under `build/olney_pwg/` |
 | `make eco` | the timing ECO revision on the routed base under `build/olney_pwg/eco/`, with the patched constraints of `eco/` |
-| `make metal` | the metal ECO revision on the routed timing ECO under `build/olney_pwg/metal/`: the patched RTL and bench of `eco/` in a copy, the patch from spare cells, routing of the touched nets alone, the GDS (`make metal-checks` compares it with the timing ECO, `make metal-faults` shows the mask check failing) |
+| `make metal` | the metal ECO revision on the routed timing ECO under `build/olney_pwg/metal/`: the patched RTL and bench of `eco/` in a copy, the patch from spare cells, routing of the touched nets alone, the GDS; the stage fails on any pin over the slew limit (`make metal-checks` compares it with the timing ECO and proves its netlist equal to the patched RTL in two steps, `make metal-faults` shows the mask check, the netlist equivalence and the slew limit failing on damaged inputs) |
 | `make ci-metal` | the metal ECO's bench case on the patched RTL, and on the frozen RTL where it must fail |
 | `make signoff` | rebuilds the base, its timing ECO, the metal ECO and the grade to GDS, runs the sign-off command on each (six jobs each, the grade's chain beside the others'), and the project's scan-shift, four-state, target, same-floorplan, ECO and metal ECO checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make fast-gds`, `make fast-checks` | the 1,056 MHz grade's layout under `build/olney_pwg_fast/` with the grade's constraints, and the project's checks on it (any stage of the flow runs for the grade as `fast-STAGE`) |
@@ -188,7 +188,8 @@ by `make handoff` and are not committed.
   them and the power and IR-drop figures are estimates. They have no layout,
   so DRC and LVS take them as black boxes at their LEF pins.
 - The sign-off command's DRC deck checks a sample of the die's 486 windows in
-  each run (98 windows); the windows checked are recorded in runs 18 and 24.
+  each run (98 windows); the windows checked are recorded in runs 18, 24 and
+  25.
 - The timing models hold within the range that the integration notes give
   (loads up to 90 fF, data edges up to 150 ps, the clock edges that the
   hand-off constraints set), checked at 5 and 20 fF and at the drivers'
