@@ -16,7 +16,7 @@ include tools/metal_bench.mk
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all test ci ci-metal ci-function ci-bench ci-mutants ci-early model signoff signoff-parts signoff-run bench doc-picture
+.PHONY: all test ci ci-metal ci-function ci-bench ci-mutants ci-early model signoff signoff-parts signoff-parts-metal signoff-run bench doc-picture
 
 all: backend
 
@@ -67,11 +67,17 @@ SIGNOFF_FLAGS ?=
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg
 
-signoff-parts: signoff-run scan-shift four-state check-targets signoff-eco eco-checks signoff-metal metal-checks
+# Two chains side by side, each one sign-off at a time (a whole sign-off
+# needs up to about 20 GB): the base and then its timing ECO, and the grade
+# and then the metal ECO, which needs the timing ECO's layout but not its
+# sign-off. Each chain takes about two sign-offs' time. Run 26 found the
+# earlier chains (the base, its timing ECO and the metal ECO one after
+# another, the grade beside them) would take about six hours.
+signoff-parts: signoff-run scan-shift four-state check-targets signoff-eco eco-checks
+signoff-parts-metal: fast-signoff-parts signoff-metal metal-checks
 
-# The grade's chain runs beside the base's, each at its pinned thread counts
 signoff:
-	$(MAKE) -k -j 2 signoff-parts fast-signoff-parts
+	$(MAKE) -k -j 2 signoff-parts signoff-parts-metal
 
 # Small floorplan picture of the routed layout for the README (committed; made here)
 doc/layout.png: $(FINAL_DIR)/olney_pwg.def flow/final_picture.tcl

@@ -155,5 +155,6 @@ eco-faults: $(ECO_FINAL_DIR)/olney_pwg.odb $(ECO_DIR)/checks/base_layout.txt $(E
 signoff-eco: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(OLNEY_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg_eco
 
-# Judge the base first, then the ECO: each whole sign-off needs about 30 GB
-.NOTPARALLEL: signoff signoff-parts fast-signoff-parts
+# Each chain of make signoff judges one level at a time: each whole sign-off
+# needs up to about 20 GB
+.NOTPARALLEL: signoff signoff-parts signoff-parts-metal fast-signoff-parts
