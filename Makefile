@@ -9,8 +9,10 @@ include flow/handoff.mk
 include tools/checks.mk
 include flow/eco.mk
 include flow/grade.mk
-include flow/metal.mk
+# The metal ECO's sources first: the metal stage's targets name their files
+# as prerequisites, which make reads as it reads the rule
 include flow/metal_sources.mk
+include flow/metal.mk
 include tools/metal_bench.mk
 
 SIGNOFF_CONFIG = signoff/olney_pwg.toml
