@@ -588,3 +588,26 @@ been written. None of them changes the architecture.
        25 um more than an OR2 or AND2. A later spare plan should put a
        cluster between the two.
      - Run 25 (attempts P7 and P8).
+   * - F28
+     - From a clean checkout, ``make signoff-metal`` ran the sign-off with
+       no design description of the patched copy: the Makefile read the
+       metal stage's rules before the file that names
+       ``build/olney_pwg/metal/design.json``, so the rule's prerequisite was
+       empty, and every check of the metal ECO's sign-off stopped with an
+       error. The working folder had the file from earlier runs.
+     - high
+     - The Makefile reads the metal ECO's sources first (commit 2f7c3b4).
+     - Run 26 (the first metal sign-off failed; after the fix, with the file
+       deleted, make built it and the sign-off ran).
+   * - F29
+     - ``make signoff`` judged the base, the timing ECO and the metal ECO
+       one after another, beside the grade, to keep two whole sign-offs at a
+       time: about six hours with each taking about two, against the four
+       that the release asks for.
+     - medium
+     - Two chains side by side: the base and then the timing ECO, the grade
+       and then the metal ECO, which needs the timing ECO's layout but not
+       its sign-off (commit d4ce23b).
+     - Run 26 found it; no whole ``make signoff`` has run with the new
+       chains.
+
