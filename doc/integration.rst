@@ -949,7 +949,7 @@ What differs:
        unchanged (per-layer comparison of the two GDS files, ``make
        metal-check-masks``)
    * - Windows of about 10 um that hold a changed shape
-     - 58 of 486
+     - 57 of 486 (run 26)
    * - Spares used
      - 30 of 776: 22 for the logic (7 INV, 3 NAND2, 3 NOR2 of which one
        serves as an inverter, 1 OAI21 serving as a NAND2, 2 AND2, 3 OR2,

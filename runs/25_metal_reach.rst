@@ -230,12 +230,13 @@ The load decode's OR3x2 reaches the load gate 39 um away, beyond the 30 um
 that its drive strength allows, since no spare stands nearer; the script
 reports that hop. Its net's slew is 86.8 ps.
 
-Own checks on P8: no cell added, moved, resized or removed (102,609 cells);
-all 123,516 endpoints that met setup in the timing ECO still meet it (largest
-loss 361.2 ps in shift mode at SS, into output registers whose shift paths
-keep over 9 ns); only M1 to M7 and V1 to V6 differ from the timing ECO's GDS,
-in 58 of the die's 486 windows; the patched bench passes 2 of 2 runs on the
-patched RTL. ``make metal-faults`` sees the mask check fail on a copy with a
+Own checks, run in the working build on P7 (no cell added, moved, resized
+or removed of 102,609; all 123,516 endpoints that met setup in the timing
+ECO still meet it, largest loss 361.2 ps in shift mode at SS into output
+registers whose shift paths keep over 9 ns; only M1 to M7 and V1 to V6
+differ, in 58 windows) and again on P8 in run 26 (the same, largest loss
+328.6 ps, 57 windows); the patched bench passes 2 of 2 runs on the patched
+RTL. ``make metal-faults`` sees the mask check fail on a copy with a
 gate-layer shape, and the stage fail with five times the reaches (20 pins
 over the limit over all scenes).
 
@@ -307,8 +308,10 @@ cell added, so ``added_percent`` is now 0 (run 23's ECO had added one).
 DRC of the changed windows
 --------------------------
 
-The mask check lists 58 windows with a changed shape (GDS sha256
-84006b874f49). The drc check ran on that GDS with seeds 2, 3, 4, 5, 8 and 9
+The DRC runs below checked P8's GDS (sha256 84006b874f49). The list of
+changed windows that they were judged against here was written by the mask
+check on P7's GDS (58 windows); run 26's mask check on P8 lists 57 (the same
+but window 25,3), and against it 52 are checked and the same 5 never. The drc check ran on that GDS with seeds 2, 3, 4, 5, 8 and 9
 (three jobs each, two at a time, beside the work above), and the recording
 run checked the default sample. Every run passed, with no marker beyond the
 rules that stock blocks break. The seeds were chosen from run 24's runs on
@@ -328,8 +331,8 @@ this die.
    drc windows: metal, 295 of 486 windows checked (60.7%) by seeds default, 2, 3, 4, 5, 8, 9; 191 never checked
    drc windows: FAIL 5 of 58 windows with changed shapes never checked: 21,14 21,16 22,9 22,15 22,16
 
-53 of the 58 changed windows have been checked, all clean; 5 have not (no
-seed run so far draws them).
+53 of P7's 58 changed windows, and 52 of P8's 57, have been checked, all
+clean; 5 have not (no seed run so far draws them).
 
 Hand-off views and CI
 ---------------------

@@ -339,3 +339,14 @@ derates and uncertainties of the functional constraints.
      - 77,603 base (synthesis)
      - 30 spares used
      - :doc:`25_metal_reach`
+   * - 26 release sign-off of release 1.3
+     - 7883c50 (base, grade), 2f7c3b4 (timing ECO, metal ECO)
+     - GDS of all four; SIGNOFF OPEN for each (28, 29, 29 and 28 passed), only the mutant ``tool:`` rows open, record passing; project checks pass
+     - +22.2 base, ECO and metal, +14.9 grade
+     - 0
+     - +11.7 base, +6.7 ECO and metal (10 ps), +12.9 grade (FF)
+     - 0
+     - 0 (98 windows each)
+     - 77,603 base, 76,803 metal (patched RTL), 81,059 grade
+     - 14,245 base, ECO and metal, 14,855 grade (placed cells)
+     - :doc:`26_release_signoff`

@@ -16,107 +16,107 @@ outline, pins, macros and power grid, held to 10 ps and 150 ps from the start.
 
 ![Floorplan of the routed base layout](doc/layout.png)
 
-The routed base layout with spare cells of run 22, which run 23 built again
-byte for byte (`make doc-picture`, drawn by `flow/final_picture.tcl`):
-placement density of the standard cells in 5 um bins, with the wiring and the
-supply mesh hidden. The macros are labelled by group: the sample ring in the
-south-west corner, the snapshot row along the north edge and the covariance
-banks in the middle of the centre band. Inputs enter on the west edge and the
-homographies leave on the east edge. The band free of cells under the
-snapshot row keeps its cut gcells free (fault F17).
+The routed base layout of release 1.3, with spare cells and BUFx4 scan-input
+port buffers (`make doc-picture`, drawn by `flow/final_picture.tcl` from the
+working build, whose final DEFs of all four levels are byte for byte those of
+run 26): placement density of the standard cells in 5 um bins, with the wiring
+and the supply mesh hidden. The macros are labelled by group: the sample ring
+in the south-west corner, the snapshot row along the north edge and the
+covariance banks in the middle of the centre band. Inputs enter on the west
+edge and the homographies leave on the east edge. The band free of cells
+under the snapshot row keeps its cut gcells free (fault F17).
 
 ## Targets and results
 
-Figures are from run 23, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 0c0ecfd with the metal patch script of commit 6120aed
-(`runs/23_signoff_spares.rst`), unless the Run column names another run.
-These layouts carry spare cells; the scan-input port buffers are still BUFx2
-in them (see Status). The metal ECO revision's own figures are in the
-integration notes and run 22. The run records are in `runs/`.
+Figures are from run 26, the release sign-off: `make signoff` from a clean
+checkout of commit 7883c50, whose base and grade chains ran as committed; the
+timing ECO's and the metal ECO's sign-offs then ran by their own make targets
+in the same checkout, brought to commit 2f7c3b4 (`runs/26_release_signoff.rst`
+says why and what differs). The Run column names any other run. The run
+records are in `runs/`.
 
-| Target | Specification | Base revision | Timing ECO revision | 1,056 MHz grade | Run |
-| --- | --- | --- | --- | --- | --- |
-| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +15.3 ps (func, SS) | +15.3 ps (func, SS) | +15.7 ps (func, SS) | 23 |
-| Worst setup path | | `u_mac_engine.g_lane[0].u_lane.coefficient_q[16]` to `high_q[41]` | the same path | `u_mac_engine.g_lane[1].u_lane.coefficient_q[9]` to `low_q[37]` | 23 |
-| Hold | base 5 ps, ECO and grade 10 ps uncertainty, at SS and FF | +10.7 ps (FF), `pose_data[241]` to `u_pose_in.data_port[241]` | +5.7 ps (FF, 10 ps uncertainty) | +11.6 ps (FF) | 23 |
-| cfg_clk and the shift mode | 100 MHz | setup +573.6 ps (shift, SS) | setup +573.6 ps | setup +493.7 ps | 23 |
-| Signal transition | base 200 ps, ECO and grade 150 ps | worst 134.7 ps at SS (a scan input's delay buffer) | worst 153.0 ps at SS, the same pin: over 150 ps (fault F23) | worst 143.8 ps at SS | 23 |
-| ECO changes | at most 3% of instances added, 2% moved | | 1 buffer added (the slew repair of F23), none moved or resized | | 23 |
-| Spare cells | about 1% of cells, derived in the specification | 776 (27 clusters, 32 read-data trios), 78.3 um2, 0.76% of 102,677 placed cells, 0.23% of standard-cell leakage at TT | the base's | 800 (28 clusters, 32 trios), 80.8 um2, 0.74% of 108,328 cells, 0.23% of leakage | 22, 23 |
-| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2) | same (frozen check) | same die, pins, macros and supply shapes as the base's (own check) | 23 |
-| SLVT share | at most 32% of cells | 0% | 0% | 0% | 23 |
-| Hold buffers | under 10% of cell area | 2.65% | 2.65% (the base's, plus one slew buffer) | 3.63% | 23 |
-| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.75 mV) VDD | 1.25% VDD | 1.36% (9.55 mV) VDD | 23 |
-| Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 22.8 ps at SS (own check); sign-off's figure 23.9 ps | the base tree, frozen | 18.0 ps at SS, 21.5 ps at FF (own check, held to 25 ps); sign-off's figure 21.8 ps | 23 |
-| Throughput | lane-cycles per propagation at most 1,200 | 212 cycles x 4 lanes = 848 | same RTL | 848, bench at 947 ps | 23 |
-| Late latch | homographies loaded for edge 96 | last step at edge 83, 12 edges of margin (warp unit test) | same RTL | same edges, 90.9 ns | unit test |
-| Measurement window | 128 ms | 1,024 samples (128.0 ms), ages 1,023 and 1,024 served at all 32 snapshot phases | same RTL | same RTL | 12 |
-| Cells | about 52,000 planned, at most 104,000 | 77,603 after synthesis, 14,449 registers; 102,677 placed | one cell added, 102,678 placed | 81,059 after synthesis; 108,328 placed | 23 |
-| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | 0 (98 windows), pass | 0 (98 windows), pass | 23 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.8% of branches | same | same | 23 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | same | same | 23, 09, 13 |
-| Power | | 96.7 mW at TT on the workload (estimate) | 96.7 mW (estimate) | 106.7 mW (estimate) | 23 |
+| Target | Specification | Base revision | Timing ECO revision | Metal ECO revision | 1,056 MHz grade | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +22.2 ps (func, SS) | +22.2 ps (func, SS) | +22.2 ps (func, SS); worst path through the patch +39.6 ps (flow, run 25) | +14.9 ps (func, SS) | 26 |
+| Worst setup path | | `u_warp_mul4.g_lane[0].u_lane.a_q[10]` to `low_q[33]` | the same path | the same path | `u_imu_in.limit_stage[10]` to `smp_core_time[31]` | 26 |
+| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +11.7 ps (FF), `u_warp_mul4.g_lane[1].u_lane.b_q[3]` to a scan input | +6.7 ps (FF, 10 ps uncertainty), the same path | +6.7 ps (FF, 10 ps uncertainty) | +12.9 ps (FF) | 26 |
+| cfg_clk and the shift mode | 100 MHz | setup +602.5 ps (shift, SS) | setup +602.5 ps | setup +602.5 ps | setup +491.0 ps | 26 |
+| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 121.3 ps at SS (a scan enable) | worst 121.3 ps at SS, the same pin | worst 121.3 ps at SS, the same pin; worst patch pin 121.9 ps in the flow (run 25) | worst 125.7 ps at SS | 26 |
+| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the base needed no repair (0 cells added, moved, resized or removed) | no cell added, moved, resized or removed; 30 spares used (8 as repeaters); 60 nets rerouted against 100; only M1 to M7 and V1 to V6 differ from the timing ECO's GDS | | 26, 25 |
+| Spare cells | about 1% of cells, derived in the specification | 776 (27 clusters, 32 read-data trios), 78.3 um2, 0.76% of 102,589 placed cells, 0.23% of standard-cell leakage at TT (run 23) | the base's | the base's, 30 of them used | 800 (28 clusters, 32 trios), 80.8 um2, 0.73% of 109,492 cells | 26, 23 |
+| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), starting utilization 52.4% | same (frozen check) | same (frozen check: base layers, pins, pin order, outline, clock tree, M8, M9, V7, V8) | same die, pins, macros and supply shapes as the base's (own check); 53.1% at the start | 26 |
+| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | 26 |
+| Hold buffers | under 10% of cell area | 2.4% | the base's | the base's | 4.4% | 26 |
+| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.76 mV) VDD | 1.25% (8.76 mV) VDD | 1.25% (8.76 mV) VDD | 1.36% (9.54 mV) VDD | 26 |
+| Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 22.8 ps at SS (own check); sign-off's figure 22.8 ps | the base tree, frozen | the base tree, frozen | 19.2 ps at SS, 24.3 ps at FF (own check, held to 25 ps); sign-off's figure 25.0 ps | 26 |
+| Throughput | lane-cycles per propagation at most 1,200 | 212 cycles x 4 lanes = 848 | same RTL | same, patched RTL | 848, bench at 947 ps | 26 |
+| Late latch | homographies loaded for edge 96 | last step at edge 83, 12 edges of margin (warp unit test) | same RTL | same; with `HOLD_OUTPUT` the load leaves the outputs unchanged (patched bench) | same edges, 90.9 ns | unit test, 25 |
+| Measurement window | 128 ms | 1,024 samples (128.0 ms), ages 1,023 and 1,024 served at all 32 snapshot phases | same RTL | same | same RTL | 12 |
+| Cells | about 52,000 planned, at most 104,000 | 77,603 after synthesis, 14,449 registers; 102,589 placed | 102,589 placed, none added | 102,589 placed; the patched RTL synthesizes to 76,803 | 81,059 after synthesis; 109,492 placed | 26 |
+| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | 0 (98 windows), pass | 0 (98 windows), pass; 52 of the 57 windows with a changed shape checked (run 25), 5 never | 0 (98 windows), pass | 26, 25 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.8% of branches | same | 98.7% of lines, 97.8% of branches (patched RTL and bench) | same | 26 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | same | same | same | 26, 09, 13 |
+| Power | | 96.7 mW at TT on the workload (estimate) | 96.7 mW (estimate) | 96.7 mW (estimate) | 106.7 mW (estimate) | 26 |
 
 ## Status
 
-Nothing is signed off, because only SIGNOFF PASS is. Release 1.2 (commit
-79254c9, run 21) gave SIGNOFF OPEN for the base, the timing ECO and the grade,
-with only the mutant check's `tool:` row open, on layouts without spare
-cells. Since then every layout carries spare cells, and the metal ECO
-revision has been added (Olney-PWG specification, sections Spare cells and
-Metal ECO revision): the timing ECO revision with the register `CONTROL` at
-0x0009 and `ID` 0x4F504732, built in metal only from spare cells (`make
-metal`). Release 1.3 is not made yet: the table above is run 23's, on the
-layouts before the two fixes below, and the release run on the fixed
-layouts follows.
+Nothing is signed off, because only SIGNOFF PASS is. Release 1.3 is run 26
+(`doc/release_notes.rst`): every layout carries spare cells, and the metal
+ECO revision (Olney-PWG specification, sections Spare cells and Metal ECO
+revision: the timing ECO revision with the register `CONTROL` at 0x0009 and
+`ID` 0x4F504732, built in metal only from 30 spares) is judged with the
+others. Run 26 gave:
 
-Run 23 (`make signoff`, recording the new figures) gave the base SIGNOFF FAIL
-(its rtl check failed while the machine ran other jobs beside it and passed
-alone, fault F24), the timing ECO SIGNOFF FAIL (one pin at 153.0 ps against
-150 ps, fault F23), the grade SIGNOFF OPEN (only the mutant row), and the
-metal ECO an electrical failure at 35 pins (fault F25).
+- Base revision: SIGNOFF OPEN, 28 checks passed (the record check among
+  them), only the mutant check open with its `tool:` row. The project's
+  scan-shift, four-state and target checks pass.
+- Timing ECO revision: SIGNOFF OPEN, 29 checks passed (frozen, goals and record among them), only the mutant row open. The ECO stage found nothing to repair on this base (no cell added, moved, resized or removed); hold at FF is +6.7 ps at the 10 ps uncertainty and the worst slew 121.3 ps against 150 ps.
+- Metal ECO revision: SIGNOFF OPEN, 29 checks passed (frozen, goals, equiv and rtl against the patched RTL, record among them), only the mutant row open. Frozen: base layers, pins, pin order, outline, clock tree and M8, M9, V7, V8 unchanged. Its own checks pass: no cell changed, no endpoint that met setup in the timing ECO fails, only metal and via masks differ, the netlist equal to the patched RTL in two steps, the patched bench on the patched RTL.
+- 1,056 MHz grade: SIGNOFF OPEN, 28 checks passed (record among them), only
+  the mutant row open; the project's scan-shift, four-state, target and
+  same-floorplan checks pass.
 
-Fixed since run 23:
-
-- Fault F23: the scan inputs' port buffers are BUFx4. The timing ECO then
-  adds no cell, and sign-off's electrical check passes on it (121.3 ps at SS,
-  run 24; run 25 built the same DEF byte for byte).
-- Fault F25: the metal patch keeps every wire within its driver's reach and
-  serves far sinks by chains of spare repeaters; the stage fails on any pin
-  over the limit (run 25). The patch takes 30 spares (8 of them repeaters)
-  and reroutes 60 nets; in the stage's extraction no pin is over 150 ps
-  (worst patch pin 121.9 ps) and the worst path through the patch has
-  +39.6 ps at SS. Sign-off's electrical check passed on this metal ECO (worst
-  pin 121.3 ps at SS, a scan enable, in a recording run of the metal ECO's
-  sign-off, run 25).
-- The project's own equivalence of the metal ECO's netlist with the patched
-  RTL now goes in two steps (the patched synthesis against the patched RTL,
-  the metal netlist against the patched synthesis) and both pass (run 25);
-  in one step eqcheck had stayed undecided.
+Fixed in this release's last steps (runs 24 to 26): the scan inputs' BUFx4
+port buffers (fault F23), the metal patch's wires within their drivers'
+reach and the metal stage failing on any pin over the slew limit (F25), the
+metal ECO's own equivalence in two steps (F26), the order in which make reads
+the metal ECO's files (a clean checkout's metal sign-off lacked its design
+description), and make signoff's chains (run 26).
 
 Open:
 
-- The release run: one `make signoff` from a clean checkout of the four
-  levels on the fixed layouts, without `--record` so that the record check
-  compares. `runs/signoff.csv` holds run 23's base and grade rows, the timing
-  ECO's rows renewed by a run of its design, frozen, placement, bench and
-  goals checks on the fixed layout (run 25: 0 cells added), and the metal
-  ECO's rows from its recording run.
+- `make signoff` as one command: run 26 began as one `make signoff` from a
+  clean checkout, but its chains then ran the base, the timing ECO and the
+  metal ECO one after another (about six hours), so the base's and the
+  grade's sign-offs ran in it and the two ECO revisions' sign-offs ran by
+  their own targets beside each other, after the include fix above. The
+  Makefile now runs two chains side by side (the base then the timing ECO,
+  the grade then the metal ECO); no whole `make signoff` has run with them.
 - The mutant bar of the sign-off command (a `tool:` row for each of the
-  four levels; the metal ECO revision's patched RTL gives the same draw and
-  the same five survivors, which the project's own proofs cover).
+  four levels: 25 of 30 caught against 26, the five survivors undecided by
+  the command at this size; the project's own proofs cover all five).
+- The sign-off command's rtl check fails under load on this design (fault
+  F24): 2,778 registers of each side without a partner, in run 23's base and
+  run 25's metal ECO while other jobs ran beside; it passed in run 26 with
+  only the sign-offs on the machine.
 - DRC coverage: each sign-off run checks 98 of the die's 486 windows of
-  about 10 um. The metal ECO of run 25 changes shapes in 58 windows; the
-  default sample and seeds 2 to 9 are known to reach 52 of them, and seeds
-  2 and 8 have run on its GDS so far (both clean). Base, timing ECO and
-  grade: the default sample only.
-- Hand-off views of the layouts with spares are being built (run 25).
+  about 10 um. The metal ECO changes shapes in 57 windows; 52 of them have
+  been checked (the default sample and seeds 2, 3, 4, 5, 8 and 9 on its GDS,
+  run 25), all clean, and 5 never (windows 21,14 21,16 22,9 22,15 22,16).
+  Base, timing ECO and grade: the default sample of run 26 only (98 windows
+  each); run 18's coverage was of the layouts without spares.
+- The integration notes' port tables name runs 15 to 21 (release 1.2's
+  layouts); run 25 built and checked all four revisions' views on the
+  layouts with spares (576 comparisons within 2.1 ps) without writing those
+  tables again.
 - The items under Known limits.
 
 CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
 runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
 A dry run of `.ci/run` from a clean clone of commit c4c4942 with an empty
-HOME passed in 1,242 s (run 25).
+HOME passed in 1,242 s (run 25); the later commits change documents, the
+pending list, the record and the Makefile's sign-off targets, which CI does
+not run.
 
 ## Using the repository
 
@@ -152,7 +152,7 @@ by `make handoff` and are not committed.
 | `doc/design_review.rst` | the review findings and later faults, with their fixes and the tests that cover them |
 | `doc/protocol_models.rst` | the Murphi models of the replay rules and their results |
 | `doc/integration.rst` | what the display-processor top needs, for each revision |
-| `doc/release_notes.rst` | release 1.2: contents, verdicts, open items and known limits |
+| `doc/release_notes.rst` | release 1.3 (and 1.2): contents, verdicts, open items and known limits |
 | `runs/runs.rst` | the table of runs, with a record of each |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
