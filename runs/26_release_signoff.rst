@@ -148,3 +148,11 @@ Figures
 
 Wall time: the base's and the grade's sign-offs 2 h 10 min and 2 h 0 min
 side by side from 00:34; the timing ECO's and the metal ECO's side by side from 02:47 and 02:49, 1 h 57 min and 2 h 11 min. The project's own checks took minutes each.
+
+CI
+--
+
+A dry run of ``.ci/run`` from a clean clone of commit d82080b (the release
+documents, the shared equivalence steps and the Makefile fixes) with an empty
+HOME passed in 1,138 s (18 min 58 s wall), after the four sign-offs had
+ended.

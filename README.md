@@ -113,10 +113,8 @@ Open:
 
 CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
 runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
-A dry run of `.ci/run` from a clean clone of commit c4c4942 with an empty
-HOME passed in 1,242 s (run 25); the later commits change documents, the
-pending list, the record and the Makefile's sign-off targets, which CI does
-not run.
+A dry run of `.ci/run` from a clean clone of commit d82080b with an empty
+HOME passed in 1,138 s (run 26); the commits after it change documents only.
 
 ## Using the repository
 
