@@ -146,8 +146,8 @@ Figures
      - same
      - same
 
-Wall time: the base's and the grade's sign-offs 2 h 10 min and 2 h 0 min
-side by side from 00:34; the timing ECO's and the metal ECO's side by side from 02:47 and 02:49, 1 h 57 min and 2 h 11 min. The project's own checks took minutes each.
+Wall time: the base's and the grade's sign-offs 2 h 10 min (7,825 s) and 1 h 54 min (6,846 s)
+side by side from 00:34; the timing ECO's and the metal ECO's side by side from 02:47 and 02:49, 1 h 56 min (6,952 s) and 2 h 11 min (7,851 s). The project's own checks took minutes each.
 
 CI
 --
