@@ -610,4 +610,30 @@ been written. None of them changes the architecture.
        its sign-off (commit d4ce23b).
      - Run 26 found it; no whole ``make signoff`` has run with the new
        chains.
+   * - F30
+     - The clock edges that the hand-off constraints set at the clock pins
+       grew from 23.9 ps on ``core_clk`` and 30.9 ps on ``cfg_clk`` at SS
+       (release 1.2, run 19) to 73.5 ps and 55.2 ps (release 1.3, run 25's
+       views). The ``core_clk`` pin stands on the north edge at x = 104.9 um
+       as the floorplan puts it, and its one load, the tree's root buffer,
+       stands at 129.9, 88.2 um, about 130 um of M6 and M7 away. The top's
+       clock driver carries that wire, and the edge lies beyond the 0 to
+       60 ps over which run 19 compared the models. What moved the root
+       between the releases was not traced.
+     - low
+     - Not changed in release 1.3: every limit is met, and the hand-off
+       constraints and models carry the edge. The integration notes give
+       it. A later layout should put the root buffer beside the pin.
+     - Run 25's views (``scripts/integration_tables.py``).
+   * - F31
+     - The smallest port hold margin of the hand-off views fell from
+       13.4 ps in the base and 8.4 ps in the ECO revision (register port
+       inputs, release 1.2, run 19) to 8.1 ps, 3.1 ps and 2.4 ps in the
+       base, ECO and metal ECO revisions (inertial inputs at the fast
+       corner, release 1.3, run 25's views). The block's own hold checks
+       pass; the figure is what the top has left against a hold budget of
+       0 at those inputs. The cause was not traced.
+     - low
+     - Not changed in release 1.3. The integration notes give the figures.
+     - Run 25's views (``scripts/integration_tables.py``).
 
