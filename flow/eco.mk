@@ -37,7 +37,7 @@ ECO_ENV = $(BACKEND_ENV) SDC_FILE=$(ECO_FUNC_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC
 # Files written beside the targets of the base and the ECO
 $(LAYOUT_DIR)/13_finish.spef: $(LAYOUT_DIR)/13_finish.odb ;
 $(FINAL_DIR)/olney_pwg.odb: $(FINAL_DIR)/olney_pwg.def ;
-$(ECO_FINAL_DIR)/olney_pwg.odb $(ECO_FINAL_DIR)/olney_pwg.spef: $(ECO_FINAL_DIR)/olney_pwg.def ;
+$(ECO_FINAL_DIR)/olney_pwg.odb $(ECO_FINAL_DIR)/olney_pwg.spef $(ECO_FINAL_DIR)/olney_pwg.v: $(ECO_FINAL_DIR)/olney_pwg.def ;
 
 # Constraints: the base's, patched into the ECO's folder
 $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) &: $(FLOW_SDC) $(SHIFT_SDC) $(ECO_PATCH)
