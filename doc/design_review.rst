@@ -538,8 +538,19 @@ been written. None of them changes the architecture.
        recording run of the metal ECO (2,778 registers of each side
        without a partner, beside DRC seeds, a CI dry run and the hand-off
        build); the folders of the failing runs hold a further read of the
-       RTL that the passing runs lack.
-     - Run 23 (the check again alone); run 25.
+       RTL that the passing runs lack. It recurred in run 27 on the grade,
+       with only the base's and the grade's sign-offs on the machine, as in
+       run 26 where it passed: 1,224 next states "differing" through 2,777
+       registers of each side without a partner, on a final netlist, DEF
+       and synthesis netlist byte for byte those that passed in run 26. The
+       failing run's folder holds the second read of the RTL with a
+       flattening optimisation and a conflict limit of 100 where passing
+       runs used 3,000. So the check's verdict varies on identical inputs
+       (failures so far in run 23's base, run 25's metal ECO and run 27's
+       grade, every other run of it on the layouts with spares passing). What
+       makes it take the second path was not found. A pending row cannot
+       hold it, because a row under which nothing fails must be removed.
+     - Run 23 (the check again alone); runs 25 and 27.
    * - F25
      - The metal patch joins weak drivers to long new wires: the write data
        and write strobe registers' QN outputs, the core reset, the decode
@@ -636,4 +647,16 @@ been written. None of them changes the architecture.
      - low
      - Not changed in release 1.3. The integration notes give the figures.
      - Run 25's views (``scripts/integration_tables.py``).
+   * - F32
+     - ``make signoff``'s metal chain stopped with "No rule to make target"
+       for the timing ECO's final netlist: the ECO stage writes it beside
+       its DEF, but no rule named it, so the metal stage found it only where
+       the ECO layout already existed. In run 27 the metal chain reached the
+       metal stage while the other chain was still signing off the base, and
+       the metal ECO's sign-off did not run.
+     - high
+     - The ECO stage's rule names the netlist as written beside its DEF
+       (commit 75d4f14). ``make -n signoff-metal metal-checks`` on an empty
+       build folder stopped on the missing rule before and passes after.
+     - Run 27.
 
