@@ -31,9 +31,8 @@ eq_libraries() {
   done
 }
 
-# The job's lines that both jobs share: libraries, clocks, the scan enable
-# held low, threads, the bound and the outputs
-eq_common_lines() {
+# List the libraries in libs as the job's liberty_files line
+eq_liberty_line() {
   printf "liberty_files: ["
   first=1
   for lib in $libs; do
@@ -42,6 +41,12 @@ eq_common_lines() {
     first=0
   done
   echo "]"
+}
+
+# The job's lines that both jobs share: libraries, clocks, the scan enable
+# held low, threads, the bound and the outputs
+eq_common_lines() {
+  eq_liberty_line
   echo "clock: [core_clk, cfg_clk]"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"

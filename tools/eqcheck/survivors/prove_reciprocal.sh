@@ -9,6 +9,7 @@ name="$3"
 root=$(pwd)
 platform=${PLATFORM_DIR:?PLATFORM_DIR is not set}
 start=$(date +%s)
+. "$root/tools/eqcheck/common.sh"
 
 # Report one line and leave with its status
 finish() {
@@ -70,14 +71,7 @@ gatesyn synth.tcl > synth.log 2>&1 || finish UNDECIDED "synthesis failed, see sy
   echo "  - ['in/mutant.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: reciprocal"
   echo "verilog_design2_top: reciprocal"
-  printf "liberty_files: ["
-  first=1
-  for lib in $libs; do
-    [ $first = 1 ] || printf ", "
-    printf "'%s'" "$lib"
-    first=0
-  done
-  echo "]"
+  eq_liberty_line
   echo "mode: replace"
   echo "golden_x: free"
   echo "coarse_cells: true"
