@@ -350,3 +350,14 @@ derates and uncertainties of the functional constraints.
      - 77,603 base, 76,803 metal (patched RTL), 81,059 grade
      - 14,245 base, ECO and metal, 14,855 grade (placed cells)
      - :doc:`26_release_signoff`
+   * - 27 one make signoff from a clean checkout
+     - b765395 (metal ECO by its own target after 75d4f14)
+     - GDS of all four; base SIGNOFF OPEN (28 passed), grade and timing ECO SIGNOFF FAIL on the rtl check alone (F24, inputs identical to run 26's), metal chain stopped on a missing rule (F32), then metal ECO SIGNOFF OPEN (29 passed); record passing on all four; project checks pass
+     - +22.2 base, ECO and metal, +14.9 grade
+     - 0
+     - +11.7 base, +6.7 ECO and metal (10 ps), +12.9 grade (FF)
+     - 0
+     - 0 (98 windows each)
+     - 77,603 base, 76,803 metal (patched RTL), 81,059 grade
+     - 14,245 base, ECO and metal, 14,855 grade (placed cells)
+     - :doc:`27_whole_signoff`
