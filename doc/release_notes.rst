@@ -152,6 +152,27 @@ Known limits
 * The hand-off timing models hold within the range that the integration notes
   state, and no top has read them.
 
+Since release 1.3
+=================
+
+No layout has changed since release 1.3. Run 27 ran ``make signoff`` whole
+from a clean checkout of commit b765395 (release 1.3's code) and built the
+four final layouts byte for byte again.
+
+* Verdicts of run 27: the base SIGNOFF OPEN (only the mutant row), the
+  metal ECO SIGNOFF OPEN (29 passed, its sign-off run by its own target, see
+  below), the grade and the timing ECO SIGNOFF FAIL on the sign-off
+  command's rtl check alone, on inputs byte for byte those that passed in
+  run 26 (fault F24). Every figure equals release 1.3's.
+* The metal chain of ``make signoff`` stopped at once in run 27 for want of
+  a make rule that names the timing ECO's netlist (fault F32). Commit
+  75d4f14 adds it. No whole run has used it yet.
+* The integration notes' tables are now generated from the release 1.3
+  layouts' views (run 25) and sign-off (run 26) by
+  ``scripts/integration_tables.py``. Two findings came with them: the
+  clock pins' edges at SS grew to 73.5 ps and 55.2 ps (fault F30), and the
+  smallest port hold margin is 2.4 ps, in the metal ECO revision (F31).
+
 Release 1.2
 ===========
 
