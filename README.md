@@ -123,8 +123,9 @@ Open:
 
 CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
 runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
-A dry run of `.ci/run` from a clean clone of commit d82080b with an empty
-HOME passed in 1,138 s (run 26); the commits after it change documents only.
+A dry run of `.ci/run` from a clean clone of commit 373e5ac with an empty
+HOME passed in 1,234 s, after run 27's sign-offs had ended; the commits
+after it change documents only.
 
 ## Using the repository
 
