@@ -20,7 +20,7 @@ How it ran
   the ECO stage writes beside its DEF without a rule that names it. The
   timing ECO's layout did not exist yet, so the metal ECO was not built and
   its sign-off did not run (fault F32).
-- 08:35: commit 75d4f14 names the netlist in the ECO stage's rule. The clone
+- 08:24: commit 75d4f14 names the netlist in the ECO stage's rule. The clone
   was brought to it (``git pull``; it changes ``flow/eco.mk`` and documents,
   none of them an input of a running sign-off), and ``make -k signoff-metal
   metal-checks`` built the metal ECO on the timing ECO's layout, which then
