@@ -105,14 +105,14 @@ Open:
   for the grade on the netlist that passed in run 26. A pending row cannot
   hold a check that passes in some runs, since the command fails a row under
   which nothing fails. Until the command's check is steady, a whole run
-  passes only where no rtl check takes the failing path.
+  passes only where no rtl check takes the failing path. The failing runs
+  (run 23's base, run 25's metal ECO, run 27's grade and timing ECO) leave
+  2,777 or 2,778 registers of each side without a partner after a second
+  read of the RTL that the passing ones do not make. What triggers it was
+  not found.
 - The mutant bar of the sign-off command (a `tool:` row for each of the
   four levels: 25 of 30 caught against 26, the five survivors undecided by
   the command at this size; the project's own proofs cover all five).
-- The sign-off command's rtl check (fault F24): 2,777 or 2,778 registers of
-  each side without a partner, in run 23's base, run 25's metal ECO and
-  run 27's grade and timing ECO. The failing runs take a second read of the
-  RTL that the passing ones do not. What triggers it was not found.
 - DRC coverage: each sign-off run checks 98 of the die's 486 windows of
   about 10 um. The metal ECO changes shapes in 57 windows; 52 of them have
   been checked (the default sample and seeds 2, 3, 4, 5, 8 and 9 on its GDS,
