@@ -234,8 +234,14 @@ numbers the samples from 0 after a core reset. ``imu_valid`` may fall without a
 transfer. The sender must raise ``imu_valid`` without waiting for
 ``imu_ready``. Once the ring is full, the block makes room for the next sample
 only when one is offered (the checkpoint advance, about one propagation of
-212 cycles), so a sender that waits for ``imu_ready`` first would wait
-forever.
+212 cycles), so a sample offered to a full ring is accepted about 324 cycles
+later at LANES 4 (240 at LANES 8), and a sender that waits for ``imu_ready``
+first would wait forever.
+
+Samples come at 8 kHz on average. A burst of samples faster than one per
+propagation is taken, but it holds the filter and any waiting measurement back
+until the filter has caught up, and the measurement's target can age out of
+the window meanwhile.
 
 ``imu_ready`` is a register and is high for at most one cycle at a time. When
 the block can take a sample and none is offered, ``imu_ready`` is high in every
@@ -400,7 +406,7 @@ value.
      - ``RELOADS``
      - RO
      - 0
-     - [15:0] live-attitude reloads
+     - [15:0] reloads that ``live_att`` applied
    * - 0x0007
      - ``COMMIT``
      - WO, RO
@@ -656,6 +662,8 @@ Simultaneous requests
        core cycle is free
    * - a register write and a commit in one core cycle
      - cannot occur, because the port carries one access at a time
+   * - a shadow write and a take in one core cycle
+     - the order is free
    * - ring overwrite against a replay
      - ``imu_ready`` stays low while the slot that the next sample would take
        holds a sample that the replay still needs

@@ -240,6 +240,9 @@ the order of each sum.
    * - integration half step ``HALF_DT``
      - 16-bit unsigned, LSB 2\ :sup:`-28`
      - s
+   * - half-angle ``h`` (rate x half step, rate x half-time)
+     - Q1.26, rounded half up and saturated
+     - rad
    * - covariance P (scaled error state)
      - Q4.23
      -
@@ -410,10 +413,11 @@ keep arriving during a replay, and the replay ends only when it has caught up.
 A replayed sample uses the filter parameter set that is active when it is
 replayed. ``MEAS_APPLIED[31:16]`` reports the last applied target.
 
-When the filter has caught up, ``live_att`` is reloaded with the filter's
-attitude and gyro bias. The reload carries the filter's sample number, and
-``live_att`` takes it only while it is idle, holds no waiting sample and has
-last integrated the sample of that number. Otherwise ``live_att`` drops the
+When the filter has caught up after an applied measurement or a take of the
+filter set, ``live_att`` is reloaded with the filter's attitude and gyro bias.
+The reload carries the filter's sample number, and ``live_att`` takes it only
+while it is idle, holds no waiting sample and has last integrated the sample
+of that number. Otherwise ``live_att`` drops the
 reload and acknowledges it, and the filter tries again when it next catches
 up. A sample accepted around a reload is therefore never lost from the live
 attitude.
@@ -529,9 +533,10 @@ The offset therefore follows the smallest recent difference between arrival
 and timestamp, and rises by at most 8 cycles per sample when the difference
 grows. A sample that ``imu_ready`` held back has a larger difference and
 leaves the estimate where it was. ``warp_gen`` extrapolates from the newest
-sample's core time, not from its arrival, to the photon time. The
-extrapolation interval is clamped to 0 at the low end and to
-2\ :sup:`25` - 1 cycles (about 35 ms) at the high end.
+sample's core time, not from its arrival, to the photon time. The interval,
+photon time minus the sample's core time, is read as a signed 32-bit number
+and clamped to 0 at the low end and to 2\ :sup:`25` - 1 cycles (about 35 ms)
+at the high end.
 
 Every timestamp comparison in the block is a signed 32-bit difference, and
 every sample-number comparison a signed 16-bit difference.
