@@ -1586,6 +1586,10 @@ module olney_pwg_tb;
       fail($sformatf("COMMIT reads 0x%08h after the strobe took the warp set", data));
     end
 
+    // sample that takes a filter commit, to the new set and back
+    commit_take_sample(timestamp, 32'd131072, 32'd33554);
+    commit_take_sample(timestamp, SCALE_ONE, HALF_DT_RESET);
+
     // calibration set, committed at the next sample boundary
     note("calibration commit");
     settle("before calibration");
@@ -1626,6 +1630,52 @@ module olney_pwg_tb;
     noise_range_update(timestamp, 32'd1048576, 32'h0800_0000, '{2000000, 2000000, 131072}, '{0.0, 0.6, 0.8}, 0.05,
                        1'b0);
     noise_range_update(timestamp, 32'd2, 32'd1, '{2000000, -2000000, 0}, '{0.6, 0.8, 0.0}, -0.9, 1'b0);
+  endtask
+
+  // Commit a gyro scale and half step, then send a turning sample and eight at rest behind it.
+  // LIVE_Q is read while the filter still lags: live_att may integrate the sample that takes
+  // the commit with the old set or the new one, but never with parts of both.
+  task automatic commit_take_sample(inout logic [31:0] timestamp, input logic [31:0] scale,
+                                    input logic [31:0] half_step);
+    logic [31:0] data;
+    logic [31:0] observed [4];
+    string candidates;
+    settle("before the commit take");
+    note($sformatf("filter commit taken by a sample: GYRO_SCALE %0d, HALF_DT %0d", scale, half_step));
+    for (int i = 0; i < 3; i++) begin
+      write_register(ADDR_GYRO_SCALE + 16'(i), scale);
+    end
+    write_register(ADDR_HALF_DT, half_step);
+    write_register(ADDR_COMMIT, COMMIT_FILTER);
+
+    // no sample boundary yet, so the commit stays pending
+    wait_core(2000);
+    read_register(ADDR_COMMIT, data);
+    if (data !== COMMIT_FILTER) begin
+      fail($sformatf("COMMIT reads 0x%08h with no sample since the filter commit", data));
+    end
+
+    // send the turning sample and the samples at rest
+    send_sample(model.make_sample(timestamp, 16000, -9000, 0, 0, 0, 10042));
+    timestamp = timestamp + 32'd1;
+    for (int i = 0; i < 8; i++) begin
+      send_sample(model.make_sample(timestamp, 0, 0, 0, 0, 0, 10042));
+      timestamp = timestamp + 32'd1;
+    end
+
+    // read the live attitude, then see that no reload can have come before it
+    for (int i = 0; i < 4; i++) begin
+      read_register(ADDR_LIVE_Q + 16'(i), observed[i]);
+    end
+    read_status(data);
+    if (data[STATUS_CAUGHT_UP]) begin
+      fail("filter caught up before LIVE_Q was read, so the live attitude was not checked");
+    end
+    else if (!model.live_attitude_allowed(observed, candidates)) begin
+      fail($sformatf("LIVE_Q after the commit take is (%08h %08h %08h %08h), no set gives it; candidates%s",
+                     observed[0], observed[1], observed[2], observed[3], candidates));
+    end
+    settle("after the commit take");
   endtask
 
   // Commit R_POS and R_ATT, then one measurement moved from the filter's pose

@@ -546,6 +546,31 @@ package tb_scoreboard_pkg;
       return chain;
     endfunction
 
+    // Whether LIVE_Q words hold the attitude of a live candidate, with the candidates listed
+    function bit live_attitude_allowed(input logic [31:0] observed [4], output string listed);
+      chain_t sources [$];
+      bit allowed;
+      bring_up_to_date();
+      sources = stale;
+      add_chain(sources, filter_live());
+      allowed = 1'b0;
+      listed = "";
+      foreach (sources[i]) begin
+        bit same;
+        same = 1'b1;
+        for (int c = 0; c < 4; c++) begin
+          if (observed[c] !== 32'($signed(sources[i].live.q[c]))) begin
+            same = 1'b0;
+          end
+        end
+        allowed = allowed || same;
+        listed = {listed, $sformatf(" (%08h %08h %08h %08h)", 32'($signed(sources[i].live.q[0])),
+                                    32'($signed(sources[i].live.q[1])), 32'($signed(sources[i].live.q[2])),
+                                    32'($signed(sources[i].live.q[3])))};
+      end
+      return allowed;
+    endfunction
+
     // A reload was seen: only the filter's attitude remains
     function void confirm_reload();
       stale.delete();
