@@ -206,6 +206,22 @@ check-faults:
 	  echo "check faults: $$failed of 7 faults passed their check"; \
 	  test $$failed -eq 0
 
+# Simulator arguments of the sign-off's bench, written to $(1): the files,
+# defines and top of design.json, the macro models of the configuration and
+# the first clock's period
+define bench_arguments
+	@python3 -c 'import glob, json, tomllib; \
+	  design = json.load(open("design.json")); bench = design["bench"]; \
+	  config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
+	  defines = lambda group: [f"-D{k}={v}" for k, v in group.items()] if isinstance(group, dict) else [f"-D{d}" for d in group or []]; \
+	  macros = [model for macro in config.get("macro", []) for model in macro.get("model", [])]; \
+	  words = defines(design.get("defines")) + defines(bench.get("defines")) \
+	    + ["--timescale " + (bench.get("timescale") or "1ns/1ps")] \
+	    + design["files"] + sorted(glob.glob("model/cells/*.sv")) + macros + bench["files"] \
+	    + ["--top " + bench["top"], "+period_ns=" + str(design["clocks"][0]["period_ns"])]; \
+	  print("\n".join(words))' > $(1)
+endef
+
 # Measurement window at all 32 snapshot phases, a bench case too long for the
 # sign-off's bench list. Like the sign-off's bench run, it takes the files,
 # defines and top of design.json, the macro models of the configuration and the
@@ -216,16 +232,7 @@ WINDOW_PHASES_TIMEOUT ?= 900
 window-phases: CHECK_TIMEOUT = $(WINDOW_PHASES_TIMEOUT)
 window-phases:
 	@rm -rf $(WINDOW_PHASES_DIR) && mkdir -p $(WINDOW_PHASES_DIR)
-	@python3 -c 'import glob, json, tomllib; \
-	  design = json.load(open("design.json")); bench = design["bench"]; \
-	  config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
-	  defines = lambda group: [f"-D{k}={v}" for k, v in group.items()] if isinstance(group, dict) else [f"-D{d}" for d in group or []]; \
-	  macros = [model for macro in config.get("macro", []) for model in macro.get("model", [])]; \
-	  words = defines(design.get("defines")) + defines(bench.get("defines")) \
-	    + ["--timescale " + (bench.get("timescale") or "1ns/1ps")] \
-	    + design["files"] + sorted(glob.glob("model/cells/*.sv")) + macros + bench["files"] \
-	    + ["--top " + bench["top"], "+period_ns=" + str(design["clocks"][0]["period_ns"])]; \
-	  print("\n".join(words))' > $(WINDOW_PHASES_DIR)/arguments.f
+	$(call bench_arguments,$(WINDOW_PHASES_DIR)/arguments.f)
 	@echo "window phases: simulating, log in $(WINDOW_PHASES_DIR)/sim.log"
 	@log=$(WINDOW_PHASES_DIR)/sim.log; start=$$(date +%s); \
 	  { status=0; $(SIMULATE) -f $(WINDOW_PHASES_DIR)/arguments.f --seed 1 +test=window_phases 2>&1 || status=$$?; \
@@ -239,6 +246,40 @@ window-phases:
 	  else verdict="PASS"; fi; \
 	  echo "window phases: $$verdict (run time $$seconds s)"; \
 	  test "$$verdict" = PASS
+
+# Bench runs at another lane count. The sign-off's bench never sets a
+# parameter, so a second top, written here, sets the design's LANES by defparam
+# and prints it.
+BENCH_LANES ?= 8
+BENCH_LANES_TESTS ?= commit
+BENCH_LANES_DIR = $(CHECKS_DIR)/bench_lanes_$(BENCH_LANES)
+BENCH_LANES_TIMEOUT ?= 300
+.PHONY: bench-lanes
+bench-lanes: CHECK_TIMEOUT = $(BENCH_LANES_TIMEOUT)
+bench-lanes:
+	@rm -rf $(BENCH_LANES_DIR) && mkdir -p $(BENCH_LANES_DIR)
+	$(call bench_arguments,$(BENCH_LANES_DIR)/arguments.f)
+	@printf '%s\n' "// made by the rule bench-lanes in tools/checks.mk" "module olney_pwg_lanes;" \
+	  "  defparam olney_pwg_tb.dut.LANES = $(BENCH_LANES);" \
+	  "  initial \$$display(\"bench lanes: %0d\", olney_pwg_tb.dut.LANES);" "endmodule" > $(BENCH_LANES_DIR)/lanes.sv
+	@failed=0; \
+	  for test in $(BENCH_LANES_TESTS); do \
+	    log=$(BENCH_LANES_DIR)/$$test.log; start=$$(date +%s); \
+	    echo "bench lanes: +test=$$test at LANES $(BENCH_LANES), log in $$log"; \
+	    status=0; $(SIMULATE) -f $(BENCH_LANES_DIR)/arguments.f $(BENCH_LANES_DIR)/lanes.sv --top olney_pwg_lanes \
+	      --seed 1 +test=$$test > $$log 2>&1 || status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); last=$$(grep -v '^[[:space:]]*$$' $$log | tail -1); \
+	    if [ $$status -eq 124 ]; then verdict="FAIL time-out after $(BENCH_LANES_TIMEOUT) s"; \
+	    elif [ $$status -ne 0 ]; then verdict="FAIL exit $$status, last line: $${last:-none}"; \
+	    elif ! grep -qx "bench lanes: $(BENCH_LANES)" $$log; then verdict="FAIL the design did not take LANES $(BENCH_LANES)"; \
+	    elif grep -qE 'BENCH (ERROR|FAIL)' $$log; then verdict="FAIL $$(grep -m1 -E 'BENCH (ERROR|FAIL)' $$log)"; \
+	    elif [ "$$last" != "BENCH PASS" ]; then verdict="FAIL no pass line, last line: $${last:-none}"; \
+	    else verdict="PASS"; fi; \
+	    echo "bench lanes: +test=$$test $$verdict (run time $$seconds s)"; \
+	    test "$$verdict" = PASS || failed=$$((failed + 1)); \
+	  done; \
+	  echo "bench lanes: $$failed of $(words $(BENCH_LANES_TESTS)) runs failed at LANES $(BENCH_LANES)"; \
+	  test $$failed -eq 0
 
 # Proofs that the surviving mutants change no output the design reads
 SURVIVOR_DIR = build/mutant_proofs
