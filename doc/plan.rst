@@ -586,6 +586,9 @@ and copied to the active set by a commit. The warp set (matrices and photon
 offset) is taken at the next accepted strobe, and the filter set
 (calibration, half step and noise) at the next sample boundary outside a
 replay. A slice or a propagation therefore uses exactly one set.
+``live_att`` integrates each sample with one filter set. For the sample at
+which a take happens it may use the old set or the new one, and the reload
+after the filter has caught up gives the filter's attitude.
 
 Clock gates are instances of the ``clock_gate`` wrapper around
 ``ICGx1_ASAP7_75t_R``, with the test enable on ``scan_en``. The MAC lanes,

@@ -70,6 +70,7 @@ module live_att
   logic                       pending_q;
   logic [47:0]                gyro_q;
   logic [31:0]                sample_time_q;
+  logic [15:0]                half_dt_q;
   logic                       busy_q;
   logic [4:0]                 step_q;
   logic                       extrap_mode_q;
@@ -249,7 +250,7 @@ module live_att
       end
       if (issue_half && i > 0) begin
         live_mul_a[A_WIDTH*i +: A_WIDTH] = rate_next[i-1];
-        live_mul_b[B_WIDTH*i +: B_WIDTH] = {14'd0, half_dt};
+        live_mul_b[B_WIDTH*i +: B_WIDTH] = {14'd0, half_dt_q};
         live_mul_round[3*i +: 3] = ROUND_INTEGRATION;
       end
       for (int k = 0; k < 3; k++) begin
@@ -375,6 +376,13 @@ module live_att
     end else begin
       live_core_time <= sample_time_q;
     end
+  end
+
+  // Keep the half step of the rate step's filter set
+  // The half-angle step comes three edges after the rate step has read GYRO_SCALE, and a
+  // filter commit can be taken between them, so both steps must use values read at one edge.
+  always_ff @(posedge time_clk) begin
+    half_dt_q <= half_dt;
   end
 
   always_ff @(posedge clk) begin
