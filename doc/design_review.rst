@@ -660,3 +660,22 @@ been written. None of them changes the architecture.
        build folder stopped on the missing rule before and passes after.
      - Run 27.
 
+   * - F33
+     - ``live_att`` read the active ``GYRO_SCALE`` at its rate step and the
+       active ``HALF_DT`` at its half-angle step three edges later, and the
+       filter takes a pending filter commit one edge after the rate step of
+       the sample that brings it. After a commit of ``GYRO_SCALE`` 131072 and
+       ``HALF_DT`` 33554, a sample with gyro x = 16000 and y = -9000 was
+       integrated with the old scale and the new half step, at LANES 4 and
+       8. ``LIVE_Q``, and every slice extrapolated from it, held an attitude
+       that neither set gives until the reload after the filter had caught
+       up.
+     - medium
+     - ``live_att`` registers ``HALF_DT`` at the rate step, so both steps
+       use the set that is active there (commit 487bfce). The specification
+       now says that the sample at which a take happens may be integrated
+       with the old set or the new one. No other unit reads the filter or
+       warp set at two edges of one computation with a take between them.
+     - ``+test=commit`` (two commits taken by a turning sample, ``LIVE_Q``
+       read while the filter lags) and the same run at LANES 8 by
+       ``make bench-lanes``. Both failed before the fix and pass after.
