@@ -141,6 +141,7 @@ after it change documents only.
 | `make handoff` | the hand-off views of the base, the timing ECO, the metal ECO and the grade under `build/olney_pwg/handoff/base`, `handoff/eco`, `handoff/metal` and `handoff/fast`: GDS, DEF, netlist, SPEF, abstract LEF, Liberty models at the slow, typical and fast corners, the SDC of each mode at each corner, and the check of each model against the flat block (`make handoff-base` or `make handoff-eco` builds one revision) |
 | `make unit` | every unit testbench in `tests/unit/` and the numeric check of the reference model |
 | `make window-phases` | the bench case that serves ages 1,023 and 1,024 at all 32 snapshot phases (too long for the sign-off's bench list) |
+| `make bench-lanes` | the testbench's commit run with the design's LANES set to 8, which the sign-off's bench never sets (`BENCH_LANES` and `BENCH_LANES_TESTS` choose others); CI runs it |
 | `make survivor-proofs` | the project's own equivalence proofs of the mutant check's survivors |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 | `make doc-picture` | the floorplan picture above, from the routed base layout |
