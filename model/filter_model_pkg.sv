@@ -50,17 +50,18 @@ package filter_model_pkg;
   // ------------------------------------------------------------------
   // imu_in
 
-  // Timestamp in core cycles, 960 cycles per microsecond
-  function automatic logic [31:0] stamp_core(input logic [31:0] timestamp);
-    return timestamp * 32'd960;
+  // Timestamp in core cycles
+  function automatic logic [31:0] stamp_core(input logic [31:0] timestamp, input int unsigned cycles_per_us);
+    return timestamp * 32'(cycles_per_us);
   endfunction
 
   // Offset tracker, offset as it stands after the sample
   function automatic logic [31:0] offset_update(input logic first, input logic [31:0] offset,
-                                                input logic [31:0] arrival, input logic [31:0] timestamp);
+                                                input logic [31:0] arrival, input logic [31:0] timestamp,
+                                                input int unsigned cycles_per_us);
     logic [31:0] difference;
     logic [31:0] bound;
-    difference = arrival - stamp_core(timestamp);
+    difference = arrival - stamp_core(timestamp, cycles_per_us);
     bound = offset + 32'd8;
     if (first) begin
       return difference;
@@ -72,8 +73,9 @@ package filter_model_pkg;
   endfunction
 
   // Sample time in core cycles from the updated offset
-  function automatic logic [31:0] sample_core_time(input logic [31:0] new_offset, input logic [31:0] timestamp);
-    return stamp_core(timestamp) + new_offset;
+  function automatic logic [31:0] sample_core_time(input logic [31:0] new_offset, input logic [31:0] timestamp,
+                                                   input int unsigned cycles_per_us);
+    return stamp_core(timestamp, cycles_per_us) + new_offset;
   endfunction
 
   // Oldest stored sample

@@ -35,7 +35,6 @@ package fixed_pkg;
   localparam int unsigned INTEGRATION_SHIFT = 24;
   localparam int unsigned EXTRAPOLATION_SHIFT = 29;
   localparam int unsigned HALF_TIME_SHIFT = 17;
-  localparam longint unsigned HALF_TIME_FACTOR = 586406;
   localparam longint unsigned MAX_EXTRAPOLATION = (64'd1 << 25) - 1;
 
   // Round half up
@@ -185,8 +184,16 @@ package fixed_pkg;
     return h;
   endfunction
 
+  // Half a core cycle in Q0.50 seconds, rounded
+  function automatic longint unsigned half_time_factor(input int unsigned cycles_per_us);
+    longint unsigned divisor;
+    divisor = 64'd2_000_000 * 64'(cycles_per_us);
+    return ((64'd1 << 50) + divisor / 2) / divisor;
+  endfunction
+
   // Extrapolation half-time (Q0.33 seconds)
-  function automatic half_time_t extrapolation_time(input logic [31:0] photon_time, input logic [31:0] sample_time);
+  function automatic half_time_t extrapolation_time(input logic [31:0] photon_time, input logic [31:0] sample_time,
+                                                    input int unsigned cycles_per_us);
     logic signed [31:0] difference;
     wide_t cycles;
     difference = signed'(photon_time - sample_time);
@@ -197,7 +204,7 @@ package fixed_pkg;
     if (cycles > wide_t'(MAX_EXTRAPOLATION)) begin
       cycles = wide_t'(MAX_EXTRAPOLATION);
     end
-    return half_time_t'(round_shift(cycles * wide_t'(HALF_TIME_FACTOR), HALF_TIME_SHIFT));
+    return half_time_t'(round_shift(cycles * wide_t'(half_time_factor(cycles_per_us)), HALF_TIME_SHIFT));
   endfunction
 
   // Extrapolation half-angle (Q1.26)

@@ -68,9 +68,9 @@ package warp_model_pkg;
   endfunction
 
   // Extrapolate the live attitude to photon time
-  function automatic quat_t extrapolate(input live_t live, input logic [31:0] photon);
+  function automatic quat_t extrapolate(input live_t live, input logic [31:0] photon, input int unsigned cycles_per_us);
     half_time_t half_time;
-    half_time = extrapolation_time(photon, live.sample_time);
+    half_time = extrapolation_time(photon, live.sample_time, cycles_per_us);
     return quat_step(live.q, extrapolation_half_angle(live.rate, half_time));
   endfunction
 
@@ -116,9 +116,10 @@ package warp_model_pkg;
   // Homographies of one slice
   function automatic logic [431:0] slice_homography(input live_t live, input logic [31:0] photon,
                                                     input logic [215:0] a_left, input logic [215:0] b_left,
-                                                    input logic [215:0] a_right, input logic [215:0] b_right);
+                                                    input logic [215:0] a_right, input logic [215:0] b_right,
+                                                    input int unsigned cycles_per_us);
     mat3_t r;
-    r = rotation_matrix(extrapolate(live, photon));
+    r = rotation_matrix(extrapolate(live, photon, cycles_per_us));
     return homography_word(eye_homography(r, a_left, b_left), eye_homography(r, a_right, b_right));
   endfunction
 

@@ -8,6 +8,7 @@
 //   R6        transfers after a reset edge
 //   R7        sustained propagation cycles
 //   R8        matrix writes straddling a strobe
+//   F34       photon time at the core clock's own rate
 //   CASE1     every stored target served
 //   CASE2     back-to-back samples around a strobe in a replay
 //   CASE3     timestamp wrap
@@ -81,6 +82,7 @@ module olney_pwg_tb;
   string test_name;
   int unsigned seed;
   real core_period_ns;
+  int cycles_per_us;
   int lanes;
   int error_count;
   tb_scoreboard model;
@@ -1395,25 +1397,26 @@ module olney_pwg_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Held sample extrapolation (CASE4)
+  // Held sample extrapolation (CASE4), after the photon time case (F34)
 
   task automatic test_held();
     logic [31:0] timestamp;
     longint schedule;
     int held;
     int telling;
-    start_watchdog(600000);
+    start_watchdog(600000 + 250 * cycles_per_us);
     power_up();
+    photon_time_case();
     configure_warp(2, 32'd4000);
     timestamp = 32'd20000;
 
-    // samples on schedule: one timestamp step is 960 cycles
+    // samples on schedule: one timestamp step is a microsecond of core cycles
     schedule = core_edge + 100;
     for (int i = 0; i < 12; i++) begin
       wait_edge(schedule);
       send_sample(random_sample(timestamp, 3000));
       timestamp = timestamp + 1;
-      schedule = schedule + 960;
+      schedule = schedule + cycles_per_us;
     end
 
     // previous sample late, just after a strobe, so the next waits for the slice's generation
@@ -1425,14 +1428,14 @@ module olney_pwg_tb;
       wait_edge(schedule - 1);
       send_sample(random_sample(timestamp, 3000));
       timestamp = timestamp + 1;
-      schedule = schedule + 960;
+      schedule = schedule + cycles_per_us;
 
       // a late sample accepted after a strobe
-      strobe_at(schedule + 960 - lead - 1, slice_counter);
+      strobe_at(schedule + cycles_per_us - lead - 1, slice_counter);
       slice_counter = (slice_counter + 1) % 79;
       send_sample(random_sample(timestamp, 3000));
       timestamp = timestamp + 1;
-      schedule = schedule + 960;
+      schedule = schedule + cycles_per_us;
 
       // the next one on time, held by imu_ready
       wait_edge(schedule - 1);
@@ -1441,7 +1444,7 @@ module olney_pwg_tb;
         held++;
       end
       timestamp = timestamp + 1;
-      schedule = schedule + 960;
+      schedule = schedule + cycles_per_us;
       drain_loads();
       wait_strobe_spacing();
       spaced_strobe(slice_counter);
@@ -1459,6 +1462,90 @@ module olney_pwg_tb;
     end
     note($sformatf("CASE4 %0d held samples checked, %0d of them away from their arrival", held, telling));
     settle("held");
+  endtask
+
+  // Rotation angle about z of one eye's homography, from entries (0,0) and (1,0)
+  function automatic real eye_angle(input logic [431:0] homography, input int eye);
+    real cosine;
+    real sine;
+    cosine = real'($signed(homography[216 * eye +: 24])) / 1048576.0;
+    sine = real'($signed(homography[216 * eye + 72 +: 24])) / 1048576.0;
+    return $atan2(sine, cosine);
+  endfunction
+
+  // Photon time at the core clock's own rate (F34). Eight samples turn at 3.9 rad/s about z, each
+  // followed by a strobe 2 to 1,000 cycles later, with a photon offset of 10 ms in core cycles and identity
+  // warp matrices. Each eye's angle must be the integrated angle plus the rate times the time from the
+  // sample to photon time, within 1% of that extrapolation, and must not drift from slice to slice by
+  // more than 0.1% of it. The samples come 25 us apart to keep the run short, and each integrates
+  // 2 x HALF_DT of rotation.
+  task automatic photon_time_case();
+    int leads [8] = '{2, 1000, 37, 500, 251, 801, 9, 666};
+    int gyro_z;
+    real rate;
+    real step_angle;
+    real extrapolation;
+    real expected;
+    real error;
+    real magnitude;
+    real worst;
+    real lowest;
+    real highest;
+    logic [31:0] photon_offset;
+    logic [31:0] timestamp;
+    longint schedule;
+    longint sample_edge;
+    longint strobe_edge;
+    gyro_z = 8000;
+    rate = real'(gyro_z) / 2048.0;
+    step_angle = 2.0 * rate * real'(HALF_DT_RESET) / 268435456.0;
+    photon_offset = 32'(10000 * cycles_per_us);
+    configure_warp(0, photon_offset);
+
+    // one sample every 25 us of core time, each with a strobe
+    timestamp = 32'd1000;
+    schedule = core_edge + 100;
+    worst = 0.0;
+    lowest = 1.0;
+    highest = -1.0;
+    extrapolation = 0.0;
+    for (int n = 1; n <= 8; n++) begin
+      wait_edge(schedule - 1);
+      send_sample(model.make_sample(timestamp, 0, 0, gyro_z, 0, 0, 10042));
+      sample_edge = imu_accept_edge;
+      strobe_edge = sample_edge + leads[n - 1];
+      strobe_at(strobe_edge, slice_counter);
+      slice_counter = (slice_counter + 1) % 79;
+      drain_loads();
+      expect_accepted_strobe(strobe_edge);
+
+      // angle at photon time, the interval taken in time at the simulated clock
+      extrapolation = rate * real'(strobe_edge - sample_edge + longint'(photon_offset)) * core_period_ns * 1.0e-9;
+      expected = real'(n) * step_angle + extrapolation;
+      for (int eye = 0; eye < 2; eye++) begin
+        error = eye_angle(warp_homography, eye) - expected;
+        magnitude = (error < 0.0) ? -error : error;
+        worst = (magnitude > worst) ? magnitude : worst;
+        lowest = (error < lowest) ? error : lowest;
+        highest = (error > highest) ? error : highest;
+        if (magnitude > 0.01 * extrapolation) begin
+          fail($sformatf("F34 sample %0d, strobe %0d cycles later, eye %0d: angle %0.4f mrad, expected %0.4f mrad (%0.4f integrated, %0.4f extrapolated), off by %0.0f LSB, bound %0.0f LSB",
+                         n, leads[n - 1], eye, 1000.0 * eye_angle(warp_homography, eye), 1000.0 * expected,
+                         1000.0 * (expected - extrapolation), 1000.0 * extrapolation, error * 1048576.0,
+                         0.01 * extrapolation * 1048576.0));
+        end
+      end
+      timestamp = timestamp + 32'd25;
+      schedule = schedule + 25 * cycles_per_us;
+    end
+
+    // drift over the eight slices
+    if (highest - lowest > 0.001 * extrapolation) begin
+      fail($sformatf("F34 the error drifts by %0.0f LSB over eight slices, bound %0.0f LSB",
+                     (highest - lowest) * 1048576.0, 0.001 * extrapolation * 1048576.0));
+    end
+    note($sformatf("F34 8 slices at %0d cycles per microsecond, worst error %0.0f LSB, drift %0.0f LSB",
+                   cycles_per_us, worst * 1048576.0, (highest - lowest) * 1048576.0));
   endtask
 
   // ------------------------------------------------------------------
@@ -2318,10 +2405,12 @@ module olney_pwg_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 1.0416;
     end
+    cycles_per_us = int'(1000.0 / core_period_ns);
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
-    model = new();
-    note($sformatf("seed %0d, core period %0.4f ns", seed, core_period_ns));
+    model = new(cycles_per_us);
+    note($sformatf("seed %0d, core period %0.4f ns, %0d cycles per microsecond", seed, core_period_ns,
+                   cycles_per_us));
     run_test();
     finish_run();
   end

@@ -87,7 +87,11 @@ package tb_scoreboard_pkg;
     int slices;
     expectation_t last_expectation;
 
-    function new();
+    // core clock, for the time base and the extrapolation
+    int unsigned cycles_per_us;
+
+    function new(input int unsigned core_cycles_per_us);
+      cycles_per_us = core_cycles_per_us;
       reset_core();
     endfunction
 
@@ -251,10 +255,10 @@ package tb_scoreboard_pkg;
 
       // time base
       seq = samples.size();
-      offset = offset_update(seq == 0, offset, arrival, sample_timestamp(data));
+      offset = offset_update(seq == 0, offset, arrival, sample_timestamp(data), cycles_per_us);
       samples.push_back(data);
       arrivals.push_back(arrival);
-      sample_times.push_back(filter_model_pkg::sample_core_time(offset, sample_timestamp(data)));
+      sample_times.push_back(filter_model_pkg::sample_core_time(offset, sample_timestamp(data), cycles_per_us));
       sample_sets.push_back(filter_active);
 
       // stale live attitudes integrate the sample with their own bias
@@ -710,7 +714,7 @@ package tb_scoreboard_pkg;
     function logic [431:0] homography_pair(input warp_model_pkg::live_t live, input logic [31:0] strobe_time,
                                            input warp_set_t set);
       return slice_homography(live, photon_time(strobe_time, set.photon_offset), set.a_left, set.b_left,
-                              set.a_right, set.b_right);
+                              set.a_right, set.b_right, cycles_per_us);
     endfunction
 
   endclass
