@@ -519,9 +519,12 @@ Time base
 sample's arrival time is the value of ``core_time`` in the cycle that ends with
 its acceptance edge.
 
-A timestamp converts to core time as ``stamp_core(ts) = ts x 960`` modulo
-2\ :sup:`32`. This is exact and continuous across the wrap of the
-microsecond time, because 2\ :sup:`32` x 960 is 0 modulo 2\ :sup:`32`.
+A timestamp converts to core time as ``stamp_core(ts) = ts x F`` modulo
+2\ :sup:`32`, where F is the number of ``core_clk`` cycles in a microsecond:
+960 in the base and 1,056 in the 1,056 MHz grade. The build sets F with the
+define ``OLNEY_CYCLES_PER_US`` (960 when it is not given). The conversion is
+exact and continuous across the wrap of the microsecond time, because
+2\ :sup:`32` x F is 0 modulo 2\ :sup:`32`.
 ``imu_in`` tracks the offset between the two time bases. For each accepted
 sample it forms ``diff = arrival - stamp_core(ts)`` modulo 2\ :sup:`32`. The
 first sample after reset sets ``offset = diff``, and each later sample sets
@@ -535,8 +538,11 @@ grows. A sample that ``imu_ready`` held back has a larger difference and
 leaves the estimate where it was. ``warp_gen`` extrapolates from the newest
 sample's core time, not from its arrival, to the photon time. The interval,
 photon time minus the sample's core time, is read as a signed 32-bit number
-and clamped to 0 at the low end and to 2\ :sup:`25` - 1 cycles (about 35 ms)
-at the high end.
+and clamped to 0 at the low end and to 2\ :sup:`25` - 1 cycles (35.0 ms in
+the base, 31.8 ms in the grade) at the high end. The generator turns the
+interval into seconds at the same F: half the interval, in Q0.33 seconds, is
+the interval in cycles times ``round(2^50 / (2 x 10^6 x F))`` (586,406 in the
+base, 533,097 in the grade), rounded and shifted right by 17.
 
 Every timestamp comparison in the block is a signed 32-bit difference, and
 every sample-number comparison a signed 16-bit difference.
@@ -921,7 +927,8 @@ Strobe spacing
 
 The grade is the same block for a faster part of the display processor: the
 same RTL, outline, pins, macro placement and power grid as the base, so that
-the top can take either grade without a floorplan change. It runs
+the top can take either grade without a floorplan change. Its RTL is built
+with F = 1,056 cycles per microsecond (see `Time base`_). It runs
 ``core_clk`` 10% faster than the base and is held from the start to the
 reliability review's figures, so it has no ECO of its own. Its limits are the
 specification's for the grade, and its configuration is
@@ -1064,8 +1071,12 @@ Power and drop
 Cycles and time
   The RTL is the base's, so the throughput (848 lane-cycles per propagation
   at four lanes), the late latch (96 cycles from the strobe) and every other
-  figure in cycles are unchanged. In time the late latch shrinks from
-  100.0 ns to 90.9 ns, and a replay of the whole window from about 226 us to
+  figure in cycles are unchanged. Only the time base and the extrapolation
+  follow the clock through F, so a timestamp step of 1 us is 1,056 cycles
+  and ``PHOTON_OFFSET``, which counts core cycles, is 10,560,000 for 10 ms.
+  The offset tracker's rise of 8 cycles per sample and the extrapolation
+  clamp stay in cycles. In time the late latch shrinks from 100.0 ns to
+  90.9 ns, and a replay of the whole window from about 226 us to
   about 205 us (217,000 cycles). A display slice is 106.7 us at either
   grade, 112,640 cycles at 1,056 MHz, so a full-window replay takes 1.9
   slice times in the grade against 2.1 in the base.

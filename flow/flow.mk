@@ -4,6 +4,7 @@ include tools/tools.mk
 
 OLNEY_BUILD ?= build/olney_pwg
 LANES ?= 6
+CYCLES_PER_US ?= 960
 ASAP7_USE_VT ?= LVT RVT
 CORE_UTILIZATION ?= 52
 
@@ -44,13 +45,13 @@ endef
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(MARGIN_SDC) tools/synth.tcl
 $(STAMP_DIR)/synth.inputs: FORCE
-	$(call record_inputs,LANES=$(LANES) VT=$(SYNTH_VT)$(if $(SYNTH_PORT_LATENCY), PORT_LATENCY=$(SYNTH_PORT_LATENCY)),$(SYNTH_INPUTS))
+	$(call record_inputs,LANES=$(LANES) CYCLES_PER_US=$(CYCLES_PER_US) VT=$(SYNTH_VT)$(if $(SYNTH_PORT_LATENCY), PORT_LATENCY=$(SYNTH_PORT_LATENCY)),$(SYNTH_INPUTS))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
-	@echo "flow: synthesis, LANES=$(LANES)"
+	@echo "flow: synthesis, LANES=$(LANES), $(CYCLES_PER_US) cycles per microsecond"
 	@start=$$(date +%s); \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) LANES=$(LANES) SYNTH_THREADS=$(NUM_CORES) SYNTH_VT="$(SYNTH_VT)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) LANES=$(LANES) CYCLES_PER_US=$(CYCLES_PER_US) SYNTH_THREADS=$(NUM_CORES) SYNTH_VT="$(SYNTH_VT)" \
 	  SYNTH_PORT_LATENCY=$(SYNTH_PORT_LATENCY) SYNTH_SDC=$(FLOW_SDC) SYNTH_MARGIN_SDC=$(MARGIN_SDC) SYNTH_RTL="$(RTL_FILES)" $(SYNTH) > $(LOG_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/synth.log; exit 1; }; \
 	  echo "flow: synthesis took $$(( $$(date +%s) - start )) s"
@@ -109,7 +110,7 @@ picture: $(REPORTS_DIR)/olney_pwg.png
 EQ_DIR = $(OLNEY_BUILD)/equivalence
 $(EQ_DIR)/pass: $(LAYOUT_DIR)/8_repair.odb $(SYNTH_NETLIST)
 	@rm -f $@
-	@$(FLOW_ENV) $(EQ_RUN) $(LAYOUT_DIR)/8_repair.v $(SYNTH_DIR)/stages $(EQ_DIR) $(LANES) $(RTL_FILES)
+	@$(FLOW_ENV) CYCLES_PER_US=$(CYCLES_PER_US) $(EQ_RUN) $(LAYOUT_DIR)/8_repair.v $(SYNTH_DIR)/stages $(EQ_DIR) $(LANES) $(RTL_FILES)
 	@touch $@
 
 equivalence: $(EQ_DIR)/pass

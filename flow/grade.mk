@@ -1,10 +1,11 @@
 # Olney-PWG 1,056 MHz grade
 
 # The grade runs the base's flow and floorplan scripts on the same RTL, with
-# its own constraints, build folder and repair settings
+# its own time base, constraints, build folder and repair settings
 FAST_BUILD ?= build/olney_pwg_fast
+FAST_CYCLES_PER_US = 1056
 BASE_PINS = $(LAYOUT_DIR)/3_pins.def
-FAST_SETTINGS = OLNEY_BUILD=$(FAST_BUILD) PINS_FROM_DEF=$(BASE_PINS) \
+FAST_SETTINGS = OLNEY_BUILD=$(FAST_BUILD) PINS_FROM_DEF=$(BASE_PINS) CYCLES_PER_US=$(FAST_CYCLES_PER_US) \
   FLOW_SDC=constraints/olney_pwg_fast_func.sdc SHIFT_SDC=constraints/olney_pwg_fast_shift.sdc \
   MARGIN_SDC=constraints/olney_pwg_fast_func_margin.sdc \
   SYNTH_PORT_LATENCY=0 REPAIR_MAX_SLEW=140 CTS_MAX_SKEW=25 CHECK_START_TARGET="base outline"
@@ -19,11 +20,13 @@ $(FAST_TARGETS): fast-%: $(LAYOUT_DIR)/3_pins.odb
 	$(MAKE) $* $(FAST_SETTINGS)
 
 # Design description of the grade: the base's, with core_clk at 947 ps, whose
-# first clock gives the testbench its period
+# first clock gives the testbench its period, and the RTL's time base at the
+# grade's clock
 $(FAST_BUILD)/design.json: design.json flow/grade.mk
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["clocks"][0].update(period_ns=0.947, target_ns=0.947); \
+	  design["defines"] = {"OLNEY_CYCLES_PER_US": $(FAST_CYCLES_PER_US)}; \
 	  json.dump(design, sys.stdout, indent=2)' > $@
 
 # Sign-off of the grade, and the project's own checks on its layout

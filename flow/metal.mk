@@ -145,7 +145,7 @@ metal-checks: metal-check-cells metal-check-setup metal-check-masks metal-equiva
 METAL_EQ_DIR = $(METAL_DIR)/equivalence
 $(METAL_EQ_DIR)/synth_pass: $(METAL_SYNTH_NETLIST)
 	@rm -f $@
-	@$(FLOW_ENV) $(EQ_RUN) $(METAL_SYNTH_NETLIST) $(METAL_DIR)/synth/stages $(METAL_EQ_DIR)/synth $(LANES) $(METAL_RTL)
+	@$(FLOW_ENV) CYCLES_PER_US=$(CYCLES_PER_US) $(EQ_RUN) $(METAL_SYNTH_NETLIST) $(METAL_DIR)/synth/stages $(METAL_EQ_DIR)/synth $(LANES) $(METAL_RTL)
 	@touch $@
 
 $(METAL_EQ_DIR)/pass: $(METAL_FINAL_DIR)/olney_pwg.v $(METAL_SYNTH_NETLIST) $(METAL_EQ_DIR)/synth_pass

@@ -1,6 +1,8 @@
 // Inertial sample input
 
-module imu_in (
+module imu_in
+  import olney_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_early,
@@ -126,7 +128,7 @@ module imu_in (
 
   // Offset tracker, first stage
   assign timestamp = data_port[127:96];
-  assign stamp = (timestamp << 10) - (timestamp << 6);
+  assign stamp = timestamp * 32'(CYCLES_PER_US);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,4 +1,10 @@
 // Olney-PWG shared definitions
+
+// Core cycles per microsecond, 1056 for the 1,056 MHz grade
+`ifndef OLNEY_CYCLES_PER_US
+`define OLNEY_CYCLES_PER_US 960
+`endif
+
 package olney_pkg;
 
   // sizes
@@ -11,6 +17,9 @@ package olney_pkg;
   localparam int P_WORDS = 120;
   localparam int F_WORDS = 33;
   localparam int H_ENTRY = 24;
+
+  // time base
+  localparam int CYCLES_PER_US = `OLNEY_CYCLES_PER_US;
 
   // nominal_prop operations
   localparam logic [2:0] NP_PROPAGATE = 3'd0;

@@ -34,7 +34,8 @@ package warp_pkg;
     GEN_DONE
   } gen_state_t;
 
-  // extrapolation time factor, round(2^50 / 1.92e9)
-  localparam logic [A_WIDTH-1:0] HALF_TIME_FACTOR = 28'd586406;
+  // Extrapolation time factor, half a core cycle in Q0.50 seconds (586406 at 960 MHz, 533097 at 1,056 MHz)
+  localparam longint HALF_TIME_DIVISOR = 64'd2_000_000 * 64'(olney_pkg::CYCLES_PER_US);
+  localparam logic [A_WIDTH-1:0] HALF_TIME_FACTOR = A_WIDTH'(((64'd1 << 50) + HALF_TIME_DIVISOR / 2) / HALF_TIME_DIVISOR);
 
 endpackage

@@ -5,7 +5,6 @@ module imu_in_tb;
   import filter_model_pkg::*;
 
   localparam int SAMPLES = 70000;
-  localparam int unsigned CYCLES_PER_US = 960;
 
   logic         clk;
   logic         rst;
@@ -141,12 +140,12 @@ module imu_in_tb;
       end
       m_smp_valid = m_stage;
       if (m_stage) begin
-        new_offset = offset_update(!m_have, m_offset, m_arrival, m_data[127:96], CYCLES_PER_US);
+        new_offset = offset_update(!m_have, m_offset, m_arrival, m_data[127:96], olney_pkg::CYCLES_PER_US);
         if (m_have && new_offset == m_offset + 32'd8) begin
           bound_count++;
         end
         m_offset = new_offset;
-        m_core_time = sample_core_time(new_offset, m_data[127:96], CYCLES_PER_US);
+        m_core_time = sample_core_time(new_offset, m_data[127:96], olney_pkg::CYCLES_PER_US);
         m_newest = m_newest + 16'd1;
         m_have = 1'b1;
         if (m_newest == 16'd1023) begin

@@ -19,7 +19,6 @@ module warp_tb;
   localparam int BOUNDARY_GAP = 220;
   localparam int CHECK_EDGE = 90;
   localparam int WATCHDOG_EDGES = 400000;
-  localparam int unsigned CYCLES_PER_US = 960;
   localparam logic [23:0] ENTRY_ONE = 24'd1048576;
 
   logic                       clk = 1'b0;
@@ -530,7 +529,7 @@ module warp_tb;
         logic [431:0] alternative;
         logic [31:0] elapsed;
         slice_expected = slice_homography(slice_live, photon_time(slice_strobe_time, photon_offset),
-                                          warp_a_left, warp_b_left, warp_a_right, warp_b_right, CYCLES_PER_US);
+                                          warp_a_left, warp_b_left, warp_a_right, warp_b_right, olney_pkg::CYCLES_PER_US);
         elapsed = photon_time(slice_strobe_time, photon_offset) - slice_live.sample_time;
         if (elapsed[31]) begin
           clamped_early++;
@@ -548,7 +547,7 @@ module warp_tb;
             fail("boundary slice without its sample");
           end else begin
             alternative = slice_homography(slice_alternative, photon_time(slice_strobe_time, photon_offset),
-                                           warp_a_left, warp_b_left, warp_a_right, warp_b_right, CYCLES_PER_US);
+                                           warp_a_left, warp_b_left, warp_a_right, warp_b_right, olney_pkg::CYCLES_PER_US);
             if (alternative == slice_expected) begin
               fail("boundary sample does not change the slice");
             end

@@ -11,8 +11,9 @@ register port, four MAC lanes, about 77,600 cells and 20 SRAM macros. It comes i
 three revisions and one speed grade: the base, judged at 5 ps hold uncertainty
 and a 200 ps transition limit, a timing ECO of the routed base at 10 ps and
 150 ps, a metal ECO of the timing ECO that adds the register `CONTROL` from
-spare cells (the revision for silicon), and a 1,056 MHz grade of the same RTL,
-outline, pins, macros and power grid, held to 10 ps and 150 ps from the start.
+spare cells (the revision for silicon), and a 1,056 MHz grade of the same RTL
+(built with 1,056 cycles per microsecond for its time base), outline, pins,
+macros and power grid, held to 10 ps and 150 ps from the start.
 
 ![Floorplan of the routed base layout](doc/layout.png)
 
