@@ -40,8 +40,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-puts "synth: reading [llength $::env(SYNTH_RTL)] RTL files, LANES=$lanes"
-read_rtl -top olney_pwg -parameter LANES=$lanes {*}$::env(SYNTH_RTL)
+set cycles_per_us $::env(CYCLES_PER_US)
+puts "synth: reading [llength $::env(SYNTH_RTL)] RTL files, LANES=$lanes, $cycles_per_us cycles per microsecond"
+read_rtl -top olney_pwg -parameter LANES=$lanes -define OLNEY_CYCLES_PER_US=$cycles_per_us {*}$::env(SYNTH_RTL)
 link_design olney_pwg
 
 # Constrain for the functional mode

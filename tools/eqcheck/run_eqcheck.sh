@@ -1,6 +1,7 @@
 #!/bin/sh
 # Equivalence of a layout netlist with the RTL
 # usage: run_eqcheck.sh NETLIST STAGES_DIR WORK_DIR LANES RTL_FILES..
+# CYCLES_PER_US in the environment gives the RTL's time base
 set -eu
 
 . "$(dirname "$0")/common.sh"
@@ -8,6 +9,7 @@ netlist=$(realpath "$1")
 stages=$(realpath "$2")
 work_dir="$3"
 lanes="$4"
+cycles_per_us=${CYCLES_PER_US:?CYCLES_PER_US is not set}
 shift 4
 rtl=""
 for file in "$@"; do
@@ -18,8 +20,8 @@ eq_libraries
 
 # Write the reference. The RTL ties scan_out low and the layout gates it with
 # scan_en, so with scan_en held low the scan outputs are compared too.
-echo "eqcheck: writing the reference, LANES=$lanes"
-gatesyn ref --top olney_pwg -G LANES="$lanes" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
+echo "eqcheck: writing the reference, LANES=$lanes, $cycles_per_us cycles per microsecond"
+gatesyn ref --top olney_pwg -G LANES="$lanes" -D OLNEY_CYCLES_PER_US="$cycles_per_us" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
   --findings in/ref.findings -o in/ref.v $rtl > reference.log 2>&1 \
   || { tail -20 reference.log; exit 1; }
 cp "$netlist" in/net.v
