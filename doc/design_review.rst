@@ -679,3 +679,23 @@ been written. None of them changes the architecture.
      - ``+test=commit`` (two commits taken by a turning sample, ``LIVE_Q``
        read while the filter lags) and the same run at LANES 8 by
        ``make bench-lanes``. Both failed before the fix and pass after.
+   * - F34
+     - At 1,056 MHz with ``PHOTON_OFFSET`` = 10,560,000 (10 ms), samples
+       turning at 3.9 rad/s gave homographies 4,088 LSB (about 3.9 mrad)
+       past the attitude at photon time after the first sample, and 10 LSB
+       more after each further sample 25 us apart. The time base took 960
+       cycles per microsecond in every grade: ``stamp_core`` in ``imu_in``
+       (ts x 960) and the generator's time factor (586,406, one half cycle at
+       960 MHz), with the same constants in the reference model. The 10 ms
+       counted as 11 ms, and each sample's core time fell further behind its
+       arrival, so the interval grew until the clamp.
+     - high
+     - Both constants follow the define ``OLNEY_CYCLES_PER_US`` (960 when it
+       is not given). The grade sets 1056 in its synthesis, its equivalence
+       jobs and its design description, and the testbench takes the figure
+       from the clock period (commits 980d06c and 3abecba). The base's
+       synthesized netlist is unchanged byte for byte.
+     - ``+test=held`` (check F34, commit e47fcae) in the grade's sign-off
+       bench, which failed with 42 errors before the fix and passes after.
+       At 960 MHz it passes before and after. CI runs the bench at 960 MHz
+       only.
