@@ -1,7 +1,7 @@
 // Olney-PWG top-level testbench
 //
 // Named checks
-//   R1        window edge: ages 1023 and 1024 served, 1025 dropped
+//   R1        window edge: ages 1023 and 1024 served, 1025 dropped, a sample during the search
 //   R3        late latch at edge -1 and edge 0
 //   R4        held imu_valid, two samples before a strobe
 //   R5        core reset in each cycle of a register transfer
@@ -1147,6 +1147,7 @@ module olney_pwg_tb;
     end
     window_served(1024, 31, 110, 1'b1, timestamp);
     window_served(1023, 31, 0, 1'b0, timestamp);
+    window_sample_in_search(1, timestamp);
     window_served(1024, 0, 0, 1'b0, timestamp);
     window_served(1023, 0, WINDOW_STEP_US - 1, 1'b0, timestamp);
     window_served(1024, 30, WINDOW_STEP_US - 1, 1'b0, timestamp);
@@ -1267,6 +1268,86 @@ module olney_pwg_tb;
     settle(what);
   endtask
 
+  // A measurement on the oldest stored sample, which the checkpoint holds, with one sample offered offset
+  // edges after its transfer (before it for a negative offset). Whether or not the sample takes the target's slot during the search, the
+  // target is at most 1,024 samples old at the rewind start, so the checkpoint serves it.
+  task automatic window_sample_in_search(input int offset, inout logic [31:0] timestamp);
+    logic [31:0] data;
+    logic [31:0] applied_before;
+    logic [31:0] dropped_before;
+    longint transfer_edge;
+    longint seen;
+    int target;
+    int stamp_offset;
+    int waited;
+    string what;
+    target = int'(model.newest_seq()) - 1023;
+    stamp_offset = int'($urandom_range(WINDOW_STEP_US - 1));
+    what = $sformatf("R1 target %0d on the checkpoint and the oldest sample, sample offered at edge %s%0d", target,
+                     offset < 0 ? "" : "+", offset);
+    note(what);
+
+    // the case itself: the checkpoint holds the oldest stored sample, and the stamp selects it
+    read_register(ADDR_FILTER_SEQ, data);
+    if (data[31:16] !== 16'(target) || model.target_of_stamp(model.sample_stamp(target) + 32'(stamp_offset)) != target) begin
+      fail($sformatf("%s: the case itself is wrong, FILTER_SEQ 0x%08h", what, data));
+    end
+    applied_before = model.applied_register();
+    dropped_before = model.dropped_register();
+
+    // transfer the measurement at edge P, with pose_ready already high
+    @(negedge core_clk);
+    seen = imu_accept_count;
+    if (offset < 0) begin
+      imu_valid = 1'b1;
+      imu_data = random_sample(timestamp, 1500);
+      repeat (-offset) begin
+        @(negedge core_clk);
+        if (imu_accept_count != seen) begin
+          imu_valid = 1'b0;
+        end
+      end
+    end
+    if (pose_ready !== 1'b1) begin
+      fail($sformatf("%s: the case itself is wrong, pose_ready low with the queue empty", what));
+    end
+    transfer_edge = core_edge + 1;
+    pose_valid = 1'b1;
+    pose_data = window_pose(target, stamp_offset);
+    if (offset == 0) begin
+      imu_valid = 1'b1;
+      imu_data = random_sample(timestamp, 1500);
+    end
+    @(negedge core_clk);
+    pose_valid = 1'b0;
+    if (pose_transfer_edge != transfer_edge) begin
+      fail($sformatf("%s: the case itself is wrong, transfer at edge %0d", what, pose_transfer_edge));
+    end
+
+    // offer one sample from edge P + offset until it is taken
+    if (offset > 0) begin
+      wait_edge(transfer_edge + offset - 1);
+      imu_valid = 1'b1;
+      imu_data = random_sample(timestamp, 1500);
+    end
+    timestamp = timestamp + 32'(WINDOW_STEP_US);
+    waited = 0;
+    while (imu_accept_count == seen && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    imu_valid = 1'b0;
+    if (imu_accept_count == seen) begin
+      fail($sformatf("%s: sample not accepted in time", what));
+    end
+
+    // served from the checkpoint, then the whole ring replayed
+    wait_decision(applied_before, dropped_before, what);
+    expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), {what, " not dropped"});
+    expect_register(ADDR_MEAS_APPLIED, model.applied_register(), {what, " applied"});
+    settle(what);
+  endtask
+
   // A measurement of the same target waits behind the replay, and one more sample ages it to 1,025
   task automatic waiting_pose_ages_out(input int target, inout logic [31:0] timestamp);
     logic [31:0] status;
@@ -1356,6 +1437,31 @@ module olney_pwg_tb;
                      offsets[phase % 3], offsets[(phase + 1) % 3], error_count - errors_before));
     end
     note($sformatf("R1 ages 1024 and 1023 at all 32 phases, %0d errors", error_count));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sample offered around the search of a target on the checkpoint (R1)
+
+  // Not in the sign-off's bench list, whose window run has the first offset: each offset takes two replays of
+  // the whole ring. The window-search check runs it at four and at eight lanes.
+  task automatic test_window_search();
+    logic [31:0] timestamp;
+    int offsets [8] = '{-3, -1, 0, 1, 2, 8, 32, 100};
+    logic [31:0] config_value;
+    start_watchdog(8000000);
+    power_up();
+
+    // the lane count decides where the search falls against the sample
+    read_register(ADDR_CONFIG, config_value);
+    $display("FIGURE lanes %0d", config_value[3:0]);
+    timestamp = 32'd5000;
+    stream_samples(WINDOW_FILL, timestamp, WINDOW_STEP_US, 1500);
+    settle("ring full");
+    foreach (offsets[i]) begin
+      window_served(1023, (i * 5) % 32, int'($urandom_range(WINDOW_STEP_US - 1)), 1'b0, timestamp);
+      window_sample_in_search(offsets[i], timestamp);
+    end
+    note($sformatf("R1 sample offered at %0d offsets around the search, %0d errors", $size(offsets), error_count));
   endtask
 
   // ------------------------------------------------------------------
@@ -2371,6 +2477,7 @@ module olney_pwg_tb;
       "replay_strobe": test_replay_strobe();
       "window": test_window();
       "window_phases": test_window_phases();
+      "window_search": test_window_search();
       "wrap": test_wrap();
       "held": test_held();
       "pose_burst": test_pose_burst();
