@@ -281,6 +281,39 @@ bench-lanes:
 	  echo "bench lanes: $$failed of $(words $(BENCH_LANES_TESTS)) runs failed at LANES $(BENCH_LANES)"; \
 	  test $$failed -eq 0
 
+# A sample offered at eight offsets around the search of a target on the
+# checkpoint, another bench case outside the sign-off's list. It runs at the
+# design's lane count and at eight lanes, whose shorter propagation moves the
+# search against the sample; tests/lanes/olney_pwg_lanes.sv sets the lane count
+# under the unchanged bench.
+WINDOW_SEARCH_DIR = $(CHECKS_DIR)/window_search
+WINDOW_SEARCH_TIMEOUT ?= 600
+WINDOW_SEARCH_LANES ?= $(LANES) 8
+.PHONY: window-search
+window-search: CHECK_TIMEOUT = $(WINDOW_SEARCH_TIMEOUT)
+window-search:
+	@rm -rf $(WINDOW_SEARCH_DIR) && mkdir -p $(WINDOW_SEARCH_DIR)
+	$(call bench_arguments,$(WINDOW_SEARCH_DIR)/arguments.f)
+	@failed=0; \
+	  for lanes in $(WINDOW_SEARCH_LANES); do \
+	    log=$(WINDOW_SEARCH_DIR)/lanes_$$lanes.log; start=$$(date +%s); \
+	    echo "window search: LANES $$lanes, log in $$log"; \
+	    { status=0; $(SIMULATE) -f $(WINDOW_SEARCH_DIR)/arguments.f tests/lanes/olney_pwg_lanes.sv --top olney_pwg_lanes \
+	        -G LANES=$$lanes --seed 1 +test=window_search 2>&1 || status=$$?; \
+	      echo $$status > $(WINDOW_SEARCH_DIR)/status; } | tee $$log | grep --line-buffered -E 'window_search: R1 '; \
+	    status=$$(cat $(WINDOW_SEARCH_DIR)/status); seconds=$$(( $$(date +%s) - start )); \
+	    last=$$(grep -v '^[[:space:]]*$$' $$log | tail -1); \
+	    if [ $$status -eq 124 ]; then verdict="FAIL time-out after $(CHECK_TIMEOUT) s"; \
+	    elif [ $$status -ne 0 ]; then verdict="FAIL exit $$status, last line: $${last:-none}"; \
+	    elif ! grep -q "^FIGURE lanes $$lanes$$" $$log; then verdict="FAIL the design did not report LANES $$lanes"; \
+	    elif grep -qE 'BENCH (ERROR|FAIL)' $$log; then verdict="FAIL $$(grep -m1 -E 'BENCH (ERROR|FAIL)' $$log)"; \
+	    elif [ "$$last" != "BENCH PASS" ]; then verdict="FAIL no pass line, last line: $${last:-none}"; \
+	    else verdict="PASS"; fi; \
+	    echo "window search: LANES $$lanes $$verdict (run time $$seconds s)"; \
+	    test "$$verdict" = PASS || failed=$$((failed + 1)); \
+	  done; \
+	  test $$failed -eq 0
+
 # Proofs that the surviving mutants change no output the design reads
 SURVIVOR_DIR = build/mutant_proofs
 SURVIVOR_TIMEOUT ?= 600
