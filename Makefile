@@ -40,7 +40,7 @@ ci-early: $(LAYOUT_DIR)/8_repair.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_repair.def --out $(SIGNOFF_OUT)/early
 
 # Everything that a landing must pass
-ci: ci-function repair equivalence ci-early layout-checks window-phases ci-fast ci-metal bench-lanes
+ci: ci-function repair equivalence ci-early layout-checks window-phases window-search ci-fast ci-metal bench-lanes
 
 # The metal ECO revision's patches and its bench case on the patched and the
 # frozen RTL

@@ -108,7 +108,8 @@ package filter_model_pkg;
   // pose_in
 
   // Binary search for the newest position whose timestamp is not later than the pose.
-  // The probes are the hardware's, so that unordered timestamps give the same answer.
+  // The probes are the hardware's, so that unordered timestamps give the same answer: the oldest position
+  // first, then the halves.
   function automatic int search_position(input logic [31:0] stamps [RING_DEPTH], input int count,
                                          input logic [31:0] pose_stamp);
     int low;
@@ -116,6 +117,14 @@ package filter_model_pkg;
     int middle;
     low = -1;
     high = count - 1;
+    if (count > 0) begin
+      if (time_diff(pose_stamp, stamps[0]) >= 0) begin
+        low = 0;
+      end
+      else begin
+        high = -1;
+      end
+    end
     while (low < high) begin
       middle = (low + high + 1) >>> 1;
       if (time_diff(pose_stamp, stamps[middle]) >= 0) begin
@@ -202,9 +211,11 @@ package filter_model_pkg;
   endfunction
 
   // Drop rules and start state of a measurement.
-  // The target was found among the samples stored at the search and is checked again here. When none
-  // was found, target is the sample just before the oldest one stored at the search, and it is served
-  // from the checkpoint only while the checkpoint still sits there and precedes the pose.
+  // The target was found among the samples stored at the search. One that a sample has pushed out of the
+  // ring since then is still in the window, one ring behind the newest sample, and the order rule serves
+  // it only from the checkpoint. When none was found, target is the sample just before the oldest one
+  // stored at the search, and it is served from the checkpoint only while the checkpoint still sits there
+  // and precedes the pose.
   // The checkpoint stays at or after the last applied target and within one ring of the newest
   // sample, so the order rule and the snapshot rule compare with it.
   function automatic start_t choose_start(input logic found, input seq_t target, input logic have_sample,
@@ -218,7 +229,7 @@ package filter_model_pkg;
       result.decision = START_CHECKPOINT;
       return result;
     end
-    if (!found || !is_stored(have_sample, oldest, newest, target)) begin
+    if (!found || !is_stored(have_sample, oldest - 16'd1, newest, target)) begin
       result.decision = DROP_WINDOW;
       return result;
     end

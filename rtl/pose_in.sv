@@ -26,6 +26,7 @@ module pose_in (
   output logic         pm_pending,
   input  logic         pm_search,
   input  logic         pm_take,
+  input  logic         pm_checkpoint_precedes,
   output logic         pm_valid,
   output logic         pm_found,
   output logic [15:0]  pm_target_seq,
@@ -63,6 +64,9 @@ module pose_in (
   logic [31:0]  probe_stamp;
   logic [31:0]  low_stamp;
   logic [15:0]  window_span;
+  logic [15:0]  window_moved;
+  logic         first_probe;
+  logic         probe_overwritten;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -128,11 +132,13 @@ module pose_in (
 
   // Search terms
   assign window_span = newest_seq - oldest_seq;
+  assign window_moved = oldest_seq - base_seq;
   assign low_minus_high = low - high;
   assign middle_sum = {low[10], low} + {high[10], high} + 12'd1;
   assign stamp_difference = pm_stamp - pr_rdata[127:96];
 
   // Binary search for the newest sample not later than the head
+  // The oldest sample is probed first, since a sample accepted during the search takes its slot first.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SEARCH_IDLE;
@@ -179,10 +185,13 @@ module pose_in (
   end
 
   // Window and bounds
+  // A first probe that finds the oldest slot already rewritten takes the window again and probes the new oldest
+  // sample, so the window always holds the samples stored when the oldest one was read.
   always_ff @(posedge clk) begin
-    if (state == SEARCH_IDLE && pm_search) begin
+    if ((state == SEARCH_IDLE && pm_search) || (state == SEARCH_UPDATE && first_probe && probe_overwritten)) begin
       base_seq <= oldest_seq;
       low <= 11'h7FF;
+      first_probe <= have_sample;
       if (have_sample) begin
         high <= {1'b0, window_span[9:0]};
       end
@@ -190,7 +199,8 @@ module pose_in (
         high <= 11'h7FF;
       end
     end
-    if (state == SEARCH_UPDATE) begin
+    else if (state == SEARCH_UPDATE) begin
+      first_probe <= 1'b0;
       if (not_later) begin
         low <= middle;
       end
@@ -202,21 +212,45 @@ module pose_in (
 
   always_ff @(posedge clk) begin
     if (state == SEARCH_STEP) begin
-      middle <= middle_sum[11:1];
+      if (first_probe) begin
+        middle <= '0;
+      end
+      else begin
+        middle <= middle_sum[11:1];
+      end
     end
     if (state == SEARCH_ADDRESS) begin
       pr_addr <= base_seq[9:0] + middle[9:0];
     end
-    // The ring's read register is shared with port F, so the timestamp is compared in the cycle of pr_rvalid.
+  end
+
+  // Mark a probe whose slot a new sample has taken since the window was taken
+  // Writes have priority over reads, so none lands between the grant and the read.
+  always_ff @(posedge clk) begin
+    if (state == SEARCH_READ && pr_gnt) begin
+      probe_overwritten <= {5'd0, middle} < window_moved;
+    end
+  end
+
+  // A rewritten slot held a sample at or before the checkpoint, because imu_in holds the sample after the
+  // checkpoint in the ring, so the checkpoint's own timestamp answers for it.
+  // The ring's read register is shared with port F, so the timestamp is compared in the cycle of pr_rvalid.
+  always_ff @(posedge clk) begin
     if (state == SEARCH_READ && pr_rvalid) begin
-      not_later <= !stamp_difference[31];
+      if (probe_overwritten) begin
+        not_later <= pm_checkpoint_precedes;
+      end
+      else begin
+        not_later <= !stamp_difference[31];
+      end
       probe_stamp <= pr_rdata[127:96];
     end
   end
 
   // Keep the timestamp of the newest qualifying probe, which is the target's once the search ends
+  // A rewritten probe's timestamp is the new sample's, and filter_ctrl takes the checkpoint's for that target.
   always_ff @(posedge clk) begin
-    if (state == SEARCH_UPDATE && not_later) begin
+    if (state == SEARCH_UPDATE && not_later && !(first_probe && probe_overwritten)) begin
       low_stamp <= probe_stamp;
     end
   end

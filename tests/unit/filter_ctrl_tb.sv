@@ -51,6 +51,7 @@ module filter_ctrl_tb;
   logic         pm_pending;
   logic         pm_search;
   logic         pm_take;
+  logic         pm_checkpoint_precedes;
   logic         pm_valid;
   logic         pm_found;
   logic [15:0]  pm_target_seq;
@@ -163,6 +164,7 @@ module filter_ctrl_tb;
     .pm_pending    (pm_pending),
     .pm_search     (pm_search),
     .pm_take       (pm_take),
+    .pm_checkpoint_precedes (pm_checkpoint_precedes),
     .pm_valid      (pm_valid),
     .pm_found      (pm_found),
     .pm_target_seq (pm_target_seq),
@@ -303,6 +305,7 @@ module filter_ctrl_tb;
   int        search_count;
   int        overwritten_answers;
   int        found_then_overwritten;
+  logic      target_left;
   int        reload_races;
   int        stale_offer;
   logic      model_started;
@@ -701,21 +704,37 @@ module filter_ctrl_tb;
     if (!rst && pm_valid) begin
       logic [31:0] stamps [RING_DEPTH];
       int position;
+      seq_t answer;
       for (int i = 0; i < search_count; i++) begin
         stamps[i] = samples[search_oldest + 16'(i)][127:96];
       end
       position = search_position(stamps, search_count, pm_stamp);
+      answer = search_oldest + 16'(position);
 
-      // A sample accepted during the search may overwrite the answer; the search must then miss it or find
-      // another sample that has left the ring.
-      if (position >= 0 && seq_diff(search_oldest + 16'(position), oldest_seq) < 0) begin
-        overwritten_answers++;
-        if (pm_found && seq_diff(pm_target_seq, oldest_seq) >= 0) begin
-          fail($sformatf("search found stored sample %0d while its answer %0d left the ring", pm_target_seq,
-                         search_oldest + 16'(position)));
+      // Samples accepted during the search take the oldest slots. A target at or after the checkpoint is
+      // then still exact, and the target's own slot may be gone. An earlier one is dropped whatever the
+      // search reports between the oldest sample and it.
+      if (oldest_seq != search_oldest) begin
+        if (position >= 0 && seq_diff(answer, checkpoint_seq) >= 0) begin
+          if (seq_diff(answer, oldest_seq) < 0) begin
+            overwritten_answers++;
+          end
+          if (pm_target_seq !== answer || (pm_found && answer != checkpoint_seq && pm_target_stamp !== stamps[position])) begin
+            fail($sformatf("search with samples taken during it gives found %b target %0d, expected %0d", pm_found,
+                           pm_target_seq, answer));
+          end
+        end
+        else if (pm_found && (position < 0 || seq_diff(pm_target_seq, search_oldest) < 0
+                              || seq_diff(answer, pm_target_seq) < 0)) begin
+          fail($sformatf("search with samples taken during it finds %0d, expected %0d to %0d", pm_target_seq,
+                         search_oldest, answer));
+        end
+        else if (!pm_found && (seq_diff(pm_target_seq, search_oldest - 16'd1) < 0
+                               || seq_diff(pm_target_seq, checkpoint_seq) > 0)) begin
+          fail($sformatf("search with samples taken during it gives target %0d without an answer", pm_target_seq));
         end
       end
-      else if (pm_found !== (position >= 0) || (position >= 0 && pm_target_seq !== search_oldest + 16'(position))) begin
+      else if (pm_found !== (position >= 0) || (position >= 0 && pm_target_seq !== answer)) begin
         fail($sformatf("search result found %b target %0d, expected position %0d", pm_found, pm_target_seq,
                        position));
       end
@@ -739,6 +758,7 @@ module filter_ctrl_tb;
                            checkpoint_precedes(checkpoint_stamped_model, samples[checkpoint_seq][127:96], pm_stamp));
       expected_decision = start.decision;
       expected_start = start.start_seq;
+      target_left = expected_found && seq_diff(expected_target, oldest_seq) < 0;
       decision_check_due = 1'b1;
       decision_wait = 0;
     end
@@ -1349,26 +1369,34 @@ module filter_ctrl_tb;
       wait_rest(400000);
     end
 
-    // A target on the checkpoint's sample that leaves the ring during the search is dropped
+    // A target on the checkpoint's sample that leaves the ring during the search is one ring old at the
+    // decision, and the checkpoint serves it
     $display("filter_ctrl_tb: repeated target leaving the ring");
     sample_gap = 1;
     wait (seq_diff(newest_seq, last_applied_model) > 1100);
     sample_gap = 0;
     wait_rest(400000);
     for (int delay = 0; delay < 90; delay += 3) begin
+      int applied_before;
+      int dropped_before;
       send_pose(1023);
       wait_rest(400000);
+      applied_before = int'(applied_count);
+      dropped_before = int'(dropped_window);
       send_pose(1023);
       @(posedge pm_search);
       repeat (delay) @(negedge clk);
       force_sample = 1'b1;
       wait_rest(400000);
-      if (expected_found && expected_decision == DROP_WINDOW) begin
+      if (int'(applied_count) != applied_before + 1 || int'(dropped_window) != dropped_before) begin
+        fail($sformatf("target on the checkpoint with a sample offered %0d cycles into the search not served", delay));
+      end
+      if (target_left) begin
         found_then_overwritten++;
       end
     end
     if (found_then_overwritten == 0) begin
-      fail("no target was found and then overwritten before the decision");
+      fail("no found target on the checkpoint left the ring before the decision");
     end
 
     // Counterexample: a stream longer than half the sample numbers without a measurement
@@ -1415,7 +1443,7 @@ module filter_ctrl_tb;
              checks, snapshot_checks, replays, snapshot_starts, checkpoint_starts);
     $display("filter_ctrl_tb: drops %0d window, %0d order, advances %0d, commits %0d, reloads %0d (%0d dropped)",
              window_drops, order_drops, advances, commits, reloads_seen, reloads_dropped);
-    $display("filter_ctrl_tb: search answers overwritten during the search %0d, found and then overwritten %0d, samples taken during a reload offer %0d",
+    $display("filter_ctrl_tb: search answers overwritten during the search %0d, found targets served after leaving the ring %0d, samples taken during a reload offer %0d",
              overwritten_answers, found_then_overwritten, reload_races);
     $display("filter_ctrl_tb: checkpoint targets %0d", checkpoint_targets);
     if (checks == 0 || snapshot_checks == 0 || snapshot_starts == 0 || checkpoint_starts == 0 || advances == 0

@@ -23,6 +23,7 @@ module pose_in_tb;
   logic         pm_pending;
   logic         pm_search;
   logic         pm_take;
+  logic         pm_checkpoint_precedes;
   logic         pm_valid;
   logic         pm_found;
   logic [15:0]  pm_target_seq;
@@ -76,6 +77,8 @@ module pose_in_tb;
   int searches;
   int double_accepts;
   int fast_takes;
+  int written_searches;
+  int checkpoint_answers;
 
   initial begin
     clk = 1'b0;
@@ -184,8 +187,9 @@ module pose_in_tb;
     endcase
   endfunction
 
-  // Search for the head and compare with the model
-  task automatic search_head();
+  // Search for the head and compare with the model. With writes above 0, that many samples are stored
+  // from delay cycles into the search, and the checkpoint sits at the last sample that they push out.
+  task automatic search_head(input int writes = 0, input int delay = 0);
     logic [31:0] stamps [RING_DEPTH];
     logic [255:0] expected;
     int count;
@@ -194,6 +198,8 @@ module pose_in_tb;
     logic [15:0] saved_newest;
     logic [15:0] saved_oldest;
     logic saved_have;
+    logic [15:0] checkpoint;
+    logic [15:0] answer;
     count = have_sample ? int'(16'(newest_seq - oldest_seq)) + 1 : 0;
     for (int i = 0; i < count; i++) begin
       stamps[i] = ring_stamp[10'(oldest_seq + 16'(i))];
@@ -209,33 +215,81 @@ module pose_in_tb;
       fail("pm_quat");
     end
     position = search_position(stamps, count, expected[255:224]);
+    saved_newest = newest_seq;
+    saved_oldest = oldest_seq;
+    saved_have = have_sample;
+    checkpoint = saved_oldest + 16'(writes) - 16'd1;
+    pm_checkpoint_precedes = writes > 0 && time_diff(expected[255:224], ring_stamp[10'(checkpoint)]) >= 0;
+    answer = saved_oldest + 16'(position);
     @(negedge clk);
     pm_search <= 1'b1;
     @(negedge clk);
     pm_search <= 1'b0;
 
-    // The window is latched at pm_search, so scramble it while the search runs
-    saved_newest = newest_seq;
-    saved_oldest = oldest_seq;
-    saved_have = have_sample;
-    newest_seq <= 16'($urandom);
-    oldest_seq <= 16'($urandom);
-    have_sample <= 1'($urandom);
+    // Newest sample and have_sample are latched with the window, so scramble them while the search runs.
+    // The oldest sample number tells pose_in which slots new samples have taken.
     wait_cycles = 0;
-    while (!pm_valid && wait_cycles < 400) begin
-      @(negedge clk);
-      wait_cycles++;
-    end
-    if (!pm_valid) begin
+    fork
+      begin
+        while (!pm_valid && wait_cycles < 400) begin
+          @(negedge clk);
+          wait_cycles++;
+        end
+      end
+      begin
+        if (writes == 0) begin
+          newest_seq <= 16'($urandom);
+          have_sample <= 1'($urandom);
+        end
+        else begin
+          if (time_diff(last_stamp, expected[255:224]) <= 0) begin
+            last_stamp = expected[255:224] + 32'd1;
+          end
+          repeat (delay) @(negedge clk);
+          store_samples(writes, 1'b1);
+        end
+      end
+    join
+    if (wait_cycles >= 400) begin
       fail("search did not finish in 400 cycles");
       $display("BENCH FAIL search timeout");
       $finish;
     end
     searches++;
-    newest_seq <= saved_newest;
-    oldest_seq <= saved_oldest;
-    have_sample <= saved_have;
-    if (pm_found !== (position >= 0)) begin
+    if (writes == 0) begin
+      newest_seq <= saved_newest;
+      have_sample <= saved_have;
+    end
+
+    // A sample that a write pushed out is answered from the window as it was when the oldest sample was read,
+    // or from the checkpoint, so a target at or after the checkpoint is exact. An earlier one is dropped by
+    // the order or the window rule, so any answer between the oldest sample and it will do.
+    if (writes > 0) begin
+      if (oldest_seq != saved_oldest) begin
+        written_searches++;
+      end
+      if (position >= 0 && seq_diff(answer, checkpoint) >= 0) begin
+        if (pm_target_seq !== answer) begin
+          fail($sformatf("pm_target_seq %0d with %0d writes from cycle %0d, expected %0d", pm_target_seq, writes,
+                         delay, answer));
+        end
+        else if (pm_found && answer != checkpoint && pm_target_stamp !== stamps[position]) begin
+          fail($sformatf("pm_target_stamp 0x%08h, expected 0x%08h", pm_target_stamp, stamps[position]));
+        end
+        if (!pm_found || (answer == checkpoint && oldest_seq != saved_oldest)) begin
+          checkpoint_answers++;
+        end
+      end
+      else if (pm_found && (seq_diff(pm_target_seq, saved_oldest) < 0 || (position >= 0 && seq_diff(answer, pm_target_seq) < 0)
+                            || position < 0)) begin
+        fail($sformatf("pm_target_seq %0d found with %0d writes from cycle %0d, expected %0d to %0d", pm_target_seq,
+                       writes, delay, saved_oldest, answer));
+      end
+      else if (!pm_found && (seq_diff(pm_target_seq, saved_oldest - 16'd1) < 0 || seq_diff(pm_target_seq, checkpoint) > 0)) begin
+        fail($sformatf("pm_target_seq %0d without an answer after %0d writes", pm_target_seq, writes));
+      end
+    end
+    else if (pm_found !== (position >= 0)) begin
       fail($sformatf("pm_found %b, expected position %0d of %0d", pm_found, position, count));
     end
     else if (position >= 0) begin
@@ -266,6 +320,7 @@ module pose_in_tb;
     pose_data = '0;
     pm_search = 1'b0;
     pm_take = 1'b0;
+    pm_checkpoint_precedes = 1'b0;
     ring_we = 1'b0;
     newest_seq = 16'hFFFF;
     oldest_seq = '0;
@@ -290,8 +345,14 @@ module pose_in_tb;
       end
 
       // one or two poses, the second offered at once
+      // in searches with samples stored during them, often aim at the checkpoint's sample
       poses = 1 + $urandom_range(1);
-      offer_pose(pick_stamp());
+      if (ring_full && trial % 3 == 1 && trial % 4 != 0) begin
+        offer_pose(ring_stamp[10'(oldest_seq + 16'(trial % 2))]);
+      end
+      else begin
+        offer_pose(pick_stamp());
+      end
       if (poses == 2) begin
         pose_valid <= 1'b1;
         pose_data[255:224] <= pick_stamp();
@@ -314,13 +375,21 @@ module pose_in_tb;
       end
       repeat (3) @(negedge clk);
       while (sent.size() > 0) begin
-        search_head();
+        if (ring_full && trial % 3 == 1) begin
+          search_head(1 + trial % 2, $urandom_range(80));
+        end
+        else begin
+          search_head();
+        end
       end
     end
 
     $display("pose_in_tb: searches %0d, found %0d, none %0d, second pose taken at once %0d, taken while entering %0d",
              searches, found_count, missed_count, double_accepts, fast_takes);
-    if (found_count == 0 || missed_count == 0 || double_accepts == 0 || fast_takes == 0) begin
+    $display("pose_in_tb: searches with samples stored during them %0d, targets on the checkpoint among them %0d",
+             written_searches, checkpoint_answers);
+    if (found_count == 0 || missed_count == 0 || double_accepts == 0 || fast_takes == 0 || written_searches == 0
+        || checkpoint_answers == 0) begin
       fail("a search outcome or the second pose never exercised");
     end
     if (errors == 0) begin

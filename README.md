@@ -132,7 +132,7 @@ after it change documents only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: the testbench, coverage and mutants, the window-phase case, the flow through detailed placement, the equivalence proof of that netlist, the early sign-off on the placed DEF and the floorplan and scan check, and the same placement, early sign-off and floorplan check of the 1,056 MHz grade |
+| `make test` | what CI runs: the testbench, coverage and mutants, the window-phase and window-search cases, the flow through detailed placement, the equivalence proof of that netlist, the early sign-off on the placed DEF and the floorplan and scan check, and the same placement, early sign-off and floorplan check of the 1,056 MHz grade |
 | `make gds` | synthesis, floorplan, placement, clock trees, routing and the GDS of the base revision under `build/olney_pwg/` |
 | `make eco` | the timing ECO revision on the routed base under `build/olney_pwg/eco/`, with the patched constraints of `eco/` |
 | `make metal` | the metal ECO revision on the routed timing ECO under `build/olney_pwg/metal/`: the patched RTL and bench of `eco/` in a copy, the patch from spare cells, routing of the touched nets alone, the GDS; the stage fails on any pin over the slew limit (`make metal-checks` compares it with the timing ECO and proves its netlist equal to the patched RTL in two steps, `make metal-faults` shows the mask check, the netlist equivalence and the slew limit failing on damaged inputs) |
@@ -143,6 +143,7 @@ after it change documents only.
 | `make unit` | every unit testbench in `tests/unit/` and the numeric check of the reference model |
 | `make window-phases` | the bench case that serves ages 1,023 and 1,024 at all 32 snapshot phases (too long for the sign-off's bench list) |
 | `make bench-lanes` | the testbench's commit run with the design's LANES set to 8, which the sign-off's bench never sets (`BENCH_LANES` and `BENCH_LANES_TESTS` choose others); CI runs it |
+| `make window-search` | the bench case that offers a sample at eight offsets around the search of a target on the checkpoint, at four and at eight lanes |
 | `make survivor-proofs` | the project's own equivalence proofs of the mutant check's survivors |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 | `make doc-picture` | the floorplan picture above, from the routed base layout |
