@@ -699,3 +699,25 @@ been written. None of them changes the architecture.
        bench, which failed with 42 errors before the fix and passes after.
        At 960 MHz it passes before and after. CI runs the bench at 960 MHz
        only.
+   * - F35
+     - The checkpoint holds the oldest stored sample T, and a measurement
+       between T and T + 1 arrives with one sample offered during its
+       search. The sample took T's slot before the search, which probed the
+       oldest slot last, read it. The search reported no answer and named
+       T - 1, so the measurement was dropped for the window, although T was
+       1,024 samples old at the rewind start and the checkpoint holds its
+       state. At four lanes a sample offered 1 to 32 edges after the
+       measurement's transfer was dropped, at eight lanes 0 to 32.
+     - high
+     - ``pose_in`` reads the oldest sample first, with the window taken
+       again if its slot is already rewritten, and answers a later probe of
+       a rewritten slot from the checkpoint's timestamp. ``filter_ctrl``
+       keeps a found target up to 1,024 samples old in the window and takes
+       the checkpoint's timestamp for a target on the checkpoint. Both
+       protocol models serve such a target from the checkpoint. Not closed:
+       with two or more samples taken during one search, a measurement that
+       precedes the checkpoint can be counted in the window drops where the
+       order drops apply.
+     - ``+test=window`` (offset +1), ``make window-search`` (offsets -3 to
+       +100 at four and eight lanes), the ``pose_in`` and ``filter_ctrl``
+       unit tests.

@@ -261,7 +261,8 @@ Apart from that, ``imu_ready`` stays low:
 
 Timestamps must increase from sample to sample, modulo 2\ :sup:`32`. If
 they do not, the timestamp search still gives the reference model's answer,
-because the model follows the hardware's probes. The
+because the model follows the hardware's probes, as long as no sample
+arrives during the search. The
 arrival time, the offset tracker and the sample's core time are given in the
 Olney-PWG specification, section Time base.
 

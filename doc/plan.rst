@@ -369,14 +369,19 @@ later than the measurement's own. "Not later" means that the 32-bit difference
 ``pose timestamp - sample timestamp``, read as a signed number, is zero or
 positive, so the search stays correct across the wrap of the 32-bit
 microsecond time. ``pose_in`` finds the target with a binary search over the
-stored samples. Samples keep arriving during the search, and one of them may
-take the oldest slot when neither the checkpoint nor the working state needs
-it. Rule 2 below drops a measurement whose target left the ring that way.
+stored samples. It reads the oldest sample first and then halves the rest.
+Samples keep arriving during the search, and each one takes the oldest slot
+when neither the checkpoint nor the working state needs it. Such a slot held a
+sample at or before the checkpoint, so a later probe that finds its slot
+rewritten takes the answer from the checkpoint's timestamp instead. When the
+first read finds the oldest slot already rewritten, the search takes the
+window again.
 
 The filter starts the search for a measurement only when no replay is
 active, so a measurement that arrives during a replay waits in the queue until
 the replay has caught up. The target is chosen among the samples stored when
-the search starts. At rewind start the filter applies these rules in order:
+the search reads its oldest sample. At rewind start the filter applies these
+rules in order:
 
 1. If no stored sample qualifies, the filter looks at the checkpoint. When
    the checkpoint holds the sample just before the oldest stored one, and
@@ -384,10 +389,13 @@ the search starts. At rewind start the filter applies these rules in order:
    the checkpoint's sample. The checkpoint keeps its sample's timestamp beside
    its sample number for this rule. The start state after a reset holds no
    sample and never qualifies.
-2. If no stored sample and no checkpoint qualifies, or the target has left
-   the ring since the search started, the measurement is dropped and counted
-   in ``MEAS_DROPPED[15:0]``. A checkpoint target has left when the
-   checkpoint has moved on since the search started.
+2. If no stored sample and no checkpoint qualifies, or the target is more
+   than 1,024 samples behind the newest sample, the measurement is dropped
+   and counted in ``MEAS_DROPPED[15:0]``. A checkpoint target has left when
+   the checkpoint has moved on since the search started. A stored target
+   that a sample has pushed out of the ring during the search is exactly
+   1,024 samples old and stays in the window, and rule 3 serves it only
+   when it is the checkpoint's sample.
 3. If the target precedes the last applied target, the measurement is dropped
    and counted in ``MEAS_DROPPED[31:16]``. The filter makes this comparison
    against the checkpoint's sample number. While the checkpoint sits at the
@@ -454,11 +462,13 @@ samples after it are all stored, so the filter starts from the checkpoint,
 applies the measurement at once and replays the whole ring. A measurement
 whose target is 1,025 or more samples old, or that neither a stored sample
 nor the checkpoint precedes, is dropped and counted. Time spent waiting behind
-a running replay counts toward the age. A target 1,024 samples old is served
-only while no sample has been offered since the newest one was accepted. A
-sample offered before the search lets the advance go first, and the
-measurement is then dropped. One offered during the search waits for the
-decision.
+a running replay counts toward the age. A target 1,024 samples old when its
+search starts is served only while no sample has been offered since the
+newest one was accepted. A sample offered before the search lets the advance
+go first, and the measurement is then dropped. One offered during the search
+waits for the decision. When the checkpoint holds the oldest stored sample, a
+target on that sample is also served when the next sample takes its slot
+during the search.
 
 At the rate that run 03 measured (212 cycles per propagation at four lanes),
 a replay of the whole window takes about 1,024 x 212, or 217,000 cycles, which

@@ -193,9 +193,9 @@ sample is held in ``imu_in`` while one waits, and that the generator latches
 within its budget with the strobe's samples and no later one. It also checks
 the window: a measurement whose target is at most one ring size behind the
 newest sample at rewind start, and not before the last applied target, is
-served unless a sample was accepted during its search, or, for a target
-exactly one ring size behind, unless a sample has been offered since the
-newest one was accepted.
+served, also when a sample was accepted during its search. A target exactly
+one ring size behind when its search starts is exempt once a sample has been
+offered since the newest one was accepted.
 
 Results
 =======
@@ -211,22 +211,23 @@ Results
    * - ``replay_messages``
      - 8,125,067
      - 37,936,930
-     - 133 s
+     - 149 s
      - No error found
    * - ``filter_pipeline``
-     - 1,864,144
-     - 8,172,672
-     - 187 s
+     - 1,870,672
+     - 8,195,928
+     - 219 s
      - No error found
 
-The figures are from one run of each model's target of ``make model`` on
-this machine, the two side by side, which took 2 minutes 17 seconds and
-3 minutes 11 seconds with translation and compilation. The times include
-the liveness checks, which take about half of each run. The checkpoint
-target, the timestamp and the free offer on ``imu_valid`` raised the state
-counts from 5,643,997 and 614,855. ``make -C model/murphi findings`` took
-62 seconds and ended every one of its 14 runs in the error trace that the
-table under `Counterexamples`_ names.
+The figures are from one run of ``make model -j 2`` on this machine, the two
+models side by side, which took 3 minutes 44 seconds with translation and
+compilation while other work shared the machine. The times include the
+liveness checks, which take about half of each run. The checkpoint target,
+the timestamp and the free offer on ``imu_valid`` raised the state counts
+from 5,643,997 and 614,855, and serving a target that leaves the ring during
+its search raised the pipeline model's from 1,864,144. ``make -C model/murphi
+findings`` took 79 seconds and ended every one of its 15 runs in the error
+trace that the table under `Counterexamples`_ names.
 
 Decisions for the specification
 ===============================
@@ -271,8 +272,10 @@ form that the model passes with.
    ``live_att`` has finished the samples accepted before the strobe, and a
    sample accepted later waits for the generator.
 10. The target is chosen among the samples stored when the search starts. At
-    rewind start it is checked again, and a target that has left the ring in
-    the meantime is dropped with the window count.
+    rewind start it is checked again against the window. A target that a
+    sample has pushed out of the ring during the search is exactly one ring
+    size old, so it stays in the window, and the order rule serves it only
+    when it is the checkpoint's sample, from the checkpoint.
 11. The sequencer's priority in an idle cycle is the one given under
     `Pipeline model`_. The message model shows that any order is safe, so
     this order is chosen because the checkpoint advance releases
@@ -417,6 +420,15 @@ reproduces every one.
      - ``filter_ctrl`` unit test: age 1,024 served with no sample offered,
        served with a sample offered 0 to 40 cycles into its search, and
        dropped with a sample offered before the search.
+   * - ``LEFT_TARGET_SERVED`` (pipeline)
+     - The checkpoint holds the oldest stored sample, a search finds it, and
+       a sample accepted during the search takes its slot. The target,
+       exactly one ring old at the decision, is dropped.
+     - Decision 10.
+     - ``+test=window`` and ``make window-search``: a measurement on the
+       checkpoint's sample with a sample offered around its search;
+       ``filter_ctrl`` unit test: the same with the sample offered 0 to 87
+       cycles into the search.
 
 Decision 12 came from a trial run of the pipeline model with the working
 state's term left out of ``oldest_needed_seq`` altogether: the checkpoint
@@ -443,8 +455,10 @@ What the models leave out
   or three cycles, so it checks orders of events and not the 190-cycle
   propagation or the 96-cycle late latch.
 - The ring's read ports. The search result is chosen when the search starts,
-  so the binary search's own ring reads and their priority below the filter
-  are not modelled.
+  so the binary search's own ring reads, their priority below the filter and
+  the probes of slots that a sample takes during the search are not
+  modelled. The ``pose_in`` and ``filter_ctrl`` unit tests store samples
+  during searches instead.
 - The 128-cycle minimum strobe spacing. A strobe is taken only while the
   generator is idle.
 - Resets in the middle of a replay.

@@ -45,7 +45,8 @@ FINDINGS := \
 PIPELINE_FINDINGS := \
   filter_pipeline:IMU_READY_PULSE \
   filter_pipeline:POSE_READY_EARLY \
-  filter_pipeline:ADVANCE_ON_OFFER
+  filter_pipeline:ADVANCE_ON_OFFER \
+  filter_pipeline:LEFT_TARGET_SERVED
 
 findings:
 	@mkdir -p $(BUILD)/findings

@@ -26,6 +26,7 @@ const
   IMU_READY_PULSE: true;
   POSE_READY_EARLY: true;
   ADVANCE_ON_OFFER: true;
+  LEFT_TARGET_SERVED: true;
 
 type
   seq_t: 0..MOD-1;
@@ -438,7 +439,9 @@ begin
       pop := true;
       op := OP_IDLE;
       served := false;
-      if search_found & stored(search_target) then
+      -- a found target that a sample has pushed out since the search is one ring old,
+      -- and only the checkpoint can still serve it
+      if search_found & (stored(search_target) | (LEFT_TARGET_SERVED & search_target = checkpoint.pos)) then
         t := search_target;
         assert later_or_equal(t, checkpoint.pos) = (!last_valid | (newest - t + MOD) % MOD <= last_age)
           "order check disagrees with sample order";
@@ -487,11 +490,13 @@ begin
         end;
       end;
 
-      -- window: a target at most RING samples old and in order is served, unless a
-      -- sample was accepted during the search, or one is offered for a target RING old
-      if search_pose_real & newest = search_newest then
+      -- window: a target at most RING samples old at the decision and in order is
+      -- served, unless one more sample is offered for a target RING old when the
+      -- search starts
+      if search_pose_real then
         pose_age := (newest - search_pose + MOD) % MOD;
-        if pose_age <= RING & (!last_valid | pose_age <= last_age) & (pose_age < RING | !offer_since) then
+        if pose_age <= RING & (!last_valid | pose_age <= last_age)
+           & (pose_age < RING | newest != search_newest | !offer_since) then
           assert served "measurement inside the window dropped";
         end;
       end;

@@ -525,7 +525,9 @@ begin
   queue_count := queue_count - 1;
   filter_phase := FC_RUN;
 
-  if result_msg.found & stored(result_msg.target) then
+  -- a found target that a sample has pushed out since the search is one ring old,
+  -- and only the checkpoint can still serve it
+  if result_msg.found & (stored(result_msg.target) | result_msg.target = checkpoint.pos) then
     t := result_msg.target;
 
     -- order check
