@@ -3,7 +3,7 @@ Olney-PWG metal ECO RTL: CONTROL register with HOLD_OUTPUT at 0x0009, ID 0x4F504
 diff -ru a/rtl/olney_pwg.sv b/rtl/olney_pwg.sv
 --- a/rtl/olney_pwg.sv
 +++ b/rtl/olney_pwg.sv
-@@ -179,6 +179,7 @@
+@@ -180,6 +180,7 @@
    logic         warp_commit_take;
    logic         filter_commit_pending;
    logic         warp_commit_pending;
@@ -11,7 +11,7 @@ diff -ru a/rtl/olney_pwg.sv b/rtl/olney_pwg.sv
    logic [15:0]  filter_seq;
    logic [15:0]  checkpoint_seq;
    logic         caught_up;
-@@ -522,6 +523,7 @@
+@@ -525,6 +526,7 @@
      .warp_a_right     (warp_a_right),
      .warp_b_right     (warp_b_right),
      .warp_commit_take (warp_commit_take),
@@ -19,7 +19,7 @@ diff -ru a/rtl/olney_pwg.sv b/rtl/olney_pwg.sv
      .strobes_ignored  (strobes_ignored),
      .slices_generated (slices_generated),
      .live_w           (live_w),
-@@ -577,6 +579,7 @@
+@@ -580,6 +582,7 @@
      .warp_commit_take      (warp_commit_take),
      .filter_commit_pending (filter_commit_pending),
      .warp_commit_pending   (warp_commit_pending),

@@ -220,7 +220,7 @@
  
      // R6: acknowledge low from the reset edge on
      if (cfg_pin_known[3] && !cfg_pin_history[3] && cfg_ack !== 1'b0) begin
-@@ -1699,7 +1868,7 @@
+@@ -1805,7 +1974,7 @@
      read_only = '{ADDR_ID, ADDR_STATUS, ADDR_FILTER_SEQ, ADDR_MEAS_APPLIED, ADDR_MEAS_DROPPED,
                    ADDR_STROBE_IGNORED, ADDR_RELOADS, ADDR_CONFIG};
      for (int a = 16'h100; a <= 16'h113; a++) read_only.push_back(16'(a));
@@ -229,7 +229,7 @@
                   16'h0114, 16'h0200, 16'h8000, 16'hFFFF};
      check_reset_values("after power-up", writable);
      read_register(ADDR_CONFIG, data);
-@@ -1769,6 +1938,7 @@
+@@ -1875,6 +2044,7 @@
        write_register(writable[i], 32'h0000_7777 + 32'(i));
      end
      write_register(ADDR_COMMIT, COMMIT_WARP);
@@ -237,7 +237,7 @@
      wait_core(100);
      pulse_core_reset(3, 6);
      wait_core(20);
-@@ -1778,10 +1948,12 @@
+@@ -1884,10 +2054,12 @@
      // cfg reset leaves them
      note("cfg reset keeps the registers");
      write_register(ADDR_PHOTON_OFFSET, 32'h0001_2345);
@@ -250,7 +250,7 @@
    endtask
  
    task automatic check_reset_values(input string what, input logic [15:0] writable [$]);
-@@ -1796,6 +1968,7 @@
+@@ -1902,6 +2074,7 @@
      expect_register(ADDR_STROBE_IGNORED, 32'h0, {what, " STROBE_IGNORED"});
      expect_register(ADDR_RELOADS, 32'h0, {what, " RELOADS"});
      expect_register(ADDR_COMMIT, 32'h0, {what, " COMMIT"});
@@ -258,7 +258,7 @@
      foreach (writable[i]) begin
        expect_register(writable[i], model.reset_value(writable[i]), {what, " shadow"});
      end
-@@ -2223,6 +2396,239 @@
+@@ -2329,6 +2502,239 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -498,7 +498,7 @@
    // Dispatch
  
    task automatic run_test();
-@@ -2238,10 +2644,16 @@
+@@ -2345,10 +2751,16 @@
        "held": test_held();
        "pose_burst": test_pose_burst();
        "commit": test_commit();
@@ -516,7 +516,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -2259,6 +2671,14 @@
+@@ -2366,6 +2778,14 @@
      warp_load_count = 0;
      strobe_seen = 1'b0;
      commit_in_flight = 1'b0;
