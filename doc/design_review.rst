@@ -672,7 +672,7 @@ been written. None of them changes the architecture.
        up.
      - medium
      - ``live_att`` registers ``HALF_DT`` at the rate step, so both steps
-       use the set that is active there (commit 487bfce). The specification
+       use the set that is active there (commit 7c9f416). The specification
        now says that the sample at which a take happens may be integrated
        with the old set or the new one. No other unit reads the filter or
        warp set at two edges of one computation with a take between them.
@@ -693,12 +693,12 @@ been written. None of them changes the architecture.
      - Both constants follow the define ``OLNEY_CYCLES_PER_US`` (960 when it
        is not given). The grade sets 1056 in its synthesis, its equivalence
        jobs and its design description, and the testbench takes the figure
-       from the clock period (commits 980d06c and 3abecba). The base's
+       from the clock period (commits 2d781e4 and e74ef19). The base's
        synthesized netlist is unchanged byte for byte.
-     - ``+test=held`` (check F34, commit e47fcae) in the grade's sign-off
+     - ``+test=held`` (check F34, commit d52ed6e) in the grade's sign-off
        bench, which failed with 42 errors before the fix and passes after.
-       At 960 MHz it passes before and after. CI runs the bench at 960 MHz
-       only.
+       At 960 MHz it passes before and after. CI runs the grade's bench by
+       ``make fast-bench``.
    * - F35
      - The checkpoint holds the oldest stored sample T, and a measurement
        between T and T + 1 arrives with one sample offered during its

@@ -32,7 +32,7 @@ $(FAST_BUILD)/design.json: design.json flow/grade.mk
 # Sign-off of the grade, and the project's own checks on its layout
 FAST_SIGNOFF_CONFIG = signoff/olney_pwg_fast.toml
 
-.PHONY: fast-signoff-run fast-checks fast-signoff-parts fast-early fast-layout-checks ci-fast fast-handoff
+.PHONY: fast-signoff-run fast-checks fast-signoff-parts fast-early fast-layout-checks fast-bench ci-fast fast-handoff
 fast-signoff-run: $(FAST_BUILD)/design.json $(LAYOUT_DIR)/3_pins.odb
 	$(MAKE) gds $(FAST_SETTINGS)
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olney_pwg_fast
@@ -51,7 +51,11 @@ fast-early: $(FAST_BUILD)/design.json $(LAYOUT_DIR)/3_pins.odb
 fast-layout-checks: fast-early
 	$(MAKE) layout-checks $(FAST_SETTINGS)
 
-ci-fast: fast-layout-checks
+# Testbench runs at the grade's clock and time base
+fast-bench: $(FAST_BUILD)/design.json
+	signoff run $(FAST_SIGNOFF_CONFIG) --only design,bench -j 2 --out $(SIGNOFF_OUT)/fast_bench
+
+ci-fast: fast-layout-checks fast-bench
 
 # Hand-off views of the grade, after its layout
 fast-handoff: $(LAYOUT_DIR)/3_pins.odb
