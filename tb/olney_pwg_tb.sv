@@ -1038,6 +1038,12 @@ module olney_pwg_tb;
     send_measurement(16'd20, 0);
     wait_core(50);
     read_status(status);
+
+    // Poll while the search runs, since its length in core cycles is not specified
+    for (int poll = 0; poll < 20 && !status[STATUS_REPLAY]; poll++) begin
+      wait_core(20);
+      read_status(status);
+    end
     if (!status[STATUS_REPLAY]) begin
       fail("CASE2 no replay running after the measurement");
     end
