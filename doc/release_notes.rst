@@ -155,6 +155,27 @@ Known limits
 Since release 1.3
 =================
 
+The RTL has changed for three functional faults, each with a testbench case
+that failed before its mend and passes after. No layout of the changed RTL
+has been built yet.
+
+* ``live_att`` read ``GYRO_SCALE`` and ``HALF_DT`` three edges apart, so the
+  sample at which a filter commit was taken was integrated with half of each
+  set (fault F33). It now takes ``HALF_DT`` at the rate step.
+* The time base and the extrapolation counted 960 core cycles a microsecond
+  in the 1,056 MHz grade too (fault F34). Both follow the define
+  ``OLNEY_CYCLES_PER_US`` (960 in the base and its ECOs, 1,056 in the
+  grade).
+* A measurement whose target was the checkpoint's own sample, the oldest
+  stored one, was dropped when a new sample took that slot during the search
+  (fault F35). The search now reads the oldest sample first and answers a
+  rewritten slot from the checkpoint.
+
+The specification and interface also give the half-angle's format, the
+extrapolation interval's sign, the wait of a sample offered to a full ring,
+when ``live_att`` is reloaded and what ``RELOADS`` counts, the sample rate,
+and the order of a shadow write and a take in one cycle.
+
 No layout has changed since release 1.3. Run 27 ran ``make signoff`` whole
 from a clean checkout of commit b765395 (release 1.3's code) and built the
 four final layouts byte for byte again.

@@ -29,7 +29,7 @@ under the snapshot row keeps its cut gcells free (fault F17).
 
 ## Targets and results
 
-Figures are from run 26, the release sign-off: `make signoff` from a clean
+Figures are from run 26, the release sign-off of release 1.3's RTL (the RTL has changed since, see Status): `make signoff` from a clean
 checkout of commit 7883c50, whose base and grade chains ran as committed; the
 timing ECO's and the metal ECO's sign-offs then ran by their own make targets
 in the same checkout, brought to commit 2f7c3b4 (`runs/26_release_signoff.rst`
@@ -62,6 +62,18 @@ table again, on final layouts byte for byte those of run 26.
 | Power | | 96.7 mW at TT on the workload (estimate) | 96.7 mW (estimate) | 96.7 mW (estimate) | 106.7 mW (estimate) | 26 |
 
 ## Status
+
+The RTL has changed since release 1.3 for three functional faults (Olney-PWG
+design review, F33 to F35): `live_att` integrates each sample with one
+filter set (commit 7c9f416), the 1,056 MHz grade's time base and
+extrapolation count 1,056 core cycles a microsecond (commit 2d781e4), and a
+measurement on the checkpoint's own sample is served when a new sample takes
+that sample's slot during the search (commit ae7819f). Each fault has a
+testbench case that failed on the old RTL and passes now: `+test=commit` and
+`make bench-lanes` (F33), `+test=held` in the grade's bench, `make
+fast-bench` (F34), and `+test=window` and `make window-search` (F35). No
+layout of the changed RTL has been built or signed off yet. The table above,
+and the verdicts below, are of release 1.3's RTL and layouts.
 
 Nothing is signed off, because only SIGNOFF PASS is. Release 1.3 is run 26
 (`doc/release_notes.rst`): every layout carries spare cells, and the metal
