@@ -573,10 +573,10 @@ been written. None of them changes the architecture.
        it); run 25 and make metal-faults (the fix and the stage's fault
        run).
    * - F26
-     - The project's own equivalence job of the metal ECO gave eqcheck the
+     - The project's own equivalence job of the metal ECO gave the checker the
        patched synthesis's stage hints for a netlist that comes from the
        base's synthesis. The register names agree (all 14,524 but the new
-       bit), the net names do not, and eqcheck found no relation between the
+       bit), the net names do not, and the checker found no relation between the
        registers and ended undecided (runs 22 and 23).
      - medium
      - The job takes two steps: the patched synthesis against the patched

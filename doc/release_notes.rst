@@ -66,7 +66,7 @@ As in release 1.2, and:
        checks
      - ``eco/``, ``flow/metal*.mk``, ``flow/metal_*.tcl``,
        ``scripts/metal_*.py``, ``scripts/gds_layer_diff.py``,
-       ``tools/metal_bench.mk``, ``tools/eqcheck/``
+       ``tools/metal_bench.mk`` and the equivalence jobs in ``tools/``
    * - the metal ECO's sign-off configuration
      - ``signoff/olney_pwg_metal_eco.toml``
 

@@ -245,19 +245,16 @@ Equivalence in two steps
 
 The project's equivalence job had left the metal ECO's netlist undecided
 against the patched RTL (exit 2: no relation found between the registers) in
-runs 22 and 23. It gave eqcheck the patched synthesis's stage hints, but the
+runs 22 and 23. It gave the checker the patched synthesis's stage hints, but the
 metal ECO's netlist comes from the base's synthesis: its 14,524 register names
 all equal the patched synthesis's (only the new ``CONTROL`` bit differs, a
 spare flip-flop there), while its net names do not. The job now takes two
 steps (``make metal-equivalence``):
 
-.. code-block:: text
-
-   eqcheck: proving olney_pwg.v against the RTL              (patched synthesis, its own hints)
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-   eqcheck: proving olney_pwg.v against olney_pwg.v          (metal ECO against patched synthesis)
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-     instances dropped: 0 in the golden, 567444 in the candidate
+Both steps ended equivalent (exit 0): the patched synthesis against the
+patched RTL with its own hints, and the metal ECO's netlist against the
+patched synthesis. The second step's log counts no instance dropped from the
+patched synthesis and 567,444 dropped from the metal ECO's netlist.
 
 Both hold ``scan_en`` at 0 and set ``control_rule: off``. ``make metal-faults``
 runs the second step on a copy of the metal netlist whose read-data bit 1

@@ -80,7 +80,7 @@ Project checks
   the start in the base's outline) and the same-floorplan check: pass.
 - Timing ECO: the ECO's own checks pass: no cell added, moved, resized or removed of 102,609, all 123,516 endpoints that met setup in the base still meet it, setup WNS positive in both modes (flow: +13.0 ps func SS), 20 macros and 110,326 supply shapes unchanged
 - Metal ECO: no cell added, moved, resized or removed of 102,609; all 123,516 endpoints that met setup in the timing ECO still meet it (largest loss 328.6 ps in shift mode at SS, on a path with over 9 ns); only M1 to M7 and V1 to V6 differ from the timing ECO's GDS, in 57 windows;
-  the netlist equals the patched RTL in two steps (both eqcheck jobs passed,
+  the netlist equals the patched RTL in two steps (both equivalence jobs passed,
   in the first metal chain, before the include fix; their inputs did not
   change with it); the patched bench passes 2 of 2 runs
 
