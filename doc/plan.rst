@@ -1204,7 +1204,8 @@ RTL freeze
 
 The RTL is frozen from commit eb8e5ba on. A later change to the RTL must
 give its reason in its commit message, naming the run report, review finding
-or failing test that asks for it. The timing ECO revision's netlist is proven
-equal to the RTL of the freeze. The metal ECO revision changes the RTL by a
+or failing test that asks for it, and every layout is then built again from
+the changed RTL (faults F6 and F33 to F35 changed it). The timing ECO
+revision's netlist is proven equal to the RTL as it stands. The metal ECO revision changes the RTL by a
 patch that make applies to a copy, and its netlist is proven equal to that
 copy.
