@@ -248,8 +248,8 @@ window-phases:
 	  test "$$verdict" = PASS
 
 # Bench runs at another lane count. The sign-off's bench never sets a
-# parameter, so a second top, written here, sets the design's LANES by defparam
-# and prints it.
+# parameter, so tests/lanes/olney_pwg_lanes.sv, a second top, sets the
+# design's LANES by defparam and prints it.
 BENCH_LANES ?= 8
 BENCH_LANES_TESTS ?= commit
 BENCH_LANES_DIR = $(CHECKS_DIR)/bench_lanes_$(BENCH_LANES)
@@ -259,15 +259,12 @@ bench-lanes: CHECK_TIMEOUT = $(BENCH_LANES_TIMEOUT)
 bench-lanes:
 	@rm -rf $(BENCH_LANES_DIR) && mkdir -p $(BENCH_LANES_DIR)
 	$(call bench_arguments,$(BENCH_LANES_DIR)/arguments.f)
-	@printf '%s\n' "// made by the rule bench-lanes in tools/checks.mk" "module olney_pwg_lanes;" \
-	  "  defparam olney_pwg_tb.dut.LANES = $(BENCH_LANES);" \
-	  "  initial \$$display(\"bench lanes: %0d\", olney_pwg_tb.dut.LANES);" "endmodule" > $(BENCH_LANES_DIR)/lanes.sv
 	@failed=0; \
 	  for test in $(BENCH_LANES_TESTS); do \
 	    log=$(BENCH_LANES_DIR)/$$test.log; start=$$(date +%s); \
 	    echo "bench lanes: +test=$$test at LANES $(BENCH_LANES), log in $$log"; \
-	    status=0; $(SIMULATE) -f $(BENCH_LANES_DIR)/arguments.f $(BENCH_LANES_DIR)/lanes.sv --top olney_pwg_lanes \
-	      --seed 1 +test=$$test > $$log 2>&1 || status=$$?; \
+	    status=0; $(SIMULATE) -f $(BENCH_LANES_DIR)/arguments.f tests/lanes/olney_pwg_lanes.sv --top olney_pwg_lanes \
+	      -G LANES=$(BENCH_LANES) --seed 1 +test=$$test > $$log 2>&1 || status=$$?; \
 	    seconds=$$(( $$(date +%s) - start )); last=$$(grep -v '^[[:space:]]*$$' $$log | tail -1); \
 	    if [ $$status -eq 124 ]; then verdict="FAIL time-out after $(BENCH_LANES_TIMEOUT) s"; \
 	    elif [ $$status -ne 0 ]; then verdict="FAIL exit $$status, last line: $${last:-none}"; \
