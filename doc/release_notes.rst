@@ -156,8 +156,8 @@ Since release 1.3
 =================
 
 The RTL has changed for three functional faults, each with a testbench case
-that failed before its mend and passes after. No layout of the changed RTL
-has been built yet.
+that failed before its mend and passes after. Run 28 built every layout
+again from the changed RTL (the README gives its verdicts and figures).
 
 * ``live_att`` read ``GYRO_SCALE`` and ``HALF_DT`` three edges apart, so the
   sample at which a filter commit was taken was integrated with half of each

@@ -361,3 +361,14 @@ derates and uncertainties of the functional constraints.
      - 77,603 base, 76,803 metal (patched RTL), 81,059 grade
      - 14,245 base, ECO and metal, 14,855 grade (placed cells)
      - :doc:`27_whole_signoff`
+   * - 28 sign-off of the RTL with the mends of F33 to F35
+     - 789d903
+     - GDS of all four; base SIGNOFF FAIL on the rtl check alone (F24), grade SIGNOFF OPEN (27 passed, only the mutant row); base target check misses the starting utilization (52.9%); timing ECO and metal ECO sign-offs: see the record
+     - +18.1 base, +13.6 grade
+     - 0
+     - +11.9 base, +12.1 grade (FF)
+     - 0
+     - 0 (98 windows each)
+     - 80,465 base, 81,226 grade
+     - 14,520 base, 14,864 grade (placed cells)
+     - :doc:`28_signoff_changed_rtl`
