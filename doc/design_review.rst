@@ -549,7 +549,10 @@ been written. None of them changes the architecture.
        (failures so far in run 23's base, run 25's metal ECO and run 27's
        grade, every other run of it on the layouts with spares passing). What
        makes it take the second path was not found. A pending row cannot
-       hold it, because a row under which nothing fails must be removed.
+       hold it, because a row under which nothing fails must be removed. It
+       recurred on run 28's base (the first layout of the RTL with the F33
+       to F35 mends), with the same second read, while the grade's check in
+       the same run passed.
      - Run 23 (the check again alone); runs 25 and 27.
    * - F25
      - The metal patch joins weak drivers to long new wires: the write data
@@ -721,3 +724,16 @@ been written. None of them changes the architecture.
      - ``+test=window`` (offset +1), ``make window-search`` (offsets -3 to
        +100 at four and eight lanes), the ``pose_in`` and ``filter_ctrl``
        unit tests.
+   * - F36
+     - The base's starting utilization in run 28 is 52.9% in the outline
+       frozen at 52.0%, outside the 0.5 points that the project's target
+       check allows, so that check fails on the base. Synthesis of the RTL
+       with the F33 to F35 mends gives 80,485 cells by synthesis's own count,
+       against 77,623 before, 77,786 with F33 alone and 78,323 with F35
+       alone (sign-off counts 20 fewer: 80,465 against 77,603).
+     - low
+     - Not changed: the outline stays frozen, because the timing ECO, the
+       metal ECO and the grade keep the base's floorplan, and every timing,
+       routing and power figure of run 28 passes in it. The miss is written
+       in the README, since the locked list of open items has no row for it.
+     - Run 28 (target check).

@@ -26,9 +26,10 @@ How it ran
 Layouts
 -------
 
-Synthesis gave 80,465 cells for the base (77,623 for release 1.3's RTL)
-and 81,226 for the grade, each with 14,467 registers. Synthesis of the
-faults' branches alone gave 77,786 cells (F33) and 78,323 (F35); the F34
+Synthesis counted 80,485 cells for the base (77,623 for release 1.3's RTL)
+and 81,246 for the grade, each with 14,467 registers (sign-off's counts are
+20 lower: 80,465 and 81,226). Synthesis of the faults' branches alone
+counted 77,786 cells (F33) and 78,323 (F35); the F34
 change alone gives the base's netlist byte for byte, so most of the growth
 comes from how synthesis maps the F33 and F35 changes together. The flow's
 own timing after the last stage:

@@ -86,7 +86,7 @@ At this commit it had given:
   with the synthesized one passed. The project's scan-shift and four-state
   checks pass. Its target check fails on one target: the starting
   utilization is 52.9% in the frozen outline against the 52% that the check
-  holds to within 0.5 points. The RTL changes took synthesis from 77,623 to
+  holds to within 0.5 points. The RTL changes took synthesis from 77,603 to
   80,465 cells, and the outline stays frozen because the ECOs and the grade
   keep the base's floorplan. The locked list of open items allows no row
   for it, so it stands here.
