@@ -737,3 +737,22 @@ been written. None of them changes the architecture.
        routing and power figure of run 28 passes in it. The miss is written
        in the README, since the locked list of open items has no row for it.
      - Run 28 (target check).
+   * - F37
+     - The metal ECO's patch script stops on run 28's timing ECO layout:
+       "no repeater chain reaches a sink of _016648_ at (254.178, 106.38)".
+       The script places the load gate, which gates the load enable of the
+       homography and slice registers, among its loads in the east-output
+       spare cluster, 27 um from the load-enable net's pins at x = 227 um.
+       That net is an existing one driven by an AND3x1, whose taps the
+       script holds to 15 um (26 um at the largest step of its reach
+       scale), and no free spare repeater stands between. The same script
+       built the patch on release 1.3's layouts (run 27); where the load
+       gate and the net lay there was not compared.
+     - high
+     - Not fixed: the metal ECO revision of the changed RTL is not built.
+       A mend either places the load gate beside its input net and drives
+       its far loads with the patch's own repeaters, or lets the tap of an
+       existing net span the wire that its driver already drives. Either
+       needs a metal stage, its own checks and a sign-off.
+     - Run 28 (the metal stage in make signoff, and make metal-checks in a
+       second clone of the same commit).

@@ -143,3 +143,24 @@ Project checks
   items allows no row for the target, so the miss is written in the README.
 - Grade: scan shift, four-state, targets (skew 15.0 ps at SS and 20.9 ps at
   FF against the tree's 25 ps) and the same-floorplan check: pass.
+
+Metal ECO
+---------
+
+The metal chain built the patched sources (both patches apply to the
+changed RTL and bench) and then stopped in the metal stage, as did ``make
+metal-checks`` in a second clone of the same commit:
+
+.. code-block:: text
+
+   metal patch: load gate on net _016648_, which keeps the outputs at 0, feeding _086315_ remap29661
+   metal patch: FAIL no repeater chain reaches a sink of _016648_ at (254.178, 106.38)
+
+The load gate's spare stands in the east-output cluster at (254.178,
+106.38), 27 um from the pins of its input net, which an AND3x1 at (227.61,
+105.57) drives. The script holds a tap of an existing net to 15 um for each
+unit of its driver's strength and grows it by steps of 1.15 to at most
+twice; its last step, 1.75, reaches 26.2 um, and no free spare repeater lies
+within that of the net's pins (fault F37). The metal ECO revision of the
+changed RTL was therefore not built and not signed off. The patched bench
+passed 2 of 2 runs on the patched RTL in that chain.

@@ -37,26 +37,26 @@ revision and Metal for the metal ECO revision.
 
 | Target | Specification | Base revision | ECO | Metal | 1,056 MHz grade | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +18.1 ps (func, SS) | (not yet) | (not yet) | +13.6 ps (func, SS) | 28 |
-| Worst setup path | | `u_mac_engine.g_lane[1].u_lane.coefficient_q[3]` to `low_q[21]` | (not yet) | (not yet) | `u_warp_mul4.g_lane[3].u_lane.b_q[5]` to `low_q[28]` | 28 |
-| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +11.9 ps (FF), `u_nominal_prop.u_state.checkpoint_words[1]` to a scan input | (not yet) | (not yet) | +12.1 ps (FF) | 28 |
-| cfg_clk and the shift mode | 100 MHz | setup +547.4 ps (shift, SS) | (not yet) | (not yet) | setup +508.0 ps | 28 |
-| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 130.6 ps at SS (a scan enable) | (not yet) | (not yet) | worst 126.1 ps at SS (a scan enable) | 28 |
-| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the flow's ECO stage found no hold end under its margin and no pin over 140 ps, so it changed no cell | (not yet) | | 28 |
-| Spare cells | about 1% of cells, derived in the specification | 800 (28 clusters, 32 read-data trios), 80.8 um2, 0.81% of 99,007 instances at the spare stage | the base's | (not yet) | 800 (28 clusters, 32 trios), 80.8 um2, 0.76% of 105,731 instances | 28 |
-| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.9%, outside the 52% +/- 0.5 of the project's target check (missed, see Status) | (not yet) | (not yet) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 28 |
-| SLVT share | at most 32% of cells | 0% | (not yet) | (not yet) | 0% | 28 |
+| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +18.1 ps (func, SS) | sign-off not ended at this commit | not built (F37) | +13.6 ps (func, SS) | 28 |
+| Worst setup path | | `u_mac_engine.g_lane[1].u_lane.coefficient_q[3]` to `low_q[21]` | sign-off not ended at this commit | not built (F37) | `u_warp_mul4.g_lane[3].u_lane.b_q[5]` to `low_q[28]` | 28 |
+| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +11.9 ps (FF), `u_nominal_prop.u_state.checkpoint_words[1]` to a scan input | sign-off not ended at this commit | not built (F37) | +12.1 ps (FF) | 28 |
+| cfg_clk and the shift mode | 100 MHz | setup +547.4 ps (shift, SS) | sign-off not ended at this commit | not built (F37) | setup +508.0 ps | 28 |
+| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 130.6 ps at SS (a scan enable) | sign-off not ended at this commit | not built (F37) | worst 126.1 ps at SS (a scan enable) | 28 |
+| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the flow's ECO stage found no hold end under its margin and no pin over 140 ps, so it changed no cell | not built: the patch script found no chain of spare repeaters to the load gate's input (F37) | | 28 |
+| Spare cells | about 1% of cells, derived in the specification | 800 (28 clusters, 32 read-data trios), 80.8 um2, 0.81% of 99,007 instances at the spare stage | the base's | not built (F37) | 800 (28 clusters, 32 trios), 80.8 um2, 0.76% of 105,731 instances | 28 |
+| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.9%, outside the 52% +/- 0.5 of the project's target check (missed, see Status) | sign-off not ended at this commit | not built (F37) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 28 |
+| SLVT share | at most 32% of cells | 0% | sign-off not ended at this commit | not built (F37) | 0% | 28 |
 | Hold buffers | under 10% of cell area | 2.4% | the base's | the base's | 4.2% (flow) | 28 |
-| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.72 mV) VDD | (not yet) | (not yet) | 1.37% (9.57 mV) VDD | 28 |
+| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.72 mV) VDD | sign-off not ended at this commit | not built (F37) | 1.37% (9.57 mV) VDD | 28 |
 | Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 19.2 ps at SS (own check); sign-off's figure 21.8 ps | the base tree, frozen | the base tree, frozen | 15.0 ps at SS, 20.9 ps at FF (own check, held to 25 ps); sign-off's figure 21.9 ps | 28 |
 | Throughput | lane-cycles per propagation at most 1,200 | 212 cycles x 4 lanes = 848 | same RTL | same, patched RTL | 848, bench at 947 ps | 28 |
 | Late latch | homographies loaded for edge 96 | last step at edge 83, 12 edges of margin (warp unit test) | same RTL | same; with `HOLD_OUTPUT` the load leaves the outputs unchanged (patched bench) | same edges, 90.9 ns | unit test, 25 |
 | Measurement window | 128 ms | 1,024 samples (128.0 ms), ages 1,023 and 1,024 served at all 32 snapshot phases (`make window-phases`), and a target on the checkpoint's own sample served with a sample offered around its search (`make window-search`) | same RTL | same | same RTL | CI |
-| Cells | about 52,000 planned, at most 104,000 | 80,465 after synthesis, 14,467 registers; 105,470 placed | 105,470 placed, none added | (not yet) | 81,226 after synthesis; 109,561 placed | 28 |
-| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | (not yet) | (not yet) | 0 (98 windows), pass | 28 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | same | (not yet) | same | 28 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | (not yet) | (not yet) | 25 of 30, 20 of 20 | 28 |
-| Power | | 97.1 mW at TT on the workload (estimate) | (not yet) | (not yet) | 107.1 mW (estimate) | 28 |
+| Cells | about 52,000 planned, at most 104,000 | 80,465 after synthesis, 14,467 registers; 105,470 placed | 105,470 placed, none added | not built (F37) | 81,226 after synthesis; 109,561 placed | 28 |
+| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | sign-off not ended at this commit | not built (F37) | 0 (98 windows), pass | 28 |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | same | not built (F37) | same | 28 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | sign-off not ended at this commit | not built (F37) | 25 of 30, 20 of 20 | 28 |
+| Power | | 97.1 mW at TT on the workload (estimate) | sign-off not ended at this commit | not built (F37) | 107.1 mW (estimate) | 28 |
 
 ## Status
 
@@ -90,8 +90,14 @@ At this commit it had given:
   80,465 cells, and the outline stays frozen because the ECOs and the grade
   keep the base's floorplan. The locked list of open items allows no row
   for it, so it stands here.
-- Timing ECO and metal ECO revisions: their layouts were built (the ECO
-  stage changed no cell) and their sign-offs were still running.
+- Timing ECO revision: its layout was built (the ECO stage changed no
+  cell), and its sign-off had not ended at this commit.
+- Metal ECO revision: not built on the new layout. The patch script found
+  no chain of spare repeaters from the load-enable net to the load gate
+  (fault F37), so the metal stage stopped and the revision's sign-off did
+  not run. The patched RTL and bench still apply to the changed sources,
+  and the patched bench passes (`make ci-metal`). The metal ECO's scripts
+  build it on release 1.3's layouts, at commit b765395 (run 27).
 
 Open:
 
@@ -104,7 +110,9 @@ Open:
   row for it. The failing runs leave 2,777 or 2,778 registers of each side
   without a partner after a second read of the RTL that the passing ones do
   not make. What triggers it was not found.
-- The base's starting utilization, 52.9% against 52% (above).
+- The base's starting utilization, 52.9% against 52% (above, fault F36).
+- The metal ECO revision of the changed RTL (fault F37), and with it the
+  metal ECO's sign-off and own checks on the new layout.
 - The mutant bar of the sign-off command (a `tool:` row for each of the
   four levels: 25 of 30 caught against 26, the five survivors undecided by
   the command at this size; the project's own proofs cover all five; run
@@ -116,8 +124,9 @@ Open:
   layouts (run 25's views); `make handoff` has not been run on run 28's.
 - The items under Known limits.
 
-The metal ECO's scripts and patches of release 1.3 run unchanged on the new
-layout, so none of them became unused.
+The metal ECO's patches of release 1.3 apply unchanged to the changed
+sources, and none of its scripts became unused; its patch script stops on
+the new layout (F37).
 
 CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
 runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
