@@ -750,9 +750,13 @@ been written. None of them changes the architecture.
        gate and the net lay there was not compared.
      - high
      - Not fixed: the metal ECO revision of the changed RTL is not built.
-       A mend either places the load gate beside its input net and drives
-       its far loads with the patch's own repeaters, or lets the tap of an
-       existing net span the wire that its driver already drives. Either
-       needs a metal stage, its own checks and a sign-off.
+       No spare of the load gate's kinds stands within 27 um of the net, so
+       placing the gate beside its input net gives the same hop. A trial
+       that let the reach grow to exactly twice (30 um) built the patch,
+       but the metal stage then failed as it must: setup WNS -145.8 ps at
+       SS and 91 pins over the slew limit in each scene (up to 493 ps), all
+       behind the AND3x1 that then drove the long tap. A mend needs another
+       gate point nearer the spares, or spares nearer that net, and then a
+       metal stage, its own checks and a sign-off.
      - Run 28 (the metal stage in make signoff, and make metal-checks in a
        second clone of the same commit).

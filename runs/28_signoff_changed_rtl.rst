@@ -164,3 +164,19 @@ twice; its last step, 1.75, reaches 26.2 um, and no free spare repeater lies
 within that of the net's pins (fault F37). The metal ECO revision of the
 changed RTL was therefore not built and not signed off. The patched bench
 passed 2 of 2 runs on the patched RTL in that chain.
+
+A trial in the second clone, not committed, let the last step reach exactly
+twice the tap's reach (30 um). The script then built the patch (28 spares,
+7 repeaters, the one sink reached at 2.0 times), and the metal stage failed
+on it as it must:
+
+.. code-block:: text
+
+   metal: slow setup WNS -145.8 ps, hold WNS 29.9 ps
+   metal: slow 91 pins over the slew limit
+   metal: 364 pins over the slew limit over all scenes, listed in metal.slew.rpt
+
+The pins over the limit (up to 493 ps at SS) all lie behind the AND3x1 that
+then drove the 27 um tap, so the stretch is no mend. Placing the load gate
+beside the net gives the same hop, since no spare of its kinds stands
+nearer.
