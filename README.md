@@ -130,10 +130,9 @@ the new layout (F37).
 
 CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
 runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
-A dry run of `.ci/run` from a clean clone of commit 789d903 with an empty
-HOME passed in 2,320 s, beside the first 40 minutes of run 28. The commits
-after it change documents, runs/signoff.csv and the lane-count bench's make
-rule, which passes at LANES 8 and fails when the lane count does not take.
+A dry run of `.ci/run` from a clean clone of commit edb05c5 with an empty
+HOME passed in 2,294 s, beside run 28's timing ECO sign-off. The commits
+after it change documents only.
 
 ## Using the repository
 
