@@ -20,8 +20,8 @@ How it ran
   in run 27.
 - 01:52: the timing ECO's sign-off started. At 04:33, after 9,261 s, 27
   of its checks had passed and none had failed (slack, electrical,
-  gatesim, routing, drc and lvs among them); rtl, mutants, frozen and goals
-  had not ended, and the session ended with them running.
+  gatesim, routing, drc, lvs, frozen and goals among them); rtl and
+  mutants had not ended, and the session ended with them running.
 - 01:47 and 01:53: the base's and the grade's sign-offs ended (9,936 s and
   10,318 s by their last checks). The chains went on with the project's
   checks, then the timing ECO's layout and sign-off, and the metal ECO's

@@ -93,7 +93,8 @@ At this commit it had given:
 - Timing ECO revision: its layout was built (the ECO stage changed no
   cell). Its sign-off had not ended at this commit: 27 checks had passed
   and none had failed after 9,261 s (slack, electrical, gatesim, drc and
-  lvs among them), and rtl, mutants, frozen and goals were still running.
+  lvs among them, frozen and goals too), and rtl and mutants were still
+  running.
 - Metal ECO revision: not built on the new layout. The patch script found
   no chain of spare repeaters from the load-enable net to the load gate
   (fault F37), so the metal stage stopped and the revision's sign-off did
