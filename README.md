@@ -46,9 +46,9 @@ revision and Metal for the metal ECO revision.
 | Spare cells | about 1% of cells, derived in the specification | 800 (28 clusters, 32 read-data trios), 80.8 um2, 0.81% of 99,007 instances at the spare stage | the base's | not built (F37) | 800 (28 clusters, 32 trios), 80.8 um2, 0.76% of 105,731 instances | 28 |
 | Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.9%, outside the 52% +/- 0.5 of the project's target check (missed, see Status) | sign-off not ended at this commit | not built (F37) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 28 |
 | SLVT share | at most 32% of cells | 0% | sign-off not ended at this commit | not built (F37) | 0% | 28 |
-| Hold buffers | under 10% of cell area | 2.4% | the base's | the base's | 4.2% (flow) | 28 |
+| Hold buffers | under 10% of cell area | 2.4% | the base's | not built (F37) | 4.2% (flow) | 28 |
 | Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.72 mV) VDD | sign-off not ended at this commit | not built (F37) | 1.37% (9.57 mV) VDD | 28 |
-| Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 19.2 ps at SS (own check); sign-off's figure 21.8 ps | the base tree, frozen | the base tree, frozen | 15.0 ps at SS, 20.9 ps at FF (own check, held to 25 ps); sign-off's figure 21.9 ps | 28 |
+| Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 19.2 ps at SS (own check); sign-off's figure 21.8 ps | the base tree, frozen | not built (F37) | 15.0 ps at SS, 20.9 ps at FF (own check, held to 25 ps); sign-off's figure 21.9 ps | 28 |
 | Throughput | lane-cycles per propagation at most 1,200 | 212 cycles x 4 lanes = 848 | same RTL | same, patched RTL | 848, bench at 947 ps | 28 |
 | Late latch | homographies loaded for edge 96 | last step at edge 83, 12 edges of margin (warp unit test) | same RTL | same; with `HOLD_OUTPUT` the load leaves the outputs unchanged (patched bench) | same edges, 90.9 ns | unit test, 25 |
 | Measurement window | 128 ms | 1,024 samples (128.0 ms), ages 1,023 and 1,024 served at all 32 snapshot phases (`make window-phases`), and a target on the checkpoint's own sample served with a sample offered around its search (`make window-search`) | same RTL | same | same RTL | CI |
