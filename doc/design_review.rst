@@ -738,25 +738,29 @@ been written. None of them changes the architecture.
        in the README, since the locked list of open items has no row for it.
      - Run 28 (target check).
    * - F37
-     - The metal ECO's patch script stops on run 28's timing ECO layout:
+     - The metal ECO's patch script stopped on run 28's timing ECO layout:
        "no repeater chain reaches a sink of _016648_ at (254.178, 106.38)".
-       The script places the load gate, which gates the load enable of the
-       homography and slice registers, among its loads in the east-output
-       spare cluster, 27 um from the load-enable net's pins at x = 227 um.
-       That net is an existing one driven by an AND3x1, whose taps the
-       script holds to 15 um (26 um at the largest step of its reach
-       scale), and no free spare repeater stands between. The same script
-       built the patch on release 1.3's layouts (run 27); where the load
-       gate and the net lay there was not compared.
+       It gated the load decode, the load enable of the homography and
+       slice registers, once and copied the two select gates behind it.
+       The decode's net, driven by an AND3x1 at x = 227 um, lies 24 um from
+       the nearest spare of any kind, and the script holds taps on an
+       existing net to 15 um for each unit of its driver's strength. A trial
+       that let the reach grow to twice (30 um) built the patch, and the
+       metal stage then failed (setup WNS -145.8 ps at SS, 91 pins over the
+       slew limit in each scene, up to 493 ps): 90 of the 91 pins were the
+       loads of one select copy, an AND2x2 spare, because the tree split had
+       moved the logic pins below three buffers one by one, since those
+       buffers also reach the generator's state registers.
      - high
-     - Not fixed: the metal ECO revision of the changed RTL is not built.
-       No spare of the load gate's kinds stands within 27 um of the net, so
-       placing the gate beside its input net gives the same hop. A trial
-       that let the reach grow to exactly twice (30 um) built the patch,
-       but the metal stage then failed as it must: setup WNS -145.8 ps at
-       SS and 91 pins over the slew limit in each scene (up to 493 ps), all
-       behind the AND3x1 that then drove the long tap. A mend needs another
-       gate point nearer the spares, or spares nearer that net, and then a
-       metal stage, its own checks and a sign-off.
-     - Run 28 (the metal stage in make signoff, and make metal-checks in a
-       second clone of the same commit).
+     - The patch gates each select gate at its output, in the east band
+       among its tree's buffers, and so taps the select gates' x2 outputs,
+       whose wires already run there, not the decode's x1 net. Held, the
+       AND2 select's gate gives 0, and the NOR2 select's gives the
+       complement of its other input (an OR2 and a NOR2). Where the
+       branches below one buffer would put more than eight pins on a gated
+       select one by one, the buffer moves whole and its branches that reach
+       other registers go back to the net it left.
+     - Run 29: the patch takes 27 spares and moves 11 pins, with no reach
+       stretched; the metal stage passes (setup WNS +9.1 ps at SS in the
+       flow's extraction, no pin over the slew limit), and the metal ECO's
+       own checks and sign-off ran on it (see the run record).

@@ -1135,11 +1135,20 @@ Patch
   that are already products of the address, write and request bits, and
   each single bit comes from the copy of its register nearest to the
   decode, so the compare needs a few two-input gates where one built from
-  the 16 bits needed ten levels and missed setup by 1,172 ps. The load
-  decode is gated once in the east band, and each of the two select gates
-  that combine it with the reset gets a spare copy, which takes over the
-  branches of its tree that reach the output registers alone, so that the
-  slice counter goes on counting.
+  the 16 bits needed ten levels and missed setup by 1,172 ps. Each of the
+  two select gates that combine the load decode with the reset is gated at
+  its output in the east band, among its tree's buffers: while the outputs
+  are held, the gated select gives the value that the select gate has with
+  the load decode at its keeping value (0 behind the AND2 select; the
+  complement of the NOR2 select's other input, by an OR2 and a NOR2), and
+  otherwise the select gate's own. The gated select takes over the branches
+  of its tree that reach the output registers alone, so that the slice
+  counter and the generator's state go on as before. Where the branches
+  below one buffer would put more than eight pins on a gated select one by
+  one, the buffer moves whole and its branches that reach other registers
+  go back to the net that it left. The gates tap the select gates' x2
+  outputs, whose wires already run to the east band, and not the load
+  decode's x1 net, which lies 24 um from the nearest spare (fault F37).
 
 Wire reach
   Every patch wire stays within its driver's reach: 18 um from an x1 spare,
@@ -1158,13 +1167,11 @@ Wire reach
   and an inverting gate with its inputs joined serves as an inverter. The
   stage fails on any pin over the slew limit in any scene.
 
-  No spare cluster stands between the register port's cluster (208, 64 um)
-  and the east band's (255, 88 to 127 um), so the held value reaches the
-  load gate by four BUFx2 hops by way of the clusters at 214, 36 and 246,
-  47 um. Run 25's patch takes 30 spares, 8 of them repeaters. One hop,
-  from the load decode's OR3x2 to the load gate 39 um away, lies beyond the
-  15 um a unit of an x2 existing driver (no spare stands nearer); the patch
-  script reports it.
+  No spare cluster stands between the register port's cluster (208, 56 um)
+  and the east band's (255, 86 to 127 um), so the held value reaches the
+  gated selects by three repeater hops by way of the clusters at 216, 77
+  and 254, 86 um. Run 29's patch takes 27 spares, 6 of them repeaters, and
+  no hop lies beyond its driver's reach.
 
 Frozen
   Base layers (every cell, filler and tap in its place with its master),
@@ -1174,25 +1181,25 @@ Frozen
   held as it was.
 
 Nets rerouted
-  The patch's gates drive 30 new nets, and about 30 existing nets gain or
-  lose a pin (the reused decode nets, the strobes, the copy of write data
-  bit 0, the core reset, the load decode, the select trees' moved branches,
-  the two read-data D nets and the ties of the spares used), 60 in run 25
-  (48 in run 22, before the repeaters). The goal bounds the count at 100, to
-  leave room for repeaters on long wires and for a spare that must be given
-  up because the held wires shut its pins in.
+  The patch's gates drive about 30 new nets, and about 30 existing nets gain
+  or lose a pin (the reused decode nets, the strobes, the copy of write data
+  bit 0, the core reset, the select gates' outputs, the select trees' moved
+  branches, the two read-data D nets and the ties of the spares used): 55
+  in run 29. The goal bounds the count at 100, to leave room for repeaters
+  on long wires and for a spare that must be given up because the held
+  wires shut its pins in.
 
 Timing
   The revision is judged at the timing ECO's limits (10 ps hold uncertainty,
   150 ps transition). No path that met setup in the timing ECO may fail
   after it. The gates at the read-data D inputs add to paths that had about
   10 ps of slack, which is why the flow keeps 120 ps free on every path into
-  the read data (see Spare cells). In run 25 the worst path through the patch
-  had +39.6 ps at SS in the flow's extraction, from the new flip-flop through
-  the four repeaters, the load gate and a select copy to the output
-  registers; with OR2 repeaters in place of the buffers it had +5.9 ps,
-  which is why a chain takes a buffer where one stands within 25 um more.
-  The worst slew on a patch pin was 121.9 ps at SS.
+  the read data (see Spare cells). A chain takes a BUFx2 where one stands
+  within 25 um more than an OR2 or AND2, since those take about 20 ps more
+  each at SS. In run 29 the worst setup path through the patch had
+  +117.7 ps at SS in the flow's extraction, from the core reset through the
+  NOR2 select and its gate to a homography register, and no pin in any
+  scene was over the slew limit.
 
 Masks
   The base layers are unchanged, so only metal and via masks may differ. A

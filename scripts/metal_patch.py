@@ -69,6 +69,9 @@ REPEATER_COST = 10.0
 # a chain takes them only where no buffer stands within 25 um more
 GATE_REPEATER_COST = 25.0
 REGION_REACH = 60.0
+# Largest number of a select tree's branches, below one buffer, that move
+# one by one to a gated select (see flip in build)
+MOVED_PINS = 8
 
 
 class PatchError(Exception):
@@ -512,6 +515,68 @@ def keep_polarity(netlist, register, gate_net, reset_net):
     raise PatchError(f"{register}: the gate net does not decide between keeping and loading ({keeps})")
 
 
+def gated_select(netlist, builder, select, gate_net, keep_value, index):
+    """Gate one select gate's output with the held bit: while held, the value
+    that the select gate has with the load decode at its keeping value, which
+    must be constant or one of the select gate's other inputs; otherwise the
+    select gate's own. Returns the gated net."""
+    master, pins = netlist.instances[select]
+    if master not in netlist.functions:
+        raise PatchError(f"no function for {master} ({select})")
+    output_pin, function = netlist.functions[master]
+    output = pins[output_pin].lstrip("\\")
+    decode = {}
+    others = []
+    for pin, net in pins.items():
+        if pin in OUTPUT_PINS:
+            continue
+        root, parity, chain = netlist.root(net.lstrip("\\"))
+        if root == gate_net:
+            decode[pin] = bool(parity)
+        else:
+            others.append(pin)
+    if not decode:
+        raise PatchError(f"{select} does not take the load decode")
+    code = evaluator(function)
+    rows = []
+    for bits in itertools.product((False, True), repeat=len(others)):
+        inputs = dict(zip(others, bits))
+        values = []
+        for decode_value in (False, True, bool(keep_value)):
+            full = dict(inputs)
+            full.update({pin: decode_value != parity for pin, parity in decode.items()})
+            values.append(bool(eval(code, {}, full)))
+        rows.append((inputs, values[:2], values[2]))
+    region = "east_outputs"
+    label = f"gated_select{index}"
+    held = [kept for inputs, free, kept in rows]
+    if not any(held):
+        return builder.gate("AND2x2", [output, builder.net("hold", False, region)], label, region)
+    if all(held):
+        return builder.gate("OR2x2", [output, builder.net("hold", True, region)], label, region)
+    for pin in others:
+        for true in (True, False):
+            if held != [inputs[pin] == true for inputs, free, kept in rows]:
+                continue
+            net = pins[pin].lstrip("\\")
+            # The select implies the literal: add it while held
+            if all(not value or inputs[pin] == true for inputs, free, kept in rows for value in free):
+                if true:
+                    term = builder.gate("AND2x2", [builder.net("hold", True, region), net], f"{label}_held", region)
+                else:
+                    term = builder.gate("NOR2x1", [builder.net("hold", False, region), net], f"{label}_held", region)
+                return builder.gate("OR2x2", [output, term], label, region)
+            # The literal implies the select: keep it while held
+            if all(value or inputs[pin] != true for inputs, free, kept in rows for value in free):
+                if true:
+                    term = builder.gate("OR2x2", [builder.net("hold", False, region), net], f"{label}_held", region)
+                else:
+                    term = builder.gate("NAND2x1", [builder.net("hold", True, region), net], f"{label}_held", region)
+                return builder.gate("AND2x2", [output, term], label, region)
+    raise PatchError(f"{select} ({master}) with the load decode at its keeping value is neither constant nor "
+                     f"one of its inputs that it implies or that implies it")
+
+
 def build(args):
     instances, drivers, loads = read_netlist(args.netlist)
     functions = read_functions(args.liberty)
@@ -607,15 +672,16 @@ def build(args):
     for register in outputs[1:: 37]:
         if keep_polarity(netlist, register, gate_net, reset_net) != keep_value:
             raise PatchError(f"{register} keeps at another polarity of {gate_net}")
-    if keep_value:
-        gated = builder.gate("OR2x2", [gate_net, builder.net("hold", True, "east_outputs")], "load_gate", "east_outputs")
-    else:
-        gated = builder.gate("AND2x2", [gate_net, builder.net("hold", False, "east_outputs")], "load_gate", "east_outputs")
-
-    # The select gates' trees also reach the slice counter, which must go on
-    # counting. Each select gate gets a spare copy fed by the gated decode, and
-    # the copy takes over every branch of the tree that reaches the output
-    # registers alone; a branch that reaches both is split further down.
+    # The select gates' trees also reach the slice counter and the generator's
+    # state, which must go on as before. Each select gate's output is gated
+    # where its tree starts: while the output is held, the gated select takes
+    # the value that the select gate has with the load decode at its keeping
+    # value, and otherwise the select gate's own. The gate then stands among
+    # the select tree's loads, where the select gate's wire already runs, and
+    # taps a net of the select gate's strength rather than the load decode's
+    # weaker net. The gated select takes over every branch of the tree that
+    # reaches the output registers alone; a branch that reaches both is split
+    # further down (see split below).
     touched = set(outputs)
     reached = {}
 
@@ -642,60 +708,129 @@ def build(args):
         reached[(net, depth)] = found
         return found
 
-    spare_functions = {kind: netlist.functions.get(f"{kind}_ASAP7_75t_R", ("", ""))[1].replace(" ", "")
-                       for kind in SPARE_PINS}
+    def load_registers(name):
+        """Registers that a load cell reaches; a register reaches itself."""
+        if netlist.master(name).startswith(("SDF", "DFF")):
+            return {name}
+        regs = set()
+        for output_pin, output in netlist.instances[name][1].items():
+            if output_pin in OUTPUT_PINS and output:
+                regs |= registers_of(output.lstrip("\\"))
+        return regs
+
+    gated_selects = {}
+    for index, select in enumerate(select_gates):
+        gated_selects[index] = gated_select(netlist, builder, select, gate_net, keep_value, index)
+
     copies = {}
+    originals = {}
+    flips = {}
     split_branches = 0
+    returned_branches = 0
+
+    def side(name, pin):
+        """Which registers a load pin reaches: 'touched' (output registers
+        alone), 'other' (none of them) or 'both'."""
+        regs = load_registers(name)
+        if regs and regs <= touched:
+            return "touched"
+        if not regs & touched:
+            return "other"
+        if netlist.kind(name) in ("buffer", "inverter"):
+            return "both"
+        raise PatchError(f"{name} on the select tree feeds output registers and others alike")
+
+    def split_cost(net):
+        """Pins that split moves below a net of the ungated tree."""
+        count = 0
+        for name, pin in netlist.loads.get(net, []):
+            kind = side(name, pin)
+            if kind == "touched":
+                count += 1
+            elif kind == "both":
+                output = netlist.instances[name][1]["Y"].lstrip("\\")
+                count += 1 + give_back_cost(output) if flip(output) else split_cost(output)
+        return count
+
+    def give_back_cost(net):
+        """Pins that give_back moves below a buffer moved to the gated select."""
+        count = 0
+        for name, pin in netlist.loads.get(net, []):
+            kind = side(name, pin)
+            if kind == "other":
+                count += 1
+            elif kind == "both":
+                count += give_back_cost(netlist.instances[name][1]["Y"].lstrip("\\"))
+        return count
+
+    def flip(net):
+        """Whether a buffer or inverter whose tree reaches both kinds of
+        registers moves to the gated select as a whole, with its other
+        branches given back to the ungated net that it leaves: only where its
+        touched branches would put more than MOVED_PINS pins on the gated
+        select, a two-input spare that drives what the buffer drove (run 28's
+        trial put 90 on one). Otherwise the branches that move stay near the
+        ungated tree's own buffers."""
+        if net not in flips:
+            flips[net] = split_cost(net) > MOVED_PINS
+        return flips[net]
+
+    def equivalent(index, parity):
+        if parity not in copies[index]:
+            copies[index][parity] = builder.gate("INVx1", [copies[index][0]], f"gated_select{index}_n", "east_outputs")
+        return copies[index][parity]
+
+    def original(net, net_parity, parity):
+        """The ungated select tree's value at a parity: the net itself, or a
+        spare inverter on it."""
+        if parity == net_parity:
+            return net
+        if net not in originals:
+            originals[net] = builder.gate("INVx1", [net], "ungated_select_n", "east_outputs")
+        return originals[net]
+
+    def split(index, net, parity):
+        """Hang the touched branches below a net of the ungated tree on the
+        gated select."""
+        nonlocal split_branches
+        for name, pin in list(netlist.loads.get(net, [])):
+            kind = side(name, pin)
+            if kind == "other":
+                continue
+            if kind == "touched":
+                rewires.append({"instance": name, "pin": pin, "old": net, "new": equivalent(index, parity)})
+                split_branches += 1
+                continue
+            output = netlist.instances[name][1]["Y"].lstrip("\\")
+            output_parity = parity ^ (netlist.kind(name) == "inverter")
+            if flip(output):
+                rewires.append({"instance": name, "pin": pin, "old": net, "new": equivalent(index, parity)})
+                split_branches += 1
+                give_back(net, parity, output, output_parity)
+            else:
+                split(index, output, output_parity)
+
+    def give_back(ungated, ungated_parity, net, parity):
+        """Below a buffer moved to the gated select, hang the other branches
+        on the ungated net that the buffer left."""
+        nonlocal returned_branches
+        for name, pin in list(netlist.loads.get(net, [])):
+            kind = side(name, pin)
+            if kind == "touched":
+                continue
+            if kind == "other":
+                rewires.append({"instance": name, "pin": pin, "old": net, "new": original(ungated, ungated_parity, parity)})
+                returned_branches += 1
+                continue
+            output = netlist.instances[name][1]["Y"].lstrip("\\")
+            give_back(ungated, ungated_parity, output, parity ^ (netlist.kind(name) == "inverter"))
+
     for index, select in enumerate(select_gates):
         master, pins = netlist.instances[select]
-        function = netlist.functions.get(master, ("", ""))[1].replace(" ", "")
-        kinds = [kind for kind, spare_function in spare_functions.items() if spare_function == function and kind != "DFFHQNx1"]
-        if not kinds:
-            raise PatchError(f"no spare kind has the function of {select} ({master})")
-        kind = kinds[0]
-        inputs = []
-        for pin in SPARE_PINS[kind][0]:
-            net = pins[pin].lstrip("\\")
-            inputs.append(gated if (select, pin) in gate_pins else net)
-        if inputs == [pins[pin].lstrip("\\") for pin in SPARE_PINS[kind][0]]:
-            raise PatchError(f"{select} does not take the gate net on its own pins")
-        copy = builder.gate(kind, inputs, f"select_copy{index}", "east_outputs")
-        copies[index] = {0: copy}
-
-        def equivalent(parity, index=index):
-            if parity not in copies[index]:
-                copies[index][parity] = builder.gate("INVx1", [copies[index][0]], f"select_copy{index}_n", "east_outputs")
-            return copies[index][parity]
-
-        def split(net, parity):
-            nonlocal split_branches
-            for name, pin in list(netlist.loads.get(net, [])):
-                kind_of = netlist.kind(name)
-                if kind_of in ("buffer", "inverter"):
-                    output = netlist.instances[name][1]["Y"].lstrip("\\")
-                    regs = registers_of(output)
-                    if not regs & touched:
-                        continue
-                    if regs <= touched:
-                        rewires.append({"instance": name, "pin": "A", "old": net, "new": equivalent(parity)})
-                        split_branches += 1
-                    else:
-                        split(output, parity ^ (kind_of == "inverter"))
-                else:
-                    regs = set()
-                    for output_pin, output in netlist.instances[name][1].items():
-                        if output_pin in OUTPUT_PINS and output:
-                            regs |= registers_of(output.lstrip("\\"))
-                    if name.startswith(("u_", "\\u_")) and netlist.master(name).startswith(("SDF", "DFF")):
-                        regs = {name}
-                    if regs and regs <= touched:
-                        rewires.append({"instance": name, "pin": pin, "old": net, "new": equivalent(parity)})
-                        split_branches += 1
-                    elif regs & touched:
-                        raise PatchError(f"{name} on the select tree feeds output registers and others alike")
-
-        split(pins[netlist.functions[master][0]].lstrip("\\"), 0)
-    print(f"{NAME}: {len(select_gates)} select gates copied, {split_branches} branches moved to the copies")
+        copies[index] = {0: gated_selects[index]}
+        split(index, pins[netlist.functions[master][0]].lstrip("\\"), 0)
+    print(f"{NAME}: {len(select_gates)} select gates gated at their outputs, {split_branches} branches moved to the "
+          f"gated selects, {returned_branches} branches below them given back to the ungated trees")
 
     return netlist, positions, builder, rewires, {
         "gate_net": gate_net, "keep_value": int(keep_value), "select_gates": select_gates, "selects": selects,
@@ -1000,8 +1135,8 @@ def main():
     try:
         print(f"{NAME}: reading {args.netlist}")
         netlist, positions, builder, rewires, found = build(args)
-        print(f"{NAME}: load gate on net {found['gate_net']}, which keeps the outputs at {found['keep_value']}, "
-              f"feeding {' '.join(found['select_gates'])}")
+        print(f"{NAME}: load decode on net {found['gate_net']}, which keeps the outputs at {found['keep_value']}, "
+              f"feeding the select gates {' '.join(found['select_gates'])}")
         excluded = set()
         if args.exclude and Path(args.exclude).exists():
             excluded = set(Path(args.exclude).read_text().split())
