@@ -553,8 +553,17 @@ been written. None of them changes the architecture.
        hold it, because a row under which nothing fails must be removed. It
        recurred on run 28's base (the first layout of the RTL with the F33
        to F35 mends), with the same second read, while the grade's check in
-       the same run passed.
-     - Run 23 (the check again alone); runs 25 and 27.
+       the same run passed, and on run 29's timing ECO and metal ECO, each
+       beside the other's sign-off. In run 28's base and run 29's timing ECO
+       the second read began about 100 minutes after the first read ended
+       (98 and 103), as a time-out of about 6,000 s at a patience of 3
+       would give (an inference from the folders' times: the command's help
+       gives no time-out step by step); the grade's passing proof took 67
+       minutes after its read.
+       The configurations now set a patience of 6 (commit 6e336ae), which
+       gives every time-out of the command twice as long; whether that
+       removes the failure is shown only by sign-offs with it.
+     - Runs 23 (the check again alone), 25, 27, 28 and 29.
    * - F25
      - The metal patch joins weak drivers to long new wires: the write data
        and write strobe registers' QN outputs, the core reset, the decode
@@ -763,5 +772,6 @@ been written. None of them changes the architecture.
        other registers go back to the net it left.
      - Run 29: the patch takes 27 spares and moves 11 pins, with no reach
        stretched; the metal stage passes (setup WNS +9.1 ps at SS in the
-       flow's extraction, no pin over the slew limit), and the metal ECO's
-       own checks and sign-off ran on it (see the run record).
+       flow's extraction, no pin over the slew limit), the metal ECO's own
+       checks pass, and its sign-off passed 27 checks and failed only rtl
+       (F24).

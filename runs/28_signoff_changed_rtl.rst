@@ -180,7 +180,10 @@ on it as it must:
    metal: slow 91 pins over the slew limit
    metal: 364 pins over the slew limit over all scenes, listed in metal.slew.rpt
 
-The pins over the limit (up to 493 ps at SS) all lie behind the AND3x1 that
-then drove the 27 um tap, so the stretch is no mend. Placing the load gate
-beside the net gives the same hop, since no spare of its kinds stands
-nearer.
+Of the 91 pins over the limit in each scene (up to 493 ps at SS), 90 are
+loads of one select copy, an AND2x2 spare to which the tree split had moved
+the logic pins below three buffers one by one, since those buffers also
+reach the generator's state registers (the trial's slew report and patch
+description, read in run 29). The AND3x1 itself read 136.9 ps with the
+27 um tap. Placing the load gate beside the net gives the same hop, since
+no spare of its kinds stands nearer. Run 29 mends the patch.

@@ -372,3 +372,14 @@ derates and uncertainties of the functional constraints.
      - 80,465 base, 81,226 grade
      - 14,520 base, 14,864 grade (placed cells)
      - :doc:`28_signoff_changed_rtl`
+   * - 29 metal ECO with gated select gates; ECO sign-offs
+     - 1b951e6
+     - metal ECO built on run 28's timing ECO; timing ECO and metal ECO SIGNOFF FAIL on the rtl check alone (F24), 27 passed each; metal ECO's own checks pass
+     - +18.1 ECO, +18.1 metal
+     - 0
+     - +6.9 ECO, +6.9 metal (FF)
+     - 0
+     - 0 (98 windows each)
+     - 80,465 ECO, 77,005 metal (patched RTL)
+     - 14,520 (placed cells, both)
+     - :doc:`29_metal_eco_select_gates`

@@ -7,7 +7,7 @@ samples, rewinds and replays the stored samples when a camera pose arrives up to
 128 ms late, and a late-latched generator turns the newest attitude into one 3x3
 homography per eye for every 32-line display slice, 96 cycles after the slice
 strobe. It is one flat block, `olney_pwg`, in ASAP7 at 960 MHz with a 100 MHz
-register port, four MAC lanes, about 77,600 cells and 20 SRAM macros. It comes in
+register port, four MAC lanes, about 80,500 cells and 20 SRAM macros. It comes in
 three revisions and one speed grade: the base, judged at 5 ps hold uncertainty
 and a 200 ps transition limit, a timing ECO of the routed base at 10 ps and
 150 ps, a metal ECO of the timing ECO that adds the register `CONTROL` from
@@ -28,35 +28,39 @@ under the snapshot row keeps its cut gcells free (fault F17).
 
 ## Targets and results
 
-Figures are from run 28: `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 789d903, the RTL with the mends of faults F33 to F35
-(`runs/28_signoff_changed_rtl.rst`). The Run column names any other run, and
-the run records are in `runs/`. Release 1.3's figures (run 26, the RTL before
-those mends) are in `doc/release_notes.rst`. ECO stands for the timing ECO
-revision and Metal for the metal ECO revision.
+Figures of the base and the grade are from run 28: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 789d903, the RTL with
+the mends of faults F33 to F35 (`runs/28_signoff_changed_rtl.rst`). Figures
+of the timing ECO and the metal ECO are from run 29 (`make signoff-eco` on
+run 28's layouts, and the metal ECO built by the patch script of commit
+1b951e6 on run 28's timing ECO, `make metal`, `make metal-checks` and `make
+signoff-metal`; `runs/29_metal_eco_select_gates.rst`). The Run column names
+the runs, and the run records are in `runs/`. Release 1.3's figures (run 26,
+the RTL before those mends) are in `doc/release_notes.rst`. ECO stands for
+the timing ECO revision and Metal for the metal ECO revision.
 
 | Target | Specification | Base revision | ECO | Metal | 1,056 MHz grade | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +18.1 ps (func, SS) | sign-off not ended at this commit | not built (F37) | +13.6 ps (func, SS) | 28 |
-| Worst setup path | | `u_mac_engine.g_lane[1].u_lane.coefficient_q[3]` to `low_q[21]` | sign-off not ended at this commit | not built (F37) | `u_warp_mul4.g_lane[3].u_lane.b_q[5]` to `low_q[28]` | 28 |
-| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +11.9 ps (FF), `u_nominal_prop.u_state.checkpoint_words[1]` to a scan input | sign-off not ended at this commit | not built (F37) | +12.1 ps (FF) | 28 |
-| cfg_clk and the shift mode | 100 MHz | setup +547.4 ps (shift, SS) | sign-off not ended at this commit | not built (F37) | setup +508.0 ps | 28 |
-| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 130.6 ps at SS (a scan enable) | sign-off not ended at this commit | not built (F37) | worst 126.1 ps at SS (a scan enable) | 28 |
-| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the flow's ECO stage found no hold end under its margin and no pin over 140 ps, so it changed no cell | not built: the patch script found no chain of spare repeaters to the load gate's input (F37) | | 28 |
-| Spare cells | about 1% of cells, derived in the specification | 800 (28 clusters, 32 read-data trios), 80.8 um2, 0.81% of 99,007 instances at the spare stage | the base's | not built (F37) | 800 (28 clusters, 32 trios), 80.8 um2, 0.76% of 105,731 instances | 28 |
-| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.9%, outside the 52% +/- 0.5 of the project's target check (missed, see Status) | sign-off not ended at this commit | not built (F37) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 28 |
-| SLVT share | at most 32% of cells | 0% | sign-off not ended at this commit | not built (F37) | 0% | 28 |
-| Hold buffers | under 10% of cell area | 2.4% | the base's | not built (F37) | 4.2% (flow) | 28 |
-| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.72 mV) VDD | sign-off not ended at this commit | not built (F37) | 1.37% (9.57 mV) VDD | 28 |
-| Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 19.2 ps at SS (own check); sign-off's figure 21.8 ps | the base tree, frozen | not built (F37) | 15.0 ps at SS, 20.9 ps at FF (own check, held to 25 ps); sign-off's figure 21.9 ps | 28 |
+| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +18.1 ps (func, SS) | +18.1 ps (func, SS) | +18.1 ps (func, SS) | +13.6 ps (func, SS) | 28, 29 |
+| Worst setup path | | `u_mac_engine.g_lane[1].u_lane.coefficient_q[3]` to `low_q[21]` | the base's | the base's | `u_warp_mul4.g_lane[3].u_lane.b_q[5]` to `low_q[28]` | 28, 29 |
+| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +11.9 ps (FF), `u_nominal_prop.u_state.checkpoint_words[1]` to a scan input | +6.9 ps (FF), `u_nominal_prop.u_state.checkpoint_words[1]` to a scan input | +6.9 ps (FF), the same path | +12.1 ps (FF) | 28, 29 |
+| cfg_clk and the shift mode | 100 MHz | setup +547.4 ps (shift, SS) | setup +547.4 ps | setup +547.4 ps | setup +508.0 ps | 28, 29 |
+| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 130.6 ps at SS (a scan enable) | worst 130.6 ps at SS (a scan enable) | worst 130.6 ps at SS (the same pin) | worst 126.1 ps at SS (a scan enable) | 28, 29 |
+| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the flow's ECO stage found no hold end under its margin and no pin over 140 ps, so it changed no cell | no cell added, moved or resized; 27 spares (6 of them repeaters) take the patch, 11 existing pins moved, 55 nets rerouted | | 28, 29 |
+| Spare cells | about 1% of cells, derived in the specification | 800 (28 clusters, 32 read-data trios), 80.8 um2, 0.81% of 99,007 instances at the spare stage | the base's | 27 of the base's 800 used | 800 (28 clusters, 32 trios), 80.8 um2, 0.76% of 105,731 instances | 28, 29 |
+| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.9%, outside the 52% +/- 0.5 of the project's target check (missed, see Status) | the base's (frozen check passes) | the base's (frozen check passes, M8, M9, V7 and V8 too) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 28, 29 |
+| SLVT share | at most 32% of cells | 0% | the base's cells | the base's cells | 0% | 28, 29 |
+| Hold buffers | under 10% of cell area | 2.4% | the base's | the base's | 4.2% (flow) | 28 |
+| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.72 mV) VDD | 1.25% (8.72 mV) VDD | 1.25% (8.72 mV) VDD | 1.37% (9.57 mV) VDD | 28, 29 |
+| Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 19.2 ps at SS (own check); sign-off's figure 21.8 ps | the base tree, frozen | the base tree, frozen | 15.0 ps at SS, 20.9 ps at FF (own check, held to 25 ps); sign-off's figure 21.9 ps | 28 |
 | Throughput | lane-cycles per propagation at most 1,200 | 212 cycles x 4 lanes = 848 | same RTL | same, patched RTL | 848, bench at 947 ps | 28 |
 | Late latch | homographies loaded for edge 96 | last step at edge 83, 12 edges of margin (warp unit test) | same RTL | same; with `HOLD_OUTPUT` the load leaves the outputs unchanged (patched bench) | same edges, 90.9 ns | unit test, 25 |
 | Measurement window | 128 ms | 1,024 samples (128.0 ms), ages 1,023 and 1,024 served at all 32 snapshot phases (`make window-phases`), and a target on the checkpoint's own sample served with a sample offered around its search (`make window-search`) | same RTL | same | same RTL | CI |
-| Cells | about 52,000 planned, at most 104,000 | 80,465 after synthesis, 14,467 registers; 105,470 placed | 105,470 placed, none added | not built (F37) | 81,226 after synthesis; 109,561 placed | 28 |
-| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | sign-off not ended at this commit | not built (F37) | 0 (98 windows), pass | 28 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | same | not built (F37) | same | 28 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | sign-off not ended at this commit | not built (F37) | 25 of 30, 20 of 20 | 28 |
-| Power | | 97.1 mW at TT on the workload (estimate) | sign-off not ended at this commit | not built (F37) | 107.1 mW (estimate) | 28 |
+| Cells | about 52,000 planned, at most 104,000 | 80,465 after synthesis, 14,467 registers; 105,470 placed | 105,470 placed, none added | 105,470 placed, none added; the patched RTL synthesizes to 77,005 cells (the reference of the equivalence checks) | 81,226 after synthesis; 109,561 placed | 28, 29 |
+| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | 0 (98 windows), pass | 0 (98 windows), pass | 0 (98 windows), pass | 28, 29 |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | same | 98.7% of lines, 97.8% of branches (patched bench) | same | 28, 29 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | 25 of 30, 20 of 20 | 25 of 30, 20 of 20 | 25 of 30, 20 of 20 | 28, 29 |
+| Power | | 97.1 mW at TT on the workload (estimate) | 97.1 mW (estimate) | 97.1 mW (estimate) | 107.1 mW (estimate) | 28, 29 |
 
 ## Status
 
@@ -73,69 +77,71 @@ testbench case that failed on the old RTL and passes now: `+test=commit` and
 fast-bench` (F34), and `+test=window` and `make window-search` (F35).
 
 Run 28 (`runs/28_signoff_changed_rtl.rst`) is `make signoff` from a clean
-checkout of commit 789d903, which rebuilt every layout from the changed RTL.
-At this commit it had given:
+checkout of commit 789d903, which rebuilt every layout from the changed RTL;
+run 29 (`runs/29_metal_eco_select_gates.rst`) signed off its timing ECO and
+built and signed off the metal ECO on it. Verdicts:
 
-- 1,056 MHz grade: SIGNOFF OPEN, 27 checks passed, only the mutant row
-  open. The project's scan-shift, four-state, target and same-floorplan
+- 1,056 MHz grade (run 28): SIGNOFF OPEN, 27 checks passed, only the mutant
+  row open. The project's scan-shift, four-state, target and
+  same-floorplan checks pass.
+- Base revision (run 28): SIGNOFF FAIL, 26 checks passed, failed: rtl, open:
+  mutants. The project's scan-shift and four-state checks pass; its target
+  check fails on the starting utilization (52.9% against 52% +/- 0.5, fault
+  F36). The RTL changes took synthesis from 77,603 to 80,465 cells, and the
+  outline stays frozen because the ECOs and the grade keep the base's
+  floorplan. The locked list of open items allows no row for it, so it
+  stands here.
+- Timing ECO revision (run 29): SIGNOFF FAIL, 27 checks passed, failed:
+  rtl, open: mutants. The ECO stage changed no cell, and the ECO's own
   checks pass.
-- Base revision: SIGNOFF FAIL, 26 checks passed, failed: rtl, open: mutants.
-  The rtl check failed as in fault F24 (2,777 registers of each side without
-  a partner, 1,223 registers' next states reported different, while all 474
-  outputs are proved equal to the RTL); the equivalence of the final netlist
-  with the synthesized one passed. The project's scan-shift and four-state
-  checks pass. Its target check fails on one target: the starting
-  utilization is 52.9% in the frozen outline against the 52% that the check
-  holds to within 0.5 points. The RTL changes took synthesis from 77,603 to
-  80,465 cells, and the outline stays frozen because the ECOs and the grade
-  keep the base's floorplan. The locked list of open items allows no row
-  for it, so it stands here.
-- Timing ECO revision: its layout was built (the ECO stage changed no
-  cell). Its sign-off had not ended at this commit: 27 checks had passed
-  and none had failed after 9,261 s (slack, electrical, gatesim, drc and
-  lvs among them, frozen and goals too), and rtl and mutants were still
-  running.
-- Metal ECO revision: not built on the new layout. The patch script found
-  no chain of spare repeaters from the load-enable net to the load gate
-  (fault F37), so the metal stage stopped and the revision's sign-off did
-  not run. The patched RTL and bench still apply to the changed sources,
-  and the patched bench passes (`make ci-metal`). The metal ECO's scripts
-  build it on release 1.3's layouts, at commit b765395 (run 27).
+- Metal ECO revision (run 29): SIGNOFF FAIL, 27 checks passed, failed: rtl,
+  open: mutants. The patch script now gates the two select gates of the
+  output registers' load at their outputs (commit 1b951e6, fault F37). Its
+  own checks pass: no cell added, moved or resized; no endpoint that met
+  setup in the timing ECO fails (largest loss 133.5 ps, +119.7 ps left);
+  only M1 to M7 and V1 to V6 differ, in 41 windows; both equivalence steps
+  prove the netlist equal to the patched RTL; the patched bench passes 2 of
+  2 runs.
+
+Each rtl failure is the one of fault F24: 2,777 registers of each side
+without a partner (2,778 in the metal ECO, its new flip-flop among them)
+after a second read of the RTL, while the outputs and the equivalence of
+the final netlist with the synthesized one pass. In run 28's base and run
+29's timing ECO the check took that second read about 100 minutes into its
+proof, beside a second sign-off, which fits a time-out at the
+configurations' patience of 3 (inferred from the folders' times); the
+grade's passing proof took 67 minutes. The configurations now
+multiply every time-out by 6 (commit 6e336ae); no sign-off with them has
+given a verdict at this commit.
 
 Open:
 
-- `make signoff` with exit 0: not shown. The sign-off command's rtl check
-  gives a different verdict on identical inputs (fault F24). In run 28 it
-  failed for the base and passed for the grade; in run 27 it passed for the
-  base and failed for the timing ECO on the same netlist. A pending row
-  cannot hold a check that passes in some runs, since the command fails a
-  row under which nothing fails, and the locked list of open items has no
-  row for it. The failing runs leave 2,777 or 2,778 registers of each side
-  without a partner after a second read of the RTL that the passing ones do
-  not make. What triggers it was not found.
+- `make signoff` with exit 0: not shown (the rtl check, above).
 - The base's starting utilization, 52.9% against 52% (above, fault F36).
-- The metal ECO revision of the changed RTL (fault F37), and with it the
-  metal ECO's sign-off and own checks on the new layout.
 - The mutant bar of the sign-off command (a `tool:` row for each of the
   four levels: 25 of 30 caught against 26, the five survivors undecided by
-  the command at this size; the project's own proofs cover all five; run
-  28 gave the same draw and survivors for the base and the grade).
+  the command at this size; the project's own proofs cover all five; runs
+  28 and 29 gave the same draw and survivors on every level).
 - DRC coverage: each sign-off run checks 98 of the die's 486 windows of
-  about 10 um. The windows that the metal ECO changes on the new layout
+  about 10 um. The 41 windows that the metal ECO changes on the new layout
   were not checked beyond that sample.
 - The integration notes' tables and the hand-off views are of release 1.3's
-  layouts (run 25's views); `make handoff` has not been run on run 28's.
+  layouts (run 25's views); `make handoff` has not been run on runs 28 and
+  29's layouts.
 - The items under Known limits.
 
 The metal ECO's patches of release 1.3 apply unchanged to the changed
-sources, and none of its scripts became unused; its patch script stops on
-the new layout (F37).
+sources. The patch script of commit b765395 (load decode gated once, select
+gates copied) builds the metal ECO on release 1.3's layouts (run 27); from
+commit 1b951e6 it gates the select gates at their outputs.
 
 CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
 runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
 A dry run of `.ci/run` from a clean clone of commit edb05c5 with an empty
-HOME passed in 2,294 s, beside run 28's timing ECO sign-off. The commits
-after it change documents only.
+HOME passed in 2,294 s, beside run 28's timing ECO sign-off. The later
+commits change documents, the metal patch script and the sign-off
+configurations, none of which CI runs; no dry run of them has been made at
+this commit.
 
 ## Using the repository
 
