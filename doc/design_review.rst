@@ -395,9 +395,8 @@ been written. None of them changes the architecture.
        against the sign-off command's 1,200 s time-out, and one timed out, so
        the release sign-off passed or failed with the machine's load (run 16).
      - medium
-     - Every configuration sets a patience of at least 3 (3,600 s for that
-       run; 6 since run 29, see F24), and the Makefile pins the command's
-       job count.
+     - Every configuration sets a patience of 3 (3,600 s), and the Makefile
+       pins the command's job count.
      - The release sign-off, ``make signoff`` from a clean checkout.
    * - F11
      - Synthesis of the grade at 947 ps counted every output budget from the

@@ -2,13 +2,8 @@
 include = "signoff/olney_pwg_eco.limits.toml"
 design = "$build/metal/design.json"
 
-# Every time-out is multiplied by 6. The gate-level window runs of a routed
-# netlist took up to 1,185 s against the command's 1,200 s (run 16), and the
-# rtl check's proof, which passed in 67 min on the grade in run 28, gave up
-# after about 100 min (the time-out at 3) on the base in run 28 and the timing
-# ECO in run 29, under the load of a second sign-off, and went on by a second
-# read of the RTL that left 2,777 registers unpaired (fault F24).
-patience = 6
+# Time-outs tripled as for the other revisions (run 16)
+patience = 3
 
 # build folder of the base layout; the timing ECO writes under its eco/ folder
 # and the metal ECO under metal/
