@@ -368,14 +368,17 @@ A pose measurement targets the newest stored sample whose timestamp is not
 later than the measurement's own. "Not later" means that the 32-bit difference
 ``pose timestamp - sample timestamp``, read as a signed number, is zero or
 positive, so the search stays correct across the wrap of the 32-bit
-microsecond time. ``pose_in`` finds the target with a binary search over the
-stored samples. It reads the oldest sample first and then halves the rest.
-Samples keep arriving during the search, and each one takes the oldest slot
-when neither the checkpoint nor the working state needs it. Such a slot held a
-sample at or before the checkpoint, so a later probe that finds its slot
-rewritten takes the answer from the checkpoint's timestamp instead. When the
-first read finds the oldest slot already rewritten, the search takes the
-window again.
+microsecond time. ``pose_in`` finds the target with a search over the
+stored samples. It reads the three oldest samples first, in order, and then
+halves the rest. Samples keep arriving during the search, and each one takes
+the oldest slot when neither the checkpoint nor the working state needs it.
+Transfers are at least 27 cycles apart (``imu_ready`` waits for ``live_att``),
+so at most three samples arrive between the first read and the last probe,
+about 60 cycles later, and they take only slots that the search has already
+read. Every probe therefore reads a sample that was stored when the search read
+its oldest one, and the target is exact. When the first read finds the oldest
+slot already rewritten, the search takes the window again. An assertion in
+``pose_in`` checks that no later probe finds its slot rewritten.
 
 The filter starts the search for a measurement only when no replay is
 active, so a measurement that arrives during a replay waits in the queue until
@@ -393,9 +396,10 @@ rules in order:
    than 1,024 samples behind the newest sample, the measurement is dropped
    and counted in ``MEAS_DROPPED[15:0]``. A checkpoint target has left when
    the checkpoint has moved on since the search started. A stored target
-   that a sample has pushed out of the ring during the search is exactly
-   1,024 samples old and stays in the window, and rule 3 serves it only
-   when it is the checkpoint's sample.
+   that samples have pushed out of the ring during the search stays in the
+   window while it is exactly 1,024 samples old, and rule 3 then serves it
+   only when it is the checkpoint's sample. One that more samples have
+   pushed out is 1,025 or more samples old and is dropped here.
 3. If the target precedes the last applied target, the measurement is dropped
    and counted in ``MEAS_DROPPED[31:16]``. The filter makes this comparison
    against the checkpoint's sample number. While the checkpoint sits at the

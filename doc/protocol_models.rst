@@ -271,11 +271,13 @@ form that the model passes with.
    contract states. The generator takes the shared multipliers only after
    ``live_att`` has finished the samples accepted before the strobe, and a
    sample accepted later waits for the generator.
-10. The target is chosen among the samples stored when the search starts. At
-    rewind start it is checked again against the window. A target that a
-    sample has pushed out of the ring during the search is exactly one ring
-    size old, so it stays in the window, and the order rule serves it only
-    when it is the checkpoint's sample, from the checkpoint.
+10. The target is chosen among the samples stored when the search reads its
+    oldest sample. At rewind start it is checked again against the window. A
+    target that samples have pushed out of the ring during the search stays
+    in the window while it is exactly one ring size old, and the order rule
+    then serves it only when it is the checkpoint's sample, from the
+    checkpoint. One that more samples have pushed out is dropped from the
+    window.
 11. The sequencer's priority in an idle cycle is the one given under
     `Pipeline model`_. The message model shows that any order is safe, so
     this order is chosen because the checkpoint advance releases
@@ -455,10 +457,12 @@ What the models leave out
   or three cycles, so it checks orders of events and not the 190-cycle
   propagation or the 96-cycle late latch.
 - The ring's read ports. The search result is chosen when the search starts,
-  so the binary search's own ring reads, their priority below the filter and
-  the probes of slots that a sample takes during the search are not
-  modelled. The ``pose_in`` and ``filter_ctrl`` unit tests store samples
-  during searches instead.
+  so the search's own ring reads and their priority below the filter are not
+  modelled. The ``pose_in`` unit test stores up to three samples during
+  searches, at least 27 cycles apart as transfers are, and checks each
+  target exactly; an assertion in ``pose_in`` checks that no probe after the
+  first finds its slot taken. The ``filter_ctrl`` unit test stores samples
+  during searches too.
 - The 128-cycle minimum strobe spacing. A strobe is taken only while the
   generator is idle.
 - Resets in the middle of a replay.

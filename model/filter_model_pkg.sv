@@ -107,26 +107,21 @@ package filter_model_pkg;
   // ------------------------------------------------------------------
   // pose_in
 
-  // Binary search for the newest position whose timestamp is not later than the pose.
-  // The probes are the hardware's, so that unordered timestamps give the same answer: the oldest position
-  // first, then the halves.
+  // Search for the newest position whose timestamp is not later than the pose.
+  // The probes are the hardware's, so that unordered timestamps give the same answer: the three oldest
+  // positions in order, then the halves.
   function automatic int search_position(input logic [31:0] stamps [RING_DEPTH], input int count,
                                          input logic [31:0] pose_stamp);
     int low;
     int high;
     int middle;
+    int probes;
     low = -1;
     high = count - 1;
-    if (count > 0) begin
-      if (time_diff(pose_stamp, stamps[0]) >= 0) begin
-        low = 0;
-      end
-      else begin
-        high = -1;
-      end
-    end
+    probes = 0;
     while (low < high) begin
-      middle = (low + high + 1) >>> 1;
+      middle = (probes < 3) ? low + 1 : (low + high + 1) >>> 1;
+      probes++;
       if (time_diff(pose_stamp, stamps[middle]) >= 0) begin
         low = middle;
       end

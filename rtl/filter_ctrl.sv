@@ -23,7 +23,6 @@ module filter_ctrl
   input  logic         pm_pending,
   output logic         pm_search,
   output logic         pm_take,
-  output logic         pm_checkpoint_precedes,
   input  logic         pm_valid,
   input  logic         pm_found,
   input  logic [15:0]  pm_target_seq,
@@ -257,21 +256,18 @@ module filter_ctrl
   // one, so a snapshot after it is written, still in its slot and holds every applied measurement.
   // Without a stored answer the search reports the sample just before the oldest one it searched, and the
   // checkpoint serves that target only if it still sits there, so an advance since the search drops it.
-  // A found target that a sample has since pushed out of the ring is one ring behind the newest sample,
-  // so it is in the window and left to the order check, which passes only for the checkpoint's sample.
+  // A found target that samples have since pushed out of the ring stays in the window only while it is one
+  // ring behind the newest sample, and the order check then passes only for the checkpoint's sample.
   assign target_after_oldest = target_seq - oldest_seq;
   assign target_age_in_window = !target_after_oldest[15] || target_after_oldest == 16'hFFFF;
   assign target_after_checkpoint = target_seq - checkpoint_seq;
   assign point_after_checkpoint = point_seq - checkpoint_seq;
   assign pose_after_checkpoint = pm_stamp - checkpoint_stamp;
 
-  // The head measurement and the checkpoint stay put during a search and its decision, and pose_in reads
-  // this comparison for probes of rewritten slots
+  // The head measurement and the checkpoint stay put during a search and its decision
   always_ff @(posedge clk) begin
     checkpoint_not_later <= checkpoint_stamped && !pose_after_checkpoint[31];
   end
-
-  assign pm_checkpoint_precedes = checkpoint_not_later;
 
   always_ff @(posedge clk) begin
     if (main_state == MAIN_DECIDE_COMPARE) begin

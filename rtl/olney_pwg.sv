@@ -83,7 +83,6 @@ module olney_pwg
   logic         pm_pending;
   logic         pm_search;
   logic         pm_take;
-  logic         pm_checkpoint_precedes;
   logic         pm_valid;
   logic         pm_found;
   logic [15:0]  pm_target_seq;
@@ -290,7 +289,6 @@ module olney_pwg
     .pm_pending      (pm_pending),
     .pm_search       (pm_search),
     .pm_take         (pm_take),
-    .pm_checkpoint_precedes (pm_checkpoint_precedes),
     .pm_valid        (pm_valid),
     .pm_found        (pm_found),
     .pm_target_seq   (pm_target_seq),
@@ -316,7 +314,6 @@ module olney_pwg
     .pm_pending            (pm_pending),
     .pm_search             (pm_search),
     .pm_take               (pm_take),
-    .pm_checkpoint_precedes (pm_checkpoint_precedes),
     .pm_valid              (pm_valid),
     .pm_found              (pm_found),
     .pm_target_seq         (pm_target_seq),

@@ -26,7 +26,6 @@ module pose_in (
   output logic         pm_pending,
   input  logic         pm_search,
   input  logic         pm_take,
-  input  logic         pm_checkpoint_precedes,
   output logic         pm_valid,
   output logic         pm_found,
   output logic [15:0]  pm_target_seq,
@@ -65,7 +64,9 @@ module pose_in (
   logic [31:0]  low_stamp;
   logic [15:0]  window_span;
   logic [15:0]  window_moved;
+  logic [1:0]   probes;
   logic         first_probe;
+  logic         in_prefix;
   logic         probe_overwritten;
 
   // Port registers
@@ -137,8 +138,12 @@ module pose_in (
   assign middle_sum = {low[10], low} + {high[10], high} + 12'd1;
   assign stamp_difference = pm_stamp - pr_rdata[127:96];
 
-  // Binary search for the newest sample not later than the head
-  // The oldest sample is probed first, since a sample accepted during the search takes its slot first.
+  // Search for the newest sample not later than the head
+  // The three oldest samples are probed first, in order, and the rest is halved. A sample accepted during the
+  // search takes the oldest slot, and transfers are at least 27 cycles apart (imu_ready waits for live_att),
+  // so the slots that the search probes after its third read stay unwritten until it ends: the fourth sample
+  // after the first read comes at least 82 cycles after that read, and the last probe is granted about 60
+  // cycles after it (ten halving probes of five cycles, one cycle more for each ring write).
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SEARCH_IDLE;
@@ -191,7 +196,7 @@ module pose_in (
     if ((state == SEARCH_IDLE && pm_search) || (state == SEARCH_UPDATE && first_probe && probe_overwritten)) begin
       base_seq <= oldest_seq;
       low <= 11'h7FF;
-      first_probe <= have_sample;
+      probes <= 2'd0;
       if (have_sample) begin
         high <= {1'b0, window_span[9:0]};
       end
@@ -200,7 +205,9 @@ module pose_in (
       end
     end
     else if (state == SEARCH_UPDATE) begin
-      first_probe <= 1'b0;
+      if (in_prefix) begin
+        probes <= probes + 2'd1;
+      end
       if (not_later) begin
         low <= middle;
       end
@@ -210,10 +217,14 @@ module pose_in (
     end
   end
 
+  assign first_probe = probes == 2'd0;
+  assign in_prefix = probes != 2'd3;
+
+  // In the prefix low is the last sample read, -1 before the first, so the next probe is the one after it.
   always_ff @(posedge clk) begin
     if (state == SEARCH_STEP) begin
-      if (first_probe) begin
-        middle <= '0;
+      if (in_prefix) begin
+        middle <= low + 11'd1;
       end
       else begin
         middle <= middle_sum[11:1];
@@ -232,23 +243,15 @@ module pose_in (
     end
   end
 
-  // A rewritten slot held a sample at or before the checkpoint, because imu_in holds the sample after the
-  // checkpoint in the ring, so the checkpoint's own timestamp answers for it.
   // The ring's read register is shared with port F, so the timestamp is compared in the cycle of pr_rvalid.
   always_ff @(posedge clk) begin
     if (state == SEARCH_READ && pr_rvalid) begin
-      if (probe_overwritten) begin
-        not_later <= pm_checkpoint_precedes;
-      end
-      else begin
-        not_later <= !stamp_difference[31];
-      end
+      not_later <= !stamp_difference[31];
       probe_stamp <= pr_rdata[127:96];
     end
   end
 
   // Keep the timestamp of the newest qualifying probe, which is the target's once the search ends
-  // A rewritten probe's timestamp is the new sample's, and filter_ctrl takes the checkpoint's for that target.
   always_ff @(posedge clk) begin
     if (state == SEARCH_UPDATE && not_later && !(first_probe && probe_overwritten)) begin
       low_stamp <= probe_stamp;
@@ -264,5 +267,10 @@ module pose_in (
       pm_target_seq <= base_seq + {{5{low[10]}}, low};
     end
   end
+
+  // Only the first probe can find its slot rewritten, and it then takes the window again
+  // The reset itself is unknown before its first edge, so the check waits for it.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (state == SEARCH_UPDATE && !first_probe) |-> !probe_overwritten);
 
 endmodule

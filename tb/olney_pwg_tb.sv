@@ -1154,6 +1154,7 @@ module olney_pwg_tb;
     window_served(1024, 31, 110, 1'b1, timestamp);
     window_served(1023, 31, 0, 1'b0, timestamp);
     window_sample_in_search(1, timestamp);
+    window_pair_in_search(6, timestamp);
     window_served(1024, 0, 0, 1'b0, timestamp);
     window_served(1023, 0, WINDOW_STEP_US - 1, 1'b0, timestamp);
     window_served(1024, 30, WINDOW_STEP_US - 1, 1'b0, timestamp);
@@ -1354,6 +1355,92 @@ module olney_pwg_tb;
     settle(what);
   endtask
 
+  // A measurement before the last applied target, whose target's slot and the one before it are taken by two
+  // samples offered back to back from offset edges after its transfer. The target was stored when the search
+  // read its oldest sample and is exactly 1,024 samples old at the rewind start, so it stays in the window and
+  // the order rule drops the measurement into MEAS_DROPPED[31:16], wherever the two samples fall.
+  task automatic window_pair_in_search(input int offset, inout logic [31:0] timestamp);
+    logic [31:0] data;
+    logic [31:0] applied_before;
+    logic [31:0] dropped_before;
+    longint transfer_edge;
+    longint seen;
+    int target;
+    int stamp_offset;
+    int waited;
+    string what;
+
+    // a measurement on the sample 500 behind the newest puts the checkpoint there
+    wait_idle();
+    target = int'(model.newest_seq()) - 500;
+    applied_before = model.applied_register();
+    dropped_before = model.dropped_register();
+    send_pose(window_pose(target, int'($urandom_range(WINDOW_STEP_US - 1))));
+    wait_decision(applied_before, dropped_before, "R1 measurement 500 samples old");
+    settle("R1 measurement 500 samples old");
+    read_register(ADDR_FILTER_SEQ, data);
+    what = $sformatf("R1 target %0d before the checkpoint at %0d, two samples offered from edge +%0d", target - 4,
+                     target, offset);
+    note(what);
+    if (data[31:16] !== 16'(target)) begin
+      fail($sformatf("%s: the case itself is wrong, FILTER_SEQ 0x%08h", what, data));
+    end
+
+    // samples until the oldest stored one is five before the checkpoint's
+    stream_samples(target + 1018 - int'(model.newest_seq()), timestamp, WINDOW_STEP_US, 1500);
+    wait_idle();
+    stamp_offset = int'($urandom_range(WINDOW_STEP_US - 1));
+    read_register(ADDR_FILTER_SEQ, data);
+    if (data[31:16] !== 16'(target) || int'(model.newest_seq()) != target + 1018
+        || model.target_of_stamp(model.sample_stamp(target - 4) + 32'(stamp_offset)) != target - 4) begin
+      fail($sformatf("%s: the case itself is wrong, FILTER_SEQ 0x%08h, newest %0d", what, data, model.newest_seq()));
+    end
+    applied_before = model.applied_register();
+    dropped_before = model.dropped_register();
+
+    // transfer the measurement at edge P, with pose_ready already high
+    @(negedge core_clk);
+    if (pose_ready !== 1'b1) begin
+      fail($sformatf("%s: the case itself is wrong, pose_ready low with the queue empty", what));
+    end
+    transfer_edge = core_edge + 1;
+    pose_valid = 1'b1;
+    pose_data = window_pose(target - 4, stamp_offset);
+    @(negedge core_clk);
+    pose_valid = 1'b0;
+    if (pose_transfer_edge != transfer_edge) begin
+      fail($sformatf("%s: the case itself is wrong, transfer at edge %0d", what, pose_transfer_edge));
+    end
+    if (model.dropped_register() != dropped_before + 32'h0001_0000) begin
+      fail($sformatf("%s: the case itself is wrong, the model counts 0x%08h", what, model.dropped_register()));
+    end
+
+    // offer two samples from edge P + offset, the second as soon as the first is taken
+    wait_edge(transfer_edge + offset - 1);
+    for (int i = 0; i < 2; i++) begin
+      seen = imu_accept_count;
+      imu_valid = 1'b1;
+      imu_data = random_sample(timestamp, 1500);
+      timestamp = timestamp + 32'(WINDOW_STEP_US);
+      waited = 0;
+      do begin
+        @(negedge core_clk);
+        waited++;
+      end while (imu_accept_count == seen && waited < 20000);
+      if (imu_accept_count == seen) begin
+        fail($sformatf("%s: sample %0d not accepted in time", what, i));
+      end
+    end
+    imu_valid = 1'b0;
+    note($sformatf("%s: second sample accepted at edge P+%0d", what, core_edge - transfer_edge));
+
+    // dropped by the order rule, and nothing else counted
+    wait_decision(applied_before, dropped_before, what);
+    expect_register(ADDR_MEAS_DROPPED, model.dropped_register(), {what, " MEAS_DROPPED"});
+    expect_register(ADDR_MEAS_APPLIED, model.applied_register(), {what, " MEAS_APPLIED"});
+    settle(what);
+  endtask
+
   // A measurement of the same target waits behind the replay, and one more sample ages it to 1,025
   task automatic waiting_pose_ages_out(input int target, inout logic [31:0] timestamp);
     logic [31:0] status;
@@ -1453,6 +1540,7 @@ module olney_pwg_tb;
   task automatic test_window_search();
     logic [31:0] timestamp;
     int offsets [8] = '{-3, -1, 0, 1, 2, 8, 32, 100};
+    int pair_offsets [6] = '{2, 4, 6, 16, 32, 40};
     logic [31:0] config_value;
     start_watchdog(8000000);
     power_up();
@@ -1468,6 +1556,11 @@ module olney_pwg_tb;
       window_sample_in_search(offsets[i], timestamp);
     end
     note($sformatf("R1 sample offered at %0d offsets around the search, %0d errors", $size(offsets), error_count));
+    foreach (pair_offsets[i]) begin
+      window_pair_in_search(pair_offsets[i], timestamp);
+    end
+    note($sformatf("R1 two samples offered at %0d offsets around the search of a target before the checkpoint, %0d errors",
+                   $size(pair_offsets), error_count));
   endtask
 
   // ------------------------------------------------------------------

@@ -23,7 +23,6 @@ module pose_in_tb;
   logic         pm_pending;
   logic         pm_search;
   logic         pm_take;
-  logic         pm_checkpoint_precedes;
   logic         pm_valid;
   logic         pm_found;
   logic [15:0]  pm_target_seq;
@@ -78,7 +77,8 @@ module pose_in_tb;
   int double_accepts;
   int fast_takes;
   int written_searches;
-  int checkpoint_answers;
+  int pushed_targets;
+  int retaken_windows;
 
   initial begin
     clk = 1'b0;
@@ -127,9 +127,11 @@ module pose_in_tb;
     end
   end
 
-  // Port F steals cycles from the search
+  // Port F steals cycles from the search, except from one with samples stored during it: the filter
+  // starts a search only when it has fed every sample, so port F then rests
+  bit f_quiet;
   always @(negedge clk) begin
-    fr_req <= $urandom_range(2) == 0;
+    fr_req <= !f_quiet && $urandom_range(2) == 0;
     fr_addr <= 10'($urandom);
   end
 
@@ -188,7 +190,7 @@ module pose_in_tb;
   endfunction
 
   // Search for the head and compare with the model. With writes above 0, that many samples are stored
-  // from delay cycles into the search, and the checkpoint sits at the last sample that they push out.
+  // from delay cycles into the search, at least 27 cycles apart as the interface spaces transfers.
   task automatic search_head(input int writes = 0, input int delay = 0);
     logic [31:0] stamps [RING_DEPTH];
     logic [255:0] expected;
@@ -198,11 +200,17 @@ module pose_in_tb;
     logic [15:0] saved_newest;
     logic [15:0] saved_oldest;
     logic saved_have;
-    logic [15:0] checkpoint;
     logic [15:0] answer;
     count = have_sample ? int'(16'(newest_seq - oldest_seq)) + 1 : 0;
     for (int i = 0; i < count; i++) begin
       stamps[i] = ring_stamp[10'(oldest_seq + 16'(i))];
+    end
+    // The interface promises the search's answer with samples arriving during it only for increasing
+    // timestamps, so a window that holds unordered ones is searched without writes.
+    for (int i = 1; i < count; i++) begin
+      if (time_diff(stamps[i], stamps[i - 1]) < 0) begin
+        writes = 0;
+      end
     end
     expected = sent.pop_front();
     if (pm_stamp !== expected[255:224]) begin
@@ -218,8 +226,7 @@ module pose_in_tb;
     saved_newest = newest_seq;
     saved_oldest = oldest_seq;
     saved_have = have_sample;
-    checkpoint = saved_oldest + 16'(writes) - 16'd1;
-    pm_checkpoint_precedes = writes > 0 && time_diff(expected[255:224], ring_stamp[10'(checkpoint)]) >= 0;
+    f_quiet = writes > 0;
     answer = saved_oldest + 16'(position);
     @(negedge clk);
     pm_search <= 1'b1;
@@ -246,7 +253,12 @@ module pose_in_tb;
             last_stamp = expected[255:224] + 32'd1;
           end
           repeat (delay) @(negedge clk);
-          store_samples(writes, 1'b1);
+          for (int w = 0; w < writes; w++) begin
+            if (w > 0) begin
+              repeat ($urandom_range(25, 38)) @(negedge clk);
+            end
+            store_samples(1, 1'b1);
+          end
         end
       end
     join
@@ -261,32 +273,38 @@ module pose_in_tb;
       have_sample <= saved_have;
     end
 
-    // A sample that a write pushed out is answered from the window as it was when the oldest sample was read,
-    // or from the checkpoint, so a target at or after the checkpoint is exact. An earlier one is dropped by
-    // the order or the window rule, so any answer between the oldest sample and it will do.
+    // Every answer is exact for the samples stored when the search read its oldest sample. A first read that
+    // finds the oldest slot rewritten takes the window again, one sample later, so a target on the oldest
+    // sample then comes back without an answer, naming that sample.
     if (writes > 0) begin
+      f_quiet = 1'b0;
       if (oldest_seq != saved_oldest) begin
         written_searches++;
       end
-      if (position >= 0 && seq_diff(answer, checkpoint) >= 0) begin
-        if (pm_target_seq !== answer) begin
-          fail($sformatf("pm_target_seq %0d with %0d writes from cycle %0d, expected %0d", pm_target_seq, writes,
-                         delay, answer));
+      if (position >= 1) begin
+        if (pm_found !== 1'b1 || pm_target_seq !== answer) begin
+          fail($sformatf("pm_found %b pm_target_seq %0d with %0d writes from cycle %0d, expected %0d", pm_found,
+                         pm_target_seq, writes, delay, answer));
         end
-        else if (pm_found && answer != checkpoint && pm_target_stamp !== stamps[position]) begin
+        else if (pm_target_stamp !== stamps[position]) begin
           fail($sformatf("pm_target_stamp 0x%08h, expected 0x%08h", pm_target_stamp, stamps[position]));
         end
-        if (!pm_found || (answer == checkpoint && oldest_seq != saved_oldest)) begin
-          checkpoint_answers++;
+        if (position < writes) begin
+          pushed_targets++;
         end
       end
-      else if (pm_found && (seq_diff(pm_target_seq, saved_oldest) < 0 || (position >= 0 && seq_diff(answer, pm_target_seq) < 0)
-                            || position < 0)) begin
-        fail($sformatf("pm_target_seq %0d found with %0d writes from cycle %0d, expected %0d to %0d", pm_target_seq,
-                       writes, delay, saved_oldest, answer));
+      else if (position == 0) begin
+        if (pm_target_seq !== answer || (pm_found && pm_target_stamp !== stamps[0])) begin
+          fail($sformatf("pm_target_seq %0d on the oldest sample with %0d writes from cycle %0d, expected %0d",
+                         pm_target_seq, writes, delay, answer));
+        end
+        if (!pm_found) begin
+          retaken_windows++;
+        end
       end
-      else if (!pm_found && (seq_diff(pm_target_seq, saved_oldest - 16'd1) < 0 || seq_diff(pm_target_seq, checkpoint) > 0)) begin
-        fail($sformatf("pm_target_seq %0d without an answer after %0d writes", pm_target_seq, writes));
+      else if (pm_found || (pm_target_seq !== saved_oldest - 16'd1 && pm_target_seq !== saved_oldest)) begin
+        fail($sformatf("pm_found %b pm_target_seq %0d with %0d writes and no answer, expected %0d or %0d", pm_found,
+                       pm_target_seq, writes, saved_oldest - 16'd1, saved_oldest));
       end
     end
     else if (pm_found !== (position >= 0)) begin
@@ -320,7 +338,7 @@ module pose_in_tb;
     pose_data = '0;
     pm_search = 1'b0;
     pm_take = 1'b0;
-    pm_checkpoint_precedes = 1'b0;
+    f_quiet = 1'b0;
     ring_we = 1'b0;
     newest_seq = 16'hFFFF;
     oldest_seq = '0;
@@ -341,14 +359,19 @@ module pose_in_tb;
         $display("pose_in_tb: trial %0d, newest %0d", trial, newest_seq);
       end
       if (trial > 0) begin
-        store_samples($urandom_range(trial % 7 == 0 ? 1100 : 40), trial % 13 != 5);
+        // unordered timestamps only in the first half, and the second half starts with a full ring of ordered
+        // ones, so that its searches can have samples stored during them
+        if (trial == TRIALS / 2) begin
+          store_samples(1100, 1'b1);
+        end
+        store_samples($urandom_range(trial % 7 == 0 ? 1100 : 40), trial % 13 != 5 || trial >= TRIALS / 2);
       end
 
       // one or two poses, the second offered at once
-      // in searches with samples stored during them, often aim at the checkpoint's sample
+      // in searches with samples stored during them, often aim at one of the three oldest samples
       poses = 1 + $urandom_range(1);
       if (ring_full && trial % 3 == 1 && trial % 4 != 0) begin
-        offer_pose(ring_stamp[10'(oldest_seq + 16'(trial % 2))]);
+        offer_pose(ring_stamp[10'(oldest_seq + 16'((trial / 4) % 3))] + 32'($urandom_range(1)));
       end
       else begin
         offer_pose(pick_stamp());
@@ -376,7 +399,7 @@ module pose_in_tb;
       repeat (3) @(negedge clk);
       while (sent.size() > 0) begin
         if (ring_full && trial % 3 == 1) begin
-          search_head(1 + trial % 2, $urandom_range(80));
+          search_head(1 + (trial / 3) % 3, ($urandom_range(3) == 0) ? $urandom_range(4) : $urandom_range(80));
         end
         else begin
           search_head();
@@ -386,10 +409,10 @@ module pose_in_tb;
 
     $display("pose_in_tb: searches %0d, found %0d, none %0d, second pose taken at once %0d, taken while entering %0d",
              searches, found_count, missed_count, double_accepts, fast_takes);
-    $display("pose_in_tb: searches with samples stored during them %0d, targets on the checkpoint among them %0d",
-             written_searches, checkpoint_answers);
+    $display("pose_in_tb: searches with samples stored during them %0d, targets pushed out by then %0d, windows taken again %0d",
+             written_searches, pushed_targets, retaken_windows);
     if (found_count == 0 || missed_count == 0 || double_accepts == 0 || fast_takes == 0 || written_searches == 0
-        || checkpoint_answers == 0) begin
+        || pushed_targets == 0 || retaken_windows == 0) begin
       fail("a search outcome or the second pose never exercised");
     end
     if (errors == 0) begin
