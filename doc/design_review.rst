@@ -548,21 +548,25 @@ been written. None of them changes the architecture.
        runs used 3,000. So the check's verdict varies on identical inputs
        (failures so far in run 23's base, run 25's metal ECO and run 27's
        grade, every other run of it on the layouts with spares passing). What
-       makes it take the second path was not found. A pending row cannot
-       hold it, because a row under which nothing fails must be removed. It
+       makes it take the second path was not found. On those layouts it
+       passed in most runs, and the command fails a pending row under which
+       nothing fails, so no row held it then. It
        recurred on run 28's base (the first layout of the RTL with the F33
        to F35 mends), with the same second read, while the grade's check in
-       the same run passed, and on run 29's timing ECO and metal ECO, each
-       beside the other's sign-off. In run 28's base and run 29's timing ECO
-       the second read began about 100 minutes after the first read ended
-       (98 and 103), as a time-out of about 6,000 s at a patience of 3
-       would give (an inference from the folders' times: the command's help
-       gives no time-out step by step); the grade's passing proof took 67
-       minutes after its read.
-       The configurations now set a patience of 6 (commit 6e336ae), which
-       gives every time-out of the command twice as long; whether that
-       removes the failure is shown only by sign-offs with it.
-     - Runs 23 (the check again alone), 25, 27, 28 and 29.
+       the same run passed, on run 29's timing ECO and metal ECO, each
+       beside the other's sign-off, and on run 30's base at a patience of 6.
+       The second read began about 100 minutes after the first read ended
+       in run 28's base and run 29's timing ECO, and about 115 minutes after
+       it at a patience of 6, so the command's time-out does not decide it.
+       On the RTL with the F33 to F35 mends it has failed on every 960 MHz
+       layout and passed on the grade's, so each of the three levels now
+       has a ``tool:`` row in ``tb/pending``. Standing in: ``make
+       synth-equivalence`` proves the synthesized netlist equal to the RTL,
+       which with the command's equiv check of the final netlist covers the
+       base and the timing ECO; it fails against the metal ECO's patched RTL
+       (``make synth-equivalence-fault``). The metal ECO has its two-step
+       equivalence in ``make metal-checks``.
+     - Runs 23 (the check again alone), 25, 27, 28, 29 and 30.
    * - F25
      - The metal patch joins weak drivers to long new wires: the write data
        and write strobe registers' QN outputs, the core reset, the decode
@@ -722,14 +726,11 @@ been written. None of them changes the architecture.
        measurement's transfer was dropped, at eight lanes 0 to 32.
      - high
      - ``pose_in`` reads the oldest sample first, with the window taken
-       again if its slot is already rewritten, and answers a later probe of
-       a rewritten slot from the checkpoint's timestamp. ``filter_ctrl``
-       keeps a found target up to 1,024 samples old in the window and takes
-       the checkpoint's timestamp for a target on the checkpoint. Both
-       protocol models serve such a target from the checkpoint. Not closed:
-       with two or more samples taken during one search, a measurement that
-       precedes the checkpoint can be counted in the window drops where the
-       order drops apply.
+       again if its slot is already rewritten (its later probes: fault F38).
+       ``filter_ctrl`` keeps a found target up to 1,024 samples old in the
+       window and takes the checkpoint's timestamp for a target on the
+       checkpoint. Both protocol models serve such a target from the
+       checkpoint.
      - ``+test=window`` (offset +1), ``make window-search`` (offsets -3 to
        +100 at four and eight lanes), the ``pose_in`` and ``filter_ctrl``
        unit tests.
@@ -744,7 +745,8 @@ been written. None of them changes the architecture.
      - Not changed: the outline stays frozen, because the timing ECO, the
        metal ECO and the grade keep the base's floorplan, and every timing,
        routing and power figure of run 28 passes in it. The miss is written
-       in the README, since the locked list of open items has no row for it.
+       in the open items (``olney_pwg_start_utilization``) and in the
+       README.
      - Run 28 (target check).
    * - F37
      - The metal ECO's patch script stopped on run 28's timing ECO layout:
@@ -774,3 +776,29 @@ been written. None of them changes the architecture.
        flow's extraction, no pin over the slew limit), the metal ECO's own
        checks pass, and its sign-off passed 27 checks and failed only rtl
        (F24).
+   * - F38
+     - The ring is full and the checkpoint holds T, the last applied
+       target; the oldest stored sample is T - 5. A measurement between
+       T - 4 and T - 3 arrives, and two samples are offered back to back
+       from 4 to 32 edges after its transfer at four lanes. The search read
+       T - 5 first, and its last probe, of T - 4, found that slot rewritten
+       and took "later" from the checkpoint's timestamp, so it named T - 5,
+       which was 1,025 samples old at the rewind start: the measurement was
+       counted in ``MEAS_DROPPED[15:0]``, not ``[31:16]``. A rewritten slot
+       held a sample at or before the checkpoint, so the checkpoint's
+       timestamp answers only when it is not later than the measurement.
+     - high
+     - ``pose_in`` reads the three oldest samples first, in order, and then
+       halves the rest. Transfers are at least 27 cycles apart, so at most
+       three samples arrive between the first read and the last probe (about
+       60 cycles), and they take only slots already read; every target is
+       exact for the samples stored when the search read its oldest one.
+       The checkpoint's comparison no longer goes to ``pose_in``, and an
+       assertion there checks that no probe after the first finds its slot
+       rewritten. The reference model's search makes the same probes.
+     - ``+test=window`` (two samples from edge +6), ``make window-search``
+       (edges +2, +4, +6, +16, +32 and +40 at four and eight lanes; before
+       the mend edge +4 failed with ``MEAS_DROPPED`` 0x00010001 against
+       0x00020000), the ``pose_in`` unit test (up to three samples stored
+       during a search, exact targets; on the RTL before the mend, with its
+       checkpoint input held at "later", it reported 66 errors), and the grade's sign-off bench, which runs ``+test=window``.

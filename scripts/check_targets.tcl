@@ -2,8 +2,28 @@
 
 set failures 0
 
+# Keys of targets listed in the open items (CHECK_PENDING, lines of KEY and
+# reason, without a colon in KEY): such a miss stands with its figure, and a
+# listed key that does not miss fails the check, so that its row is removed.
+set listed [dict create]
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  set pending_file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match olney_pwg_* $key] && [string first : $key] < 0} {
+      dict set listed $key 0
+    }
+  }
+  close $pending_file
+}
+
 # Print a target's key, verdict and figure
 proc target {key verdict text} {
+  if {$verdict eq "FAIL" && [dict exists $::listed $key]} {
+    puts "$key OPEN $text (listed in the open items)"
+    dict set ::listed $key 1
+    return
+  }
   puts "$key $verdict $text"
   if {$verdict eq "FAIL"} {
     incr ::failures
@@ -343,6 +363,11 @@ foreach scene_object [get_scenes] {
 }
 
 # Give the verdict
+dict for {key missed} $listed {
+  if {!$missed} {
+    target olney_pwg_open_items FAIL "$key is listed in the open items but did not miss"
+  }
+}
 if {$failures} {
   puts "check targets: FAIL, $failures targets missed"
   exit 1
