@@ -21,6 +21,8 @@ CHECK_MODES = func=$(FLOW_SDC) shift=$(SHIFT_SDC)
 # Starting utilization: 52% for the base, whose outline it sizes; a grade
 # takes the base's outline instead
 CHECK_START_TARGET ?= 52
+# Open items: a listed target miss stands with its figure
+CHECK_PENDING ?= tb/pending
 
 # Base layout whose pins, macros and power grid every other build keeps
 BASE_FINAL_DEF ?= build/olney_pwg/final/olney_pwg.def
@@ -148,7 +150,7 @@ check-targets:
 	@echo "check targets: $(CHECK_FINAL_DB), log in $(TARGETS_DIR)/check_targets.log"
 	@status=0; \
 	  PLATFORM_DIR=$(CHECK_PLATFORM_DIR) CHECK_DB=$(CHECK_FINAL_DB) CHECK_START_DB=$(CHECK_START_DB) \
-	  CHECK_MODES="$(CHECK_MODES)" \
+	  CHECK_MODES="$(CHECK_MODES)" CHECK_PENDING="$(CHECK_PENDING)" \
 	  CHECK_HOLD_PATTERN='hold*' CHECK_SKEW_BOUND="$(CTS_MAX_SKEW)" CHECK_START_TARGET="$(CHECK_START_TARGET)" \
 	  $(CHECK_ROUTER) scripts/check_targets.tcl > $(TARGETS_DIR)/check_targets.log 2>&1 || status=$$?; \
 	  grep -E '^(olney_pwg_|check targets: )' $(TARGETS_DIR)/check_targets.log; \
@@ -203,7 +205,10 @@ check-faults:
 	    CHECK_FINAL_DB=$(CHECK_FAULT_DIR)/slvt_heavy.odb TARGETS_DIR=$(CHECK_FAULT_DIR)/slvt_heavy; \
 	  expect missing_db olney_pwg_check_targets check-targets \
 	    CHECK_FINAL_DB=$(CHECK_FAULT_DIR)/missing.odb TARGETS_DIR=$(CHECK_FAULT_DIR)/missing_db; \
-	  echo "check faults: $$failed of 7 faults passed their check"; \
+	  printf 'olney_pwg_slvt_share  a listed target that does not miss\n' > $(CHECK_FAULT_DIR)/listed_pending; \
+	  expect listed_pass olney_pwg_open_items check-targets CHECK_PENDING=$(CHECK_FAULT_DIR)/listed_pending \
+	    TARGETS_DIR=$(CHECK_FAULT_DIR)/listed_pass; \
+	  echo "check faults: $$failed of 8 faults passed their check"; \
 	  test $$failed -eq 0
 
 # Simulator arguments of the sign-off's bench, written to $(1): the files,
