@@ -32,7 +32,7 @@ FLOW_ENV = NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow SCR
   CORE_ASPECT=1.5 PLACE_DENSITY=$(PLACE_DENSITY) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7$(if $(PINS_FROM_DEF), PINS_FROM_DEF=$(PINS_FROM_DEF))
 
-.PHONY: equivalence synth floorplan macros pins grid scan_swap place stitch spares repair groute picture layout-checks FORCE
+.PHONY: equivalence synth-equivalence synth floorplan macros pins grid scan_swap place stitch spares repair groute picture layout-checks FORCE
 FORCE:
 
 # Record the sum of a step's inputs; the file changes only when they do
@@ -114,6 +114,18 @@ $(EQ_DIR)/pass: $(LAYOUT_DIR)/8_repair.odb $(SYNTH_NETLIST)
 	@touch $@
 
 equivalence: $(EQ_DIR)/pass
+
+# Equivalence of the synthesized netlist with the RTL, scan held off. With
+# the sign-off's equiv check of the final netlist against the synthesized
+# one, it stands in for the sign-off's rtl check where that check fails as
+# in fault F24
+SYNTH_EQ_DIR = $(OLNEY_BUILD)/equivalence_synth
+$(SYNTH_EQ_DIR)/pass: $(SYNTH_NETLIST)
+	@rm -f $@
+	@$(FLOW_ENV) CYCLES_PER_US=$(CYCLES_PER_US) $(EQ_RUN) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_EQ_DIR) $(LANES) $(RTL_FILES)
+	@touch $@
+
+synth-equivalence: $(SYNTH_EQ_DIR)/pass
 
 # Floorplan and scan targets on the repaired placement
 layout-checks: $(LAYOUT_DIR)/8_repair.odb scripts/check_floorplan.tcl

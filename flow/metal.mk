@@ -188,3 +188,14 @@ metal-faults: $(METAL_FINAL_DIR)/olney_pwg.gds $(ECO_FINAL_DIR)/olney_pwg.gds $(
 	  echo "metal faults: the stage passed with wires beyond their drivers' reach"; exit 1; \
 	else grep "pins over the slew limit" $(METAL_FAULT_DIR)/reach.log; \
 	  echo "metal faults: the stage failed on the slew limit, as it must"; fi
+
+# The synthesized netlist's equivalence with the RTL (synth-equivalence) must
+# fail against the metal ECO's patched RTL, which adds CONTROL
+.PHONY: synth-equivalence-fault
+synth-equivalence-fault: $(SYNTH_NETLIST) $(METAL_RTL)
+	@mkdir -p $(METAL_FAULT_DIR)
+	@if $(FLOW_ENV) CYCLES_PER_US=$(CYCLES_PER_US) $(EQ_RUN) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(METAL_FAULT_DIR)/synth_equivalence \
+	    $(LANES) $(METAL_RTL) > $(METAL_FAULT_DIR)/synth_equivalence.log 2>&1; then \
+	  echo "synth equivalence: passed against the patched RTL"; exit 1; \
+	else tail -n 1 $(METAL_FAULT_DIR)/synth_equivalence.log; \
+	  echo "synth equivalence: failed against the patched RTL, as it must"; fi
