@@ -742,12 +742,12 @@ been written. None of them changes the architecture.
        against 77,623 before, 77,786 with F33 alone and 78,323 with F35
        alone (sign-off counts 20 fewer: 80,465 against 77,603).
      - low
-     - Not changed: the outline stays frozen, because the timing ECO, the
-       metal ECO and the grade keep the base's floorplan, and every timing,
-       routing and power figure of run 28 passes in it. The miss is written
-       in the open items (``olney_pwg_start_utilization``) and in the
-       README.
-     - Run 28 (target check).
+     - The outline stays frozen, because the timing ECO, the metal ECO and
+       the grade keep the base's floorplan. With the F38 mend synthesis gives
+       77,059 cells, and the base starts at 52.4% in the frozen outline
+       (run 31), inside the check's 0.5 points, so the target is met and no
+       open item stands for it.
+     - Run 28 (target check, missed), run 31 (met).
    * - F37
      - The metal ECO's patch script stopped on run 28's timing ECO layout:
        "no repeater chain reaches a sink of _016648_ at (254.178, 106.38)".
