@@ -383,3 +383,14 @@ derates and uncertainties of the functional constraints.
      - 80,465 ECO, 77,005 metal (patched RTL)
      - 14,520 (placed cells, both)
      - :doc:`29_metal_eco_select_gates`
+   * - 30 base sign-off at a patience of 6; hand-off views of runs 28 and 29
+     - 6e336ae
+     - base SIGNOFF FAIL on the rtl check alone (F24), second read about 120 minutes in; the metal ECO's sign-off was ended by the session's end; hand-off views of all four built, 12 of 12 model checks pass
+     - +18.1 base
+     - 0
+     - +11.9 base (FF)
+     - 0
+     - 0 (98 windows)
+     - 80,465 base
+     - 14,520 (placed cells)
+     - :doc:`30_patience_signoff_handoff`
