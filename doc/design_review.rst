@@ -802,3 +802,20 @@ been written. None of them changes the architecture.
        0x00020000), the ``pose_in`` unit test (up to three samples stored
        during a search, exact targets; on the RTL before the mend, with its
        checkpoint input held at "later", it reported 66 errors), and the grade's sign-off bench, which runs ``+test=window``.
+   * - F39
+     - The metal ECO's patch script stopped on run 31's timing ECO layout:
+       "no repeater chain reaches a sink of _016687_ at (254.286, 107.73)".
+       In that layout one of the two select gates is a NAND2x1 (x1) at
+       (225.0, 99.9) um whose output drives a single BUFx6f beside it, and
+       the script tapped the NAND2's net, which it holds to 15 um from a pin
+       (30 um at most when the reach grows); the gated select's spare stands
+       37 um away in the east band.
+     - medium
+     - The script gates each select tree where it starts: at the select
+       gate's output, or, where that output drives a single buffer, at the
+       end of that chain of single buffers, which carries the same value
+       and the buffer's strength (48 um of reach from the BUFx6f).
+     - Run 31: the patch takes 32 spares and moves 6 pins, with no reach
+       stretched, and the metal stage passes (setup WNS +10.5 ps at SS in
+       the flow's extraction, no pin over the slew limit); ``make
+       metal-checks`` on that layout (see the run record).

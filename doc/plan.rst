@@ -1139,9 +1139,12 @@ Patch
   that are already products of the address, write and request bits, and
   each single bit comes from the copy of its register nearest to the
   decode, so the compare needs a few two-input gates where one built from
-  the 16 bits needed ten levels and missed setup by 1,172 ps. Each of the
-  two select gates that combine the load decode with the reset is gated at
-  its output in the east band, among its tree's buffers: while the outputs
+  the 16 bits needed ten levels and missed setup by 1,172 ps. The tree of
+  each of the two select gates that combine the load decode with the reset
+  is gated where it starts, in the east band among its buffers: at the
+  select gate's output, or, where that output drives a single buffer (a
+  weak select gate that the placer rebuffered at once), at the end of that
+  chain of single buffers (fault F39). While the outputs
   are held, the gated select gives the value that the select gate has with
   the load decode at its keeping value (0 behind the AND2 select; the
   complement of the NOR2 select's other input, by an OR2 and a NOR2), and
@@ -1150,9 +1153,10 @@ Patch
   counter and the generator's state go on as before. Where the branches
   below one buffer would put more than eight pins on a gated select one by
   one, the buffer moves whole and its branches that reach other registers
-  go back to the net that it left. The gates tap the select gates' x2
-  outputs, whose wires already run to the east band, and not the load
-  decode's x1 net, which lies 24 um from the nearest spare (fault F37).
+  go back to the net that it left. The gates tap the select trees' first
+  nets of x2 or stronger drive, whose wires already run to the east band,
+  and not the load decode's x1 net, which lay 24 um from the nearest spare
+  in run 28's layout (fault F37).
 
 Wire reach
   Every patch wire stays within its driver's reach: 18 um from an x1 spare,

@@ -515,16 +515,32 @@ def keep_polarity(netlist, register, gate_net, reset_net):
     raise PatchError(f"{register}: the gate net does not decide between keeping and loading ({keeps})")
 
 
+def tree_start(netlist, select):
+    """The net where a select gate's tree starts: its output, or, where that
+    output drives a single buffer, the end of that chain of single buffers
+    (a weak select gate that the placer rebuffered at once). It carries the
+    select gate's value."""
+    master, pins = netlist.instances[select]
+    if master not in netlist.functions:
+        raise PatchError(f"no function for {master} ({select})")
+    net = pins[netlist.functions[master][0]].lstrip("\\")
+    while True:
+        loads = netlist.loads.get(net, [])
+        if len(loads) != 1 or netlist.kind(loads[0][0]) != "buffer":
+            return net
+        net = netlist.instances[loads[0][0]][1]["Y"].lstrip("\\")
+
+
 def gated_select(netlist, builder, select, gate_net, keep_value, index):
-    """Gate one select gate's output with the held bit: while held, the value
-    that the select gate has with the load decode at its keeping value, which
-    must be constant or one of the select gate's other inputs; otherwise the
-    select gate's own. Returns the gated net."""
+    """Gate one select gate's tree where it starts with the held bit: while
+    held, the value that the select gate has with the load decode at its
+    keeping value, which must be constant or one of the select gate's other
+    inputs; otherwise the select gate's own. Returns the gated net."""
     master, pins = netlist.instances[select]
     if master not in netlist.functions:
         raise PatchError(f"no function for {master} ({select})")
     output_pin, function = netlist.functions[master]
-    output = pins[output_pin].lstrip("\\")
+    output = tree_start(netlist, select)
     decode = {}
     others = []
     for pin, net in pins.items():
@@ -673,13 +689,13 @@ def build(args):
         if keep_polarity(netlist, register, gate_net, reset_net) != keep_value:
             raise PatchError(f"{register} keeps at another polarity of {gate_net}")
     # The select gates' trees also reach the slice counter and the generator's
-    # state, which must go on as before. Each select gate's output is gated
-    # where its tree starts: while the output is held, the gated select takes
+    # state, which must go on as before. Each select gate's tree is gated
+    # where it starts (the select gate's output, or the end of a chain of
+    # single buffers on it, see tree_start): while held, the gated select takes
     # the value that the select gate has with the load decode at its keeping
     # value, and otherwise the select gate's own. The gate then stands among
-    # the select tree's loads, where the select gate's wire already runs, and
-    # taps a net of the select gate's strength rather than the load decode's
-    # weaker net. The gated select takes over every branch of the tree that
+    # the select tree's loads, where the tree's wire already runs, and taps a
+    # net of the tree's strength rather than the load decode's weaker net. The gated select takes over every branch of the tree that
     # reaches the output registers alone; a branch that reaches both is split
     # further down (see split below).
     touched = set(outputs)
@@ -825,12 +841,14 @@ def build(args):
             output = netlist.instances[name][1]["Y"].lstrip("\\")
             give_back(ungated, ungated_parity, output, parity ^ (netlist.kind(name) == "inverter"))
 
+    starts = []
     for index, select in enumerate(select_gates):
-        master, pins = netlist.instances[select]
         copies[index] = {0: gated_selects[index]}
-        split(index, pins[netlist.functions[master][0]].lstrip("\\"), 0)
-    print(f"{NAME}: {len(select_gates)} select gates gated at their outputs, {split_branches} branches moved to the "
-          f"gated selects, {returned_branches} branches below them given back to the ungated trees")
+        starts.append(tree_start(netlist, select))
+        split(index, starts[-1], 0)
+    print(f"{NAME}: {len(select_gates)} select gates gated where their trees start ({', '.join(starts)}), "
+          f"{split_branches} branches moved to the gated selects, {returned_branches} branches below them given "
+          f"back to the ungated trees")
 
     return netlist, positions, builder, rewires, {
         "gate_net": gate_net, "keep_value": int(keep_value), "select_gates": select_gates, "selects": selects,
