@@ -11,7 +11,7 @@ FAST_SETTINGS = OLNEY_BUILD=$(FAST_BUILD) PINS_FROM_DEF=$(BASE_PINS) CYCLES_PER_
   SYNTH_PORT_LATENCY=0 REPAIR_MAX_SLEW=140 CTS_MAX_SKEW=25 CHECK_START_TARGET="base outline"
 
 # Stages of the base's flow, run for the grade as fast-synth, fast-gds, ...
-FAST_STAGES = synth floorplan place repair groute cts cts_repair route gds picture final_picture
+FAST_STAGES = synth floorplan place repair groute cts cts_repair route gds picture final_picture synth-equivalence
 FAST_TARGETS = $(addprefix fast-,$(FAST_STAGES))
 .PHONY: $(FAST_TARGETS)
 
