@@ -558,15 +558,25 @@ been written. None of them changes the architecture.
        The second read began about 100 minutes after the first read ended
        in run 28's base and run 29's timing ECO, and about 115 minutes after
        it at a patience of 6, so the command's time-out does not decide it.
-       On the RTL with the F33 to F35 mends it has failed on every 960 MHz
-       layout and passed on the grade's, so each of the three levels now
-       has a ``tool:`` row in ``tb/pending``. Standing in: ``make
+       On the RTL with the F33 to F35 mends it failed on every 960 MHz
+       layout and passed on the grade's. On run 31's layouts (the F38 mend)
+       it took the second read on the base and on the grade, about 170 and
+       140 minutes into the check, and failed on both with the same counts.
+       The check's points list shows why the registers have no partner: in
+       the second read a two-dimensional register keeps one flat index
+       (``u_live_att.gyro_bias_q[82]`` against the netlist's
+       ``[0][0]``), and registers that drive a wire between units are named
+       after that wire (``live_q``, ``q_diag``, ``gyro_scale``). Why the
+       check takes the second read is not shown. The locked list of open
+       items allows rows for the rtl check of the layouts of the changed
+       RTL, so the base, the timing ECO and the metal ECO have rows in
+       ``tb/pending``, and the grade's row was added after run 31. Standing in: ``make
        synth-equivalence`` proves the synthesized netlist equal to the RTL,
        which with the command's equiv check of the final netlist covers the
        base and the timing ECO; it fails against the metal ECO's patched RTL
        (``make synth-equivalence-fault``). The metal ECO has its two-step
        equivalence in ``make metal-checks``.
-     - Runs 23 (the check again alone), 25, 27, 28, 29 and 30.
+     - Runs 23 (the check again alone), 25, 27, 28, 29, 30 and 31.
    * - F25
      - The metal patch joins weak drivers to long new wires: the write data
        and write strobe registers' QN outputs, the core reset, the decode
@@ -815,7 +825,8 @@ been written. None of them changes the architecture.
        gate's output, or, where that output drives a single buffer, at the
        end of that chain of single buffers, which carries the same value
        and the buffer's strength (48 um of reach from the BUFx6f).
-     - Run 31: the patch takes 32 spares and moves 6 pins, with no reach
-       stretched, and the metal stage passes (setup WNS +10.5 ps at SS in
-       the flow's extraction, no pin over the slew limit); ``make
-       metal-checks`` on that layout (see the run record).
+     - Run 31: the patch takes 32 spares (9 of them repeaters) and moves 6
+       pins; one tap, on the OR2x2 select's net, reaches its sink at 1.32
+       times its planned reach. The metal stage passes (setup WNS +10.5 ps
+       at SS in the flow's extraction, no pin over the slew limit), and so
+       does ``make metal-checks``.
