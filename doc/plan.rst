@@ -1178,8 +1178,9 @@ Wire reach
   No spare cluster stands between the register port's cluster (208, 56 um)
   and the east band's (255, 86 to 127 um), so the held value reaches the
   gated selects by three repeater hops by way of the clusters at 216, 77
-  and 254, 86 um. Run 29's patch takes 27 spares, 6 of them repeaters, and
-  no hop lies beyond its driver's reach.
+  and 254, 86 um. Run 31's patch takes 32 spares, 9 of them repeaters;
+  one tap, on the OR2x2 select's net, reaches its sink at 1.32 times its
+  planned reach, and no pin exceeds the slew limit.
 
 Frozen
   Base layers (every cell, filler and tap in its place with its master),
@@ -1204,10 +1205,11 @@ Timing
   10 ps of slack, which is why the flow keeps 120 ps free on every path into
   the read data (see Spare cells). A chain takes a BUFx2 where one stands
   within 25 um more than an OR2 or AND2, since those take about 20 ps more
-  each at SS. In run 29 the worst setup path through the patch had
-  +117.7 ps at SS in the flow's extraction, from the core reset through the
-  NOR2 select and its gate to a homography register, and no pin in any
-  scene was over the slew limit.
+  each at SS. In run 31 the worst setup path through the patch had
+  +44.6 ps at SS in the flow's extraction, from the ``HOLD_OUTPUT``
+  flip-flop through the held bit's repeaters and a gated select to a
+  homography register, the worst hold path +43.3 ps at FF, and no pin in
+  any scene was over the slew limit.
 
 Masks
   The base layers are unchanged, so only metal and via masks may differ. A

@@ -1,20 +1,20 @@
 name,figure,value
 olney_pwg,bench_lanes,4
 olney_pwg,bench_propagate_cycles,212
-olney_pwg,cell_area_um2,14519.6
+olney_pwg,cell_area_um2,14260.9
 olney_pwg,core_area_um2,45826.8
 olney_pwg,die_area_um2,47733.4
 olney_pwg,excepted_endpoints,348
 olney_pwg,exceptions,24
-olney_pwg,hold_slack_ns,0.011913
+olney_pwg,hold_slack_ns,0.012576
 olney_pwg,lane_cycles,848
 olney_pwg,max_delays_ns,1
 olney_pwg,period_ns,1.0416
-olney_pwg,power_mw,97.1175
-olney_pwg,setup_slack_ns,0.01812
-olney_pwg,synth_cells,80465
-olney_pwg,timed_endpoints,61830
-olney_pwg,wire_length_um,897614
+olney_pwg,power_mw,96.8552
+olney_pwg,setup_slack_ns,0.018705
+olney_pwg,synth_cells,77039
+olney_pwg,timed_endpoints,61834
+olney_pwg,wire_length_um,856650
 olney_pwg_eco,added_percent,0
 olney_pwg_eco,bench_lanes,4
 olney_pwg_eco,bench_propagate_cycles,212
@@ -35,20 +35,20 @@ olney_pwg_eco,timed_endpoints,61830
 olney_pwg_eco,wire_length_um,897614
 olney_pwg_fast,bench_lanes,4
 olney_pwg_fast,bench_propagate_cycles,212
-olney_pwg_fast,cell_area_um2,14863.9
+olney_pwg_fast,cell_area_um2,14716.6
 olney_pwg_fast,core_area_um2,45826.8
 olney_pwg_fast,die_area_um2,47733.4
 olney_pwg_fast,excepted_endpoints,348
 olney_pwg_fast,exceptions,24
-olney_pwg_fast,hold_slack_ns,0.012101
+olney_pwg_fast,hold_slack_ns,0.012613
 olney_pwg_fast,lane_cycles,848
 olney_pwg_fast,max_delays_ns,0.947
 olney_pwg_fast,period_ns,0.947
-olney_pwg_fast,power_mw,107.108
-olney_pwg_fast,setup_slack_ns,0.013568
-olney_pwg_fast,synth_cells,81226
-olney_pwg_fast,timed_endpoints,61830
-olney_pwg_fast,wire_length_um,853083
+olney_pwg_fast,power_mw,106.548
+olney_pwg_fast,setup_slack_ns,0.014142
+olney_pwg_fast,synth_cells,81600
+olney_pwg_fast,timed_endpoints,61834
+olney_pwg_fast,wire_length_um,851172
 olney_pwg_metal_eco,bench_lanes,4
 olney_pwg_metal_eco,bench_propagate_cycles,212
 olney_pwg_metal_eco,cell_area_um2,14519.6

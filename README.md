@@ -7,7 +7,7 @@ samples, rewinds and replays the stored samples when a camera pose arrives up to
 128 ms late, and a late-latched generator turns the newest attitude into one 3x3
 homography per eye for every 32-line display slice, 96 cycles after the slice
 strobe. It is one flat block, `olney_pwg`, in ASAP7 at 960 MHz with a 100 MHz
-register port, four MAC lanes, about 80,500 cells and 20 SRAM macros. It comes in
+register port, four MAC lanes, about 77,000 cells and 20 SRAM macros. It comes in
 three revisions and one speed grade: the base, judged at 5 ps hold uncertainty
 and a 200 ps transition limit, a timing ECO of the routed base at 10 ps and
 150 ps, a metal ECO of the timing ECO that adds the register `CONTROL` from
@@ -17,9 +17,9 @@ macros and power grid, held to 10 ps and 150 ps from the start.
 
 ![Floorplan of the routed base layout](doc/layout.png)
 
-The routed base layout of run 28, built from the changed RTL, with spare
-cells and BUFx4 scan-input port buffers (`make doc-picture`, drawn by
-`flow/final_picture.tcl` from run 28's final DEF): placement density of the
+The routed base layout of run 31, built from the RTL with the mend of fault
+F38, with spare cells and BUFx4 scan-input port buffers (`make doc-picture`,
+drawn by `flow/final_picture.tcl` from run 31's final DEF): placement density of the
 standard cells in 5 um bins, with the wiring and the supply mesh hidden. The macros are labelled by group: the sample ring
 in the south-west corner, the snapshot row along the north edge and the
 covariance banks in the middle of the centre band. Inputs enter on the west
@@ -28,120 +28,137 @@ under the snapshot row keeps its cut gcells free (fault F17).
 
 ## Targets and results
 
-Figures of the base and the grade are from run 28: `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 789d903, the RTL with
-the mends of faults F33 to F35 (`runs/28_signoff_changed_rtl.rst`). Figures
-of the timing ECO and the metal ECO are from run 29 (`make signoff-eco` on
-run 28's layouts, and the metal ECO built by the patch script of commit
-1b951e6 on run 28's timing ECO, `make metal`, `make metal-checks` and `make
-signoff-metal`; `runs/29_metal_eco_select_gates.rst`). The Run column names
-the runs, and the run records are in `runs/`. Release 1.3's figures (run 26,
-the RTL before those mends) are in `doc/release_notes.rst`. ECO stands for
-the timing ECO revision and Metal for the metal ECO revision.
+Figures of the base and the grade are from run 31: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 64639e5, moved to
+commits 0b3f5b2 and ac99844 before the stages that they change had run,
+the RTL with the mend of fault F38 (`runs/31_signoff_search_prefix.rst`).
+Figures of the timing ECO and the metal ECO are from the same run: their
+layouts and the project's own checks of them (`make eco`, `make metal`,
+`make metal-checks`), in a second clone of commit ac99844 whose base layout
+is the first clone's byte for byte. Their sign-offs had not ended at this
+commit (see Status), so their columns give the flow's and the project's
+figures, marked as such. The Run column names the runs, and the run records
+are in `runs/`. Release 1.3's figures (run 26) are in
+`doc/release_notes.rst`. ECO stands for the timing ECO revision and Metal
+for the metal ECO revision.
 
 | Target | Specification | Base revision | ECO | Metal | 1,056 MHz grade | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +18.1 ps (func, SS) | +18.1 ps (func, SS) | +18.1 ps (func, SS) | +13.6 ps (func, SS) | 28, 29 |
-| Worst setup path | | `u_mac_engine.g_lane[1].u_lane.coefficient_q[3]` to `low_q[21]` | the base's | the base's | `u_warp_mul4.g_lane[3].u_lane.b_q[5]` to `low_q[28]` | 28, 29 |
-| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +11.9 ps (FF), `u_nominal_prop.u_state.checkpoint_words[1]` to a scan input | +6.9 ps (FF), `u_nominal_prop.u_state.checkpoint_words[1]` to a scan input | +6.9 ps (FF), the same path | +12.1 ps (FF) | 28, 29 |
-| cfg_clk and the shift mode | 100 MHz | setup +547.4 ps (shift, SS) | setup +547.4 ps | setup +547.4 ps | setup +508.0 ps | 28, 29 |
-| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 130.6 ps at SS (a scan enable) | worst 130.6 ps at SS (a scan enable) | worst 130.6 ps at SS (the same pin) | worst 126.1 ps at SS (a scan enable) | 28, 29 |
-| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the flow's ECO stage found no hold end under its margin and no pin over 140 ps, so it changed no cell | no cell added, moved or resized; 27 spares (6 of them repeaters) take the patch, 11 existing pins moved, 55 nets rerouted | | 28, 29 |
-| Spare cells | about 1% of cells, derived in the specification | 800 (28 clusters, 32 read-data trios), 80.8 um2, 0.81% of 99,007 instances at the spare stage | the base's | 27 of the base's 800 used | 800 (28 clusters, 32 trios), 80.8 um2, 0.76% of 105,731 instances | 28, 29 |
-| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.9%, outside the 52% +/- 0.5 of the project's target check (missed, see Status) | the base's (frozen check passes) | the base's (frozen check passes, M8, M9, V7 and V8 too) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 28, 29 |
-| SLVT share | at most 32% of cells | 0% | the base's cells | the base's cells | 0% | 28, 29 |
-| Hold buffers | under 10% of cell area | 2.4% | the base's | the base's | 4.2% (flow) | 28 |
-| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.72 mV) VDD | 1.25% (8.72 mV) VDD | 1.25% (8.72 mV) VDD | 1.37% (9.57 mV) VDD | 28, 29 |
-| Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 19.2 ps at SS (own check); sign-off's figure 21.8 ps | the base tree, frozen | the base tree, frozen | 15.0 ps at SS, 20.9 ps at FF (own check, held to 25 ps); sign-off's figure 21.9 ps | 28 |
-| Throughput | lane-cycles per propagation at most 1,200 | 212 cycles x 4 lanes = 848 | same RTL | same, patched RTL | 848, bench at 947 ps | 28 |
+| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +18.7 ps (func, SS) | +10.5 ps (func, SS, flow) | +10.5 ps (func, SS, flow) | +14.1 ps (func, SS) | 31 |
+| Worst setup path | | `u_nominal_prop.b_operand[3]` to `u_nominal_prop.u_multiplier.low_product[42]` | the base's cells | the base's cells; worst path through the patch +44.6 ps (flow) | `u_meas_update.low_q[2]` to `sum_q[47]` | 31 |
+| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +12.6 ps (FF), `u_mac_engine.g_lane[3].u_lane.coefficient_q[25]` to a scan input | +7.7 ps (FF, flow) | +7.7 ps (FF, flow) | +12.6 ps (FF) | 31 |
+| cfg_clk and the shift mode | 100 MHz | setup +601.5 ps (shift, SS) | +592.0 ps (flow) | +592.0 ps (flow) | setup +430.6 ps | 31 |
+| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 118.6 ps at SS (a clock gate's scan enable) | 0 pins over 150 ps (flow) | 0 pins over 150 ps in any scene (flow) | worst 125.8 ps at SS (a scan enable) | 31 |
+| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the flow's ECO stage found no hold end under its margin and no pin over 140 ps | no cell added, moved or resized (own check); 32 spares (9 of them repeaters) take the patch, 6 existing pins moved, 62 nets touched by the patch | | 31 |
+| Spare cells | about 1% of cells, derived in the specification | 776 (27 clusters, 32 read-data trios), 78.3 um2, 0.81% of 95,324 instances at the spare stage | the base's | 32 of the base's 776 used | 776 (27 clusters, 32 trios), 0.74% of 105,131 instances | 31 |
+| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.4% (own check PASS) | the base's | the base's; only metal and via masks differ, in 51 of 486 windows (own check) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 31 |
+| SLVT share | at most 32% of cells | 0% | the base's cells | the base's cells | 0% | 31 |
+| Hold buffers | under 10% of cell area | 2.7% | the base's | the base's | 3.8% | 31 |
+| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.74 mV) VDD | | | 1.36% (9.55 mV) VDD | 31 |
+| Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 25.0 ps at SS, 22.2 ps at FF (own check) | the base tree, frozen | the base tree, frozen | 20.5 ps at SS, 21.8 ps at FF (own check, held to 25 ps) | 31 |
+| Throughput | lane-cycles per propagation at most 1,200 | 212 cycles x 4 lanes = 848 | same RTL | same, patched RTL | 848, bench at 947 ps | 31 |
 | Late latch | homographies loaded for edge 96 | last step at edge 83, 12 edges of margin (warp unit test) | same RTL | same; with `HOLD_OUTPUT` the load leaves the outputs unchanged (patched bench) | same edges, 90.9 ns | unit test, 25 |
-| Measurement window | 128 ms | 1,024 samples (128.0 ms), ages 1,023 and 1,024 served at all 32 snapshot phases (`make window-phases`), and a target on the checkpoint's own sample served with a sample offered around its search (`make window-search`) | same RTL | same | same RTL | CI |
-| Cells | about 52,000 planned, at most 104,000 | 80,465 after synthesis, 14,467 registers; 105,470 placed | 105,470 placed, none added | 105,470 placed, none added; the patched RTL synthesizes to 77,005 cells (the reference of the equivalence checks) | 81,226 after synthesis; 109,561 placed | 28, 29 |
-| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | 0 (98 windows), pass | 0 (98 windows), pass | 0 (98 windows), pass | 28, 29 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | same | 98.7% of lines, 97.8% of branches (patched bench) | same | 28, 29 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | 25 of 30, 20 of 20 | 25 of 30, 20 of 20 | 25 of 30, 20 of 20 | 28, 29 |
-| Power | | 97.1 mW at TT on the workload (estimate) | 97.1 mW (estimate) | 97.1 mW (estimate) | 107.1 mW (estimate) | 28, 29 |
+| Measurement window | 128 ms | 1,024 samples (128.0 ms), ages 1,023 and 1,024 served at all 32 snapshot phases (`make window-phases`); a target on the checkpoint's own sample served with a sample offered around its search, and a target before the checkpoint counted as an order drop with two samples offered around its search (`make window-search`, `+test=window`) | same RTL | same | same RTL (`+test=window` in its bench) | CI, 31 |
+| Cells | about 52,000 planned, at most 104,000 | 77,039 after synthesis, 14,468 registers; 101,670 placed | 101,670 placed, none added | none added; the patched RTL synthesizes to the reference of the equivalence checks | 81,600 after synthesis; 107,943 placed | 31 |
+| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | | | 0 (98 windows), pass | 31 |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | same | patched bench 2 of 2 runs (own check) | same | 31 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | | | 25 of 30, 20 of 20 | 31 |
+| Power | | 96.9 mW at TT on the workload (estimate) | | | 106.5 mW (estimate) | 31 |
+
+An empty cell is a figure that only the revision's sign-off gives, which
+had not ended at this commit.
 
 ## Status
 
 Nothing is signed off, because only SIGNOFF PASS is.
 
-The RTL changed after release 1.3 for three functional faults (Olney-PWG
-design review, F33 to F35): `live_att` integrates each sample with one
-filter set (commit 7c9f416), the 1,056 MHz grade's time base and
-extrapolation count 1,056 core cycles a microsecond (commit 2d781e4), and a
-measurement on the checkpoint's own sample is served when a new sample takes
-that sample's slot during the search (commit ae7819f). Each fault has a
-testbench case that failed on the old RTL and passes now: `+test=commit` and
-`make bench-lanes` (F33), `+test=held` in the grade's bench and `make
-fast-bench` (F34), and `+test=window` and `make window-search` (F35).
+The RTL changed after release 1.3 for four functional faults (Olney-PWG
+design review, F33 to F35 and F38): `live_att` integrates each sample with
+one filter set (commit 7c9f416), the 1,056 MHz grade's time base and
+extrapolation count 1,056 core cycles a microsecond (commit 2d781e4), a
+measurement on the checkpoint's own sample is served when a new sample
+takes that sample's slot during the search (commit ae7819f), and the search
+reads the three oldest samples first, so that a measurement before the last
+applied target is counted as an order drop however samples fall during its
+search (commit a365dba). Each fault has a testbench case that failed on the
+RTL before its mend and passes now: `+test=commit` and `make bench-lanes`
+(F33), `+test=held` in the grade's bench and `make fast-bench` (F34),
+`+test=window` and `make window-search` (F35 and F38; F38's case failed at
+edges +4 to +32 at four and eight lanes before the mend).
 
-Run 28 (`runs/28_signoff_changed_rtl.rst`) is `make signoff` from a clean
-checkout of commit 789d903, which rebuilt every layout from the changed RTL;
-run 29 (`runs/29_metal_eco_select_gates.rst`) signed off its timing ECO and
-built and signed off the metal ECO on it. Verdicts:
+Run 31 (`runs/31_signoff_search_prefix.rst`) rebuilt every layout from
+this RTL. Verdicts:
 
-- 1,056 MHz grade (run 28): SIGNOFF OPEN, 27 checks passed, only the mutant
-  row open. The project's scan-shift, four-state, target and
-  same-floorplan checks pass.
-- Base revision (run 28): SIGNOFF FAIL, 26 checks passed, failed: rtl, open:
-  mutants. The project's scan-shift and four-state checks pass; its target
-  check fails on the starting utilization (52.9% against 52% +/- 0.5, fault
-  F36). The RTL changes took synthesis from 77,603 to 80,465 cells, and the
-  outline stays frozen because the ECOs and the grade keep the base's
-  floorplan. The locked list of open items allows no row for it, so it
-  stands here.
-- Timing ECO revision (run 29): SIGNOFF FAIL, 27 checks passed, failed:
-  rtl, open: mutants. The ECO stage changed no cell, and the ECO's own
+- Base revision: SIGNOFF OPEN, 26 checks passed, open: rtl and mutants,
+  both on the list of open items. The project's scan-shift, four-state,
+  target (the starting utilization among them, 52.4%) and fault checks
+  pass.
+- 1,056 MHz grade: SIGNOFF FAIL, 26 checks passed, failed: rtl, open:
+  mutants. Its rtl check failed as the base's does (fault F24, below), for
+  the first time on the grade on this RTL; the list of open items had no
+  row for the grade's rtl check then. A row was added after the run, which
+  the locked list allows; no sign-off of the grade has run with it. The grade's own target
+  and same-floorplan checks pass.
+- Timing ECO revision: its sign-off was running at this commit (no
+  verdict). Its layout is the base's with no cell changed, and its own
   checks pass.
-- Metal ECO revision (run 29): SIGNOFF FAIL, 27 checks passed, failed: rtl,
-  open: mutants. The patch script now gates the two select gates of the
-  output registers' load at their outputs (commit 1b951e6, fault F37). Its
-  own checks pass: no cell added, moved or resized; no endpoint that met
-  setup in the timing ECO fails (largest loss 133.5 ps, +119.7 ps left);
-  only M1 to M7 and V1 to V6 differ, in 41 windows; both equivalence steps
-  prove the netlist equal to the patched RTL; the patched bench passes 2 of
-  2 runs.
+- Metal ECO revision: its sign-off was running at this commit (no
+  verdict). The patch script failed on this layout until commit ac99844
+  (fault F39: one select gate is a NAND2x1 rebuffered at once, and the
+  patch now gates the tree past that buffer). Its own checks pass: no cell
+  added, moved or resized; no endpoint that met setup in the timing ECO
+  fails (largest loss 280.4 ps, +154.3 ps left); only M1 to M7 and V1 to
+  V6 differ, in 51 windows; both equivalence steps prove the netlist equal
+  to the patched RTL; the patched bench passes 2 of 2 runs; `make
+  metal-faults` fails on each damaged input.
 
-Each rtl failure is the one of fault F24: 2,777 registers of each side
-without a partner (2,778 in the metal ECO, its new flip-flop among them)
-after a second read of the RTL, while the outputs and the equivalence of
-the final netlist with the synthesized one pass. In run 28's base and run
-29's timing ECO the check took that second read about 100 minutes into its
-proof, beside a second sign-off, which fits a time-out at the
-configurations' patience of 3 (inferred from the folders' times); the
-grade's passing proof took 67 minutes. The configurations now
-multiply every time-out by 6 (commit 6e336ae); no sign-off with them has
-given a verdict at this commit.
+Each rtl failure is the one of fault F24: after a second read of the RTL
+with a flattening optimisation, 2,777 registers of each side have no
+partner and 1,224 next states are reported different through them, while
+all 474 outputs are proved equal and the equivalence of the final netlist
+with the synthesized one passes. The check's points list shows why those
+registers have no partner (in the second read a two-dimensional register
+keeps one flat index, and registers that drive a wire between units are
+named after that wire); why the check takes the second read is not shown.
+Standing in: `make synth-equivalence` proves the synthesized netlist equal
+to the RTL (run 31: the base's, and the grade's by `make
+fast-synth-equivalence`), which with the sign-off's equiv check covers
+the final netlist, and it fails against the metal ECO's patched RTL (`make
+synth-equivalence-fault`, run 30 on run 28's synthesis; on run 31's it had
+not ended at this commit).
 
 Open:
 
-- `make signoff` with exit 0: not shown (the rtl check, above).
-- The base's starting utilization, 52.9% against 52% (above, fault F36).
+- `make signoff` with exit 0: not shown (the rtl check above, and the
+  mutant bar).
+- The timing ECO's and the metal ECO's sign-offs on run 31's layouts, and
+  a sign-off of the grade with its rtl row.
 - The mutant bar of the sign-off command (a `tool:` row for each of the
   four levels: 25 of 30 caught against 26, the five survivors undecided by
-  the command at this size; the project's own proofs cover all five; runs
-  28 and 29 gave the same draw and survivors on every level).
+  the command at this size; the project's own proofs cover all five; run
+  31 gave the same draw and survivors on the base and the grade).
 - DRC coverage: each sign-off run checks 98 of the die's 486 windows of
-  about 10 um. The 41 windows that the metal ECO changes on the new layout
+  about 10 um. The 51 windows that the metal ECO changes on the new layout
   were not checked beyond that sample.
-- The integration notes' tables and the hand-off views are of release 1.3's
-  layouts (run 25's views); `make handoff` has not been run on runs 28 and
-  29's layouts.
+- The integration notes' tables and their hand-off views are of release
+  1.3's layouts (run 25's views); the views of run 28's layouts were built
+  and checked in run 30, and `make handoff` has not been run to its end on
+  run 31's layouts.
 - The items under Known limits.
 
 The metal ECO's patches of release 1.3 apply unchanged to the changed
 sources. The patch script of commit b765395 (load decode gated once, select
-gates copied) builds the metal ECO on release 1.3's layouts (run 27); from
-commit 1b951e6 it gates the select gates at their outputs.
+gates copied) builds the metal ECO on release 1.3's layouts (run 27); the
+script of commit 1b951e6 (select gates gated at their outputs) builds it on
+run 28's layouts (run 29); from commit ac99844 it gates each select tree
+where it starts, which run 31's layout needs.
 
 CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
 runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
-A dry run of `.ci/run` from a clean clone of commit edb05c5 with an empty
-HOME passed in 2,294 s, beside run 28's timing ECO sign-off. The later
-commits change documents, the metal patch script and the sign-off
-configurations, none of which CI runs; no dry run of them has been made at
-this commit.
+A dry run of `.ci/run` from a clean clone of commit ac99844 with an empty
+HOME passed in 3,045 s, beside run 31's sign-offs. The later commits change
+documents, the list of open items, the grade's make targets and the run
+records; no dry run of them has been made.
 
 ## Using the repository
 
@@ -159,7 +176,8 @@ this commit.
 | `make unit` | every unit testbench in `tests/unit/` and the numeric check of the reference model |
 | `make window-phases` | the bench case that serves ages 1,023 and 1,024 at all 32 snapshot phases (too long for the sign-off's bench list) |
 | `make bench-lanes` | the testbench's commit run with the design's LANES set to 8, which the sign-off's bench never sets (`BENCH_LANES` and `BENCH_LANES_TESTS` choose others); CI runs it |
-| `make window-search` | the bench case that offers a sample at eight offsets around the search of a target on the checkpoint, at four and at eight lanes |
+| `make window-search` | the bench cases that offer a sample at eight offsets around the search of a target on the checkpoint, and two samples at six offsets around the search of a target before the checkpoint, at four and at eight lanes |
+| `make synth-equivalence` | the proof that the synthesized netlist equals the RTL (scan held off), which stands in for the sign-off's rtl check where that check fails as in fault F24 (`make fast-synth-equivalence` for the grade); `make synth-equivalence-fault` runs it against the metal ECO's patched RTL, where it must fail |
 | `make survivor-proofs` | the project's own equivalence proofs of the mutant check's survivors |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 | `make doc-picture` | the floorplan picture above, from the routed base layout |
@@ -189,15 +207,11 @@ by `make handoff` and are not committed.
 - The metal ECO revision's `HOLD_OUTPUT` is a spare flip-flop outside the
   scan chains, so scan can neither set nor observe it (Olney-PWG
   specification, section Scan).
-- Synthesis gives 80,465 cells (run 28) against the plan's 52,000, even at the smallest
+- Synthesis gives 77,059 cells (run 31) against the plan's 52,000, even at the smallest
   LANES (4): the register file's shadow and active sets, the four shared
   multipliers of the generator and the two nominal-state sets are larger than
   planned (`runs/01_first_synthesis.rst`). The specification's cell limit
   (104,000) holds.
-- The outline was frozen with the RTL at 52.0% utilization. The RTL changes
-  after the freeze (faults F6 and F33 to F35) added about 4,500 cells, so
-  this netlist starts at 52.9% in the same outline, outside the 0.5 points
-  that the project's target check allows (see Status).
 - The sender of inertial samples must raise `imu_valid` without waiting for
   `imu_ready`. Once the ring is full the block makes room for a sample only
   when one is offered (Olney-PWG interface, section Inertial samples).
