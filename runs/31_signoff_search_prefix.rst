@@ -83,9 +83,10 @@ The worst setup path through the patch has +44.6 ps at SS (from the
    eco setup: PASS all 123668 endpoints that met setup in the base still meet it, largest loss 280.4 ps at func slow u_warp_gen.warp_homography[260]$_SDFFE_PP0P_/D
    mask layers: 51 of 486 windows hold a changed shape
    mask layers: PASS, only metal and via layers differ
-   eqcheck: PASS (patched synthesis against the patched RTL)
-   eqcheck: PASS (metal netlist against the patched synthesis)
    metal bench: 0 of 2 runs failed
+
+Both equivalence steps passed (the patched synthesis against the patched
+RTL, and the metal netlist against the patched synthesis).
 
 The endpoint with the largest loss keeps +154.3 ps. ``make metal-faults``
 failed on each damaged input, as it must: a changed base layer (GATE), a
