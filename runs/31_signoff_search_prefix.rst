@@ -208,7 +208,8 @@ run equal to the RTL, and the same target with the grade's settings (``make
 fast-synth-equivalence``, a target that the grade's make file gains with this
 record; run here with the grade's make variables given by hand) proved the
 grade's (both exit 0, EQUIVALENT, at 19:57). ``make synth-equivalence-fault`` on
-this run's synthesis had not ended at the record's commit.
+this run's synthesis ended with not equivalent (exit 1) against the metal
+ECO's patched RTL, as it must.
 
 Timing ECO and metal ECO sign-offs
 ----------------------------------

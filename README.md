@@ -124,8 +124,7 @@ Standing in: `make synth-equivalence` proves the synthesized netlist equal
 to the RTL (run 31: the base's, and the grade's by `make
 fast-synth-equivalence`), which with the sign-off's equiv check covers
 the final netlist, and it fails against the metal ECO's patched RTL (`make
-synth-equivalence-fault`, run 30 on run 28's synthesis; on run 31's it had
-not ended at this commit).
+synth-equivalence-fault`, run 31: not equivalent, exit 1).
 
 Open:
 
