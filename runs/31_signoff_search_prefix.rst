@@ -224,8 +224,9 @@ ended at the commit of this record.
 A sign-off of the grade with its new row (``signoff run
 signoff/olney_pwg_fast.toml -j 4`` into a folder of its own) started at
 about 20:00 beside the two ECO sign-offs and was stopped at 20:52, without a
-verdict: with three sign-offs on the machine each waited for memory (7 GB
-free), and the metal ECO's had passed only 8 checks in three hours.
+verdict: with three sign-offs the machine had 7 GB of memory free and used
+about five of its cores, and the metal ECO's had passed only 8 checks in
+three hours.
 
 Hand-off views
 --------------
