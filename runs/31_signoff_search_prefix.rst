@@ -218,8 +218,13 @@ The chain started the timing ECO's sign-off at about 19:50. The metal
 ECO's sign-off ran in the second clone from 17:55 (``make signoff-metal
 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``, four jobs rather than six so that
 three sign-offs fit beside each other); the chain's own run of it was
-stopped as it started, since it would judge the same layout. Neither had
-ended at the commit of this record.
+stopped as it started, since it would judge the same layout. At 22:45
+neither had ended: the timing ECO's had passed 22 checks (frozen, equiv,
+slack, electrical, clocks, bench and coverage among them) and the metal
+ECO's 22 (frozen, slack, electrical, ir, power, bench and coverage among
+them), and neither had failed a check; rtl, mutants, gatesim, routing and
+drc were still running in both. The session's end stops them, so run 31
+gives these two revisions no verdict.
 
 A sign-off of the grade with its new row (``signoff run
 signoff/olney_pwg_fast.toml -j 4`` into a folder of its own) started at

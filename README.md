@@ -35,9 +35,9 @@ the RTL with the mend of fault F38 (`runs/31_signoff_search_prefix.rst`).
 Figures of the timing ECO and the metal ECO are from the same run: their
 layouts and the project's own checks of them (`make eco`, `make metal`,
 `make metal-checks`), in a second clone of commit ac99844 whose base layout
-is the first clone's byte for byte. Their sign-offs had not ended at this
-commit (see Status), so their columns give the flow's and the project's
-figures, marked as such. The Run column names the runs, and the run records
+is the first clone's byte for byte. Their sign-offs did not end in run 31
+(see Status), so their columns give the flow's and the project's figures,
+marked as such. The Run column names the runs, and the run records
 are in `runs/`. Release 1.3's figures (run 26) are in
 `doc/release_notes.rst`. ECO stands for the timing ECO revision and Metal
 for the metal ECO revision.
@@ -66,7 +66,7 @@ for the metal ECO revision.
 | Power | | 96.9 mW at TT on the workload (estimate) | | | 106.5 mW (estimate) | 31 |
 
 An empty cell is a figure that only the revision's sign-off gives, which
-had not ended at this commit.
+did not end in run 31.
 
 ## Status
 
@@ -99,11 +99,13 @@ this RTL. Verdicts:
   row for the grade's rtl check then. A row was added after the run, which
   the locked list allows; no sign-off of the grade has run with it. The grade's own target
   and same-floorplan checks pass.
-- Timing ECO revision: its sign-off was running at this commit (no
-  verdict). Its layout is the base's with no cell changed, and its own
-  checks pass.
-- Metal ECO revision: its sign-off was running at this commit (no
-  verdict). The patch script failed on this layout until commit ac99844
+- Timing ECO revision: no verdict. Its sign-off had passed 22 checks and
+  failed none when the session ended (rtl, mutants, gatesim, routing and
+  drc still running). Its layout is the base's with no cell changed, and
+  its own checks pass.
+- Metal ECO revision: no verdict. Its sign-off had passed 22 checks and
+  failed none when the session ended (rtl, mutants, gatesim, routing and
+  drc still running). The patch script failed on this layout until commit ac99844
   (fault F39: one select gate is a NAND2x1 rebuffered at once, and the
   patch now gates the tree past that buffer). Its own checks pass: no cell
   added, moved or resized; no endpoint that met setup in the timing ECO
