@@ -567,10 +567,15 @@ been written. None of them changes the architecture.
        (``u_live_att.gyro_bias_q[82]`` against the netlist's
        ``[0][0]``), and registers that drive a wire between units are named
        after that wire (``live_q``, ``q_diag``, ``gyro_scale``). Why the
-       check takes the second read is not shown. The locked list of open
-       items allows rows for the rtl check of the layouts of the changed
-       RTL, so the base, the timing ECO and the metal ECO have rows in
-       ``tb/pending``, and the grade's row was added after run 31. Standing in: ``make
+       check takes the second read is not shown. In the same run the
+       timing ECO's check, on a final netlist with the base's cells, read
+       the RTL once and passed (13,734 of 14,468 next states proved, 734
+       points on the random runs), while the metal ECO's failed as the
+       base's (2,778 registers, its new flip-flop among them). The locked
+       list of open items allows rows for the rtl check of the layouts of
+       the changed RTL: the base, the metal ECO and the grade have rows in
+       ``tb/pending``; the timing ECO's row was removed after run 31, since
+       the command fails a row under which nothing fails. Standing in: ``make
        synth-equivalence`` proves the synthesized netlist equal to the RTL,
        which with the command's equiv check of the final netlist covers the
        base and the timing ECO; it fails against the metal ECO's patched RTL

@@ -196,8 +196,7 @@ Figures
 DRC was 0 on the default sample of 98 windows and LVS passed on both;
 coverage 98.7% of lines and 97.8% of branches; gate-level runs 24 of 24 on
 each. The run's ``--record`` renewed the base's and the grade's rows of
-``runs/signoff.csv``; the timing ECO's and the metal ECO's rows are run
-29's until their sign-offs end. The chain's scan-shift (nine chains), four-state, target and
+``runs/signoff.csv``, and the ECO sign-offs below renewed theirs. The chain's scan-shift (nine chains), four-state, target and
 same-floorplan checks passed on the base and the grade.
 
 Own equivalence stand-in
@@ -218,13 +217,33 @@ The chain started the timing ECO's sign-off at about 19:50. The metal
 ECO's sign-off ran in the second clone from 17:55 (``make signoff-metal
 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``, four jobs rather than six so that
 three sign-offs fit beside each other); the chain's own run of it was
-stopped as it started, since it would judge the same layout. At 22:45
-neither had ended: the timing ECO's had passed 22 checks (frozen, equiv,
-slack, electrical, clocks, bench and coverage among them) and the metal
-ECO's 22 (frozen, slack, electrical, ir, power, bench and coverage among
-them), and neither had failed a check; rtl, mutants, gatesim, routing and
-drc were still running in both. The session's end stops them, so run 31
-gives these two revisions no verdict.
+stopped as it started, since it would judge the same layout. Both ended
+after midnight:
+
+.. code-block:: text
+
+   SIGNOFF FAIL olney_pwg_eco (not signed off): 27 passed; failed: rtl; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN olney_pwg_metal_eco (not signed off): 27 passed; open: mutants, rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+The timing ECO's rtl check read the RTL once and passed every item of its
+own (474 of 474 outputs; 13,734 of 14,468 next states proved and 734 points
+resting on 64 random runs with no difference), and failed only because the
+open items held a row for it: "nothing fails under the pending row
+olney_pwg_eco:rtl: remove the row". Its final netlist has the base's cells,
+whose check took the second read and failed (fault F24). The row was
+removed after the run; no sign-off of the timing ECO has run without it.
+The metal ECO's rtl check took the second read and failed as in F24 (2,778
+registers of each side without a partner, ``spare_1_dffhqnx1_21`` among
+them; 1,663 next states reported different), under its row.
+
+Both frozen checks passed (the timing ECO: no change of ports, logic, clock
+tree, pins, outline or the grid's layers; the metal ECO: no change of base
+layers, pins, outline, clock tree or the grid's layers), the metal ECO with
+62 nets rerouted. Setup +18.7 ps at SS and hold +7.6 ps at FF (10 ps
+uncertainty) on both, worst slew 118.6 ps against 150 ps, IR drop 1.25%,
+DRC 0 on 98 windows, LVS pass, mutants 25 of 30 with the same survivors.
+The metal ECO's patched bench gave 98.7% of lines and 97.8% of branches.
+``runs/signoff.csv`` holds both revisions' rows from these runs.
 
 A sign-off of the grade with its new row (``signoff run
 signoff/olney_pwg_fast.toml -j 4`` into a folder of its own) started at

@@ -396,10 +396,10 @@ derates and uncertainties of the functional constraints.
      - :doc:`30_patience_signoff_handoff`
    * - 31 sign-off of the RTL with the mend of F38
      - 64639e5 to ac99844
-     - GDS of all four; base SIGNOFF OPEN (26 passed; rtl and mutants on the open list), grade SIGNOFF FAIL on the rtl check (F24, no grade row then); metal ECO built with the script of ac99844 (F39) and its own checks pass; timing ECO and metal ECO sign-offs not ended at the record's commit
-     - +18.7 base, +14.1 grade; +10.5 ECO and metal (flow)
+     - GDS of all four; base SIGNOFF OPEN (26 passed; rtl and mutants on the open list), grade SIGNOFF FAIL on the rtl check (F24, no grade row then); metal ECO built with the script of ac99844 (F39), its own checks pass, SIGNOFF OPEN (27 passed); timing ECO SIGNOFF FAIL only on its stale rtl row, its rtl check having passed
+     - +18.7 base, ECO and metal, +14.1 grade
      - 0
-     - +12.6 base, +12.6 grade (FF); +7.7 ECO and metal (flow)
+     - +12.6 base, +12.6 grade, +7.6 ECO and metal (FF)
      - 0
      - 0 (98 windows each)
      - 77,039 base, 81,600 grade

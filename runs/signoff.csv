@@ -18,21 +18,21 @@ olney_pwg,wire_length_um,856650
 olney_pwg_eco,added_percent,0
 olney_pwg_eco,bench_lanes,4
 olney_pwg_eco,bench_propagate_cycles,212
-olney_pwg_eco,cell_area_um2,14519.6
+olney_pwg_eco,cell_area_um2,14260.9
 olney_pwg_eco,core_area_um2,45826.8
 olney_pwg_eco,die_area_um2,47733.4
 olney_pwg_eco,excepted_endpoints,348
 olney_pwg_eco,exceptions,24
-olney_pwg_eco,hold_slack_ns,0.006913
+olney_pwg_eco,hold_slack_ns,0.007576
 olney_pwg_eco,lane_cycles,848
 olney_pwg_eco,max_delays_ns,1
 olney_pwg_eco,moved_percent,0
 olney_pwg_eco,period_ns,1.0416
-olney_pwg_eco,power_mw,97.1175
-olney_pwg_eco,setup_slack_ns,0.01812
-olney_pwg_eco,synth_cells,80465
-olney_pwg_eco,timed_endpoints,61830
-olney_pwg_eco,wire_length_um,897614
+olney_pwg_eco,power_mw,96.8552
+olney_pwg_eco,setup_slack_ns,0.018705
+olney_pwg_eco,synth_cells,77039
+olney_pwg_eco,timed_endpoints,61834
+olney_pwg_eco,wire_length_um,856650
 olney_pwg_fast,bench_lanes,4
 olney_pwg_fast,bench_propagate_cycles,212
 olney_pwg_fast,cell_area_um2,14716.6
@@ -51,17 +51,17 @@ olney_pwg_fast,timed_endpoints,61834
 olney_pwg_fast,wire_length_um,851172
 olney_pwg_metal_eco,bench_lanes,4
 olney_pwg_metal_eco,bench_propagate_cycles,212
-olney_pwg_metal_eco,cell_area_um2,14519.6
+olney_pwg_metal_eco,cell_area_um2,14260.9
 olney_pwg_metal_eco,core_area_um2,45826.8
 olney_pwg_metal_eco,die_area_um2,47733.4
 olney_pwg_metal_eco,excepted_endpoints,348
 olney_pwg_metal_eco,exceptions,24
-olney_pwg_metal_eco,hold_slack_ns,0.006911
+olney_pwg_metal_eco,hold_slack_ns,0.007576
 olney_pwg_metal_eco,lane_cycles,848
 olney_pwg_metal_eco,max_delays_ns,1
 olney_pwg_metal_eco,period_ns,1.0416
-olney_pwg_metal_eco,power_mw,97.1183
-olney_pwg_metal_eco,setup_slack_ns,0.01812
-olney_pwg_metal_eco,synth_cells,77005
-olney_pwg_metal_eco,timed_endpoints,61832
-olney_pwg_metal_eco,wire_length_um,898137
+olney_pwg_metal_eco,power_mw,96.8564
+olney_pwg_metal_eco,setup_slack_ns,0.018705
+olney_pwg_metal_eco,synth_cells,76710
+olney_pwg_metal_eco,timed_endpoints,61836
+olney_pwg_metal_eco,wire_length_um,857221

@@ -32,41 +32,36 @@ Figures of the base and the grade are from run 31: `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 64639e5, moved to
 commits 0b3f5b2 and ac99844 before the stages that they change had run,
 the RTL with the mend of fault F38 (`runs/31_signoff_search_prefix.rst`).
-Figures of the timing ECO and the metal ECO are from the same run: their
-layouts and the project's own checks of them (`make eco`, `make metal`,
-`make metal-checks`), in a second clone of commit ac99844 whose base layout
-is the first clone's byte for byte. Their sign-offs did not end in run 31
-(see Status), so their columns give the flow's and the project's figures,
-marked as such. The Run column names the runs, and the run records
+Figures of the timing ECO and the metal ECO are from the same run: the
+timing ECO's sign-off in the same chain, and the metal ECO's layout, own
+checks (`make metal`, `make metal-checks`) and sign-off in a second clone of
+commit ac99844 whose base layout is the first clone's byte for byte. The Run column names the runs, and the run records
 are in `runs/`. Release 1.3's figures (run 26) are in
 `doc/release_notes.rst`. ECO stands for the timing ECO revision and Metal
 for the metal ECO revision.
 
 | Target | Specification | Base revision | ECO | Metal | 1,056 MHz grade | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +18.7 ps (func, SS) | +10.5 ps (func, SS, flow) | +10.5 ps (func, SS, flow) | +14.1 ps (func, SS) | 31 |
-| Worst setup path | | `u_nominal_prop.b_operand[3]` to `u_nominal_prop.u_multiplier.low_product[42]` | the base's cells | the base's cells; worst path through the patch +44.6 ps (flow) | `u_meas_update.low_q[2]` to `sum_q[47]` | 31 |
-| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +12.6 ps (FF), `u_mac_engine.g_lane[3].u_lane.coefficient_q[25]` to a scan input | +7.7 ps (FF, flow) | +7.7 ps (FF, flow) | +12.6 ps (FF) | 31 |
-| cfg_clk and the shift mode | 100 MHz | setup +601.5 ps (shift, SS) | +592.0 ps (flow) | +592.0 ps (flow) | setup +430.6 ps | 31 |
-| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 118.6 ps at SS (a clock gate's scan enable) | 0 pins over 150 ps (flow) | 0 pins over 150 ps in any scene (flow) | worst 125.8 ps at SS (a scan enable) | 31 |
-| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the flow's ECO stage found no hold end under its margin and no pin over 140 ps | no cell added, moved or resized (own check); 32 spares (9 of them repeaters) take the patch, 6 existing pins moved, 62 nets touched by the patch | | 31 |
+| core_clk | 960 MHz (1,041.6 ps); the grade 1,056 MHz (947 ps); setup at SS with 5% OCV and 30 ps uncertainty | setup slack +18.7 ps (func, SS) | +18.7 ps (func, SS) | +18.7 ps (func, SS) | +14.1 ps (func, SS) | 31 |
+| Worst setup path | | `u_nominal_prop.b_operand[3]` to `u_nominal_prop.u_multiplier.low_product[42]` | the base's | the base's; worst path through the patch +44.6 ps (flow's extraction) | `u_meas_update.low_q[2]` to `sum_q[47]` | 31 |
+| Hold | base 5 ps, ECO, metal ECO and grade 10 ps uncertainty, at SS and FF | +12.6 ps (FF), `u_mac_engine.g_lane[3].u_lane.coefficient_q[25]` to a scan input | +7.6 ps (FF), the base's path | +7.6 ps (FF), the same path | +12.6 ps (FF) | 31 |
+| cfg_clk and the shift mode | 100 MHz | setup +601.5 ps (shift, SS) | +601.5 ps | +601.5 ps | setup +430.6 ps | 31 |
+| Signal transition | base 200 ps, ECO, metal ECO and grade 150 ps | worst 118.6 ps at SS (a clock gate's scan enable) | worst 118.6 ps at SS (the same pin) | worst 118.6 ps at SS (the same pin) | worst 125.8 ps at SS (a scan enable) | 31 |
+| ECO changes | timing ECO: at most 3% of instances added, 2% moved; metal ECO: no cell added, moved or resized, at most 100 nets rerouted | | none: the flow's ECO stage found no hold end under its margin and no pin over 140 ps | no cell added, moved or resized; 32 spares (9 of them repeaters) take the patch, 6 existing pins moved, 62 nets rerouted | | 31 |
 | Spare cells | about 1% of cells, derived in the specification | 776 (27 clusters, 32 read-data trios), 78.3 um2, 0.81% of 95,324 instances at the spare stage | the base's | 32 of the base's 776 used | 776 (27 clusters, 32 trios), 0.74% of 105,131 instances | 31 |
-| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.4% (own check PASS) | the base's | the base's; only metal and via masks differ, in 51 of 486 windows (own check) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 31 |
+| Outline, pins, macros, grid | 1.5:1 at 52% starting utilization; the grade the base's | core 262.3 x 174.7 um, die 266.7 x 179.0 um (47,733 um2), frozen; starting utilization 52.4% (own check PASS) | the base's (frozen check passes) | the base's (frozen check passes, M8, M9, V7 and V8 too); only metal and via masks differ, in 51 of 486 windows (own check) | same die, pins, macros and supply shapes as the base's (own check PASS; 53.2% at the start) | 31 |
 | SLVT share | at most 32% of cells | 0% | the base's cells | the base's cells | 0% | 31 |
 | Hold buffers | under 10% of cell area | 2.7% | the base's | the base's | 3.8% | 31 |
-| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.74 mV) VDD | | | 1.36% (9.55 mV) VDD | 31 |
+| Static IR drop | 2% per rail; the grade's SRAM figures x 1.1 | 1.25% (8.74 mV) VDD | 1.25% (8.74 mV) VDD | 1.25% (8.74 mV) VDD | 1.36% (9.55 mV) VDD | 31 |
 | Clock skew (the tree's bound) | 30 ps at SS; the grade's tree built to 25 ps | 25.0 ps at SS, 22.2 ps at FF (own check) | the base tree, frozen | the base tree, frozen | 20.5 ps at SS, 21.8 ps at FF (own check, held to 25 ps) | 31 |
 | Throughput | lane-cycles per propagation at most 1,200 | 212 cycles x 4 lanes = 848 | same RTL | same, patched RTL | 848, bench at 947 ps | 31 |
 | Late latch | homographies loaded for edge 96 | last step at edge 83, 12 edges of margin (warp unit test) | same RTL | same; with `HOLD_OUTPUT` the load leaves the outputs unchanged (patched bench) | same edges, 90.9 ns | unit test, 25 |
 | Measurement window | 128 ms | 1,024 samples (128.0 ms), ages 1,023 and 1,024 served at all 32 snapshot phases (`make window-phases`); a target on the checkpoint's own sample served with a sample offered around its search, and a target before the checkpoint counted as an order drop with two samples offered around its search (`make window-search`, `+test=window`) | same RTL | same | same RTL (`+test=window` in its bench) | CI, 31 |
-| Cells | about 52,000 planned, at most 104,000 | 77,039 after synthesis, 14,468 registers; 101,670 placed | 101,670 placed, none added | none added; the patched RTL synthesizes to the reference of the equivalence checks | 81,600 after synthesis; 107,943 placed | 31 |
-| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | | | 0 (98 windows), pass | 31 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | same | patched bench 2 of 2 runs (own check) | same | 31 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | | | 25 of 30, 20 of 20 | 31 |
-| Power | | 96.9 mW at TT on the workload (estimate) | | | 106.5 mW (estimate) | 31 |
-
-An empty cell is a figure that only the revision's sign-off gives, which
-did not end in run 31.
+| Cells | about 52,000 planned, at most 104,000 | 77,039 after synthesis, 14,468 registers; 101,670 placed | 101,670 placed, none added | 101,670 placed, none added; the patched RTL synthesizes to 76,710 cells (the reference of the equivalence checks) | 81,600 after synthesis; 107,943 placed | 31 |
+| DRC, LVS | no marker beyond stock blocks' | 0 (98 windows), pass | 0 (98 windows), pass | 0 (98 windows), pass | 0 (98 windows), pass | 31 |
+| Coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | same | 98.7% of lines, 97.8% of branches (patched bench) | same | 31 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 20 of 20 (open, see Status) | 25 of 30, 20 of 20 | 25 of 30, 20 of 20 | 25 of 30, 20 of 20 | 31 |
+| Power | | 96.9 mW at TT on the workload (estimate) | 96.9 mW (estimate) | 96.9 mW (estimate) | 106.5 mW (estimate) | 31 |
 
 ## Status
 
@@ -99,13 +94,14 @@ this RTL. Verdicts:
   row for the grade's rtl check then. A row was added after the run, which
   the locked list allows; no sign-off of the grade has run with it. The grade's own target
   and same-floorplan checks pass.
-- Timing ECO revision: no verdict. Its sign-off had passed 22 checks and
-  failed none when the session ended (rtl, mutants, gatesim, routing and
-  drc still running). Its layout is the base's with no cell changed, and
-  its own checks pass.
-- Metal ECO revision: no verdict. Its sign-off had passed 22 checks and
-  failed none when the session ended (rtl, mutants, gatesim, routing and
-  drc still running). The patch script failed on this layout until commit ac99844
+- Timing ECO revision: SIGNOFF FAIL, 27 checks passed, open: mutants;
+  its rtl check read the RTL once and passed all of its own items, and
+  failed only because the open items held a row for it, under which
+  nothing failed. The row was removed after the run; no sign-off of the
+  timing ECO has run without it. Its layout is the base's with no cell
+  changed, and its own checks pass.
+- Metal ECO revision: SIGNOFF OPEN, 27 checks passed, open: rtl and
+  mutants, both on the list of open items. The patch script failed on this layout until commit ac99844
   (fault F39: one select gate is a NAND2x1 rebuffered at once, and the
   patch now gates the tree past that buffer). Its own checks pass: no cell
   added, moved or resized; no endpoint that met setup in the timing ECO
@@ -122,6 +118,8 @@ with the synthesized one passes. The check's points list shows why those
 registers have no partner (in the second read a two-dimensional register
 keeps one flat index, and registers that drive a wire between units are
 named after that wire); why the check takes the second read is not shown.
+In run 31 the timing ECO's check, on a final netlist with the base's cells,
+read the RTL once and passed, so the verdict varies on the same cells.
 Standing in: `make synth-equivalence` proves the synthesized netlist equal
 to the RTL (run 31: the base's, and the grade's by `make
 fast-synth-equivalence`), which with the sign-off's equiv check covers
@@ -132,8 +130,9 @@ Open:
 
 - `make signoff` with exit 0: not shown (the rtl check above, and the
   mutant bar).
-- The timing ECO's and the metal ECO's sign-offs on run 31's layouts, and
-  a sign-off of the grade with its rtl row.
+- A sign-off of the grade with its rtl row, and of the timing ECO without
+  its row (each failed in run 31 only on the list of open items as it
+  stood).
 - The mutant bar of the sign-off command (a `tool:` row for each of the
   four levels: 25 of 30 caught against 26, the five survivors undecided by
   the command at this size; the project's own proofs cover all five; run
