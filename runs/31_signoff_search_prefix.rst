@@ -196,7 +196,7 @@ Figures
 DRC was 0 on the default sample of 98 windows and LVS passed on both;
 coverage 98.7% of lines and 97.8% of branches; gate-level runs 24 of 24 on
 each. The run's ``--record`` renewed the base's and the grade's rows of
-``runs/signoff.csv``, and the ECO sign-offs below renewed theirs. The chain's scan-shift (nine chains), four-state, target and
+``runs/signoff.csv``. The chain's scan-shift (nine chains), four-state, target and
 same-floorplan checks passed on the base and the grade.
 
 Own equivalence stand-in
@@ -248,8 +248,8 @@ The metal ECO's patched bench gave 98.7% of lines and 97.8% of branches.
 A sign-off of the grade with its new row (``signoff run
 signoff/olney_pwg_fast.toml -j 4`` into a folder of its own) started at
 about 20:00 beside the two ECO sign-offs and was stopped at 20:52, without a
-verdict: with three sign-offs the machine had 7 GB of memory free and used
-about five of its cores, and the metal ECO's had passed only 8 checks in
+verdict: with three sign-offs the machine's free memory had fallen to
+7 GB (at 20:25) and about five of its cores were busy, and the metal ECO's had passed only 8 checks in
 three hours.
 
 Hand-off views

@@ -130,9 +130,10 @@ Open:
 
 - `make signoff` with exit 0: not shown (the rtl check above, and the
   mutant bar).
-- A sign-off of the grade with its rtl row, and of the timing ECO without
-  its row (each failed in run 31 only on the list of open items as it
-  stood).
+- A sign-off of the grade with its new rtl row (its rtl check failed in
+  run 31 with no row to hold it), and of the timing ECO without its row
+  (its rtl check passed in run 31, and the row under which nothing failed
+  failed the verdict).
 - The mutant bar of the sign-off command (a `tool:` row for each of the
   four levels: 25 of 30 caught against 26, the five survivors undecided by
   the command at this size; the project's own proofs cover all five; run
