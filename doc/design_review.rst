@@ -835,3 +835,34 @@ been written. None of them changes the architecture.
        times its planned reach. The metal stage passes (setup WNS +10.5 ps
        at SS in the flow's extraction, no pin over the slew limit), and so
        does ``make metal-checks``.
+   * - F40
+     - Gravity in ``nominal_prop`` and in the reference model was 5,141,564
+       in Q8.19, that is 9.806755 m/s\ :sup:`2`, not the specification's
+       9.80665 m/s\ :sup:`2` (5,141,508.9, so 5,141,509), and the model's
+       comment named 9.80665. From the core reset's state and filter set,
+       48 samples at rest with acceleration z = 10003 (9.7685
+       m/s\ :sup:`2`) left velocity z at -144 (-3 a step), where the
+       specification's number formats give -96 (-19,973 x 16,777 /
+       2\ :sup:`27` = -2.497, rounded half up to -2); with ``HALF_DT``
+       65535 and acceleration z = 2364 each step added -1,920, not -1,919.
+       The bias is 1.05 x 10\ :sup:`-4` m/s\ :sup:`2` along z in every
+       propagation.
+     - medium
+     - ``MINUS_GRAVITY`` in ``nominal_prop`` and ``GRAVITY`` in the
+       reference model are 5,141,509. The other constants typed in as
+       fixed-point numbers were checked against their formats: the unit
+       quaternion and F's identity, ``HALF_DT``'s reset value (62.5 us),
+       the unit scales, the default measurement noise (1 mm and 1 mrad), the
+       time base (fault F34's build parameter) and the initial covariance
+       diagonal. The diagonal's values give standard deviations of 0.05
+       rad, 0.25 m/s, 0.0625 m, 0.005 rad/s and 0.05 m/s\ :sup:`2`; the
+       model's comment named 0.5 m/s and 0.25 m and now names what the
+       values give. The specification gives no initial covariance, so the
+       values stay.
+     - ``+test=commit`` starts with the case above and checks velocity z
+       against the figures worked from the number formats, not against the
+       model: -96 after the 48 samples and -7,676 over four samples at
+       ``HALF_DT`` 65535. On the RTL before the mend it failed with -144
+       and -7,680 at four and eight lanes (``make bench-lanes``) and at the
+       grade's clock and time base. The sign-off benches of every revision
+       run ``+test=commit``.

@@ -34,8 +34,8 @@ package nominal_model_pkg;
   localparam int unsigned ACCEL_BIAS_EXPONENT = 4;
   localparam int unsigned ERROR_FRACTION = 23;
 
-  // 9.80665 m/s^2 in Q8.19
-  localparam word_t GRAVITY = 28'sd5141564;
+  // 9.80665 m/s^2 in Q8.19 (9.80665 x 2^19 = 5,141,508.9, rounded)
+  localparam word_t GRAVITY = 28'sd5141509;
 
   localparam word_t QUAT_ONE = 28'sd67108864;
   localparam word_t F_ONE = 28'sd33554432;
@@ -53,7 +53,7 @@ package nominal_model_pkg;
   localparam word_t R_ATTITUDE_DEFAULT = 28'sd8590;
 
   // Initial covariance diagonal (Q4.23, scaled)
-  // Standard deviations 0.05 rad, 0.5 m/s, 0.25 m, 0.005 rad/s and 0.05 m/s^2.
+  // Standard deviations 0.05 rad, 0.25 m/s, 0.0625 m, 0.005 rad/s and 0.05 m/s^2.
   localparam word_t P0_THETA = 28'sd21474836;
   localparam word_t P0_VELOCITY = 28'sd8388608;
   localparam word_t P0_POSITION = 28'sd8388608;

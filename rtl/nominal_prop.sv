@@ -23,7 +23,7 @@ module nominal_prop
 
   localparam logic signed [27:0] QUAT_ONE = 28'sd67108864;
   localparam logic signed [27:0] F_ONE = 28'sd33554432;
-  localparam logic signed [27:0] MINUS_GRAVITY = -28'sd5141564;
+  localparam logic signed [27:0] MINUS_GRAVITY = -28'sd5141509;  // -9.80665 m/s^2 in Q8.19
 
   // Sign-extend a half-angle word
   function automatic logic [27:0] extend_half_angle(input logic [20:0] word);

@@ -1844,8 +1844,9 @@ module olney_pwg_tb;
     logic [31:0] data;
     start_watchdog(1200000);
     power_up();
-    configure_warp(1, 32'd1000);
     timestamp = 32'd800;
+    gravity_at_rest(timestamp);
+    configure_warp(1, 32'd1000);
     stream_samples(30, timestamp, 1, 2500);
 
     // strobes every 300 cycles during the writes
@@ -1927,6 +1928,47 @@ module olney_pwg_tb;
   // Commit a gyro scale and half step, then send a turning sample and eight at rest behind it.
   // LIVE_Q is read while the filter still lags: live_att may integrate the sample that takes
   // the commit with the old set or the new one, but never with parts of both.
+  // Velocity z at rest against gravity at 9.80665 m/s^2, from the core reset's state and filter set.
+  // The expected values are worked from the specification's number formats, not from the model:
+  // acceleration z 10003 is 10003 x 2^9 = 5,121,536 in Q8.19, gravity 5,141,509, so each step adds
+  // round(-19,973 x 16,777 / 2^27) = round(-2.497) = -2; with HALF_DT 65535 and acceleration z 2364
+  // each step adds round(-3,931,141 x 65,535 / 2^27) = round(-1,919.47) = -1,919.
+  task automatic gravity_at_rest(inout logic [31:0] timestamp);
+    logic [31:0] data;
+    logic [31:0] start_velocity;
+    note("velocity at rest against gravity, 48 samples at acceleration z 10003");
+    for (int i = 0; i < 48; i++) begin
+      send_sample(model.make_sample(timestamp, 0, 0, 0, 0, 0, 10003));
+      timestamp = timestamp + 32'd1;
+    end
+    settle("gravity at rest");
+    read_register(ADDR_FILTER_STATE + 16'd6, data);
+    if ($signed(data) !== -32'sd96) begin
+      fail($sformatf("gravity: velocity z after 48 samples at rest is %0d, expected -96 (-2 a step)", $signed(data)));
+    end
+    note("velocity at rest against gravity, HALF_DT 65535, 4 samples at acceleration z 2364");
+    start_velocity = data;
+    write_register(ADDR_HALF_DT, 32'd65535);
+    write_register(ADDR_COMMIT, COMMIT_FILTER);
+    for (int i = 0; i < 4; i++) begin
+      send_sample(model.make_sample(timestamp, 0, 0, 0, 0, 0, 2364));
+      timestamp = timestamp + 32'd1;
+    end
+    wait_commit_clear(COMMIT_FILTER);
+    settle("gravity at HALF_DT 65535");
+    read_register(ADDR_FILTER_STATE + 16'd6, data);
+    if ($signed(data) - $signed(start_velocity) !== -32'sd7676) begin
+      fail($sformatf("gravity: velocity z moved by %0d in 4 samples at HALF_DT 65535, expected -7676 (-1919 a step)",
+                     $signed(data) - $signed(start_velocity)));
+    end
+    write_register(ADDR_HALF_DT, HALF_DT_RESET);
+    write_register(ADDR_COMMIT, COMMIT_FILTER);
+    send_sample(model.make_sample(timestamp, 0, 0, 0, 0, 0, 10003));
+    timestamp = timestamp + 32'd1;
+    wait_commit_clear(COMMIT_FILTER);
+    settle("gravity case, reset filter set again");
+  endtask
+
   task automatic commit_take_sample(inout logic [31:0] timestamp, input logic [31:0] scale,
                                     input logic [31:0] half_step);
     logic [31:0] data;
