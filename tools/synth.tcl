@@ -59,9 +59,13 @@ if {[info exists ::env(SYNTH_PORT_LATENCY)] && $::env(SYNTH_PORT_LATENCY) ne ""}
   set_clock_latency $::env(SYNTH_PORT_LATENCY) [all_clocks]
 }
 
-# Synthesize
+# Synthesize at high effort, which also builds at medium and keeps the
+# better by period x area. At medium effort the RTL with the gravity mend gave
+# 78,247 cells and a starting utilization of 52.6% in the frozen outline; at
+# high effort 76,844 cells and 52.4%, with the estimate's worst path 9 ps
+# shorter (run 32).
 puts "synth: synthesizing"
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # Write the netlist and reports
 write_netlist $out/olney_pwg.v
