@@ -185,6 +185,7 @@ class Sources:
         self.views_build = Path(arguments.views_build)
         self.release_build = Path(arguments.release_build)
         self.views_run = arguments.views_run
+        self.layouts = arguments.layouts
         self.release_run = arguments.release_run
         self.cache = {}
 
@@ -628,7 +629,7 @@ class Sources:
 
 
 def views_source(sources):
-    return f"run {sources.views_run}'s views on the release 1.3 layouts"
+    return f"run {sources.views_run}'s views on the {sources.layouts}"
 
 
 # Timing and drop of the final layouts
@@ -978,7 +979,7 @@ def table_grade(sources):
         cells.append(f"{abs(largest[0]):.1f} ps, at the {largest[1]} corner")
     rows.append(["Model check, largest difference"] + cells)
     caption = f"What differs for the top, {views_source(sources)} unless a row names run {sources.release_run}"
-    return list_table(caption, ["Item", "Base revision, release 1.3", "1,056 MHz grade"], rows, [34, 33, 33],
+    return list_table(caption, ["Item", f"Base revision, {sources.layouts}", "1,056 MHz grade"], rows, [34, 33, 33],
                       f"{views_source(sources)} and run {sources.release_run}'s sign-off reports")
 
 
@@ -1087,6 +1088,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views-build", required=True, help="build folder whose olney_pwg/views and olney_pwg/handoff hold the views")
     parser.add_argument("--views-run", required=True, help="run that built the views, named in the captions")
+    parser.add_argument("--layouts", required=True,
+                        help="the layouts that the views were built on, named in the captions, such as \"release 1.3 layouts\"")
     parser.add_argument("--release-build", required=True, help="build folder of the release sign-off, with signoff/ and checks/")
     parser.add_argument("--release-run", required=True, help="run of the release sign-off, named in the captions")
     parser.add_argument("--table", action="append", choices=sorted(TABLES) + ["figures"],

@@ -543,13 +543,20 @@ def gated_select(netlist, builder, select, gate_net, keep_value, index):
     output = tree_start(netlist, select)
     decode = {}
     others = []
+    tied = {}
     for pin, net in pins.items():
         if pin in OUTPUT_PINS:
             continue
         root, parity, chain = netlist.root(net.lstrip("\\"))
         if root == gate_net:
             decode[pin] = bool(parity)
+        elif net.lstrip("\\") in tied:
+            # A pin on the same net as an earlier one takes its value
+            # (an OA33x2 with its three A pins on one net is an AND2 of that
+            # net and the OR of its B pins)
+            tied[net.lstrip("\\")].append(pin)
         else:
+            tied[net.lstrip("\\")] = [pin]
             others.append(pin)
     if not decode:
         raise PatchError(f"{select} does not take the load decode")
@@ -559,7 +566,7 @@ def gated_select(netlist, builder, select, gate_net, keep_value, index):
         inputs = dict(zip(others, bits))
         values = []
         for decode_value in (False, True, bool(keep_value)):
-            full = dict(inputs)
+            full = {tied_pin: inputs[pin] for pin in others for tied_pin in tied[pins[pin].lstrip("\\")]}
             full.update({pin: decode_value != parity for pin, parity in decode.items()})
             values.append(bool(eval(code, {}, full)))
         rows.append((inputs, values[:2], values[2]))
@@ -666,6 +673,30 @@ def build(args):
     builder.gates.append({"kind": "DFFHQNx1", "inputs": [hold_next], "output": hold_flop_output,
                           "label": "hold_output_q", "region": region})
 
+    # Read-data bit 1 takes the read decode too. Where its register stands
+    # beyond a region's reach from bit 0's, it gets a decode of its own, built
+    # from the products nearest to it, so that the late path from the
+    # register port does not cross to bit 0's decode and back.
+    sink1 = positions.get(find_register(netlist, r"u_reg_file\.reg_rdata\[1\]\$\S*"))
+    if sink1 is None:
+        raise PatchError("read-data bit 1 has no placed register")
+    anchors = {"register_port": [sink[1], sink[2]]}
+    read1 = "read0"
+    if abs(sink1[1] - sink[1]) + abs(sink1[2] - sink[2]) > REGION_REACH:
+        def distance1(net):
+            if net not in netlist.drivers or netlist.drivers[net][0] not in positions:
+                return 1e9
+            master, x, y = positions[netlist.drivers[net][0]]
+            return abs(x - sink1[1]) + abs(y - sink1[2])
+        far = "register_port_bit1"
+        builder.cover("select0_bit1", address0, products, variables, far, distance1)
+        builder.cover("read_strobe_bit1", {16: False, 17: True}, products, variables, far, distance1)
+        builder.conjunction("read0_bit1", [("select0_bit1", True), ("read_strobe_bit1", True)], far)
+        anchors[far] = [sink1[1], sink1[2]]
+        read1 = "read0_bit1"
+        print(f"{NAME}: read-data bit 1 stands {abs(sink1[1] - sink[1]) + abs(sink1[2] - sink[2]):.1f} um from bit 0, "
+              f"so it takes a read decode of its own")
+
     # Read data: ID bit 0 falls and CONTROL[0] is merged into bit 0, ID bit 1 rises
     rewires = []
     for bit in (0, 1):
@@ -676,7 +707,7 @@ def build(args):
                                           builder.net("read9", True, "read_data"), builder.net("hold", True, "read_data")],
                                "read_data0", "read_data")
         else:
-            new = builder.gate("OR2x2", [old, builder.net("read0", True, "read_data")], "read_data1", "read_data")
+            new = builder.gate("OR2x2", [old, builder.net(read1, True, "read_data")], "read_data1", "read_data")
         rewires.append({"instance": register, "pin": "D", "old": old, "new": new})
 
     # Load enable of the homography and slice registers, gated where its select trees start
@@ -852,7 +883,7 @@ def build(args):
 
     return netlist, positions, builder, rewires, {
         "gate_net": gate_net, "keep_value": int(keep_value), "select_gates": select_gates, "selects": selects,
-        "reset_net": reset_net, "anchors": {"register_port": [sink[1], sink[2]]},
+        "reset_net": reset_net, "anchors": anchors,
     }
 
 
@@ -973,6 +1004,11 @@ def repeat(netlist, positions, builder, rewires, spares, used):
     for rewire in rewires:
         if rewire["new"] not in nets:
             nets.append(rewire["new"])
+    # The read-data gates' inputs first: the register port's read ends the
+    # patch's late path, so its wires take the repeaters nearest to them
+    # before the other nets do
+    late = [net for gate in gates if gate["region"] == "read_data" for net in gate["inputs"] if net in nets]
+    nets = list(dict.fromkeys(late + nets))
     moved = {(r["instance"], r["pin"]) for r in rewires}
     builder.repeaters = []
     builder.stretched = []
