@@ -758,11 +758,15 @@ been written. None of them changes the architecture.
        alone (sign-off counts 20 fewer: 80,465 against 77,603).
      - low
      - The outline stays frozen, because the timing ECO, the metal ECO and
-       the grade keep the base's floorplan. With the F38 mend synthesis gives
-       77,059 cells, and the base starts at 52.4% in the frozen outline
-       (run 31), inside the check's 0.5 points, so the target is met and no
-       open item stands for it.
-     - Run 28 (target check, missed), run 31 (met).
+       the grade keep the base's floorplan. With the F38 mend synthesis gave
+       77,059 cells and 52.4% (run 31); with the gravity mend (F40) it gave
+       78,247 cells and 52.6% at the synthesis's default effort, since a
+       change of the text draws the cells anew. Synthesis now runs at high
+       effort, which also builds at the default effort and keeps the better
+       by period x area: 76,844 cells, and the base starts at 52.4% in the
+       frozen outline (run 32), inside the check's 0.5 points.
+     - Run 28 (target check, missed), run 31 (met), run 32 (missed at the
+       default effort in a trial to the scan swap, met at high effort).
    * - F37
      - The metal ECO's patch script stopped on run 28's timing ECO layout:
        "no repeater chain reaches a sink of _016648_ at (254.178, 106.38)".
@@ -866,3 +870,26 @@ been written. None of them changes the architecture.
        and -7,680 at four and eight lanes (``make bench-lanes``) and at the
        grade's clock and time base. The sign-off benches of every revision
        run ``+test=commit``.
+   * - F41
+     - The metal ECO's patch script stopped on run 32's timing ECO layout:
+       "_082254_ (OA33x2_ASAP7_75t_R) with the load decode at its keeping
+       value is neither constant nor one of its inputs that it implies or
+       that implies it". That select gate has its three A pins on one net,
+       so it is an AND2 of that net and the OR of its B pins; the script
+       took the three pins as free inputs and found no single literal. With
+       tied pins counted once, the metal stage then failed on timing:
+       read-data bit 1's register stands 113 um north of bit 0's, beside the
+       register port's request register, and its read term went south to
+       bit 0's decode and back (setup -57.0 ps at SS, 6 pins up to 160 ps
+       over the 150 ps slew limit).
+     - high
+     - Pins tied to one net count as one input of the select gate's
+       function. Where read-data bit 1 stands more than a region's reach
+       (60 um) from bit 0, it takes a read decode of its own, built from
+       the products nearest to it, and the read-data gates' input wires
+       take their repeaters before the other patch wires, since bit 0's
+       read term otherwise found no free repeater left near the decode.
+     - Run 32: the patch takes 56 spares (28 of them repeaters) and moves 10
+       pins; the metal stage passes with setup WNS +14.3 ps at SS (the
+       timing ECO's), the worst path through the patch +62.3 ps, no pin
+       over the slew limit, and 99 nets rerouted against the goal's 100.

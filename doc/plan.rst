@@ -1134,7 +1134,11 @@ Registers touched
 Patch
   The new bit is a spare flip-flop beside the register port's decode. Its
   write mux and reset stand in front of D, and its read-back is merged into
-  the two read-data registers' D inputs by the AO22 and OR2 beside them. The
+  the two read-data registers' D inputs by the AO22 and OR2 beside them.
+  Where read-data bit 1's register stands more than 60 um from bit 0's, bit
+  1 takes a read decode of its own, built from the products nearest to it,
+  and the read-data gates' wires take their repeaters before the other
+  patch wires (fault F41). The
   address compare and the strobes reuse the nets of the read-data decode
   that are already products of the address, write and request bits, and
   each single bit comes from the copy of its register nearest to the
@@ -1146,8 +1150,8 @@ Patch
   weak select gate that the placer rebuffered at once), at the end of that
   chain of single buffers (fault F39). While the outputs
   are held, the gated select gives the value that the select gate has with
-  the load decode at its keeping value (0 behind the AND2 select; the
-  complement of the NOR2 select's other input, by an OR2 and a NOR2), and
+  the load decode at its keeping value (a constant, or one of the select
+  gate's other inputs, where pins tied to one net count as one input), and
   otherwise the select gate's own. The gated select takes over the branches
   of its tree that reach the output registers alone, so that the slice
   counter and the generator's state go on as before. Where the branches
@@ -1178,9 +1182,10 @@ Wire reach
   No spare cluster stands between the register port's cluster (208, 56 um)
   and the east band's (255, 86 to 127 um), so the held value reaches the
   gated selects by three repeater hops by way of the clusters at 216, 77
-  and 254, 86 um. Run 31's patch takes 32 spares, 9 of them repeaters;
-  one tap, on the OR2x2 select's net, reaches its sink at 1.32 times its
-  planned reach, and no pin exceeds the slew limit.
+  and 254, 86 um. Run 32's patch takes 56 spares, 28 of them repeaters,
+  and moves 10 existing pins; five sinks are reached at 1.15 to 1.75 times
+  their planned reach (the last on the OR4x1 select's net), and no pin
+  exceeds the slew limit.
 
 Frozen
   Base layers (every cell, filler and tap in its place with its master),
@@ -1194,7 +1199,8 @@ Nets rerouted
   or lose a pin (the reused decode nets, the strobes, the copy of write data
   bit 0, the core reset, the select gates' outputs, the select trees' moved
   branches, the two read-data D nets and the ties of the spares used): 55
-  in run 29. The goal bounds the count at 100, to leave room for repeaters
+  in run 29, and 99 in run 32, whose layout puts read-data bit 1 113 um
+  from bit 0 and needs 28 repeaters. The goal bounds the count at 100, to leave room for repeaters
   on long wires and for a spare that must be given up because the held
   wires shut its pins in.
 
@@ -1205,11 +1211,11 @@ Timing
   10 ps of slack, which is why the flow keeps 120 ps free on every path into
   the read data (see Spare cells). A chain takes a BUFx2 where one stands
   within 25 um more than an OR2 or AND2, since those take about 20 ps more
-  each at SS. In run 31 the worst setup path through the patch had
-  +44.6 ps at SS in the flow's extraction, from the ``HOLD_OUTPUT``
-  flip-flop through the held bit's repeaters and a gated select to a
-  homography register, the worst hold path +43.3 ps at FF, and no pin in
-  any scene was over the slew limit.
+  each at SS. In run 32 the worst setup path through the patch had
+  +62.3 ps at SS in the flow's extraction, from the core reset's
+  synchronizer through a gated select to a homography register, the worst
+  hold path +49.7 ps at FF (read-data bit 1), and no pin in any scene was
+  over the slew limit.
 
 Masks
   The base layers are unchanged, so only metal and via masks may differ. A
