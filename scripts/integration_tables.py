@@ -187,6 +187,7 @@ class Sources:
         self.views_run = arguments.views_run
         self.layouts = arguments.layouts
         self.release_run = arguments.release_run
+        self.unsigned = set(arguments.unsigned or ())
         self.cache = {}
 
     def views_dir(self, key):
@@ -538,6 +539,8 @@ class Sources:
 
     # Sign-off report of one level
     def report(self, key):
+        if key in self.unsigned:
+            raise InputError(f"{TITLES[key]} is given as unsigned, and this table or figure needs its sign-off report")
         def reader():
             path = self.release_build / "signoff" / LEVELS[key] / "report.json"
             try:
@@ -620,6 +623,20 @@ class Sources:
             with open(path, "rb") as file:
                 for block in iter(lambda: file.read(1 << 22), b""):
                     digest.update(block)
+            if key in self.unsigned:
+                # A revision without a sign-off report: its views must hold
+                # the release build's final DEF
+                final = self.release_build / Path(def_name).relative_to("build")
+                if not final.is_file():
+                    raise InputError(f"missing file {final}")
+                final_digest = hashlib.sha256()
+                with open(final, "rb") as file:
+                    for block in iter(lambda: file.read(1 << 22), b""):
+                        final_digest.update(block)
+                if final_digest.hexdigest() != digest.hexdigest():
+                    raise InputError(f"{path} is not the final DEF of {TITLES[key]} in {self.release_build}")
+                progress(f"{TITLES[key]}: the views' DEF is the final DEF of run {self.release_run}, which has no sign-off report here")
+                continue
             inputs = self.report(key)["inputs"]
             if def_name not in inputs:
                 raise InputError(f"{level} report: no input {def_name}")
@@ -1027,6 +1044,11 @@ def figures_text(sources):
             largest = max(credits)
             lines.append(f"{title} {corner}: reconvergence credit on the outputs up to {ps(largest[0])} ps ({largest[1]})")
         for corner, report_corner in zip(CORNERS, ("SS", "TT", "FF")):
+            if key in sources.unsigned:
+                lines.append(f"{title} {corner}: views, inertial out setup "
+                             f"{ps(sources.worst(key, corner, 'inertial out setup'))} ps, "
+                             f"{ps(sources.worst(key, corner, 'inertial out setup', credit='credit'))} ps with credit")
+                continue
             value, path = sources.slack(key, f"output_setup/func/{report_corner}")
             lines.append(f"{title} {corner}: sign-off output setup {ps(value)} ps ({path}); views, inertial out setup "
                          f"{ps(sources.worst(key, corner, 'inertial out setup'))} ps, "
@@ -1042,6 +1064,9 @@ def figures_text(sources):
                 if (ports, command, side) not in delays:
                     raise InputError(f"{title}: no {command} -{side} on {ports} in the slow constraints")
                 lines.append(f"{title} slow: {command} -{side} {ps(delays[(ports, command, side)][1])} {ports}")
+        if key in sources.unsigned:
+            lines.append(f"{title}: no sign-off report of run {sources.release_run}")
+            continue
         verdict = sources.report(key)["verdict"]
         open_checks = [name for name, check in sources.report(key)["checks"].items() if check.get("status") not in ("pass", "n/a")]
         lines.append(f"{title}: run {sources.release_run} verdict {verdict}, checks not passed: {', '.join(open_checks) or 'none'}")
@@ -1094,6 +1119,9 @@ def main():
     parser.add_argument("--release-run", required=True, help="run of the release sign-off, named in the captions")
     parser.add_argument("--table", action="append", choices=sorted(TABLES) + ["figures"],
                         help="print only this table (repeatable); figures prints the figures that the text quotes")
+    parser.add_argument("--unsigned", action="append", choices=[key for key, _, _, _ in REVISIONS],
+                        help="a revision that has no sign-off report in the release build (repeatable): its views are checked "
+                        "against the build's final DEF, and a table that needs its report fails")
     arguments = parser.parse_args()
     sources = Sources(arguments)
 
