@@ -893,3 +893,24 @@ been written. None of them changes the architecture.
        pins; the metal stage passes with setup WNS +14.3 ps at SS (the
        timing ECO's), the worst path through the patch +62.3 ps, no pin
        over the slew limit, and 99 nets rerouted against the goal's 100.
+   * - F42
+     - The 1,056 MHz grade's ``core_clk`` tree on run 32's layout misses the
+       skew bound that the project's target check holds it to: 31.1 ps at
+       SS, 29.4 ps at FF and 28.5 ps at TT over all 14,454 register and
+       SRAM clock pins, against the grade's bound of 25 ps and the base's of
+       30 ps (run 31's grade: 20.5 ps at SS). By the flow's report of its
+       last stage at SS, the SRAM clock pins, on copies of their nearest
+       leaf buffers, arrive up to 21.4 ps after the flops' mean (the
+       base's up to 7.2 ps), and the flops alone spread over 25.6 ps
+       (22.5 ps after the tree's repair, on estimated wires).
+     - low
+     - Not mended. Sign-off's setup and hold checks time every register and
+       SRAM with its own clock arrival, so the skew is inside the grade's
+       timing figures, and no limit of the grade's sign-off bounds the
+       tree's skew. The
+       bound is the specification's own target (Olney-PWG specification,
+       section 1,056 MHz grade, Placement and clock tree), which stays
+       missed. A mend would build the grade's tree again and needs a new layout and
+       sign-off of the grade.
+     - Run 32: ``make fast-checks`` fails on the six skew targets of
+       ``core_clk`` and passes its other checks.
