@@ -573,15 +573,20 @@ been written. None of them changes the architecture.
        points on the random runs), while the metal ECO's failed as the
        base's (2,778 registers, its new flip-flop among them). The locked
        list of open items allows rows for the rtl check of the layouts of
-       the changed RTL: the base, the metal ECO and the grade have rows in
-       ``tb/pending``; the timing ECO's row was removed after run 31, since
-       the command fails a row under which nothing fails. Standing in: ``make
+       the changed RTL. In run 32 (the F40 mend) the base's and the grade's
+       checks took the second read (the checks ended after 8,700 and
+       8,845 s) and failed with the same counts, while the timing ECO's read the RTL once
+       and passed its items (728 points on the random runs); in that run's
+       first attempt the grade's had read it once and passed. After run 32
+       the base, the metal ECO and the grade have rows in ``tb/pending``,
+       and the timing ECO has none, since the command fails a row under
+       which nothing fails. Standing in: ``make
        synth-equivalence`` proves the synthesized netlist equal to the RTL,
        which with the command's equiv check of the final netlist covers the
        base and the timing ECO; it fails against the metal ECO's patched RTL
        (``make synth-equivalence-fault``). The metal ECO has its two-step
        equivalence in ``make metal-checks``.
-     - Runs 23 (the check again alone), 25, 27, 28, 29, 30 and 31.
+     - Runs 23 (the check again alone), 25, 27, 28, 29, 30, 31 and 32.
    * - F25
      - The metal patch joins weak drivers to long new wires: the write data
        and write strobe registers' QN outputs, the core reset, the decode
