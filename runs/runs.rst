@@ -405,3 +405,14 @@ derates and uncertainties of the functional constraints.
      - 77,039 base, 81,600 grade
      - 14,261 base, 14,717 grade (placed cells)
      - :doc:`31_signoff_search_prefix`
+   * - 32 layouts and sign-off of the RTL with the mend of F40
+     - 0b5a8b4
+     - GDS of all four; base SIGNOFF OPEN (26 passed; rtl and mutants on the open list); grade SIGNOFF FAIL on the rtl check (F24, no grade row then) and its tree's skew over its target (F42, own check); timing ECO stopped after its rtl check passed under a stale row (could only FAIL); metal ECO built with the script of aec60f0 (F41), own checks pass, SIGNOFF OPEN (27 passed; rtl and mutants on the open list)
+     - +21.5 base, +11.8 grade
+     - 0
+     - +12.3 base, +9.95 grade (FF)
+     - 0
+     - 0 (98 windows each)
+     - 76,824 base, 79,968 grade
+     - 14,129 base, 14,822 grade (placed cells)
+     - :doc:`32_gravity_mend_layouts`
