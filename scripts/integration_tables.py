@@ -619,30 +619,31 @@ class Sources:
             path = self.handoff_dir(key) / "olney_pwg.def"
             if not path.is_file():
                 raise InputError(f"missing file {path}")
-            digest = hashlib.sha256()
-            with open(path, "rb") as file:
-                for block in iter(lambda: file.read(1 << 22), b""):
-                    digest.update(block)
+            digest = file_digest(path)
             if key in self.unsigned:
                 # A revision without a sign-off report: its views must hold
                 # the release build's final DEF
                 final = self.release_build / Path(def_name).relative_to("build")
                 if not final.is_file():
                     raise InputError(f"missing file {final}")
-                final_digest = hashlib.sha256()
-                with open(final, "rb") as file:
-                    for block in iter(lambda: file.read(1 << 22), b""):
-                        final_digest.update(block)
-                if final_digest.hexdigest() != digest.hexdigest():
+                if file_digest(final) != digest:
                     raise InputError(f"{path} is not the final DEF of {TITLES[key]} in {self.release_build}")
                 progress(f"{TITLES[key]}: the views' DEF is the final DEF of run {self.release_run}, which has no sign-off report here")
                 continue
             inputs = self.report(key)["inputs"]
             if def_name not in inputs:
                 raise InputError(f"{level} report: no input {def_name}")
-            if inputs[def_name] != digest.hexdigest():
+            if inputs[def_name] != digest:
                 raise InputError(f"{path} is not the layout that run {self.release_run} signed off as {level}")
             progress(f"{TITLES[key]}: the views' DEF is the one that run {self.release_run} signed off")
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def views_source(sources):
