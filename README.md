@@ -178,9 +178,11 @@ the earlier ones failed on run 32's in its first attempt (fault F41).
 
 CI (`.ci/run`, which calls `make test`) applies the metal ECO's patches and
 runs its bench case on the patched and on the frozen RTL (`make ci-metal`).
-CI passed on commit 0b5a8b4, the commit of run 32's layouts, in 3,523 s.
-The later commits change documents, the list of open items, the run
-records and the integration tables' script, which CI does not run.
+CI passed on commit 0b5a8b4, the commit of run 32's layouts, in 3,523 s,
+and a dry run of `.ci/run` from a clean clone of commit 3e04144 with an
+empty HOME passed in 1,843 s on an otherwise idle machine. The commits
+after 0b5a8b4 change documents, the list of open items, the run records
+and the integration tables' script, which CI does not run.
 
 ## Using the repository
 
